@@ -1,0 +1,433 @@
+..
+   ===========================================================================
+   specification.rst  Skinkor-OAM block specification
+   ===========================================================================
+
+=================================
+Skinkor-OAM block specification
+=================================
+
+1. Design
+=========
+
+Skinkor-OAM is the path delay-measurement engine of one 400G FlexE group in
+the slicing transport switch. It sits between the MTN path layer and the
+channel calendar on four 616-bit streams (Rx in, Rx out, Tx in, Tx out). It
+removes received path OAM delay blocks from the Rx stream, inserts its own
+request and reply blocks into idle positions of the Tx stream, and keeps
+two-way delay statistics for 1,024 paths. The switch carries eight instances.
+
+The block is one flat level, ``skinkor_oam``, in ASAP7 at 1.125 GHz. The
+parameter ``NUM_BANKS`` is 4, so the bank of a path is ``path[1:0]`` and its
+SRAM row is ``path[9:2]``. Section 11 records the sizing choice.
+
+Each stream carries eight 66b blocks per cycle (positions 0 to 7), each with a
+10-bit path index and a valid bit. No stream has backpressure. Position p of
+a stream uses ``block[66p+65:66p]``, ``path[10p+9:10p]`` and ``valid[p]``.
+
+2. Block and message formats
+============================
+
+2.1 Block fields
+----------------
+
+A 66b block is numbered from bit 0, the first bit on the line. The fields
+used by the block are listed below.
+
+========  ==================  ===============================================
+Bits      Field               Value
+========  ==================  ===============================================
+1:0       sync header         2'b10 for a control block
+9:2       block type          8'h4B for an OAM block, 8'h1E for an idle
+13:10     message type        see 2.2 (OAM blocks only)
+17:14     O code              4'hC, the MTN OAM code (OAM blocks only)
+65:18     value               48 bits (OAM blocks only)
+========  ==================  ===============================================
+
+An idle block is exactly ``{56'h0, 8'h1E, 2'b10}``. An OAM delay block is a
+block with sync header 2'b10, block type 8'h4B, O code 4'hC and a message type
+of 1 to 4. Every other block, an OAM block with another message type
+included, passes through unchanged.
+
+2.2 Messages
+------------
+
+A timestamp in a message is 48 bits, ``{seconds[15:0], nanoseconds[31:0]}``,
+taken from the 80-bit IEEE 1588 time of day. A tag is 8 bits. The message
+types are listed below.
+
+====  =======  ======================================  ========================
+Type  Name     Value[47:0]                             Receiver action
+====  =======  ======================================  ========================
+1     1DM      T1                                      one-way result record
+2     DMM      T1                                      reply with DMR-1, DMR-2
+3     DMR-1    {tag, T1[39:0]} (T1 echo)               store T4 - T1 and tag
+4     DMR-2    {tag, T3 - T2 (signed 40-bit ns)}       two-way delay
+====  =======  ======================================  ========================
+
+T1 is the transmit time of a DMM or 1DM at the requester's Tx out port. T2
+is the arrival time of the DMM at the responder's Rx in port. T3 is the
+transmit time of DMR-1 at the responder's Tx out port. T4 is the arrival time
+of DMR-1 at the requester's Rx in port. The two-way delay is
+(T4 - T1) - (T3 - T2). The responder gives each reply a tag, the path's reply
+count modulo 256, and sends it in both halves. The requester accepts a DMR-2
+only when its tag equals the tag stored from the last DMR-1 of that path, so
+halves of two different replies are never paired.
+
+2.3 Time differences
+--------------------
+
+A difference of two stamps is taken in nanoseconds. The seconds fields differ
+by -1, 0 or +1 in normal operation, and the difference is then exact.
+Otherwise it saturates to the largest value of its width with the sign of the
+seconds difference. Differences use the low 8 bits of seconds (T1 echo and T2)
+modulo 256.
+
+====================  ======  ==============================================
+Difference            Width   Saturates at
+====================  ======  ==============================================
+T2 - T1 (1DM)         24      plus or minus 2^23 - 1
+T4 - T1 (DMR-1)       30      plus or minus 2^29 - 1
+T3 - T2 (inserter)    40      plus or minus 2^39 - 1
+two-way delay         24      plus or minus 2^23 - 1
+variation             24      plus or minus 2^23 - 1
+====================  ======  ==============================================
+
+A delay below zero is counted (``NEG_DELAYS``) and kept in the statistics as
+it is. A 1DM gives a one-way result record only and never touches the
+statistics.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The five clocks are given in the table below. All enter on the north edge.
+
+==========  =========  ==========  ============================================
+Clock       Frequency  Period      Relation
+==========  =========  ==========  ============================================
+core_clk    1.125 GHz  0.8889 ns   chip PLL
+half_clk    562.5 MHz  1.7778 ns   same PLL, rising edges on every other
+                                   core_clk rising edge, timed both ways
+tod_clk     312.5 MHz  3.2 ns      time unit, asynchronous
+ring_clk    250 MHz    4.0 ns      register ring, asynchronous
+scan_clk    100 MHz    10.0 ns     tester, shift mode only
+==========  =========  ==========  ============================================
+
+3.2 Resets
+----------
+
+Each domain has an active-low reset port: ``rst_core_n``, ``rst_half_n``,
+``rst_tod_n`` and ``rst_ring_n``. Each port is sampled by a two-stage
+synchronizer (``reset_sync``) in its own domain, and every flop of the domain
+resets synchronously from that output, because no ASAP7 scan flop has an
+asynchronous reset. A reset must be held for at least four cycles of its own
+clock, and all clocks run during reset. Every crossing also receives the
+other side's reset port through a ``reset_sync`` in its own domain, and stays
+idle until both sides are out of reset. In shift mode (``test_mode`` = 1) the
+synchronized resets are held inactive.
+
+A clock gate (``clock_gate``, cell ICGx1) opens while its domain is in reset,
+so gated flops see the reset. Its test enable is ``scan_en``.
+
+3.3 What a reset of one domain does
+-----------------------------------
+
+The effect of each reset alone is given below. "Cycle after" is the first
+cycle in which the synchronized reset is inactive.
+
+==========  ===================================================================
+Reset       Effect
+==========  ===================================================================
+core        All core logic restarts: queues and insert buffer empty, counters
+            zero, core time unlocked, then the 256-cycle SRAM sweep (5.6).
+            Rx out carries the Rx in blocks with OAM delay blocks replaced by
+            idles from the cycle after; the stream ports are never held.
+            Tx out carries Tx in unchanged until the sweep ends. The ring
+            answers every request with an error response while core is in
+            reset. The result port shows no valid record.
+half        The result FIFO and both its pointers are emptied. result_valid
+            is 0 while half or core is in reset. Records finding the FIFO in
+            reset are dropped and counted. Nothing else changes.
+tod         The held time-of-day sample is discarded. Core time keeps
+            running but ignores the time-of-day input until a fresh sample
+            arrives after the reset, which it then loads as at lock (6.2).
+ring        The ring node's state is cleared and ring_out_valid is 0. A core
+            access already started completes in core and its response is
+            discarded. Configuration and counters in core are kept.
+==========  ===================================================================
+
+3.4 Modes
+---------
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``,
+``test_mode`` is 1 and ``scan_en`` is a timed scan input. With test_mode at
+1, each of the four functional clock roots selects scan_clk through a
+``clock_mux`` next to its pin. ``scan_in[15:0]`` and ``scan_out[15:0]`` are
+declared in the RTL with ``scan_out`` tied to 0, and the chains are stitched
+after placement.
+
+4. Data flow
+============
+
+A block presented at Rx in in cycle n appears at Rx out in cycle n + 3. A
+block presented at Tx in in cycle n appears at Tx out in cycle n + 4. Both
+latencies are constant, including in reset and during the sweep.
+
+The Rx extractor replaces every OAM delay block on Rx out by an idle with the
+same path and valid, in every state. With the sweep done, it writes one event
+per OAM delay block into the event queue of the path's bank, stamped with T2
+or T4 (section 6). Up to eight events a cycle enter one queue. A queue that
+has no room drops the events beyond its free entries (higher positions
+first) and counts them in ``EVENT_DROPS``.
+
+Each context bank takes one operation every two cycles from its queue, from
+the register file, or from the scheduler's reply fetches (section 5). The
+tx_scheduler of each bank scans SRAM C and asks the insert buffer for entries
+for due requests. The insert buffer holds up to four messages per bank. The
+Tx inserter places each message into idle blocks of its path.
+
+Result records leave each bank when a two-way measurement (DMR-2 accepted) or
+a 1DM completes. They merge round-robin into a 16-entry FIFO whose read side
+and the ``result_*`` port are on half_clk.
+
+5. Context bank
+===============
+
+5.1 Memories and row layouts
+----------------------------
+
+Each bank has SRAM A and SRAM B (256x128, fakeram_256x128) and SRAM C
+(256x32, fakeram7_256x32), all addressed by the path's row. A and B belong to
+the context bank, and C to the tx_scheduler. Their row layouts are given
+below. Signed fields are two's complement.
+
+======  =========  ========================================================
+SRAM    Bits       Field
+======  =========  ========================================================
+A       39:0       reply T1 echo, T1[39:0] of the last DMM
+A       79:40      reply T2, T2[39:0] of the last DMM
+A       87:80      reply tag of the last DMM
+A       88         reply pending (no entry was free, reply still to send)
+A       118:89     assembly T4 - T1, signed 30 bits
+A       126:119    assembly tag, from the last DMR-1
+A       127        assembly valid
+B       23:0       two-way minimum, signed
+B       47:24      two-way maximum, signed
+B       71:48      last two-way delay, signed
+B       111:72     sum of delays, signed 40 bits
+B       127:112    count of delays, saturates at 65,535
+C       0          enable
+C       1          kind: 0 two-way (DMM), 1 one-way (1DM)
+C       5:2        period exponent e, period 2^e ticks
+C       21:6       phase
+C       22         request pending (due, but no entry was granted)
+C       31:23      zero
+======  =========  ========================================================
+
+The sweep writes A with all zeros, B with minimum 24'h7FFFFF, maximum
+24'h800001 and zeros elsewhere, and C with all zeros.
+
+5.2 Pipeline
+------------
+
+A bank starts one operation every two cycles. SRAMs A and B are read in even
+cycles and written in odd cycles of the bank's own phase counter. The stages
+of an operation started in cycle t are listed below.
+
+=====  ======  ===============================================================
+Cycle  Stage   Action
+=====  ======  ===============================================================
+t      D       select the operation, SRAM A and B read with the row
+t+1    R       SRAM read data, forwarding mux, register the current row
+t+2    E       new rows, result record, insert-buffer allocation, counters
+t+3    W       SRAM A and B write of the new rows
+=====  ======  ===============================================================
+
+The loop from dequeue to write-back is 4 cycles. The next operation's read
+data arrives in cycle t+3, the cycle in which the previous operation writes.
+When the two rows are equal, the row held in the E output register is taken
+in place of the SRAM data, so back-to-back operations on one row run at full
+rate. The row of the operation two ahead is already in the SRAM.
+
+5.3 Operations
+--------------
+
+The operations and their effect on one row are given below. "Alloc" is a
+request to the insert buffer in stage E (section 7.2).
+
+==============  ==============================================================
+Operation       Effect
+==============  ==============================================================
+1DM event       result record, type one-way, delay T2 - T1. No row change.
+DMM event       tag = A.reply_tag + 1. Alloc a reply entry with T1, T2, tag.
+                Granted: A.reply_pending = 0. Refused: A keeps T1, T2, tag,
+                A.reply_pending = 1, and the scheduler's pending-reply flop
+                of the row is set. The tag is stored in both cases.
+DMR-1 event     A.assembly = T4 - T1, A.assembly_tag = tag, valid = 1.
+DMR-2 event     Accepted when A.assembly_valid and the tags are equal:
+                delay = assembly - (T3 - T2), saturated to 24 bits,
+                statistics update, result record, assembly_valid = 0.
+                Otherwise discarded and counted in ``TAG_MISMATCHES``.
+reply fetch     Only when A.reply_pending: alloc a reply entry with A's T1,
+                T2 and tag. Granted: reply_pending = 0. Refused: the
+                pending-reply flop is set again.
+stats read      Read B's row and return the addressed field to the ring.
+stats clear     Write B's row with its sweep value.
+==============  ==============================================================
+
+A statistics update with delay d sets minimum and maximum, last = d, and,
+while the count is below 65,535, adds d to the sum and one to the count. The
+variation is d minus the old last delay, saturated to 24 bits, and 0 for the
+first delay of a row. The count and sum stop together.
+
+Each bank chooses the operation for stage D in this order: register access,
+reply fetch, event. A reply fetch is offered at most once every four cycles,
+so events keep at least half of the slots.
+
+6. Timestamps and core time
+===========================
+
+6.1 Core time
+-------------
+
+Core time counts seconds (48 bits), nanoseconds (32 bits, below 10^9) and
+ninths of a nanosecond (0 to 8). It advances by 8 ninths each core cycle,
+because one core cycle is exactly 8/9 ns and one position is 1/9 ns.
+
+The stamp of a block at position p is the exact time of its cycle plus p
+ninths, rounded to the nearest nanosecond (5 ninths and above round up). Rx
+stamps (T2, T4) give the time of the cycle in which the block is at Rx in.
+Tx stamps (T1, T3) give the time of the cycle in which the block is at Tx
+out. Both are corrected in the RTL for the constant latency.
+
+6.2 Lock to the time of day
+---------------------------
+
+``tod_time[79:0]`` is ``{seconds[47:0], nanoseconds[31:0]}`` and is sampled on
+the tod_clk rising edge with ``tod_valid`` at 1. A sample is carried into
+core_clk with a four-phase handshake on held data. Samples that arrive while
+the handshake is busy are ignored. Core time loads a sample plus 24 ninths
+(the nominal crossing latency) when it is unlocked, and it then becomes
+locked. When locked, a sample that differs from core time by more than 8 ns
+is loaded and counted in ``TOD_JUMPS``. Smaller differences change nothing.
+Core time is unlocked after a core or tod reset. While unlocked, no event is
+written and no message is inserted.
+
+7. Transmission
+===============
+
+7.1 Scheduler
+-------------
+
+The tx_scheduler is the only client of SRAM C. It visits one row every four
+cycles, so a full scan, the tick, takes 1,024 cycles. The tick counter is 16
+bits. The visit of a row is as follows.
+
+=====  =====================================================================
+Cycle  Action
+=====  =====================================================================
+v      read C at the row
+v+1    C data, forwarding of a register write to the same row
+v+2    decide: a request is due when enable and either request pending or
+       ``(tick ^ phase) & (2^e - 1)`` is 0. Alloc a request entry.
+       A pending-reply flop set for the row posts a reply fetch.
+v+3    write C back with request pending set when refused, cleared when
+       granted or disabled
+=====  =====================================================================
+
+Register writes to C are posted in one holding register and done in cycle v+1
+of a visit to another row, or merged into the write-back of a visit to the
+same row. Register reads of C take the same slot. Each bank has 256
+pending-reply flops, one per row, set by the bank and cleared when the
+scheduler posts the fetch. A set and a clear in the same cycle leave it set.
+A fetch is posted only when the bank's fetch register is free. Otherwise the
+flop stays set until a later visit.
+
+7.2 Insert buffer
+-----------------
+
+The insert buffer has 16 entries, entries 4b to 4b+3 for bank b. It is the
+only allocator. Each bank has two requesters: the context bank (stage E,
+replies) and the scheduler (cycle v+2, requests). At most one grant is given
+per bank per cycle, and the context bank wins. A request is granted when no
+valid entry of the bank holds the path and an allowed entry is free: the
+lowest free entry, or only entry 3 of the bank when the path is marked stale.
+A refused requester keeps its message pending (5.3, 7.1).
+
+An entry not completely sent within 65,536 cycles of its grant is released,
+counted in ``MISSED_TX``, and its path is marked stale. A stale mark (one
+flop per path) is cleared when an entry of that path completes its last
+block. Paths absent from the Tx calendar therefore hold at most one entry of
+their bank.
+
+7.3 Tx inserter
+---------------
+
+A Tx in position with valid at 1 and an idle block is a candidate. Each ready
+entry compares its path with the candidates, and the lowest candidate
+position of that path takes its next block. An entry sends at most one block
+a cycle and waits two cycles after a send before its next block. A request
+entry sends one block (DMM or 1DM with T1) and is freed. A reply entry sends
+DMR-1 with ``{tag, T1[39:0]}``, stamps T3, stores T3 - T2, sends DMR-2 with
+``{tag, T3 - T2}`` at a later idle, and is freed.
+
+8. Results
+==========
+
+A result record is 64 bits, as given below.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+63:60    type: 1 two-way delay, 2 one-way delay
+59:50    path
+49       delay below zero
+48       delay saturated
+47:24    variation (two-way), 0 for one-way
+23:0     delay in ns, signed
+=======  ===================================================================
+
+Each bank has a two-entry result queue. The merge takes one record a cycle,
+round-robin over the banks, into a 16-entry FIFO written on core_clk and read
+on half_clk. A record that finds its bank queue full is dropped and counted in
+``RESULT_DROPS``. The statistics are updated all the same. A record is
+transferred on a half_clk edge with result_valid and result_ready both at 1.
+
+9. Register ring
+================
+
+9.1 Ring words
+--------------
+
+Ring words are 64 bits: hop count [63:56], operation [55:52], address
+[51:32] and data [31:0]. The operations are 1 read, 2 write, 8 read
+response, 9 write response and 10 error response. A request with a hop count
+of 0 is for this node. A request with a non-zero hop count leaves on ring out
+one ring cycle later with the hop count less one. A response passes
+unchanged. The ring carries at most one outstanding request in all, and the
+master waits for its response before sending the next request to any node.
+A request for this node that arrives while the node is busy is dropped and
+counted in ``RING_OVERLAPS``.
+
+9.2 Access
+----------
+
+A request is carried into core_clk with a four-phase handshake on held data.
+Every read and write gets a response, an error response for an unknown
+address or while core is in reset. A register read of SRAM B or C waits for
+its bank slot, at most 64 core cycles after the sweep.
+
+10. Registers
+=============
+
+The registers are listed in the interface document. All counters are 32 bits
+and saturate. A status register shows the sweep and the time lock.
+
+11. Size
+========
+
+The count of instances at the first synthesis, and the choice of NUM_BANKS,
+are recorded here once that run exists.

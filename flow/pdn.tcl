@@ -1,0 +1,44 @@
+# ==============================================================================
+# pdn.tcl  Rails, straps and upper mesh with SRAM grids
+# ==============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Standard-cell grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
+
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+
+# The stock via arrays between M6 and M8 break the deck's cut spacing.
+add_pdn_connect -grid core_grid -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# SRAM grids
+# ------------------------------------------------------------------------------
+
+set sram_instances {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_instances [$inst getName]
+  }
+}
+
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -instances $sram_instances \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}

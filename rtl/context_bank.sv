@@ -1,0 +1,484 @@
+// ============================================================================
+// context_bank.sv  Path context and statistics bank
+// ============================================================================
+module context_bank #(
+  parameter int BANK = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+  output logic        sweep_busy,
+  input  logic        q_valid,
+  input  logic [1:0]  q_kind,
+  input  logic [7:0]  q_row,
+  input  logic [7:0]  q_tag,
+  input  logic [39:0] q_a,
+  input  logic [39:0] q_b,
+  output logic        q_pop,
+  input  logic        fetch_valid,
+  input  logic [7:0]  fetch_row,
+  output logic        fetch_ack,
+  output logic        mark_valid,
+  output logic [7:0]  mark_row,
+  input  logic        reg_req,
+  input  logic        reg_clear,
+  input  logic [7:0]  reg_row,
+  input  logic [2:0]  reg_field,
+  output logic        reg_done,
+  output logic [31:0] reg_rdata,
+  output logic        alloc_req,
+  output logic [7:0]  alloc_row,
+  output logic [39:0] alloc_t1,
+  output logic [39:0] alloc_t2,
+  output logic [7:0]  alloc_tag,
+  input  logic        alloc_grant,
+  output logic        result_valid,
+  output logic [63:0] result_data,
+  output logic        tag_mismatch,
+  output logic        negative_delay
+);
+
+  // ==========================================================================
+  // Operation codes
+  // ==========================================================================
+  localparam logic [2:0] OP_ONE_WAY  = 3'd0;
+  localparam logic [2:0] OP_DMM      = 3'd1;
+  localparam logic [2:0] OP_DMR1     = 3'd2;
+  localparam logic [2:0] OP_DMR2     = 3'd3;
+  localparam logic [2:0] OP_FETCH    = 3'd4;
+  localparam logic [2:0] OP_READ     = 3'd5;
+  localparam logic [2:0] OP_CLEAR    = 3'd6;
+
+  localparam logic [127:0] SWEEP_B   = {80'd0, 24'h800001, 24'h7FFFFF};
+  localparam logic [23:0]  DELAY_MAX = 24'h7FFFFF;
+  localparam logic [23:0]  DELAY_MIN = 24'h800001;
+  localparam logic [1:0]   BANK_ID   = BANK[1:0];
+
+  // ==========================================================================
+  // Sweep and phase
+  // ==========================================================================
+  logic [7:0] sweep_row;
+  logic       write_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_busy <= 1'b1;
+      sweep_row  <= 8'd0;
+    end else if (sweep_busy) begin
+      sweep_row <= sweep_row + 8'd1;
+      if (sweep_row == 8'd255) begin
+        sweep_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep_busy) begin
+      write_slot <= 1'b0;
+    end else begin
+      write_slot <= ~write_slot;
+    end
+  end
+
+  // ==========================================================================
+  // Stage D select
+  // ==========================================================================
+  logic       reg_busy;
+  logic       read_slot;
+  logic       take_reg;
+  logic       take_fetch;
+  logic       take_event;
+  logic [2:0] select_op;
+  logic [7:0] select_row;
+
+  assign read_slot  = ~sweep_busy & ~write_slot;
+  assign take_reg   = read_slot & reg_req & ~reg_busy & ~reg_done;
+  assign take_fetch = read_slot & ~take_reg & fetch_valid;
+  assign take_event = read_slot & ~take_reg & ~fetch_valid & q_valid;
+
+  assign q_pop     = take_event;
+  assign fetch_ack = take_fetch;
+
+  always_comb begin
+    select_op  = {1'b0, q_kind};
+    select_row = q_row;
+    if (take_reg) begin
+      select_op  = reg_clear ? OP_CLEAR : OP_READ;
+      select_row = reg_row;
+    end else if (take_fetch) begin
+      select_op  = OP_FETCH;
+      select_row = fetch_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_busy <= 1'b0;
+    end else if (take_reg) begin
+      reg_busy <= 1'b1;
+    end else if (reg_done) begin
+      reg_busy <= 1'b0;
+    end
+  end
+
+  // D to R registers
+  logic        d_valid;
+  logic [2:0]  d_op;
+  logic [7:0]  d_row;
+  logic [7:0]  d_tag;
+  logic [39:0] d_a;
+  logic [39:0] d_b;
+  logic [2:0]  d_field;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+      d_op    <= 3'd0;
+      d_row   <= 8'd0;
+      d_tag   <= 8'd0;
+      d_a     <= 40'd0;
+      d_b     <= 40'd0;
+      d_field <= 3'd0;
+    end else begin
+      d_valid <= take_reg | take_fetch | take_event;
+      if (read_slot) begin
+        d_op    <= select_op;
+        d_row   <= select_row;
+        d_tag   <= q_tag;
+        d_a     <= q_a;
+        d_b     <= q_b;
+        d_field <= reg_field;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SRAM A and B
+  // ==========================================================================
+  logic         e_valid;
+  logic [7:0]   e_row;
+  logic [127:0] e_row_a;
+  logic [127:0] e_row_b;
+  logic         sram_enable;
+  logic         sram_write;
+  logic [7:0]   sram_address;
+  logic [127:0] sram_a_wdata;
+  logic [127:0] sram_b_wdata;
+  logic [127:0] sram_a_rdata;
+  logic [127:0] sram_b_rdata;
+
+  always_comb begin
+    sram_enable  = 1'b0;
+    sram_write   = 1'b0;
+    sram_address = select_row;
+    sram_a_wdata = e_row_a;
+    sram_b_wdata = e_row_b;
+    if (sweep_busy) begin
+      sram_enable  = 1'b1;
+      sram_write   = 1'b1;
+      sram_address = sweep_row;
+      sram_a_wdata = 128'd0;
+      sram_b_wdata = SWEEP_B;
+    end else if (write_slot) begin
+      sram_enable  = e_valid;
+      sram_write   = 1'b1;
+      sram_address = e_row;
+    end else begin
+      sram_enable  = take_reg | take_fetch | take_event;
+    end
+  end
+
+  sram_256x128 u_sram_a (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_a_wdata),
+    .read_data  (sram_a_rdata)
+  );
+
+  sram_256x128 u_sram_b (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_b_wdata),
+    .read_data  (sram_b_rdata)
+  );
+
+  // ==========================================================================
+  // Stage R forwarding and delay
+  // ==========================================================================
+  logic         forward;
+  logic [127:0] row_a;
+  logic [127:0] row_b;
+  logic [40:0]  two_way_wide;
+  logic         two_way_high;
+  logic         two_way_low;
+  logic [23:0]  two_way;
+  logic         tag_match;
+
+  // The write of the previous operation lands in this same cycle, so its row
+  // comes from the E output register instead of the SRAM.
+  assign forward = e_valid & (e_row == d_row);
+  assign row_a   = forward ? e_row_a : sram_a_rdata;
+  assign row_b   = forward ? e_row_b : sram_b_rdata;
+
+  assign two_way_wide = {{11{row_a[118]}}, row_a[118:89]} - {d_a[39], d_a};
+  assign two_way_high = ~two_way_wide[40] & (two_way_wide[39:23] != 17'd0);
+  assign two_way_low  = two_way_wide[40] & (two_way_wide[39:23] != 17'h1FFFF);
+  assign tag_match    = row_a[127] & (row_a[126:119] == d_tag);
+
+  always_comb begin
+    two_way = two_way_wide[23:0];
+    if (two_way_high) begin
+      two_way = DELAY_MAX;
+    end else if (two_way_low) begin
+      two_way = DELAY_MIN;
+    end
+  end
+
+  // R to E registers
+  logic         r_valid;
+  logic [2:0]   r_op;
+  logic [7:0]   r_row;
+  logic [7:0]   r_tag;
+  logic [39:0]  r_a;
+  logic [39:0]  r_b;
+  logic [2:0]   r_field;
+  logic [127:0] r_row_a;
+  logic [127:0] r_row_b;
+  logic [23:0]  r_two_way;
+  logic         r_two_way_saturated;
+  logic         r_tag_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid             <= 1'b0;
+      r_op                <= 3'd0;
+      r_row               <= 8'd0;
+      r_tag               <= 8'd0;
+      r_a                 <= 40'd0;
+      r_b                 <= 40'd0;
+      r_field             <= 3'd0;
+      r_row_a             <= 128'd0;
+      r_row_b             <= 128'd0;
+      r_two_way           <= 24'd0;
+      r_two_way_saturated <= 1'b0;
+      r_tag_match         <= 1'b0;
+    end else begin
+      r_valid <= d_valid;
+      if (d_valid) begin
+        r_op                <= d_op;
+        r_row               <= d_row;
+        r_tag               <= d_tag;
+        r_a                 <= d_a;
+        r_b                 <= d_b;
+        r_field             <= d_field;
+        r_row_a             <= row_a;
+        r_row_b             <= row_b;
+        r_two_way           <= two_way;
+        r_two_way_saturated <= two_way_high | two_way_low;
+        r_tag_match         <= tag_match;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage E row fields
+  // ==========================================================================
+  logic [39:0] reply_t1;
+  logic [39:0] reply_t2;
+  logic [7:0]  reply_tag;
+  logic        reply_pending;
+  logic [23:0] stat_minimum;
+  logic [23:0] stat_maximum;
+  logic [23:0] stat_last;
+  logic [39:0] stat_sum;
+  logic [15:0] stat_count;
+
+  assign reply_t1      = r_row_a[39:0];
+  assign reply_t2      = r_row_a[79:40];
+  assign reply_tag     = r_row_a[87:80];
+  assign reply_pending = r_row_a[88];
+  assign stat_minimum  = r_row_b[23:0];
+  assign stat_maximum  = r_row_b[47:24];
+  assign stat_last     = r_row_b[71:48];
+  assign stat_sum      = r_row_b[111:72];
+  assign stat_count    = r_row_b[127:112];
+
+  // ==========================================================================
+  // Stage E statistics
+  // ==========================================================================
+  logic        is_dmm;
+  logic        is_fetch;
+  logic        accepted;
+  logic        below_minimum;
+  logic        above_maximum;
+  logic [24:0] variation_wide;
+  logic [23:0] variation;
+  logic        count_open;
+  logic [39:0] sum_next;
+  logic [127:0] stats_next;
+
+  assign is_dmm   = r_valid & (r_op == OP_DMM);
+  assign is_fetch = r_valid & (r_op == OP_FETCH) & reply_pending;
+  assign accepted = r_valid & (r_op == OP_DMR2) & r_tag_match;
+
+  assign below_minimum  = $signed(r_two_way) < $signed(stat_minimum);
+  assign above_maximum  = $signed(r_two_way) > $signed(stat_maximum);
+  assign variation_wide = {r_two_way[23], r_two_way} - {stat_last[23], stat_last};
+  assign count_open     = stat_count != 16'hFFFF;
+  assign sum_next       = stat_sum + {{16{r_two_way[23]}}, r_two_way};
+
+  always_comb begin
+    variation = variation_wide[23:0];
+    if (stat_count == 16'd0) begin
+      variation = 24'd0;
+    end else if (variation_wide[24] != variation_wide[23]) begin
+      variation = variation_wide[24] ? DELAY_MIN : DELAY_MAX;
+    end
+  end
+
+  always_comb begin
+    stats_next[23:0]    = below_minimum ? r_two_way : stat_minimum;
+    stats_next[47:24]   = above_maximum ? r_two_way : stat_maximum;
+    stats_next[71:48]   = r_two_way;
+    stats_next[111:72]  = count_open ? sum_next : stat_sum;
+    stats_next[127:112] = count_open ? stat_count + 16'd1 : stat_count;
+  end
+
+  // ==========================================================================
+  // Stage E reply allocation
+  // ==========================================================================
+  logic [7:0] dmm_tag;
+
+  assign dmm_tag   = reply_tag + 8'd1;
+  assign alloc_req = is_dmm | is_fetch;
+  assign alloc_row = r_row;
+  assign alloc_t1  = is_dmm ? r_a : reply_t1;
+  assign alloc_t2  = is_dmm ? r_b : reply_t2;
+  assign alloc_tag = is_dmm ? dmm_tag : reply_tag;
+
+  // ==========================================================================
+  // Stage E new rows
+  // ==========================================================================
+  logic [127:0] new_row_a;
+  logic [127:0] new_row_b;
+
+  always_comb begin
+    new_row_a = r_row_a;
+    new_row_b = r_row_b;
+    case (r_op)
+      OP_DMM: begin
+        new_row_a[39:0]  = r_a;
+        new_row_a[79:40] = r_b;
+        new_row_a[87:80] = dmm_tag;
+        new_row_a[88]    = ~alloc_grant;
+      end
+      OP_DMR1: begin
+        new_row_a[118:89]  = r_a[29:0];
+        new_row_a[126:119] = r_tag;
+        new_row_a[127]     = 1'b1;
+      end
+      OP_DMR2: begin
+        if (r_tag_match) begin
+          new_row_a[127] = 1'b0;
+          new_row_b      = stats_next;
+        end
+      end
+      OP_FETCH: begin
+        new_row_a[88] = reply_pending & ~alloc_grant;
+      end
+      OP_CLEAR: begin
+        new_row_b = SWEEP_B;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // E to W registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_valid <= 1'b0;
+      e_row   <= 8'd0;
+      e_row_a <= 128'd0;
+      e_row_b <= 128'd0;
+    end else begin
+      e_valid <= r_valid;
+      if (r_valid) begin
+        e_row   <= r_row;
+        e_row_a <= new_row_a;
+        e_row_b <= new_row_b;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage E result record and pulses
+  // ==========================================================================
+  logic        one_way;
+  logic [23:0] result_delay;
+  logic        result_saturated;
+  logic [23:0] result_variation;
+
+  assign one_way          = r_valid & (r_op == OP_ONE_WAY);
+  assign result_delay     = one_way ? r_a[23:0] : r_two_way;
+  assign result_saturated = one_way ? r_a[24] : r_two_way_saturated;
+  assign result_variation = one_way ? 24'd0 : variation;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid   <= 1'b0;
+      result_data    <= 64'd0;
+      tag_mismatch   <= 1'b0;
+      negative_delay <= 1'b0;
+      mark_valid     <= 1'b0;
+      mark_row       <= 8'd0;
+    end else begin
+      result_valid   <= one_way | accepted;
+      tag_mismatch   <= r_valid & (r_op == OP_DMR2) & ~r_tag_match;
+      negative_delay <= (one_way | accepted) & result_delay[23];
+      mark_valid     <= alloc_req & ~alloc_grant;
+      if (one_way | accepted) begin
+        result_data <= {one_way ? 4'd2 : 4'd1, r_row, BANK_ID, result_delay[23], result_saturated, result_variation, result_delay};
+      end
+      if (alloc_req) begin
+        mark_row <= r_row;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register read data
+  // ==========================================================================
+  logic [31:0] field_data;
+
+  always_comb begin
+    case (r_field)
+      3'd0:    field_data = {{8{stat_minimum[23]}}, stat_minimum};
+      3'd1:    field_data = {{8{stat_maximum[23]}}, stat_maximum};
+      3'd2:    field_data = {{8{stat_last[23]}}, stat_last};
+      3'd3:    field_data = stat_sum[31:0];
+      3'd4:    field_data = {{24{stat_sum[39]}}, stat_sum[39:32]};
+      3'd5:    field_data = {16'd0, stat_count};
+      default: field_data = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_done  <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_done <= r_valid & ((r_op == OP_READ) | (r_op == OP_CLEAR));
+      if (r_valid & (r_op == OP_READ)) begin
+        reg_rdata <= field_data;
+      end else if (r_valid & (r_op == OP_CLEAR)) begin
+        reg_rdata <= 32'd0;
+      end
+    end
+  end
+
+endmodule
