@@ -39,7 +39,7 @@ place: floorplan
 
 check:
 	CHECK_ODB=$(BUILD)/3_place.odb SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
-	  SLOW_LIB_FILES="$$($(ORFS) --no-print-directory print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES = //p')" \
+	  SLOW_LIB_FILES="$$($(ORFS) --no-print-directory print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 	  openroad -no_init -no_splash -exit check_setup.tcl
 	openroad -python -no_splash -exit $(REPO)/scripts/check_floorplan.py $(BUILD)/3_place.odb
 

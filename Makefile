@@ -1,0 +1,39 @@
+# ==============================================================================
+# Makefile  Build, test and sign-off entry points of skinkor_oam
+# ==============================================================================
+
+SIGNOFF_CONFIG := signoff/skinkor_oam.toml
+PYTHON         ?= python3
+
+.PHONY: test lock model-test function place early floorplan-check signoff clean
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+test: model-test lock
+
+lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff_lock
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+
+# ------------------------------------------------------------------------------
+# Flow
+# ------------------------------------------------------------------------------
+
+place:
+	$(MAKE) -C flow place
+
+early:
+	$(MAKE) -C flow early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff_function build/signoff_early

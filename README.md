@@ -1,0 +1,68 @@
+# Skinkor-OAM
+
+Skinkor-OAM is the MTN path delay-measurement engine of one 400G FlexE group
+in a slicing transport switch. It sits between the MTN path layer and the
+channel calendar on four 616-bit streams, removes received path OAM delay
+blocks from the Rx stream, inserts request and reply blocks into idle
+positions of the Tx stream, and keeps two-way delay statistics for 1,024
+paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
+about 50,000 instances and 12 SRAMs.
+
+No layout picture exists yet: the flow has not reached placement.
+
+## Status
+
+The block is not signed off. The table below gives the targets of the
+specification against the results measured so far.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Updates per bank per cycle | at least 0.5 | not measured (no bench) | none |
+| Rx port-to-port latency | at most 6 cycles | not measured (no bench) | none |
+| Tx port-to-port latency | at most 6 cycles | not measured (no bench) | none |
+| Macro area | at least 12,640 um2 | 12,640.3 um2 (from the macros' LEF sizes) | none |
+| Instances | about 50,000 | not measured (RTL incomplete) | none |
+| Placed setup WNS at SS, func | -45 ps or better | not run | none |
+| Utilization | 53% | not run | none |
+
+What is closed: the block specification, the locked limits, the sign-off
+configuration, the wrappers for SRAMs, clock gates, clock muxes and
+synchronizers, the context bank, the event queue and the Rx extractor, the
+constraints of both modes, the flow scripts through placement, and the
+floorplan check script with its failing case.
+
+What is open: the Tx scheduler, timestamp unit, insert buffer, Tx inserter,
+result path, ring node and top; the testbench and its figures; mutants;
+synthesis and placement; the review table; the interface and integration
+documents. Every open sign-off item stands in `signoff/pending`.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command,
+version 1.6 or later), OpenROAD-flow-scripts with the ASAP7 platform
+(`FLOW_HOME`), Yosys with its built-in slang front end, Verilator, OpenROAD,
+and Python 3 with pytest.
+
+## Test
+
+The test command, which CI runs, is:
+
+    make test
+
+It runs the project's own tests (`tests/`) and the lock check of
+`signoff run signoff/skinkor_oam.toml --only lock`. The design, bench and
+mutant checks and the flow through global placement join it once the RTL and
+the testbench are complete.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `doc/` | the specification |
+| `model/` | the Python reference model |
+| `flow/` | constraints, ORFS configuration and hook scripts |
+| `scripts/` | the floorplan check |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `tests/` | tests of the project's own scripts; cases in `tests/cases/` |
+| `runs/` | the table of flow runs |
