@@ -1,0 +1,233 @@
+// ============================================================================
+// result_path.sv  Result queues, merge and half_clk result FIFO
+// ============================================================================
+module result_path (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+  input  logic         half_clk,
+  input  logic         half_rst,
+  input  logic         half_rst_in_core,
+  input  logic         core_rst_in_half,
+  input  logic [3:0]   bank_valid,
+  input  logic [255:0] bank_data,
+  output logic [63:0]  result_data,
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [2:0]   drop_count
+);
+
+  localparam int NUM_BANKS = 4;
+  localparam int DEPTH     = 16;
+
+  // ==========================================================================
+  // Bank queues
+  // ==========================================================================
+  logic [1:0]           queue_count [NUM_BANKS];
+  logic [63:0]          queue_head  [NUM_BANKS];
+  logic [63:0]          queue_tail  [NUM_BANKS];
+  logic [NUM_BANKS-1:0] queue_ready;
+  logic [NUM_BANKS-1:0] queue_pop;
+  logic [NUM_BANKS-1:0] queue_drop;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      queue_ready[b] = (queue_count[b] != 2'd0);
+      queue_drop[b]  = bank_valid[b] & (queue_count[b] == 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        queue_count[b] <= 2'd0;
+      end
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        case ({bank_valid[b] & ~queue_drop[b], queue_pop[b]})
+          2'b10: queue_count[b] <= queue_count[b] + 2'd1;
+          2'b01: queue_count[b] <= queue_count[b] - 2'd1;
+          default: queue_count[b] <= queue_count[b];
+        endcase
+      end
+    end
+  end
+
+  // Queue storage, head at entry zero
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (queue_pop[b]) begin
+        queue_head[b] <= (queue_count[b] == 2'd2) ? queue_tail[b] : bank_data[64*b +: 64];
+      end else if (bank_valid[b] & (queue_count[b] == 2'd0)) begin
+        queue_head[b] <= bank_data[64*b +: 64];
+      end
+
+      if (bank_valid[b] & (queue_count[b] == 2'd1) & ~queue_pop[b]) begin
+        queue_tail[b] <= bank_data[64*b +: 64];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Round-robin merge
+  // ==========================================================================
+  logic [1:0] turn;
+  logic [1:0] grant_bank;
+  logic       grant_valid;
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_bank  = turn;
+    for (int i = NUM_BANKS - 1; i >= 0; i--) begin
+      if (queue_ready[turn + 2'(i)]) begin
+        grant_valid = 1'b1;
+        grant_bank  = turn + 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    queue_pop = '0;
+    queue_pop[grant_bank] = grant_valid;
+  end
+
+  logic        merge_valid;
+  logic [63:0] merge_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn        <= 2'd0;
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= grant_valid;
+      if (grant_valid) begin
+        turn <= grant_bank + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      merge_data <= queue_head[grant_bank];
+    end
+  end
+
+  // ==========================================================================
+  // Crossing resets
+  // ==========================================================================
+  // Each side also holds the other side in reset from a registered copy of
+  // its own reset, so both pointers are zero together whichever reset
+  // synchronizer acts first. The copies take only their own side's resets,
+  // which keeps the two from holding each other.
+  logic write_side_reset;
+  logic read_side_reset;
+  logic write_reset_flag;
+  logic read_reset_flag;
+
+  always_ff @(posedge clk) begin
+    write_reset_flag <= rst | half_rst_in_core;
+  end
+
+  always_ff @(posedge half_clk) begin
+    read_reset_flag <= half_rst | core_rst_in_half;
+  end
+
+  assign write_side_reset = rst | half_rst_in_core | read_reset_flag;
+  assign read_side_reset  = half_rst | core_rst_in_half | write_reset_flag;
+
+  // ==========================================================================
+  // FIFO write side
+  // ==========================================================================
+  // The pointers cross between core_clk and half_clk without synchronizers.
+  // half_clk comes from the same PLL and both directions are timed paths.
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic [4:0] fill;
+  logic       fifo_full;
+  logic       fifo_write;
+  logic       fifo_drop;
+
+  assign fill       = write_pointer - read_pointer;
+  assign fifo_full  = (fill == 5'(DEPTH));
+  assign fifo_write = merge_valid & ~fifo_full & ~write_side_reset;
+  assign fifo_drop  = merge_valid & (fifo_full | write_side_reset);
+
+  always_ff @(posedge clk) begin
+    if (write_side_reset) begin
+      write_pointer <= 5'd0;
+    end else if (fifo_write) begin
+      write_pointer <= write_pointer + 5'd1;
+    end
+  end
+
+  // Storage
+  logic        storage_clk;
+  logic [63:0] storage [DEPTH];
+
+  clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (fifo_write | write_side_reset),
+    .test_enable (test_enable),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    if (fifo_write) begin
+      storage[write_pointer[3:0]] <= merge_data;
+    end
+  end
+
+  // Drop count
+  logic [2:0] drop_total;
+
+  always_comb begin
+    drop_total = {2'd0, fifo_drop};
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      drop_total = drop_total + {2'd0, queue_drop[b]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_count <= 3'd0;
+    end else begin
+      drop_count <= drop_total;
+    end
+  end
+
+  // ==========================================================================
+  // FIFO read side
+  // ==========================================================================
+  logic fifo_empty;
+  logic output_valid;
+  logic output_load;
+
+  assign fifo_empty  = (write_pointer == read_pointer);
+  assign output_load = ~fifo_empty & (~output_valid | result_ready);
+
+  always_ff @(posedge half_clk) begin
+    if (read_side_reset) begin
+      read_pointer <= 5'd0;
+      output_valid <= 1'b0;
+    end else begin
+      if (output_load) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+      if (output_load) begin
+        output_valid <= 1'b1;
+      end else if (result_ready) begin
+        output_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge half_clk) begin
+    if (output_load) begin
+      result_data <= storage[read_pointer[3:0]];
+    end
+  end
+
+  // No transfer while either side is in reset
+  assign result_valid = output_valid & ~read_side_reset;
+
+endmodule
