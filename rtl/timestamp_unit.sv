@@ -1,0 +1,267 @@
+// ============================================================================
+// timestamp_unit.sv  Core time, time-of-day lock and stamps
+// ============================================================================
+module timestamp_unit (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+  input  logic         tod_clk,
+  input  logic         tod_rst,
+  input  logic         tod_rst_in_core,
+  input  logic         core_rst_in_tod,
+  input  logic [79:0]  tod_time,
+  input  logic         tod_valid,
+  output logic         time_locked,
+  output logic         tod_jump,
+  output logic [383:0] rx_stamp,
+  output logic [383:0] tx_stamp
+);
+
+  localparam logic [31:0] NS_LAST = 32'd999_999_999;
+
+  // ==========================================================================
+  // Time-of-day side
+  // ==========================================================================
+  logic        tod_side_reset;
+  logic        request;
+  logic        ack_in_tod;
+  logic        tod_take;
+  logic [79:0] tod_held;
+
+  assign tod_side_reset = tod_rst | core_rst_in_tod;
+  assign tod_take       = tod_valid & ~request & ~ack_in_tod;
+
+  always_ff @(posedge tod_clk) begin
+    if (tod_side_reset) begin
+      request <= 1'b0;
+    end else if (request & ack_in_tod) begin
+      request <= 1'b0;
+    end else if (tod_take) begin
+      request <= 1'b1;
+    end
+  end
+
+  // Held sample, no reset: it is read only while the request is up
+  always_ff @(posedge tod_clk) begin
+    if (~tod_side_reset & tod_take) begin
+      tod_held <= tod_time;
+    end
+  end
+
+  // ==========================================================================
+  // Handshake synchronizers
+  // ==========================================================================
+  logic core_side_reset;
+  logic request_in_core;
+  logic acknowledge;
+
+  assign core_side_reset = rst | tod_rst_in_core;
+
+  sync_cell u_request_sync (
+    .clk      (clk),
+    .rst      (core_side_reset),
+    .data_in  (request),
+    .data_out (request_in_core)
+  );
+
+  sync_cell u_acknowledge_sync (
+    .clk      (tod_clk),
+    .rst      (tod_side_reset),
+    .data_in  (acknowledge),
+    .data_out (ack_in_tod)
+  );
+
+  // ==========================================================================
+  // Sample capture and latency offset
+  // ==========================================================================
+  logic        capture;
+  logic        sample_valid;
+  logic [47:0] sample_sec;
+  logic [31:0] sample_ns;
+  logic        sample_wrap;
+  logic        adjust_valid;
+  logic [47:0] adjust_sec;
+  logic [31:0] adjust_ns;
+
+  assign capture = request_in_core & ~acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (core_side_reset) begin
+      acknowledge  <= 1'b0;
+      sample_valid <= 1'b0;
+    end else begin
+      acknowledge  <= request_in_core;
+      sample_valid <= capture;
+    end
+  end
+
+  // The held sample is stable while the request is up, so this path is a
+  // crossing with a multicycle budget, not a synchronous transfer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_sec <= 48'd0;
+      sample_ns  <= 32'd0;
+    end else if (capture) begin
+      sample_sec <= tod_held[79:32];
+      sample_ns  <= tod_held[31:0];
+    end
+  end
+
+  // Add 24 ninths, which is 2 ns and 6 ninths. The second wraps only from the
+  // last two nanoseconds, and 10^9 is a multiple of 8, so the wrapped value
+  // is the low three bits plus two.
+  assign sample_wrap = sample_ns >= 32'd999_999_998;
+
+  always_ff @(posedge clk) begin
+    if (core_side_reset) begin
+      adjust_valid <= 1'b0;
+    end else begin
+      adjust_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adjust_sec <= 48'd0;
+      adjust_ns  <= 32'd0;
+    end else if (sample_valid) begin
+      adjust_sec <= sample_sec + {47'd0, sample_wrap};
+      if (sample_wrap) begin
+        adjust_ns <= {29'd0, 3'(sample_ns[2:0] + 3'd2)};
+      end else begin
+        adjust_ns <= sample_ns + 32'd2;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lock and jump
+  // ==========================================================================
+  logic [47:0] time_sec;
+  logic [31:0] time_ns;
+  logic [3:0]  time_ninth;
+  logic [32:0] ns_difference;
+  logic        far;
+  logic        load;
+
+  assign ns_difference = {1'b0, adjust_ns} - {1'b0, time_ns};
+  assign far           = (adjust_sec != time_sec) | ($signed(ns_difference) > 33'sd8) | ($signed(ns_difference) < -33'sd8);
+  assign load          = adjust_valid & (~time_locked | far);
+
+  always_ff @(posedge clk) begin
+    if (core_side_reset) begin
+      time_locked <= 1'b0;
+      tod_jump    <= 1'b0;
+    end else begin
+      tod_jump <= adjust_valid & time_locked & far;
+      if (adjust_valid) begin
+        time_locked <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core time
+  // ==========================================================================
+  logic ns_last;
+
+  assign ns_last = time_ns == NS_LAST;
+
+  // Eight ninths a cycle: the ninth count steps down by one and the
+  // nanosecond up by one, except from 0, which goes to 8 without a carry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_sec   <= 48'd0;
+      time_ns    <= 32'd0;
+      time_ninth <= 4'd0;
+    end else if (load) begin
+      time_sec   <= adjust_sec;
+      time_ns    <= adjust_ns;
+      time_ninth <= 4'd6;
+    end else if (time_ninth == 4'd0) begin
+      time_ninth <= 4'd8;
+    end else begin
+      time_ninth <= time_ninth - 4'd1;
+      if (ns_last) begin
+        time_ns  <= 32'd0;
+        time_sec <= time_sec + 48'd1;
+      end else begin
+        time_ns <= time_ns + 32'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stamp candidates
+  // ==========================================================================
+  // Candidate k holds core time plus k + 1 nanoseconds. The stamps leave two
+  // cycles after this stage, so Rx stamps are 8 ninths and Tx stamps 24
+  // ninths ahead of the time used here, and every rounded stamp falls one to
+  // four nanoseconds ahead of it.
+  logic [31:0] candidate_ns  [4];
+  logic [15:0] candidate_sec [4];
+  logic [1:0]  rx_index [8];
+  logic [1:0]  tx_index [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) begin
+        candidate_ns[k]  <= 32'd0;
+        candidate_sec[k] <= 16'd0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (time_ns >= 32'(1_000_000_000 - k - 1)) begin
+          candidate_ns[k]  <= {29'd0, 3'(time_ns[2:0] + 3'(k + 1))};
+          candidate_sec[k] <= time_sec[15:0] + 16'd1;
+        end else begin
+          candidate_ns[k]  <= time_ns + 32'(k + 1);
+          candidate_sec[k] <= time_sec[15:0];
+        end
+      end
+    end
+  end
+
+  // Lane selects
+  // Rounding to the nearest nanosecond adds four ninths and truncates, so the
+  // nanosecond offset is (ninth + offset + lane + 4) / 9, always at least one.
+  logic [5:0] rx_sum [8];
+  logic [5:0] tx_sum [8];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      rx_sum[p] = {2'd0, time_ninth} + 6'(8 + p + 4);
+      tx_sum[p] = {2'd0, time_ninth} + 6'(24 + p + 4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < 8; p++) begin
+        rx_index[p] <= 2'd0;
+        tx_index[p] <= 2'd0;
+      end
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        rx_index[p] <= 2'(rx_sum[p] >= 6'd18) + 2'(rx_sum[p] >= 6'd27) + 2'(rx_sum[p] >= 6'd36);
+        tx_index[p] <= 2'(tx_sum[p] >= 6'd18) + 2'(tx_sum[p] >= 6'd27) + 2'(tx_sum[p] >= 6'd36);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stamp outputs
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_stamp <= 384'd0;
+      tx_stamp <= 384'd0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        rx_stamp[48*p +: 48] <= {candidate_sec[rx_index[p]], candidate_ns[rx_index[p]]};
+        tx_stamp[48*p +: 48] <= {candidate_sec[tx_index[p]], candidate_ns[tx_index[p]]};
+      end
+    end
+  end
+
+endmodule
