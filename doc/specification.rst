@@ -429,5 +429,30 @@ and saturate. A status register shows the sweep and the time lock.
 11. Size
 ========
 
-The count of instances at the first synthesis, and the choice of NUM_BANKS,
-are recorded here once that run exists.
+The first synthesis (run s1 in the run table) mapped the full design, with
+NUM_BANKS at 4, to 302,249 cells, 30,538 of them flip-flops, before any
+placement buffer. The count by unit is given below.
+
+======================  ========  =========  ===========
+Unit                    Copies    Cells      Flip-flops
+======================  ========  =========  ===========
+event_queue             4         140,184    9,612
+tx_inserter             1         39,224     3,608
+insert_buffer           1         33,330     2,933
+context_bank            4         29,677     3,475
+rx_extractor            1         26,247     5,700
+tx_scheduler            4         10,249     1,484
+timestamp_unit          1         9,657      1,323
+result_path             1         8,007      1,691
+ring_node               1         5,582      692
+wrappers and resets     --        92         32
+======================  ========  =========  ===========
+
+The count is six times the planned 50,000 and twice the specification's
+ceiling of 150,000 synthesized cells. The eight-way write port of each
+event queue (16 entries of 98 bits, each written from any of eight lanes)
+and the 16-entry by 8-lane match of the Tx inserter take most of it.
+Synthesis ran without ABC, which maps each generic gate to one cell, so the
+count also falls with ABC mapping. NUM_BANKS stays at 4 until the queue
+write port and the inserter match are restructured and counted again,
+because NUM_BANKS = 2 halves the queue count but not their lane width.

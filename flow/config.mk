@@ -28,6 +28,7 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 
 export SDC_FILE           = $(FLOW_DIR)/constraints/skinkor_oam.sdc
 export SKINKOR_SDC        = $(SDC_FILE)
+export SKINKOR_SCAN_SDC   = $(FLOW_DIR)/constraints/skinkor_oam_scan.sdc
 
 # ------------------------------------------------------------------------------
 # Macros and corners

@@ -194,4 +194,8 @@ set_false_path -hold -from $reset_ports
 # Scan ports
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] skinkor_oam_scan.sdc]
+# The flow reads one SDC file, so it names the scan-port file here. Sign-off
+# lists both files itself.
+if {[info exists ::env(SKINKOR_SCAN_SDC)]} {
+  source $::env(SKINKOR_SCAN_SDC)
+}

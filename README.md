@@ -21,20 +21,21 @@ specification against the results measured so far.
 | Rx port-to-port latency | at most 6 cycles | not measured (no bench) | none |
 | Tx port-to-port latency | at most 6 cycles | not measured (no bench) | none |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 (from the macros' LEF sizes) | none |
-| Instances | about 50,000 | not measured (RTL incomplete) | none |
+| Instances | about 50,000 (ceiling 150,000) | 302,249 cells, 30,538 flip-flops after mapping | run s1, 13e9114 |
 | Placed setup WNS at SS, func | -45 ps or better | not run | none |
 | Utilization | 53% | not run | none |
 
-What is closed: the block specification, the locked limits, the sign-off
-configuration, the wrappers for SRAMs, clock gates, clock muxes and
-synchronizers, the context bank, the event queue and the Rx extractor, the
-constraints of both modes, the flow scripts through placement, and the
-floorplan check script with its failing case.
+What exists: the block specification, interface and integration documents,
+the review table, the reference model with its cases and tests, the full RTL
+(every unit and the top, lint clean in Verilator, never simulated), a
+testbench with six of its twelve runs (built against the top's ports, never
+run on the RTL), the constraints of both modes, the flow scripts through
+placement, and the floorplan check script with its failing case.
 
-What is open: the Tx scheduler, timestamp unit, insert buffer, Tx inserter,
-result path, ring node and top; the testbench and its figures; mutants;
-synthesis and placement; the review table; the interface and integration
-documents. Every open sign-off item stands in `signoff/pending`.
+What is open: simulation of the RTL, the remaining bench runs and the bench
+figures, mutants, the design's size (six times the plan, see the
+specification's section 11), placement and everything after it. Every open
+sign-off item stands in `signoff/pending`.
 
 ## Tools
 
