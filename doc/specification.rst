@@ -452,7 +452,7 @@ The count is six times the planned 50,000 and twice the specification's
 ceiling of 150,000 synthesized cells. The eight-way write port of each
 event queue (16 entries of 98 bits, each written from any of eight lanes)
 and the 16-entry by 8-lane match of the Tx inserter take most of it.
-Synthesis ran without ABC, which maps each generic gate to one cell, so the
-count also falls with ABC mapping. NUM_BANKS stays at 4 until the queue
+The count is after ABC mapping onto the cell library, so these structures
+must change before the count falls. NUM_BANKS stays at 4 until the queue
 write port and the inserter match are restructured and counted again,
 because NUM_BANKS = 2 halves the queue count but not their lane width.
