@@ -226,7 +226,7 @@ module context_bank #(
 
   assign two_way_wide = {{11{row_a[118]}}, row_a[118:89]} - {d_a[39], d_a};
   assign two_way_high = ~two_way_wide[40] & (two_way_wide[39:23] != 17'd0);
-  assign two_way_low  = two_way_wide[40] & (two_way_wide[39:23] != 17'h1FFFF);
+  assign two_way_low  = two_way_wide[40] & ~((two_way_wide[39:23] == 17'h1FFFF) & (two_way_wide[22:0] != 23'd0));
   assign tag_match    = row_a[127] & (row_a[126:119] == d_tag);
 
   always_comb begin
@@ -316,6 +316,8 @@ module context_bank #(
   logic        below_minimum;
   logic        above_maximum;
   logic [24:0] variation_wide;
+  logic        variation_high;
+  logic        variation_low;
   logic [23:0] variation;
   logic        count_open;
   logic [39:0] sum_next;
@@ -328,6 +330,8 @@ module context_bank #(
   assign below_minimum  = $signed(r_two_way) < $signed(stat_minimum);
   assign above_maximum  = $signed(r_two_way) > $signed(stat_maximum);
   assign variation_wide = {r_two_way[23], r_two_way} - {stat_last[23], stat_last};
+  assign variation_high = ~variation_wide[24] & variation_wide[23];
+  assign variation_low  = variation_wide[24] & ~(variation_wide[23] & (variation_wide[22:0] != 23'd0));
   assign count_open     = stat_count != 16'hFFFF;
   assign sum_next       = stat_sum + {{16{r_two_way[23]}}, r_two_way};
 
@@ -335,8 +339,10 @@ module context_bank #(
     variation = variation_wide[23:0];
     if (stat_count == 16'd0) begin
       variation = 24'd0;
-    end else if (variation_wide[24] != variation_wide[23]) begin
-      variation = variation_wide[24] ? DELAY_MIN : DELAY_MAX;
+    end else if (variation_high) begin
+      variation = DELAY_MAX;
+    end else if (variation_low) begin
+      variation = DELAY_MIN;
     end
   end
 

@@ -16,59 +16,67 @@ module insert_buffer (
   input  logic [3:0]   sched_kind,
   output logic [3:0]   sched_grant,
   output logic [15:0]  ent_ready,
-  output logic [159:0] ent_path,
-  output logic [63:0]  ent_type,
+  output logic [127:0] ent_row,
+  output logic [31:0]  ent_message,
   output logic [767:0] ent_value,
-  output logic [639:0] ent_t2,
   input  logic [15:0]  ent_sent,
-  input  logic [15:0]  ent_t3_valid,
-  input  logic [639:0] ent_t3_minus_t2,
+  input  logic [15:0]  ent_capture,
+  input  logic [15:0]  ent_capture_high,
+  input  logic [39:0]  stamp_low,
   output logic [4:0]   missed_count
 );
 
-  localparam int          NUM_BANKS   = 4;
-  localparam int          ENTRIES     = 16;
-  localparam logic [1:0]  KIND_REPLY  = 2'd2;
-  localparam logic [15:0] AGE_LIMIT   = 16'hFFFF;
-  localparam logic [1:0]  HOLD_CYCLES = 2'd2;
+  localparam int         NUM_BANKS   = 4;
+  localparam int         ENTRIES     = 16;
+  localparam logic [1:0] HOLD_CYCLES = 2'd2;
 
   // ==========================================================================
   // Entry state
   // ==========================================================================
   logic [15:0] valid;
   logic [15:0] second_half;
-  logic [15:0] t3_wait;
-  logic [1:0]  hold_off [ENTRIES];
-  logic [15:0] age [ENTRIES];
+  logic [15:0] reply;
   logic [7:0]  row [ENTRIES];
-  logic [1:0]  kind [ENTRIES];
-  logic [39:0] t1 [ENTRIES];
-  logic [39:0] t2 [ENTRIES];
-  logic [7:0]  tag [ENTRIES];
-  logic [255:0] stale [NUM_BANKS];
-
   logic [15:0] alloc_write;
-  logic [7:0]  alloc_row [NUM_BANKS];
-  logic [1:0]  alloc_kind [NUM_BANKS];
   logic [15:0] completes;
   logic [15:0] expires;
-  logic [15:0] t3_store;
-  logic [3:0]  bank_clk;
+  logic [15:0] now;
+  logic        low_at_end;
+
+  logic [7:0]  alloc_row   [NUM_BANKS];
+  logic [3:0]  alloc_reply;
+  logic [3:0]  alloc_one_way;
+
+  assign low_at_end = stamp_low[31:0] == 32'd999_999_999;
+
+  // Grant time base
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= 16'd0;
+    end else begin
+      now <= now + 16'd1;
+    end
+  end
 
   // ==========================================================================
   // Allocation per bank
   // ==========================================================================
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    logic [7:0] reply_row;
-    logic [7:0] request_row;
-    logic [3:0] bank_valid;
-    logic [3:0] reply_match;
-    logic [3:0] request_match;
-    logic [3:0] reply_allowed;
-    logic [3:0] request_allowed;
-    logic [3:0] reply_pick;
-    logic [3:0] request_pick;
+    logic [7:0]   reply_row;
+    logic [7:0]   request_row;
+    logic [3:0]   bank_valid;
+    logic [3:0]   reply_match;
+    logic [3:0]   request_match;
+    logic [3:0]   reply_allowed;
+    logic [3:0]   request_allowed;
+    logic [3:0]   reply_pick;
+    logic [3:0]   request_pick;
     logic [255:0] marks;
+    logic         marks_clk;
+    logic         mark_set;
+    logic [7:0]   mark_set_row;
+    logic         mark_clear;
+    logic [7:0]   mark_clear_row;
 
     assign reply_row   = bank_row[8*b +: 8];
     assign request_row = sched_row[8*b +: 8];
@@ -80,8 +88,8 @@ module insert_buffer (
     end
 
     // Stale paths may take only the last entry
-    assign reply_allowed   = stale[b][reply_row] ? {~bank_valid[3], 3'b000} : ~bank_valid;
-    assign request_allowed = stale[b][request_row] ? {~bank_valid[3], 3'b000} : ~bank_valid;
+    assign reply_allowed   = marks[reply_row] ? {~bank_valid[3], 3'b000} : ~bank_valid;
+    assign request_allowed = marks[request_row] ? {~bank_valid[3], 3'b000} : ~bank_valid;
 
     // Lowest allowed entry
     assign reply_pick   = reply_allowed & ~(reply_allowed - 4'd1);
@@ -93,29 +101,43 @@ module insert_buffer (
 
     assign alloc_write[4*b +: 4] = ({4{bank_grant[b]}} & reply_pick) | ({4{sched_grant[b]}} & request_pick);
     assign alloc_row[b]          = bank_grant[b] ? reply_row : request_row;
-    assign alloc_kind[b]         = bank_grant[b] ? KIND_REPLY : {1'b0, sched_kind[b]};
-
-    assign stale[b] = marks;
-
-    // Storage clock
-    clock_gate u_storage_gate (
-      .clk         (clk),
-      .enable      ((|alloc_write[4*b +: 4]) | (|t3_store[4*b +: 4]) | (|completes[4*b +: 4]) | (|expires[4*b +: 4]) | rst),
-      .test_enable (test_enable),
-      .gated_clk   (bank_clk[b])
-    );
+    assign alloc_reply[b]        = bank_grant[b];
+    assign alloc_one_way[b]      = sched_kind[b];
 
     // Stale marks
-    always_ff @(posedge bank_clk[b]) begin
+    // Grants of one bank fall in different cycles, so at most one of its
+    // entries expires in a cycle. A stale path holds only entry 3, so only
+    // that entry's completion can clear a set mark.
+    always_comb begin
+      mark_set     = 1'b0;
+      mark_set_row = row[4*b];
+      for (int s = 0; s < 4; s++) begin
+        if (expires[4*b+s]) begin
+          mark_set     = 1'b1;
+          mark_set_row = row[4*b+s];
+        end
+      end
+    end
+
+    assign mark_clear     = completes[4*b+3];
+    assign mark_clear_row = row[4*b+3];
+
+    clock_gate u_marks_gate (
+      .clk         (clk),
+      .enable      (mark_set | mark_clear | rst),
+      .test_enable (test_enable),
+      .gated_clk   (marks_clk)
+    );
+
+    always_ff @(posedge marks_clk) begin
       if (rst) begin
         marks <= '0;
       end else begin
-        for (int s = 0; s < 4; s++) begin
-          if (expires[4*b+s]) begin
-            marks[row[4*b+s]] <= 1'b1;
-          end
-          if (completes[4*b+s]) begin
-            marks[row[4*b+s]] <= 1'b0;
+        for (int i = 0; i < 256; i++) begin
+          if (mark_set && mark_set_row == 8'(i)) begin
+            marks[i] <= 1'b1;
+          end else if (mark_clear && mark_clear_row == 8'(i)) begin
+            marks[i] <= 1'b0;
           end
         end
       end
@@ -126,88 +148,110 @@ module insert_buffer (
   // Entries
   // ==========================================================================
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    localparam int          BANK    = e / 4;
-    localparam logic [1:0]  BANK_ID = BANK[1:0];
-    logic        is_request;
-    logic [7:0]  entry_row;
-    logic [1:0]  entry_kind;
-    logic [39:0] entry_t1;
-    logic [39:0] entry_t2;
-    logic [7:0]  entry_tag;
+    localparam int BANK = e / 4;
 
-    assign is_request   = kind[e] != KIND_REPLY;
-    assign completes[e] = valid[e] & ent_sent[e] & (is_request | second_half[e]);
-    assign expires[e]   = valid[e] & ~completes[e] & (age[e] == AGE_LIMIT);
-    assign t3_store[e]  = ent_t3_valid[e] & t3_wait[e];
+    logic [1:0]  hold_off;
+    logic        capture;
+    logic        payload_clk;
+    logic        first_clk;
+    logic [15:0] grant_time;
+    logic [7:0]  entry_row;
+    logic        entry_reply;
+    logic        entry_one_way;
+    logic [7:0]  entry_tag;
+    logic [39:0] entry_first;
+    logic [39:0] entry_t2;
+    logic        rolled;
+    logic        near;
+    logic [7:0]  seconds;
+    logic [32:0] nanoseconds;
+    logic [39:0] difference;
+
+    assign completes[e] = valid[e] & ent_sent[e] & (~reply[e] | second_half[e]);
+    assign expires[e]   = valid[e] & ~completes[e] & (now == grant_time);
+    assign capture      = ent_capture[e] & second_half[e] & ~alloc_write[e];
 
     // Control
     always_ff @(posedge clk) begin
       if (rst) begin
         valid[e]       <= 1'b0;
         second_half[e] <= 1'b0;
-        t3_wait[e]     <= 1'b0;
-        hold_off[e]    <= 2'd0;
-        age[e]         <= 16'd0;
+        hold_off       <= 2'd0;
       end else if (alloc_write[e]) begin
         valid[e]       <= 1'b1;
         second_half[e] <= 1'b0;
-        t3_wait[e]     <= 1'b0;
-        hold_off[e]    <= 2'd0;
-        age[e]         <= 16'd0;
+        hold_off       <= 2'd0;
       end else begin
-        if (valid[e]) begin
-          age[e] <= age[e] + 16'd1;
+        if (completes[e] | expires[e]) begin
+          valid[e] <= 1'b0;
         end
-
         if (ent_sent[e]) begin
           second_half[e] <= 1'b1;
-          hold_off[e]    <= HOLD_CYCLES;
-        end else if (hold_off[e] != 2'd0) begin
-          hold_off[e] <= hold_off[e] - 2'd1;
-        end
-
-        if (completes[e] | expires[e]) begin
-          valid[e]   <= 1'b0;
-          t3_wait[e] <= 1'b0;
-        end else if (ent_sent[e] & ~is_request & ~second_half[e]) begin
-          t3_wait[e] <= 1'b1;
-        end else if (ent_t3_valid[e]) begin
-          t3_wait[e] <= 1'b0;
+          hold_off       <= HOLD_CYCLES;
+        end else if (hold_off != 2'd0) begin
+          hold_off <= hold_off - 2'd1;
         end
       end
     end
+
+    // Raw T3 - T2
+    // The stamps of one word span less than a nanosecond, so the lane that
+    // sent DMR-1 carries lane 0's stamp or one nanosecond more. The
+    // difference is taken from lane 0's stamp and kept raw, with the extra
+    // nanosecond, the seconds difference and its class, and the inserter
+    // completes it when DMR-2 is built. A stamp one nanosecond past lane 0's
+    // last nanosecond of a second moves the class window down by one second.
+    assign rolled      = ent_capture_high[e] & low_at_end;
+    assign seconds     = stamp_low[39:32] - entry_t2[39:32];
+    assign nanoseconds = {1'b0, stamp_low[31:0]} - {1'b0, entry_t2[31:0]};
+    assign near        = rolled ? (seconds == 8'hFE) | (seconds == 8'hFF) | (seconds == 8'h00)
+                                : (seconds == 8'hFF) | (seconds == 8'h00) | (seconds == 8'h01);
+
+    assign difference[39:38] = 2'd0;
+    assign difference[37]    = ent_capture_high[e];
+    assign difference[36]    = seconds[7];
+    assign difference[35]    = ~near;
+    assign difference[34:33] = seconds[1:0];
+    assign difference[32:0]  = nanoseconds;
 
     // Payload
-    always_ff @(posedge bank_clk[BANK]) begin
-      if (rst) begin
-        entry_row  <= 8'd0;
-        entry_kind <= 2'd0;
-        entry_t1   <= 40'd0;
-        entry_t2   <= 40'd0;
-        entry_tag  <= 8'd0;
-      end else if (alloc_write[e]) begin
-        entry_row  <= alloc_row[BANK];
-        entry_kind <= alloc_kind[BANK];
-        entry_t1   <= bank_t1[40*BANK +: 40];
-        entry_t2   <= bank_t2[40*BANK +: 40];
-        entry_tag  <= bank_tag[8*BANK +: 8];
-      end else if (t3_store[e]) begin
-        entry_t2 <= ent_t3_minus_t2[40*e +: 40];
-      end
+    // Payload flops take no reset, because nothing reads them while the
+    // entry is free.
+    clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (alloc_write[e]),
+      .test_enable (test_enable),
+      .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      grant_time    <= now;
+      entry_row     <= alloc_row[BANK];
+      entry_reply   <= alloc_reply[BANK];
+      entry_one_way <= alloc_one_way[BANK];
+      entry_tag     <= bank_tag[8*BANK +: 8];
+      entry_t2      <= bank_t2[40*BANK +: 40];
     end
 
-    assign row[e]  = entry_row;
-    assign kind[e] = entry_kind;
-    assign t1[e]   = entry_t1;
-    assign t2[e]   = entry_t2;
-    assign tag[e]  = entry_tag;
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (alloc_write[e] | capture),
+      .test_enable (test_enable),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      entry_first <= alloc_write[e] ? bank_t1[40*BANK +: 40] : difference;
+    end
+
+    assign row[e]   = entry_row;
+    assign reply[e] = entry_reply;
 
     // Outputs to the inserter
-    assign ent_ready[e]          = valid[e] & (hold_off[e] == 2'd0) & ~t3_wait[e];
-    assign ent_path[10*e +: 10]  = {row[e], BANK_ID};
-    assign ent_type[4*e +: 4]    = (kind[e] == KIND_REPLY) ? (second_half[e] ? 4'd4 : 4'd3) : (kind[e][0] ? 4'd1 : 4'd2);
-    assign ent_value[48*e +: 48] = {tag[e], second_half[e] ? t2[e] : t1[e]};
-    assign ent_t2[40*e +: 40]    = t2[e];
+    assign ent_ready[e]          = valid[e] & (hold_off == 2'd0);
+    assign ent_row[8*e +: 8]     = entry_row;
+    assign ent_message[2*e +: 2] = entry_reply ? {1'b1, second_half[e]} : {1'b0, ~entry_one_way};
+    assign ent_value[48*e +: 48] = {entry_tag, entry_first};
   end
 
   // ==========================================================================

@@ -71,16 +71,25 @@ module result_path (
   // ==========================================================================
   // Round-robin merge
   // ==========================================================================
+  // The merge stops while the FIFO has no room beside the record in the merge
+  // register, so records wait in their bank queues and are dropped there.
+  // While the half side is in reset it runs on and drops at the FIFO.
   logic [1:0] turn;
   logic [1:0] grant_bank;
   logic       grant_valid;
+  logic       merge_valid;
+  logic       merge_room;
+  logic       write_side_reset;
+  logic [4:0] fill;
+
+  assign merge_room = write_side_reset | ((fill != 5'(DEPTH)) & ~((fill == 5'(DEPTH - 1)) & merge_valid));
 
   always_comb begin
     grant_valid = 1'b0;
     grant_bank  = turn;
     for (int i = NUM_BANKS - 1; i >= 0; i--) begin
       if (queue_ready[turn + 2'(i)]) begin
-        grant_valid = 1'b1;
+        grant_valid = merge_room;
         grant_bank  = turn + 2'(i);
       end
     end
@@ -91,7 +100,6 @@ module result_path (
     queue_pop[grant_bank] = grant_valid;
   end
 
-  logic        merge_valid;
   logic [63:0] merge_data;
 
   always_ff @(posedge clk) begin
@@ -119,7 +127,6 @@ module result_path (
   // its own reset, so both pointers are zero together whichever reset
   // synchronizer acts first. The copies take only their own side's resets,
   // which keeps the two from holding each other.
-  logic write_side_reset;
   logic read_side_reset;
   logic write_reset_flag;
   logic read_reset_flag;
@@ -142,15 +149,12 @@ module result_path (
   // half_clk comes from the same PLL and both directions are timed paths.
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
-  logic [4:0] fill;
-  logic       fifo_full;
   logic       fifo_write;
   logic       fifo_drop;
 
   assign fill       = write_pointer - read_pointer;
-  assign fifo_full  = (fill == 5'(DEPTH));
-  assign fifo_write = merge_valid & ~fifo_full & ~write_side_reset;
-  assign fifo_drop  = merge_valid & (fifo_full | write_side_reset);
+  assign fifo_write = merge_valid & ~write_side_reset;
+  assign fifo_drop  = merge_valid & write_side_reset;
 
   always_ff @(posedge clk) begin
     if (write_side_reset) begin
@@ -227,7 +231,9 @@ module result_path (
     end
   end
 
-  // No transfer while either side is in reset
-  assign result_valid = output_valid & ~read_side_reset;
+  // No transfer while either side is in reset. The core side's own flag is
+  // left out, because a core_clk launch in mid half_clk cycle would leave one
+  // core cycle to the port. It clears output_valid at the next edge instead.
+  assign result_valid = output_valid & ~half_rst & ~core_rst_in_half;
 
 endmodule

@@ -55,9 +55,12 @@ module ring_node (
   // ==========================================================================
   // Ring input decode
   // ==========================================================================
+  // Every word that is not a response is a request, so an unknown operation
+  // for this node is answered with an error.
   logic [7:0]  in_hop;
   logic [3:0]  in_op;
   logic        in_request;
+  logic        in_response;
   logic        in_local;
   logic        in_through;
   logic [63:0] through_word;
@@ -65,9 +68,10 @@ module ring_node (
   assign in_hop       = ring_in_data[63:56];
   assign in_op        = ring_in_data[55:52];
   assign in_request   = (in_op == OP_READ) | (in_op == OP_WRITE);
-  assign in_local     = ring_in_valid & in_request & (in_hop == 8'd0);
+  assign in_response  = (in_op == OP_READ_RESPONSE) | (in_op == OP_WRITE_RESPONSE) | (in_op == OP_ERROR);
+  assign in_local     = ring_in_valid & ~in_response & (in_hop == 8'd0);
   assign in_through   = ring_in_valid & ~in_local;
-  assign through_word = in_request ? {in_hop - 8'd1, ring_in_data[55:0]} : ring_in_data;
+  assign through_word = in_response ? ring_in_data : {in_hop - 8'd1, ring_in_data[55:0]};
 
   // ==========================================================================
   // Held request
@@ -114,11 +118,11 @@ module ring_node (
   // ==========================================================================
   // A new request is raised only once the acknowledge of the last one has
   // fallen, so a late acknowledge is never taken for the new request.
-  logic direct_access;
+  // Requests answered in this domain set their response with the capture,
+  // so only core accesses reach the raise.
   logic raise_request;
 
-  assign direct_access = (held_address == ADDRESS_RING_OVERLAPS);
-  assign raise_request = held_valid & ~response_pending & ~request & ~acknowledge_synced & ~direct_access;
+  assign raise_request = held_valid & ~response_pending & ~request & ~acknowledge_synced;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -136,7 +140,7 @@ module ring_node (
       end
 
       // Response selection
-      if (accept & core_rst_in_ring) begin
+      if (accept & (core_rst_in_ring | ~in_request)) begin
         response_pending <= 1'b1;
         response_word    <= {8'd0, OP_ERROR, ring_in_data[51:32], 32'd0};
       end else if (accept & (ring_in_data[51:32] == ADDRESS_RING_OVERLAPS)) begin
@@ -287,13 +291,30 @@ module ring_node (
   logic [4:0] increment [COUNTERS];
   logic [2:0] mismatch_total;
   logic [2:0] negative_total;
+  logic [3:0] drop_total;
+  logic [3:0] received_delayed [2];
 
   always_comb begin
     mismatch_total = 3'd0;
     negative_total = 3'd0;
+    drop_total     = 4'd0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       mismatch_total = mismatch_total + {2'd0, tag_mismatch[b]};
       negative_total = negative_total + {2'd0, negative_delay[b]};
+      drop_total     = drop_total + event_drop_count[4*b +: 4];
+    end
+  end
+
+  // The queues report a cycle's drops two cycles after the extractor counts
+  // its events, so the event count is delayed to meet them and only the
+  // events written to a queue are counted.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      received_delayed[0] <= 4'd0;
+      received_delayed[1] <= 4'd0;
+    end else begin
+      received_delayed[0] <= received_count;
+      received_delayed[1] <= received_delayed[0];
     end
   end
 
@@ -312,7 +333,7 @@ module ring_node (
       increment[7]  <= {2'd0, negative_total};
       increment[8]  <= {4'd0, tod_jump};
       increment[9]  <= 5'd0;
-      increment[10] <= {1'b0, received_count};
+      increment[10] <= {1'b0, received_delayed[1] - drop_total};
       increment[11] <= {1'b0, sent_count};
     end
   end

@@ -15,7 +15,6 @@ module rx_extractor (
   output logic [7:0]   ev_valid,
   output logic [15:0]  ev_kind,
   output logic [79:0]  ev_path,
-  output logic [63:0]  ev_tag,
   output logic [319:0] ev_a,
   output logic [319:0] ev_b,
   output logic [3:0]   received_count
@@ -87,212 +86,136 @@ module rx_extractor (
   end
 
   // ==========================================================================
-  // Event capture
+  // Raw differences
   // ==========================================================================
-  logic [LANES-1:0] capture_valid;
-  logic [1:0]       capture_kind  [LANES];
-  logic [9:0]       capture_path  [LANES];
-  logic [47:0]      capture_value [LANES];
-  logic [39:0]      capture_stamp [LANES];
+  // 1DM and DMR-1 keep the local stamp minus value[39:0], that is
+  // {seconds[7:0], nanoseconds} of the stamp minus the echoed T1, with the
+  // seconds difference reduced to a class. DMM keeps {T2, T1}, and DMR-2
+  // keeps {tag, T3 - T2}.
+  logic [1:0]         in_kind   [LANES];
+  logic [LANES-1:0]   in_is_difference;
+  logic [7:0]         in_seconds[LANES];
+  logic signed [32:0] in_ns     [LANES];
+  logic [79:0]        in_payload[LANES];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      capture_valid <= '0;
-    end else begin
-      capture_valid <= is_event;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < LANES; p++) begin
-      if (is_event[p]) begin
-        capture_kind[p]  <= in_block[66*p+10 +: 2] - 2'd1;
-        capture_path[p]  <= in_path[10*p +: 10];
-        capture_value[p] <= in_block[66*p+18 +: 48];
-        capture_stamp[p] <= rx_stamp[48*p +: 40];
+      in_kind[p]          = in_block[66*p+10 +: 2] - 2'd1;
+      in_is_difference[p] = (in_kind[p] == KIND_ONE_WAY) | (in_kind[p] == KIND_DMR1);
+      in_seconds[p]       = rx_stamp[48*p+32 +: 8] - in_block[66*p+50 +: 8];
+      in_ns[p]            = {1'b0, rx_stamp[48*p +: 32]} - {1'b0, in_block[66*p+18 +: 32]};
+
+      in_payload[p][79:72] = (in_kind[p] == KIND_DMM) ? rx_stamp[48*p+32 +: 8] : in_block[66*p+58 +: 8];
+      in_payload[p][71:40] = rx_stamp[48*p +: 32];
+      in_payload[p][39:0]  = in_block[66*p+18 +: 40];
+      if (in_is_difference[p]) begin
+        in_payload[p][39:36] = 4'd0;
+        in_payload[p][35]    = in_seconds[p][7];
+        in_payload[p][34]    = (in_seconds[p] != 8'h00) & (in_seconds[p] != 8'h01) & (in_seconds[p] != 8'hFF);
+        in_payload[p][33]    = in_seconds[p] == 8'h01;
+        in_payload[p][32:0]  = in_ns[p];
       end
     end
   end
 
-  // ==========================================================================
-  // Raw differences
-  // ==========================================================================
-  // Both 1DM and DMR-1 take the stamp minus value[39:0], that is
-  // {seconds[7:0], nanoseconds} of the local stamp minus the echoed T1.
-  logic [LANES-1:0]  raw_valid;
-  logic [1:0]        raw_kind         [LANES];
-  logic [9:0]        raw_path         [LANES];
-  logic [47:0]       raw_value        [LANES];
-  logic [39:0]       raw_stamp        [LANES];
-  logic signed [7:0] raw_second_delta [LANES];
-  logic signed [32:0] raw_ns_delta    [LANES];
+  logic [LANES-1:0] raw_valid;
+  logic [1:0]       raw_kind    [LANES];
+  logic [9:0]       raw_path    [LANES];
+  logic [79:0]      raw_payload [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       raw_valid <= '0;
     end else begin
-      raw_valid <= capture_valid;
+      raw_valid <= is_event;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < LANES; p++) begin
-      if (capture_valid[p]) begin
-        raw_kind[p]         <= capture_kind[p];
-        raw_path[p]         <= capture_path[p];
-        raw_value[p]        <= capture_value[p];
-        raw_stamp[p]        <= capture_stamp[p];
-        raw_second_delta[p] <= capture_stamp[p][39:32] - capture_value[p][39:32];
-        raw_ns_delta[p]     <= {1'b0, capture_stamp[p][31:0]} - {1'b0, capture_value[p][31:0]};
+      raw_kind[p]    <= in_kind[p];
+      raw_path[p]    <= in_path[10*p +: 10];
+      raw_payload[p] <= in_payload[p];
+    end
+  end
+
+  // Events written to a queue are counted two cycles after this count, in
+  // the cycle in which the queues report their drops of the same word.
+  assign received_count = 4'($countones(is_event));
+
+  // ==========================================================================
+  // Seconds correction and saturation
+  // ==========================================================================
+  // The event leaves without a register, because every queue entry takes
+  // it straight from here.
+  for (genvar p = 0; p < LANES; p++) begin : g_lane
+    logic               negative;
+    logic               far;
+    logic               plus;
+    logic               minus;
+    logic signed [33:0] correction;
+    logic signed [33:0] delta;
+    logic               one_way_saturated;
+    logic [23:0]        one_way_delay;
+    logic [29:0]        dmr1_delay;
+
+    assign negative = raw_payload[p][35];
+    assign far      = raw_payload[p][34];
+    assign plus     = raw_payload[p][33];
+    assign minus    = ~far & negative;
+
+    always_comb begin
+      correction = 34'sd0;
+      if (plus) begin
+        correction = NS_PER_SECOND;
+      end else if (minus) begin
+        correction = -NS_PER_SECOND;
       end
     end
-  end
 
-  // ==========================================================================
-  // Seconds correction
-  // ==========================================================================
-  logic signed [33:0] correction   [LANES];
-  logic [LANES-1:0]   second_near;
+    assign delta = {raw_payload[p][32], raw_payload[p][32:0]} + correction;
 
-  always_comb begin
-    for (int p = 0; p < LANES; p++) begin
-      second_near[p] = 1'b1;
-      correction[p]  = 34'sd0;
-      if (raw_second_delta[p] == 8'sd1) begin
-        correction[p] = NS_PER_SECOND;
-      end else if (raw_second_delta[p] == -8'sd1) begin
-        correction[p] = -NS_PER_SECOND;
-      end else if (raw_second_delta[p] != 8'sd0) begin
-        second_near[p] = 1'b0;
-      end
-    end
-  end
-
-  logic [LANES-1:0]   exact_valid;
-  logic [1:0]         exact_kind     [LANES];
-  logic [9:0]         exact_path     [LANES];
-  logic [47:0]        exact_value    [LANES];
-  logic [39:0]        exact_stamp    [LANES];
-  logic [LANES-1:0]   exact_near;
-  logic [LANES-1:0]   exact_negative;
-  logic signed [33:0] exact_delta    [LANES];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      exact_valid <= '0;
-    end else begin
-      exact_valid <= raw_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < LANES; p++) begin
-      if (raw_valid[p]) begin
-        exact_kind[p]     <= raw_kind[p];
-        exact_path[p]     <= raw_path[p];
-        exact_value[p]    <= raw_value[p];
-        exact_stamp[p]    <= raw_stamp[p];
-        exact_near[p]     <= second_near[p];
-        exact_negative[p] <= raw_second_delta[p][7];
-        exact_delta[p]    <= {raw_ns_delta[p][32], raw_ns_delta[p]} + correction[p];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Saturation and event word
-  // ==========================================================================
-  logic [LANES-1:0] one_way_saturated;
-  logic [23:0]      one_way_delay [LANES];
-  logic [29:0]      dmr1_delay    [LANES];
-  logic [39:0]      event_a       [LANES];
-  logic [39:0]      event_b       [LANES];
-  logic [7:0]       event_tag     [LANES];
-
-  always_comb begin
-    for (int p = 0; p < LANES; p++) begin
-
-      // 1DM, 24 bits with flag
-      if (!exact_near[p]) begin
-        one_way_saturated[p] = 1'b1;
-        one_way_delay[p]     = exact_negative[p] ? -ONE_WAY_LIMIT[23:0] : ONE_WAY_LIMIT[23:0];
-      end else if (exact_delta[p] > ONE_WAY_LIMIT) begin
-        one_way_saturated[p] = 1'b1;
-        one_way_delay[p]     = ONE_WAY_LIMIT[23:0];
-      end else if (exact_delta[p] < -ONE_WAY_LIMIT) begin
-        one_way_saturated[p] = 1'b1;
-        one_way_delay[p]     = -ONE_WAY_LIMIT[23:0];
+    // 1DM, 24 bits with flag
+    always_comb begin
+      one_way_saturated = 1'b1;
+      if (far) begin
+        one_way_delay = negative ? -ONE_WAY_LIMIT[23:0] : ONE_WAY_LIMIT[23:0];
+      end else if (delta > ONE_WAY_LIMIT) begin
+        one_way_delay = ONE_WAY_LIMIT[23:0];
+      end else if (delta < -ONE_WAY_LIMIT) begin
+        one_way_delay = -ONE_WAY_LIMIT[23:0];
       end else begin
-        one_way_saturated[p] = 1'b0;
-        one_way_delay[p]     = exact_delta[p][23:0];
+        one_way_saturated = 1'b0;
+        one_way_delay     = delta[23:0];
       end
+    end
 
-      // DMR-1, 30 bits
-      if (!exact_near[p]) begin
-        dmr1_delay[p] = exact_negative[p] ? -DMR1_LIMIT[29:0] : DMR1_LIMIT[29:0];
-      end else if (exact_delta[p] > DMR1_LIMIT) begin
-        dmr1_delay[p] = DMR1_LIMIT[29:0];
-      end else if (exact_delta[p] < -DMR1_LIMIT) begin
-        dmr1_delay[p] = -DMR1_LIMIT[29:0];
+    // DMR-1, 30 bits
+    always_comb begin
+      if (far) begin
+        dmr1_delay = negative ? -DMR1_LIMIT[29:0] : DMR1_LIMIT[29:0];
+      end else if (delta > DMR1_LIMIT) begin
+        dmr1_delay = DMR1_LIMIT[29:0];
+      end else if (delta < -DMR1_LIMIT) begin
+        dmr1_delay = -DMR1_LIMIT[29:0];
       end else begin
-        dmr1_delay[p] = exact_delta[p][29:0];
+        dmr1_delay = delta[29:0];
       end
+    end
 
-      // Fields by kind
-      case (exact_kind[p])
-        KIND_ONE_WAY: begin
-          event_a[p]   = {15'd0, one_way_saturated[p], one_way_delay[p]};
-          event_b[p]   = 40'd0;
-          event_tag[p] = 8'd0;
-        end
-        KIND_DMM: begin
-          event_a[p]   = exact_value[p][39:0];
-          event_b[p]   = exact_stamp[p];
-          event_tag[p] = 8'd0;
-        end
-        KIND_DMR1: begin
-          event_a[p]   = {10'd0, dmr1_delay[p]};
-          event_b[p]   = 40'd0;
-          event_tag[p] = exact_value[p][47:40];
-        end
-        default: begin
-          event_a[p]   = exact_value[p][39:0];
-          event_b[p]   = 40'd0;
-          event_tag[p] = exact_value[p][47:40];
-        end
+    // Fields by kind
+    always_comb begin
+      case (raw_kind[p])
+        KIND_ONE_WAY: ev_a[40*p +: 40] = {15'd0, one_way_saturated, one_way_delay};
+        KIND_DMR1:    ev_a[40*p +: 40] = {10'd0, dmr1_delay};
+        default:      ev_a[40*p +: 40] = raw_payload[p][39:0];
       endcase
     end
-  end
 
-  logic [3:0] exact_count;
-
-  always_comb begin
-    exact_count = 4'd0;
-    for (int p = 0; p < LANES; p++) begin
-      exact_count = exact_count + {3'd0, exact_valid[p]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ev_valid       <= '0;
-      received_count <= 4'd0;
-    end else begin
-      ev_valid       <= exact_valid;
-      received_count <= exact_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < LANES; p++) begin
-      if (exact_valid[p]) begin
-        ev_kind[2*p +: 2]  <= exact_kind[p];
-        ev_path[10*p +: 10] <= exact_path[p];
-        ev_tag[8*p +: 8]   <= event_tag[p];
-        ev_a[40*p +: 40]   <= event_a[p];
-        ev_b[40*p +: 40]   <= event_b[p];
-      end
-    end
+    assign ev_valid[p]         = raw_valid[p];
+    assign ev_kind[2*p +: 2]   = raw_kind[p];
+    assign ev_path[10*p +: 10] = raw_path[p];
+    assign ev_b[40*p +: 40]    = raw_payload[p][79:40];
   end
 
 endmodule

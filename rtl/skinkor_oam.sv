@@ -122,7 +122,6 @@ module skinkor_oam #(
   logic [7:0]   ev_valid;
   logic [15:0]  ev_kind;
   logic [79:0]  ev_path;
-  logic [63:0]  ev_tag;
   logic [319:0] ev_a;
   logic [319:0] ev_b;
   logic [3:0]   received_count;
@@ -141,7 +140,6 @@ module skinkor_oam #(
     .ev_valid       (ev_valid),
     .ev_kind        (ev_kind),
     .ev_path        (ev_path),
-    .ev_tag         (ev_tag),
     .ev_a           (ev_a),
     .ev_b           (ev_b),
     .received_count (received_count)
@@ -199,7 +197,6 @@ module skinkor_oam #(
       .ev_valid    (ev_valid),
       .ev_kind     (ev_kind),
       .ev_path     (ev_path),
-      .ev_tag      (ev_tag),
       .ev_a        (ev_a),
       .ev_b        (ev_b),
       .q_valid     (q_valid),
@@ -275,61 +272,59 @@ module skinkor_oam #(
   // Tx insertion
   // ==========================================================================
   logic [15:0]  ent_ready;
-  logic [159:0] ent_path;
-  logic [63:0]  ent_type;
+  logic [127:0] ent_row;
+  logic [31:0]  ent_message;
   logic [767:0] ent_value;
-  logic [639:0] ent_t2;
   logic [15:0]  ent_sent;
-  logic [15:0]  ent_t3_valid;
-  logic [639:0] ent_t3_minus_t2;
+  logic [15:0]  ent_capture;
+  logic [15:0]  ent_capture_high;
   logic [4:0]   missed_count;
   logic [3:0]   sent_count;
 
   insert_buffer u_insert_buffer (
-    .clk             (core_root),
-    .rst             (core_rst),
-    .test_enable     (scan_en),
-    .bank_req        (alloc_req),
-    .bank_row        (alloc_row),
-    .bank_t1         (alloc_t1),
-    .bank_t2         (alloc_t2),
-    .bank_tag        (alloc_tag),
-    .bank_grant      (alloc_grant),
-    .sched_req       (sched_req),
-    .sched_row       (sched_row),
-    .sched_kind      (sched_kind),
-    .sched_grant     (sched_grant),
-    .ent_ready       (ent_ready),
-    .ent_path        (ent_path),
-    .ent_type        (ent_type),
-    .ent_value       (ent_value),
-    .ent_t2          (ent_t2),
-    .ent_sent        (ent_sent),
-    .ent_t3_valid    (ent_t3_valid),
-    .ent_t3_minus_t2 (ent_t3_minus_t2),
-    .missed_count    (missed_count)
+    .clk              (core_root),
+    .rst              (core_rst),
+    .test_enable      (scan_en),
+    .bank_req         (alloc_req),
+    .bank_row         (alloc_row),
+    .bank_t1          (alloc_t1),
+    .bank_t2          (alloc_t2),
+    .bank_tag         (alloc_tag),
+    .bank_grant       (alloc_grant),
+    .sched_req        (sched_req),
+    .sched_row        (sched_row),
+    .sched_kind       (sched_kind),
+    .sched_grant      (sched_grant),
+    .ent_ready        (ent_ready),
+    .ent_row          (ent_row),
+    .ent_message      (ent_message),
+    .ent_value        (ent_value),
+    .ent_sent         (ent_sent),
+    .ent_capture      (ent_capture),
+    .ent_capture_high (ent_capture_high),
+    .stamp_low        (tx_stamp[39:0]),
+    .missed_count     (missed_count)
   );
 
   tx_inserter u_tx_inserter (
-    .clk             (core_root),
-    .rst             (core_rst),
-    .tx_in_block     (tx_in_block),
-    .tx_in_path      (tx_in_path),
-    .tx_in_valid     (tx_in_valid),
-    .tx_out_block    (tx_out_block),
-    .tx_out_path     (tx_out_path),
-    .tx_out_valid    (tx_out_valid),
-    .tx_stamp        (tx_stamp),
-    .tx_enable       (engine_enable),
-    .ent_ready       (ent_ready),
-    .ent_path        (ent_path),
-    .ent_type        (ent_type),
-    .ent_value       (ent_value),
-    .ent_t2          (ent_t2),
-    .ent_sent        (ent_sent),
-    .ent_t3_valid    (ent_t3_valid),
-    .ent_t3_minus_t2 (ent_t3_minus_t2),
-    .sent_count      (sent_count)
+    .clk              (core_root),
+    .rst              (core_rst),
+    .tx_in_block      (tx_in_block),
+    .tx_in_path       (tx_in_path),
+    .tx_in_valid      (tx_in_valid),
+    .tx_out_block     (tx_out_block),
+    .tx_out_path      (tx_out_path),
+    .tx_out_valid     (tx_out_valid),
+    .tx_stamp         (tx_stamp),
+    .tx_enable        (engine_enable),
+    .ent_ready        (ent_ready),
+    .ent_row          (ent_row),
+    .ent_message      (ent_message),
+    .ent_value        (ent_value),
+    .ent_sent         (ent_sent),
+    .ent_capture      (ent_capture),
+    .ent_capture_high (ent_capture_high),
+    .sent_count       (sent_count)
   );
 
   // ==========================================================================

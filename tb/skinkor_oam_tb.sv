@@ -1,7 +1,8 @@
 // ============================================================================
 // skinkor_oam_tb.sv  Self-checking top-level testbench
 // ============================================================================
-`timescale 1ns/1ps
+// Half a core period is 444.45 ps, so the precision must reach femtoseconds
+`timescale 1ns/1fs
 
 module skinkor_oam_tb;
 
@@ -61,9 +62,12 @@ module skinkor_oam_tb;
   // Constants
   // ==========================================================================
   localparam logic [65:0] IDLE_BLOCK   = {56'h0, 8'h1E, 2'b10};
+  localparam logic [65:0] DATA_BLOCK   = {64'hD47A_0000_5A5A_0000, 2'b01};
   localparam int          RX_LATENCY   = 3;
   localparam int          TX_LATENCY   = 4;
   localparam int          HISTORY      = 16;
+  localparam int          TICK         = 1024;
+  localparam int          RELEASE      = 65536;
 
   localparam logic [3:0]  OP_READ      = 4'd1;
   localparam logic [3:0]  OP_WRITE     = 4'd2;
@@ -80,10 +84,13 @@ module skinkor_oam_tb;
   localparam logic [19:0] ADDR_TAG_MISMATCH= 20'h00016;
   localparam logic [19:0] ADDR_NEG_DELAYS  = 20'h00017;
   localparam logic [19:0] ADDR_TOD_JUMPS   = 20'h00018;
+  localparam logic [19:0] ADDR_OVERLAPS    = 20'h00019;
   localparam logic [19:0] ADDR_RECEIVED    = 20'h0001A;
   localparam logic [19:0] ADDR_SENT        = 20'h0001B;
   localparam logic [19:0] ADDR_CONFIG      = 20'h01000;
   localparam logic [19:0] ADDR_STATS       = 20'h02000;
+
+  localparam logic [31:0] STATS_RESET [6] = '{32'h007F_FFFF, 32'hFF80_0001, 32'h0, 32'h0, 32'h0, 32'h0};
 
   // Time base, in ninths of a nanosecond (4660 s plus 0.99999 s)
   localparam longint BASE_NINTHS = (64'd4660 * 64'd1000000000 + 64'd999990000) * 64'd9;
@@ -94,11 +101,21 @@ module skinkor_oam_tb;
   string   test_name;
   real     period_ns;
   longint  cycle;
+  bit      failed;
+  longint  watchdog_cycles;
+
+  // Time of day
   longint  tod_offset_ninths;
   int      tod_count;
+  int      tod_every;
   bit      tod_drive;
+  bit      tod_single;
 
-  // Traffic modes: 0 idles, 1 workload
+  // Core time against the bench's time, in ninths, once measured
+  bit      calibrated;
+  longint  core_offset;
+
+  // Traffic modes: 0 idles, 1 workload, 2 background DMR-1 events
   int      traffic_mode;
   longint  traffic_start;
   longint  offered_events;
@@ -113,10 +130,12 @@ module skinkor_oam_tb;
   logic [79:0]  tx_hist_path  [HISTORY];
   logic [7:0]   tx_hist_valid [HISTORY];
   bit           stream_check;
-  longint       tx_plain_until;
+  longint       tx_plain_from, tx_plain_until;
 
-  // Default Tx in paths, one per position
+  // Tx calendar: fixed paths per position, or every row of one bank in turn
   logic [9:0]   tx_paths [8];
+  int           tx_rotate_bank;
+  bit           tx_absent [1024];
 
   // Injected Rx frames
   typedef struct {
@@ -124,9 +143,12 @@ module skinkor_oam_tb;
     logic [79:0]  path;
     logic [7:0]   valid;
     int           stamp_mode [8];  // 0 as is, 1 value = stamp, 2 value[39:0] = stamp
-    longint       stamp_delta [8]; // ns before the applied cycle
+    longint       stamp_delta [8]; // ns before the block's own Rx in stamp
+    bit           dmm_track [8];
+    bit           log_apply;
   } frame_t;
   frame_t       rx_frames [$];
+  longint       applied_cycles [$];
 
   // Markers for the latency figures
   logic [65:0]  rx_marker, tx_marker;
@@ -134,28 +156,37 @@ module skinkor_oam_tb;
   longint       rx_latency, tx_latency;
   bit           rx_marker_pending, tx_marker_pending;
 
-  // Reply tracking per path
-  longint       dmm_t1    [1024][$];
+  // DMMs sent to the block, per path
+  logic [47:0]  dmm_t1    [1024][$];
   longint       dmm_cycle [1024][$];
   int           dmm_pos   [1024][$];
-  int           reply_tag [1024];
-  bit           dmr1_open [1024];
-  int           dmr1_tag  [1024];
-  longint       dmr1_delta[1024];
+  longint       dmm_t2    [1024][$];
+
+  // Tx messages seen, per path
+  int           reply_tag  [1024];
+  bit           dmr1_open  [1024];
+  int           dmr1_tag   [1024];
+  longint       dmr1_delta [1024];
+  longint       dmr1_cycle [1024];
+  bit           dmr1_exact [1024];
+  int           tx_kind_log  [1024][$];
+  longint       tx_cycle_log [1024][$];
+  int           tx_pos_log   [1024][$];
+  longint       replies_sent [1024];
   longint       tx_dmr1_count, tx_dmr2_count, tx_request_count;
 
   // Result tracking
   int           expect_two [1024][$];
   int           expect_one [1024][$];
+  int           result_tolerance;
   longint       result_count;
   bit           result_hold;
   bit           result_strict;
   logic [63:0]  result_log [$];
+  logic [63:0]  path_records [1024][$];
   logic [63:0]  held_data;
   bit           held_valid;
-
-  // Ring monitor
-  bit           ring_reset_window;
+  bit           half_reset_window;
 
   // ==========================================================================
   // Helpers
@@ -173,13 +204,16 @@ module skinkor_oam_tb;
     return BASE_NINTHS + 64'd8 * cycle;
   endfunction
 
-  // {seconds[15:0], ns[31:0]} of a time in ninths, truncated
-  function automatic logic [47:0] stamp48(input longint ninths);
-    longint total_ns, seconds, nanoseconds;
-    total_ns    = ninths / 9;
+  // {seconds[15:0], ns[31:0]} of a time in nanoseconds
+  function automatic logic [47:0] ns_stamp(input longint total_ns);
+    longint seconds, nanoseconds;
     seconds     = total_ns / 1000000000;
     nanoseconds = total_ns % 1000000000;
     return {seconds[15:0], nanoseconds[31:0]};
+  endfunction
+
+  function automatic logic [47:0] stamp48(input longint ninths);
+    return ns_stamp(ninths / 9);
   endfunction
 
   function automatic logic [79:0] time80(input longint ninths);
@@ -190,12 +224,27 @@ module skinkor_oam_tb;
     return {seconds[47:0], nanoseconds[31:0]};
   endfunction
 
+  // Stamp the block gives a position in a cycle, in ns, once core_offset is known
+  function automatic longint stamp_ns(input longint at_cycle, input int p);
+    return (BASE_NINTHS + 64'd8 * at_cycle + core_offset + longint'(p) + 64'd4) / 9;
+  endfunction
+
+  // Reference of an injected stamp: the block's own stamp when calibrated
+  function automatic longint base_ns(input longint at_cycle, input int p);
+    return calibrated ? stamp_ns(at_cycle, p) : (BASE_NINTHS + 64'd8 * at_cycle) / 9;
+  endfunction
+
   function automatic longint abs_value(input longint value);
     return value < 0 ? -value : value;
   endfunction
 
+  function automatic logic [9:0] bank_path(input int row, input int bank);
+    return 10'(row * 4 + bank);
+  endfunction
+
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s (core cycle %0d, %0t)", reason, cycle, $realtime);
+    if (!failed) $display("BENCH FAIL %s (core cycle %0d, %0t)", reason, cycle, $realtime);
+    failed = 1;
     $finish;
   endtask
 
@@ -235,19 +284,21 @@ module skinkor_oam_tb;
   // ==========================================================================
   // Time of day
   // ==========================================================================
+  // The sample holds the time of the tod_clk edge that takes it, counted in
+  // core cycles of exactly 8/9 ns, so it agrees with the stamps' time base.
+  function automatic longint tod_truth(input real edge_ns);
+    return BASE_NINTHS + longint'($floor(8.0 * (edge_ns - period_ns / 2.0) / period_ns));
+  endfunction
+
   always @(negedge tod_clk) begin
     tod_count <= tod_count + 1;
-    tod_valid <= tod_drive && (tod_count % 4 == 0);
-    tod_time  <= time80(now_ninths() + tod_offset_ninths);
+    tod_valid <= (tod_drive && (tod_count % tod_every == 0)) || tod_single;
+    tod_time  <= time80(tod_truth($realtime + 1.6) + tod_offset_ninths);
   end
 
   // ==========================================================================
-  // Stream driver and checker
+  // Stream checker
   // ==========================================================================
-  function automatic logic [9:0] bank_path(input int row, input int bank);
-    return 10'(row * 4 + bank);
-  endfunction
-
   task automatic check_rx();
     int     slot;
     logic [65:0] sent, expected, seen;
@@ -268,56 +319,94 @@ module skinkor_oam_tb;
     end
   endtask
 
-  task automatic check_tx_reply(input int p, input logic [65:0] block, input logic [9:0] path);
+  // Inserted block: message order per path, echoes, tags and stamps
+  task automatic check_tx_block(input int p, input logic [65:0] block, input logic [9:0] path);
     logic [3:0]  kind;
     logic [7:0]  tag;
-    longint      exact_ninths, got;
+    longint      exact_ninths, got, expected, t2;
+    int          skipped;
     bit          found;
     kind = block[13:10];
     tag  = block[65:58];
+    tx_kind_log[path].push_back(int'(kind));
+    tx_cycle_log[path].push_back(cycle);
+    tx_pos_log[path].push_back(p);
+
+    // Request: one block with T1, its own Tx out time
     if (kind == 4'd1 || kind == 4'd2) begin
       tx_request_count++;
+      if (dmr1_open[path])
+        fail($sformatf("Tx request on path %0d between its DMR-1 and DMR-2", path));
+      if (calibrated && block[65:18] !== ns_stamp(stamp_ns(cycle, p)))
+        fail($sformatf("Tx request on path %0d position %0d carries T1 %h, expected its Tx out time %h",
+                       path, p, block[65:18], ns_stamp(stamp_ns(cycle, p))));
       return;
     end
+
+    // DMR-1: echo of a DMM received, tag of the path's reply count
     if (kind == 4'd3) begin
       tx_dmr1_count++;
-      if (!track) return;
       if (dmr1_open[path]) fail($sformatf("Tx DMR-1 on path %0d before the DMR-2 of the last reply", path));
-      found = 0;
+      dmr1_open[path]  = 1;
+      dmr1_tag[path]   = tag;
+      dmr1_cycle[path] = cycle;
+      dmr1_exact[path] = 0;
+      dmr1_delta[path] = -1;
+      if (!track) return;
+      found   = 0;
+      skipped = 0;
       while (dmm_t1[path].size() > 0 && !found) begin
         if (dmm_t1[path][0][39:0] == block[57:18]) begin
-          found = 1;
-          exact_ninths = (cycle - dmm_cycle[path][0]) * 8 + (p - dmm_pos[path][0]);
+          found            = 1;
+          exact_ninths     = (cycle - dmm_cycle[path][0]) * 8 + (p - dmm_pos[path][0]);
+          dmr1_delta[path] = exact_ninths;
+          t2               = dmm_t2[path][0];
+          if (calibrated && t2 >= 0) begin
+            dmr1_exact[path] = 1;
+            dmr1_delta[path] = stamp_ns(cycle, p) - t2;
+          end
+        end else begin
+          skipped++;
         end
         void'(dmm_t1[path].pop_front());
         void'(dmm_cycle[path].pop_front());
         void'(dmm_pos[path].pop_front());
+        void'(dmm_t2[path].pop_front());
       end
       if (!found) fail($sformatf("Tx DMR-1 on path %0d echoes T1 %h of no DMM received", path, block[57:18]));
-      if (tag != 8'(reply_tag[path] + 1))
-        fail($sformatf("Tx DMR-1 on path %0d tag %0d, expected reply count %0d", path, tag, 8'(reply_tag[path] + 1)));
-      reply_tag[path]  = tag;
-      dmr1_open[path]  = 1;
-      dmr1_tag[path]   = tag;
-      dmr1_delta[path] = exact_ninths;
-    end else begin
-      tx_dmr2_count++;
-      if (!track) return;
-      if (!dmr1_open[path]) fail($sformatf("Tx DMR-2 on path %0d without a DMR-1", path));
-      if (tag != 8'(dmr1_tag[path]))
-        fail($sformatf("Tx DMR-2 on path %0d tag %0d, DMR-1 had %0d", path, tag, dmr1_tag[path]));
-      got = longint'($signed(block[57:18]));
+      if (8'(tag - reply_tag[path] - 1) > 8'(skipped))
+        fail($sformatf("Tx DMR-1 on path %0d tag %0d, expected reply count %0d (%0d older DMMs unanswered)",
+                       path, tag, 8'(reply_tag[path] + 1), skipped));
+      reply_tag[path] = tag;
+      replies_sent[path]++;
+      return;
+    end
+
+    // DMR-2: same tag, T3 - T2 of its DMR-1
+    tx_dmr2_count++;
+    if (!dmr1_open[path]) fail($sformatf("Tx DMR-2 on path %0d without a DMR-1", path));
+    if (tag != 8'(dmr1_tag[path]))
+      fail($sformatf("Tx DMR-2 on path %0d tag %0d, DMR-1 had %0d", path, tag, dmr1_tag[path]));
+    if (cycle - dmr1_cycle[path] < 3)
+      fail($sformatf("Tx DMR-2 on path %0d %0d cycles after its DMR-1, at least 3 expected", path,
+                     cycle - dmr1_cycle[path]));
+    got = longint'($signed(block[57:18]));
+    if (dmr1_exact[path]) begin
+      if (got != dmr1_delta[path])
+        fail($sformatf("Tx DMR-2 on path %0d T3-T2 %0d ns, expected %0d ns", path, got, dmr1_delta[path]));
+    end else if (dmr1_delta[path] >= 0) begin
       if (abs_value(got * 9 - dmr1_delta[path]) > 9)
         fail($sformatf("Tx DMR-2 on path %0d T3-T2 %0d ns, expected %0.2f ns within 1 ns", path, got,
                        real'(dmr1_delta[path]) / 9.0));
-      dmr1_open[path] = 0;
     end
+    dmr1_open[path] = 0;
   endtask
 
   task automatic check_tx();
     int     slot;
     logic [65:0] sent, seen;
     logic [9:0]  path;
+    bit          used [1024];
     slot = int'((cycle - TX_LATENCY) % HISTORY);
     for (int p = 0; p < 8; p++) begin
       sent = tx_hist_block[slot][66*p +: 66];
@@ -330,9 +419,12 @@ module skinkor_oam_tb;
       if (seen === sent) continue;
       if (!(sent === IDLE_BLOCK && tx_hist_valid[slot][p] === 1'b1 && is_oam_delay(seen)))
         fail($sformatf("Tx out position %0d block %h, expected %h (Tx in 4 cycles earlier)", p, seen, sent));
-      if (cycle < tx_plain_until)
-        fail($sformatf("Tx out position %0d carries OAM block %h before the sweep ended", p, seen));
-      check_tx_reply(p, seen, path);
+      if (cycle >= tx_plain_from && cycle < tx_plain_until)
+        fail($sformatf("Tx out position %0d carries OAM block %h while no insertion is allowed", p, seen));
+      if (used[path])
+        fail($sformatf("Tx out carries two blocks of path %0d in one word (position %0d)", path, p));
+      used[path] = 1;
+      check_tx_block(p, seen, path);
     end
   endtask
 
@@ -370,9 +462,10 @@ module skinkor_oam_tb;
           value      = stamp48(now_ninths() - 64'd9 * 200);
           block[66*pos[slot] +: 66] = oam_block(4'd2, value);
           if (track) begin
-            dmm_t1[event_path].push_back(longint'(value));
+            dmm_t1[event_path].push_back(value);
             dmm_cycle[event_path].push_back(cycle);
             dmm_pos[event_path].push_back(pos[slot]);
+            dmm_t2[event_path].push_back(-1);
           end
           offered_dmm++;
         end
@@ -405,12 +498,17 @@ module skinkor_oam_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Stream driver
+  // ==========================================================================
   always @(negedge core_clk) begin
     logic [527:0] block;
     logic [79:0]  path;
     logic [7:0]   valid;
     logic [527:0] tx_block;
     logic [79:0]  tx_path;
+    logic [9:0]   tx_one;
+    logic [47:0]  stamp;
     int           slot;
     frame_t       frame;
 
@@ -432,18 +530,25 @@ module skinkor_oam_tb;
       block = frame.block;
       path  = frame.path;
       valid = frame.valid;
+      if (frame.log_apply) applied_cycles.push_back(cycle);
       for (int p = 0; p < 8; p++) begin
-        if (frame.stamp_mode[p] == 1)
-          block[66*p + 18 +: 48] = stamp48(now_ninths() - 64'd9 * frame.stamp_delta[p]);
-        else if (frame.stamp_mode[p] == 2)
-          begin
-          logic [47:0] stamp;
-          stamp = stamp48(now_ninths() - 64'd9 * frame.stamp_delta[p]);
-          block[66*p + 18 +: 40] = stamp[39:0];
+        if (frame.stamp_mode[p] == 0) continue;
+        stamp = ns_stamp(base_ns(cycle, p) - frame.stamp_delta[p]);
+        if (frame.stamp_mode[p] == 1) block[66*p + 18 +: 48] = stamp;
+        else                          block[66*p + 18 +: 40] = stamp[39:0];
+        if (frame.dmm_track[p]) begin
+          dmm_t1[path[10*p +: 10]].push_back(stamp);
+          dmm_cycle[path[10*p +: 10]].push_back(cycle);
+          dmm_pos[path[10*p +: 10]].push_back(p);
+          dmm_t2[path[10*p +: 10]].push_back(calibrated ? stamp_ns(cycle, p) : -1);
         end
       end
     end else if (traffic_mode == 1) begin
       workload_rx(block, path);
+    end else if (traffic_mode == 2) begin
+      stamp = ns_stamp(base_ns(cycle, int'(cycle % 8)) - 500);
+      block[66*(cycle % 8) +: 66] = oam_block(4'd3, {8'(cycle), stamp[39:0]});
+      path[10*(cycle % 8) +: 10]  = bank_path(int'(100 + (cycle / 4) % 8), int'(cycle % 4));
     end
     if (traffic_mode == 1 && cycle == traffic_start + 101) begin
       for (int p = 0; p < 8; p++)
@@ -455,10 +560,11 @@ module skinkor_oam_tb;
         end
     end
 
-    // Tx in
+    // Tx in: idles of the calendar's paths, data for absent paths
     for (int p = 0; p < 8; p++) begin
-      tx_block[66*p +: 66] = IDLE_BLOCK;
-      tx_path[10*p +: 10]  = tx_paths[p];
+      tx_one = tx_rotate_bank >= 0 ? bank_path(int'((cycle * 8 + p) % 256), tx_rotate_bank) : tx_paths[p];
+      tx_block[66*p +: 66] = tx_absent[tx_one] ? DATA_BLOCK : IDLE_BLOCK;
+      tx_path[10*p +: 10]  = tx_one;
     end
     if (traffic_mode == 1 && cycle == traffic_start + 103) begin
       tx_marker        = {64'h5A3C_0000_0000_0000 | 64'(cycle), 2'b01};
@@ -492,31 +598,33 @@ module skinkor_oam_tb;
     delay = int'($signed(record[23:0]));
     result_count++;
     result_log.push_back(record);
+    path_records[path].push_back(record);
     if (record[63:60] != 4'd1 && record[63:60] != 4'd2)
       fail($sformatf("result record type %0d, expected 1 or 2 (record %h)", record[63:60], record));
+    if (record[49] != (delay < 0)) fail($sformatf("result record %h below-zero bit wrong", record));
     if (!result_strict) return;
     found = 0;
     if (record[63:60] == 4'd1) begin
       while (expect_two[path].size() > 0 && !found) begin
-        if (abs_value(longint'(delay - expect_two[path][0])) <= 4) found = 1;
+        if (abs_value(longint'(delay - expect_two[path][0])) <= result_tolerance) found = 1;
         void'(expect_two[path].pop_front());
       end
     end else begin
       if (record[47:24] != 24'd0) fail($sformatf("one-way record with variation %h", record[47:24]));
       while (expect_one[path].size() > 0 && !found) begin
-        if (abs_value(longint'(delay - expect_one[path][0])) <= 4) found = 1;
+        if (abs_value(longint'(delay - expect_one[path][0])) <= result_tolerance) found = 1;
         void'(expect_one[path].pop_front());
       end
     end
     if (!found)
-      fail($sformatf("result record %h (type %0d, path %0d, delay %0d) matches no message sent", record,
+      fail($sformatf("result record %h (type %0d, path %0d, delay %0d) fits no message sent", record,
                      record[63:60], path, delay));
-    if (record[49] != (delay < 0)) fail($sformatf("result record %h below-zero bit wrong", record));
   endtask
 
   always @(negedge half_clk) begin
     bit ready;
     ready = !result_hold;
+    if (half_reset_window && result_valid !== 1'b0) fail("result_valid while half is in reset");
     if (rst_half_n && rst_core_n && cycle > 40) begin
       if (held_valid && result_valid !== 1'b1)
         fail("result_valid fell while result_ready was low");
@@ -558,6 +666,8 @@ module skinkor_oam_tb;
                              output logic [63:0] response);
     ring_send({8'd0, op, address, data});
     ring_wait(response, 400);
+    if (response[63:56] != 8'd0 || response[51:32] != address)
+      fail($sformatf("response %h to a request for %h carries another hop count or address", response, address));
   endtask
 
   task automatic reg_read(input logic [19:0] address, output logic [31:0] data);
@@ -573,12 +683,24 @@ module skinkor_oam_tb;
     ring_access(OP_WRITE, address, data, response);
     if (response[55:52] != OP_WRITE_RESP)
       fail($sformatf("write of %h answered with op %0d, expected 9", address, response[55:52]));
+    if (response[31:0] != 32'h0)
+      fail($sformatf("write response for %h carries data %h, expected 0", address, response[31:0]));
   endtask
 
   task automatic expect_reg(input logic [19:0] address, input logic [31:0] expected, input string what);
     logic [31:0] data;
     reg_read(address, data);
     if (data !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic expect_stats(input logic [9:0] path, input logic [31:0] expected [6], input string what);
+    logic [31:0] data;
+    for (int field = 0; field < 6; field++) begin
+      reg_read(ADDR_STATS + 20'(path) * 8 + 20'(field), data);
+      if (data !== expected[field])
+        fail($sformatf("%s: PATH_STATS path %0d field %0d reads %h, expected %h", what, path, field, data,
+                       expected[field]));
+    end
   endtask
 
   // ==========================================================================
@@ -609,10 +731,26 @@ module skinkor_oam_tb;
     @(negedge half_clk) rst_half_n = 1;
     @(negedge tod_clk)  rst_tod_n  = 1;
     @(negedge ring_clk) rst_ring_n = 1;
+
+    // A ring word sampled before the second ring edge meets the node in reset
+    repeat (2) @(negedge ring_clk);
     wait_ready();
   endtask
 
-  // Rx frame of idles with OAM messages at chosen positions
+  // Core reset, with the bench's view of the block's state restarted
+  task automatic pulse_core_reset(input int core_cycles);
+    @(negedge core_clk) rst_core_n = 0;
+    wait_core(core_cycles);
+    @(negedge core_clk) rst_core_n = 1;
+    for (int path = 0; path < 1024; path++) begin
+      reply_tag[path] = 0;
+      dmr1_open[path] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Rx frames
+  // ==========================================================================
   function automatic frame_t idle_frame();
     frame_t frame;
     for (int p = 0; p < 8; p++) begin
@@ -620,11 +758,15 @@ module skinkor_oam_tb;
       frame.path[10*p +: 10]  = 10'(800 + p);
       frame.stamp_mode[p]     = 0;
       frame.stamp_delta[p]    = 0;
+      frame.dmm_track[p]      = 0;
     end
-    frame.valid = 8'hFF;
+    frame.valid     = 8'hFF;
+    frame.log_apply = 0;
     return frame;
   endfunction
 
+  // 1DM and DMM carry their T1 delta ns before the block's own stamp; DMR-1
+  // echoes a T1 delta ns before it, so that T4 - T1 = delta.
   task automatic put_message(inout frame_t frame, input int p, input logic [9:0] path, input logic [3:0] kind,
                              input logic [7:0] tag, input longint delta, input logic [39:0] raw);
     frame.path[10*p +: 10] = path;
@@ -633,6 +775,7 @@ module skinkor_oam_tb;
         frame.block[66*p +: 66] = oam_block(kind, 48'h0);
         frame.stamp_mode[p]     = 1;
         frame.stamp_delta[p]    = delta;
+        frame.dmm_track[p]      = kind == 4'd2;
       end
       4'd3: begin
         frame.block[66*p +: 66] = oam_block(kind, {tag, 40'h0});
@@ -641,6 +784,14 @@ module skinkor_oam_tb;
       end
       default: frame.block[66*p +: 66] = oam_block(kind, {tag, raw});
     endcase
+  endtask
+
+  task automatic send_one(input logic [9:0] path, input int p, input logic [3:0] kind, input logic [7:0] tag,
+                          input longint delta, input logic [39:0] raw);
+    frame_t frame;
+    frame = idle_frame();
+    put_message(frame, p, path, kind, tag, delta, raw);
+    rx_frames.push_back(frame);
   endtask
 
   task automatic drain_frames();
@@ -661,6 +812,69 @@ module skinkor_oam_tb;
     rx_frames.push_back(frame);
     rx_frames.push_back(idle_frame());
     expect_two[path].push_back(int'(t4_minus_t1 - t3_minus_t2));
+  endtask
+
+  task automatic wait_records(input logic [9:0] path, input int count, input int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (path_records[path].size() >= count) return;
+      @(negedge core_clk);
+    end
+    fail($sformatf("%0d result records for path %0d after %0d cycles, expected %0d", path_records[path].size(),
+                   path, limit, count));
+  endtask
+
+  // ==========================================================================
+  // Core time against the bench's time
+  // ==========================================================================
+  // Nine 1DMs in consecutive cycles carry the time of day that the bench
+  // drives. Their delays are the block's rounded stamps less that time, and
+  // only one offset in ninths gives all nine.
+  task automatic calibrate(input logic [9:0] path);
+    frame_t      frame;
+    longint      at [9];
+    longint      delay [9];
+    longint      found_offset, fits, ninths;
+    longint      hint;
+    bit          good, strict_before;
+    strict_before = result_strict;
+    result_strict = 0;
+    calibrated    = 0;
+    hint          = tod_offset_ninths / 9;
+    path_records[path].delete();
+    applied_cycles.delete();
+    for (int index = 0; index < 9; index++) begin
+      frame = idle_frame();
+      put_message(frame, 0, path, 4'd1, 8'd0, -hint, 40'h0);
+      frame.log_apply = 1;
+      rx_frames.push_back(frame);
+    end
+    drain_frames();
+    wait_records(path, 9, 400);
+    for (int index = 0; index < 9; index++) begin
+      at[index]    = applied_cycles[index];
+      delay[index] = longint'($signed(path_records[path][index][23:0]));
+      if (path_records[path][index][63:60] != 4'd2)
+        fail($sformatf("record %h for a 1DM is not a one-way record", path_records[path][index]));
+    end
+    fits = 0;
+    for (longint offset = 9 * (delay[0] + hint) - 100; offset <= 9 * (delay[0] + hint) + 100; offset++) begin
+      good = 1;
+      for (int index = 0; index < 9; index++) begin
+        ninths = BASE_NINTHS + 64'd8 * at[index];
+        if ((ninths + offset + 4) / 9 - ninths / 9 - hint != delay[index]) good = 0;
+      end
+      if (good) begin
+        fits++;
+        found_offset = offset;
+      end
+    end
+    if (fits != 1)
+      fail($sformatf("Rx stamps of nine 1DMs (delays %0d %0d %0d %0d %0d %0d %0d %0d %0d) fit %0d offsets from time, expected one",
+                     delay[0], delay[1], delay[2], delay[3], delay[4], delay[5], delay[6], delay[7], delay[8], fits));
+    core_offset   = found_offset;
+    calibrated    = 1;
+    result_strict = strict_before;
+    path_records[path].delete();
   endtask
 
   // ==========================================================================
@@ -736,6 +950,17 @@ module skinkor_oam_tb;
     if (response[55:52] != OP_ERROR)
       fail($sformatf("write of unknown address 4 answered with op %0d, expected 10", response[55:52]));
 
+    // Operations other than read and write, for this node
+    for (int op = 0; op < 8; op++) begin
+      if (op == 1 || op == 2) continue;
+      ring_send({8'd0, 4'(op), ADDR_ID, 32'h0});
+      ring_wait(response, 400);
+      if (response !== {8'd0, OP_ERROR, ADDR_ID, 32'h0})
+        fail($sformatf("request with operation %0d for this node answered %h, expected an error response", op,
+                       response));
+      @(negedge ring_clk);
+    end
+
     // Request for a later node
     word = {8'd2, OP_READ, 20'h00001, 32'hCAFE_0001};
     @(negedge ring_clk);
@@ -764,6 +989,35 @@ module skinkor_oam_tb;
     expect_reg(ADDR_ID, 32'h534B4F41, "ID after pass-through");
     reg_write(ADDR_CLEAR, 32'h1);
     expect_reg(ADDR_CLEAR, 32'h0, "COUNTER_CLEAR");
+
+    // Read-only register and statistics rows
+    reg_write(ADDR_ID, 32'h1234_5678);
+    expect_reg(ADDR_ID, 32'h534B4F41, "ID after a write");
+    expect_stats(10'd600, STATS_RESET, "PATH_STATS after the sweep");
+    reg_write(ADDR_STATS + 20'd600 * 8 + 20'd3, 32'h0);
+    expect_stats(10'd600, STATS_RESET, "PATH_STATS after a clear");
+
+    // A second request while the node is busy is dropped and counted
+    word = {8'd0, OP_READ, 20'(ADDR_STATS + 20'd601 * 8 + 20'd5), 32'h0};
+    @(negedge ring_clk);
+    ring_in_data  <= word;
+    ring_in_valid <= 1'b1;
+    @(negedge ring_clk);
+    ring_in_data  <= {8'd0, OP_WRITE, ADDR_CONFIG + 20'd601, 32'h3};
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= 64'h0;
+    ring_wait(response, 400);
+    if (response !== {8'd0, OP_READ_RESP, 20'(ADDR_STATS + 20'd601 * 8 + 20'd5), 32'h0})
+      fail($sformatf("response %h to the first of two overlapping requests", response));
+    for (int count = 0; count < 100; count++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid !== 1'b0) fail($sformatf("response %h to a request dropped as an overlap", ring_out_data));
+    end
+    expect_reg(ADDR_OVERLAPS, 32'd1, "RING_OVERLAPS after two overlapping requests");
+    expect_reg(ADDR_CONFIG + 20'd601, 32'h0, "PATH_CONFIG after a write dropped as an overlap");
+    reg_write(ADDR_CLEAR, 32'h1);
+    expect_reg(ADDR_OVERLAPS, 32'd0, "RING_OVERLAPS after COUNTER_CLEAR");
   endtask
 
   task automatic run_queue();
@@ -812,7 +1066,6 @@ module skinkor_oam_tb;
   endtask
 
   task automatic run_results();
-    int count;
     result_strict = 1;
     result_hold   = 1;
     for (int pair = 0; pair < 6; pair++) send_pair(bank_path(60 + pair, 1), 8'(pair + 7), 2000 + 100 * pair, 50);
@@ -827,7 +1080,6 @@ module skinkor_oam_tb;
         fail($sformatf("record %0d is %h, expected type 1 for path %0d", index, result_log[index],
                        bank_path(60 + index, 1)));
     end
-    count = 0;
   endtask
 
   task automatic run_reset_core();
@@ -852,6 +1104,7 @@ module skinkor_oam_tb;
 
     // Core reset in mid traffic
     @(negedge core_clk) rst_core_n = 0;
+    tx_plain_from  = 0;
     tx_plain_until = cycle + 1000000;
     wait_core(20);
     ring_access(OP_READ, ADDR_ID, 32'h0, response);
@@ -864,7 +1117,10 @@ module skinkor_oam_tb;
     wait_core(10);
     @(negedge core_clk) rst_core_n = 1;
     tx_plain_until = cycle + 256 + 3;
-    for (int path = 0; path < 1024; path++) reply_tag[path] = 0;
+    for (int path = 0; path < 1024; path++) begin
+      reply_tag[path] = 0;
+      dmr1_open[path] = 0;
+    end
 
     // Access in the first cycle after the reset
     @(negedge ring_clk);
@@ -938,12 +1194,635 @@ module skinkor_oam_tb;
   endtask
 
   // ==========================================================================
+  // Time of day
+  // ==========================================================================
+  task automatic run_tod();
+    logic [63:0] response;
+    logic [31:0] data;
+    logic [9:0]  probe, requester, pair_path;
+    longint      locked_offset, step;
+    probe     = 10'd1021;
+    requester = bank_path(40, 2);
+    pair_path = bank_path(41, 3);
+
+    // Lock after power-up
+    calibrate(probe);
+    locked_offset = core_offset;
+    $display("tod: core time %0d ninths from the time of day after lock", locked_offset);
+    if (abs_value(locked_offset) > 72)
+      fail($sformatf("core time %0d ninths from the time of day after lock, beyond the 8 ns jump threshold",
+                     locked_offset));
+    reg_write(ADDR_CLEAR, 32'h1);
+
+    // A sample on every tod_clk edge: those meeting a busy handshake are ignored
+    tod_every = 1;
+    wait_core(3000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS with a sample on every edge");
+    calibrate(probe);
+    if (core_offset != locked_offset)
+      fail($sformatf("core time moved from %0d to %0d ninths without a jump", locked_offset, core_offset));
+
+    // Step below the threshold, toward core time
+    step = locked_offset < 0 ? -4 : 4;
+    tod_offset_ninths += 9 * step;
+    wait_core(3000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after a 4 ns step");
+    calibrate(probe);
+    if (core_offset != locked_offset)
+      fail($sformatf("core time moved from %0d to %0d ninths after a 4 ns step", locked_offset, core_offset));
+
+    // Jump forward by 5 us
+    calibrated = 0;
+    tod_offset_ninths += 9 * 5000;
+    wait_core(2000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd1, "TOD_JUMPS after a 5 us jump");
+    calibrate(probe);
+    $display("tod: core time %0d ninths from the time of day after a 5 us jump", core_offset - tod_offset_ninths);
+    if (abs_value(core_offset - tod_offset_ninths) > 72)
+      fail($sformatf("core time %0d ninths from the time of day after a 5 us jump", core_offset - tod_offset_ninths));
+
+    // Jump back by one second and 5 us
+    calibrated = 0;
+    tod_offset_ninths -= 9 * (64'd1000000000 + 5000);
+    wait_core(2000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd2, "TOD_JUMPS after a jump back across seconds");
+    calibrate(probe);
+    if (abs_value(core_offset - tod_offset_ninths) > 72)
+      fail($sformatf("core time %0d ninths from the time of day after a jump back", core_offset - tod_offset_ninths));
+    tod_every = 4;
+
+    // Core reset with no time of day: sweep, then unlocked
+    tod_drive      = 0;
+    calibrated     = 0;
+    tx_plain_from  = 0;
+    tx_plain_until = 64'h7FFF_FFFF_FFFF;
+    pulse_core_reset(10);
+    for (int attempt = 0; attempt < 300; attempt++) begin
+      ring_access(OP_READ, ADDR_STATUS, 32'h0, response);
+      if (response[55:52] == OP_READ_RESP && response[0] == 1'b0) break;
+    end
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS after the sweep with no time of day");
+
+    // Unlocked: no event written, no message inserted
+    reg_write(ADDR_CONFIG + 20'(requester), 32'h3);
+    tx_paths[4] = requester;
+    send_one(pair_path, 1, 4'd3, 8'd4, 700, 40'h0);
+    send_one(pair_path, 5, 4'd4, 8'd4, 0, 40'd100);
+    send_one(pair_path, 2, 4'd1, 8'd0, 300, 40'h0);
+    drain_frames();
+    wait_core(2 * TICK + 200);
+    if (path_records[pair_path].size() != 0) fail("result record from events received while unlocked");
+    expect_reg(ADDR_RECEIVED, 32'd0, "OAM_RECEIVED while unlocked");
+    expect_reg(ADDR_TAG_MISMATCH, 32'd0, "TAG_MISMATCHES while unlocked");
+    expect_reg(ADDR_STATS + 20'(pair_path) * 8 + 5, 32'd0, "PATH_STATS count while unlocked");
+    if (tx_kind_log[requester].size() != 0) fail("request inserted while unlocked");
+
+    // Lock on the first sample
+    tod_drive      = 1;
+    tx_plain_until = cycle;
+    wait_ready();
+    expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after lock");
+    calibrate(probe);
+    if (abs_value(core_offset - tod_offset_ninths) > 72)
+      fail($sformatf("core time %0d ninths from the time of day after a new lock", core_offset - tod_offset_ninths));
+    result_strict    = 1;
+    result_tolerance = 0;
+    send_pair(pair_path, 8'd5, 4200, 1200);
+    drain_frames();
+    wait_records(pair_path, 1, 300);
+    for (int waited = 0; waited < 2 * TICK + 200 && tx_kind_log[requester].size() == 0; waited++) wait_core(1);
+    if (tx_kind_log[requester].size() == 0) fail("no request inserted within two ticks of the lock");
+    reg_write(ADDR_CONFIG + 20'(requester), 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Tod reset alone
+  // ==========================================================================
+  task automatic run_reset_tod();
+    logic [31:0] data, received;
+    logic [9:0]  probe, requester, pair_path, replier;
+    longint      release_cycle, seen;
+    probe     = 10'd1021;
+    requester = bank_path(40, 2);
+    pair_path = bank_path(41, 3);
+    replier   = bank_path(42, 1);
+    calibrate(probe);
+    track = 1;
+
+    // Traffic: a request every tick, Rx events, replies
+    reg_write(ADDR_CONFIG + 20'(requester), 32'h3);
+    tx_paths[2]  = requester;
+    tx_paths[6]  = replier;
+    traffic_mode = 2;
+    for (int waited = 0; waited < 2 * TICK + 200 && tx_kind_log[requester].size() == 0; waited++) wait_core(1);
+    if (tx_kind_log[requester].size() == 0) fail("no request inserted before the tod reset");
+    reg_write(ADDR_CLEAR, 32'h1);
+
+    // Tod reset in mid-traffic, with samples of a wrong time during it
+    @(negedge tod_clk) rst_tod_n = 0;
+    calibrated        = 0;
+    tx_plain_from     = cycle + 12;
+    tx_plain_until    = 64'h7FFF_FFFF_FFFF;
+    tod_offset_ninths = 9 * 64'd1000000000;
+    repeat (8) @(negedge tod_clk);
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS during the tod reset");
+    send_one(pair_path, 1, 4'd3, 8'd4, 700, 40'h0);
+    send_one(pair_path, 5, 4'd4, 8'd4, 0, 40'd100);
+    send_one(replier, 3, 4'd2, 8'd0, 100, 40'h0);
+    drain_frames();
+    wait_core(40);
+    reg_read(ADDR_RECEIVED, received);
+    expect_reg(ADDR_ID, 32'h534B4F41, "ID during the tod reset");
+    repeat (20) @(negedge tod_clk);
+
+    // First tod cycle after the reset: one sample, 3 us ahead, and no other
+    tod_drive         = 0;
+    tod_offset_ninths = 9 * 3000;
+    @(negedge tod_clk) rst_tod_n = 1;
+    release_cycle = cycle;
+    @(negedge tod_clk);
+    tod_single = 1;
+    @(negedge tod_clk);
+    #0.1 tod_single = 0;
+    tx_plain_until = release_cycle;
+    repeat (30) @(negedge tod_clk);
+    expect_reg(ADDR_STATUS, 32'h2, "STATUS after one sample in the first cycle after the tod reset");
+    expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after the lock that follows the tod reset");
+    calibrate(probe);
+    $display("reset_tod: core time %0d ninths from the time of day after the reset", core_offset - tod_offset_ninths);
+    if (abs_value(core_offset - tod_offset_ninths) > 72)
+      fail($sformatf("core time %0d ninths from the first sample after the tod reset", core_offset - tod_offset_ninths));
+
+    // Events of the unlocked time left nothing behind
+    if (path_records[pair_path].size() != 0) fail("result record from events received during the tod reset");
+    expect_reg(ADDR_TAG_MISMATCH, 32'd0, "TAG_MISMATCHES after events during the tod reset");
+    expect_reg(ADDR_STATS + 20'(pair_path) * 8 + 5, 32'd0, "PATH_STATS count after events during the tod reset");
+    if (replies_sent[replier] != 0) fail("reply sent for a DMM received during the tod reset");
+    void'(dmm_t1[replier].pop_front());
+    void'(dmm_cycle[replier].pop_front());
+    void'(dmm_pos[replier].pop_front());
+    void'(dmm_t2[replier].pop_front());
+
+    // Normal operation resumes
+    tod_drive = 1;
+    wait_core(1000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS once samples resume");
+    result_strict    = 1;
+    result_tolerance = 0;
+    send_pair(pair_path, 8'd5, 4200, 1200);
+    send_one(replier, 3, 4'd2, 8'd0, 100, 40'h0);
+    drain_frames();
+    wait_records(pair_path, 1, 300);
+    seen = tx_kind_log[requester].size();
+    for (int waited = 0; waited < 2 * TICK + 200 && tx_kind_log[requester].size() == seen; waited++) wait_core(1);
+    if (tx_kind_log[requester].size() == seen) fail("no request inserted within two ticks after the tod reset");
+    for (int waited = 0; waited < 400 && replies_sent[replier] == 0; waited++) wait_core(1);
+    if (replies_sent[replier] != 1) fail($sformatf("%0d replies after the tod reset, expected 1", replies_sent[replier]));
+    traffic_mode = 0;
+    reg_write(ADDR_CONFIG + 20'(requester), 32'h0);
+    drain_frames();
+  endtask
+
+  // ==========================================================================
+  // Half reset alone
+  // ==========================================================================
+  task automatic run_reset_half();
+    logic [31:0] drops, data;
+    logic [31:0] one_update [6];
+    int          delivered;
+    longint      release_cycle;
+    result_strict = 1;
+    traffic_mode  = 2;
+    reg_write(ADDR_CLEAR, 32'h1);
+
+    // Records waiting on the result port
+    result_hold = 1;
+    for (int pair = 0; pair < 6; pair++) send_pair(bank_path(60 + pair, 1), 8'(pair + 1), 2000 + 100 * pair, 50);
+    drain_frames();
+    wait_core(100);
+    if (result_valid !== 1'b1) fail("no record waiting on the result port before the half reset");
+
+    // Half reset in mid-traffic: the waiting records are discarded
+    @(negedge half_clk) rst_half_n = 0;
+    for (int pair = 0; pair < 6; pair++) expect_two[bank_path(60 + pair, 1)].delete();
+    repeat (3) @(negedge half_clk);
+    half_reset_window = 1;
+
+    // Records reaching the port side in reset are dropped and counted
+    for (int pair = 0; pair < 4; pair++) begin
+      send_pair(bank_path(70 + pair, 2), 8'(pair + 1), 3000, 100);
+      expect_two[bank_path(70 + pair, 2)].delete();
+    end
+    drain_frames();
+    wait_core(60);
+    expect_reg(ADDR_RESULT_DROPS, 32'd4, "RESULT_DROPS for records made during the half reset");
+    expect_reg(ADDR_ID, 32'h534B4F41, "ID during the half reset");
+    expect_reg(ADDR_STATS + 20'(bank_path(70, 2)) * 8 + 5, 32'd1, "PATH_STATS count for a record dropped in reset");
+    expect_reg(ADDR_STATS + 20'(bank_path(60, 1)) * 8 + 5, 32'd1, "PATH_STATS count for a record discarded in reset");
+
+    // Records made around the end of the reset: each is read once or counted
+    result_hold = 0;
+    for (int pair = 0; pair < 8; pair++) send_pair(bank_path(80 + pair, 3), 8'(pair + 1), 2500 + pair, 20);
+    wait_core(14);
+    @(negedge half_clk) rst_half_n = 1;
+    release_cycle = cycle;
+    @(negedge half_clk);
+    half_reset_window = 0;
+    drain_frames();
+    wait_core(200);
+    reg_read(ADDR_RESULT_DROPS, drops);
+    delivered = 0;
+    for (int pair = 0; pair < 8; pair++) begin
+      delivered += path_records[bank_path(80 + pair, 3)].size();
+      if (path_records[bank_path(80 + pair, 3)].size() > 1)
+        fail($sformatf("record of path %0d read twice after the half reset", bank_path(80 + pair, 3)));
+      expect_two[bank_path(80 + pair, 3)].delete();
+    end
+    $display("reset_half: of 8 records made around the end of the reset, %0d read and %0d dropped", delivered,
+             drops - 4);
+    if (delivered + drops - 4 != 8)
+      fail($sformatf("%0d read and %0d dropped of 8 records made around the end of the half reset", delivered,
+                     drops - 4));
+    for (int pair = 0; pair < 6; pair++)
+      if (path_records[bank_path(60 + pair, 1)].size() != 0)
+        fail($sformatf("record of path %0d, discarded by the half reset, read after it", bank_path(60 + pair, 1)));
+
+    // Normal operation
+    for (int pair = 0; pair < 3; pair++) send_pair(bank_path(90 + pair, 0), 8'(pair + 1), 1800, 300);
+    drain_frames();
+    wait_core(200);
+    for (int pair = 0; pair < 3; pair++) wait_records(bank_path(90 + pair, 0), 1, 10);
+    expect_reg(ADDR_RESULT_DROPS, drops, "RESULT_DROPS after the half reset");
+    traffic_mode = 0;
+  endtask
+
+  // ==========================================================================
+  // Review cases, insert buffer and tags
+  // ==========================================================================
+  task automatic run_review_a();
+    logic [31:0] data;
+    logic [31:0] stats [6];
+    logic [9:0]  own, reverse, tag_path, race, other, replier;
+    longint      first_request, due, start;
+    int          requests, dmms_race, dmms_other, delayed, on_time, latency;
+    string       order;
+    calibrate(10'd1021);
+    track            = 1;
+    result_strict    = 1;
+    result_tolerance = 0;
+    reg_write(ADDR_CLEAR, 32'h1);
+
+    // A DMM arrives while the path's own request waits in its entry
+    own = bank_path(20, 1);
+    reg_write(ADDR_CONFIG + 20'(own), 32'h1);
+    wait_core(TICK + 100);
+    reg_write(ADDR_CONFIG + 20'(own), 32'h0);
+    wait_core(TICK + 100);
+    expect_reg(ADDR_CONFIG + 20'(own), 32'h0, "PATH_CONFIG of a disabled path with its request in an entry");
+    send_one(own, 1, 4'd2, 8'd0, 300, 40'h0);
+    drain_frames();
+    wait_core(200);
+    if (tx_kind_log[own].size() != 0) fail($sformatf("path %0d sent a block with no idle of its own", own));
+    tx_paths[5] = own;
+    tx_paths[6] = own;
+    for (int waited = 0; waited < 3 * TICK && tx_kind_log[own].size() < 3; waited++) wait_core(1);
+    wait_core(100);
+    tx_paths[5] = 10'd905;
+    tx_paths[6] = 10'd906;
+    if (tx_kind_log[own].size() != 3 || tx_kind_log[own][0] != 2 || tx_kind_log[own][1] != 3 ||
+        tx_kind_log[own][2] != 4)
+      fail($sformatf("path %0d sent %0d blocks (first kinds %0d %0d %0d), expected its DMM, then DMR-1 and DMR-2",
+                     own, tx_kind_log[own].size(), tx_kind_log[own].size() > 0 ? tx_kind_log[own][0] : 0,
+                     tx_kind_log[own].size() > 1 ? tx_kind_log[own][1] : 0,
+                     tx_kind_log[own].size() > 2 ? tx_kind_log[own][2] : 0));
+    for (int index = 0; index < 3; index++)
+      if (tx_pos_log[own][index] != 5)
+        fail($sformatf("path %0d block %0d left at position %0d, the lowest idle of the path is 5", own, index,
+                       tx_pos_log[own][index]));
+
+    // The path's reply holds its entry when its request comes due
+    reverse = bank_path(21, 1);
+    send_one(reverse, 2, 4'd2, 8'd0, 500, 40'h0);
+    drain_frames();
+    wait_core(100);
+    reg_write(ADDR_CONFIG + 20'(reverse), 32'h3);
+    wait_core(TICK + 100);
+    expect_reg(ADDR_CONFIG + 20'(reverse), 32'h0040_0003, "PATH_CONFIG request pending behind the path's reply");
+    tx_paths[3] = reverse;
+    for (int waited = 0; waited < 3 * TICK && tx_kind_log[reverse].size() < 3; waited++) wait_core(1);
+    reg_write(ADDR_CONFIG + 20'(reverse), 32'h0);
+    tx_paths[3] = 10'd903;
+    if (tx_kind_log[reverse].size() < 3 || tx_kind_log[reverse][0] != 3 || tx_kind_log[reverse][1] != 4 ||
+        tx_kind_log[reverse][2] != 1)
+      fail($sformatf("path %0d sent %0d blocks, expected DMR-1, DMR-2 and then its 1DM", reverse,
+                     tx_kind_log[reverse].size()));
+    wait_core(TICK + 100);
+    expect_reg(ADDR_CONFIG + 20'(reverse), 32'h0, "PATH_CONFIG after the request left");
+
+    // DMR-2 pairs only with the DMR-1 of its own tag
+    tag_path = bank_path(22, 1);
+    send_one(tag_path, 0, 4'd3, 8'd5, 101000, 40'h0);
+    send_one(tag_path, 4, 4'd4, 8'd6, 0, 40'd21000);
+    drain_frames();
+    wait_core(100);
+    expect_reg(ADDR_TAG_MISMATCH, 32'd1, "TAG_MISMATCHES after a DMR-2 of another tag");
+    expect_stats(tag_path, STATS_RESET, "statistics after a DMR-2 of another tag");
+    send_one(tag_path, 2, 4'd4, 8'd5, 0, 40'd1000);
+    expect_two[tag_path].push_back(100000);
+    drain_frames();
+    wait_records(tag_path, 1, 300);
+    stats = '{32'd100000, 32'd100000, 32'd100000, 32'd100000, 32'd0, 32'd1};
+    expect_stats(tag_path, stats, "statistics after the DMR-2 of the stored tag");
+    send_one(tag_path, 6, 4'd4, 8'd5, 0, 40'd1000);
+    send_one(bank_path(23, 1), 1, 4'd4, 8'd1, 0, 40'd10);
+    drain_frames();
+    wait_core(100);
+    expect_reg(ADDR_TAG_MISMATCH, 32'd3, "TAG_MISMATCHES after a repeated DMR-2 and one with no DMR-1");
+    expect_stats(tag_path, stats, "statistics after a repeated DMR-2");
+    if (path_records[tag_path].size() != 1) fail("record for a DMR-2 with no valid assembly");
+
+    // Bank and scheduler allocating in one cycle, for one path and for two
+    // paths of the bank. The reply latency from Rx in to Tx out places the
+    // DMMs so that their allocation is swept across the request's.
+    race  = bank_path(30, 1);
+    other = bank_path(31, 1);
+    tx_paths[2] = race;
+    tx_paths[7] = other;
+    applied_cycles.delete();
+    send_one(other, 0, 4'd2, 8'd0, 200, 40'h0);
+    rx_frames[rx_frames.size() - 1].log_apply = 1;
+    drain_frames();
+    for (int waited = 0; waited < 200 && tx_kind_log[other].size() == 0; waited++) wait_core(1);
+    if (tx_kind_log[other].size() == 0) fail("no reply to a DMM on a path with an idle in every word");
+    latency = int'(tx_cycle_log[other][0] - applied_cycles[0]);
+    $display("review_a: DMR-1 leaves Tx out %0d cycles after its DMM enters Rx in", latency);
+    wait_core(20);
+    reg_write(ADDR_CONFIG + 20'(race), 32'h5);
+    for (int waited = 0; waited < 3 * TICK && tx_kind_log[race].size() == 0; waited++) wait_core(1);
+    if (tx_kind_log[race].size() == 0) fail("no request for a path due every other tick");
+    first_request = tx_cycle_log[race][0];
+    tx_kind_log[race].delete();
+    tx_cycle_log[race].delete();
+    dmms_race  = 0;
+    dmms_other = 1;
+    on_time    = 0;
+    delayed    = 0;
+    order      = "";
+    applied_cycles.delete();
+    for (int trial = 0; trial < 24; trial++) begin
+      due = first_request + 64'(2 * TICK) * (trial + 1);
+      while (cycle < due - latency - 6 + trial % 12) wait_core(1);
+      if (trial < 12) begin
+        send_one(race, 0, 4'd2, 8'd0, 200, 40'h0);
+        dmms_race++;
+      end else begin
+        send_one(other, 0, 4'd2, 8'd0, 200, 40'h0);
+        rx_frames[rx_frames.size() - 1].log_apply = 1;
+        dmms_other++;
+      end
+    end
+    wait_core(3 * TICK);
+    reg_write(ADDR_CONFIG + 20'(race), 32'h0);
+    wait_core(200);
+    if (replies_sent[race] != dmms_race || replies_sent[other] != dmms_other)
+      fail($sformatf("%0d and %0d replies for %0d and %0d DMMs swept across the request's visit",
+                     replies_sent[race], replies_sent[other], dmms_race, dmms_other));
+    for (int trial = 0; trial < 24; trial++) begin
+      due      = first_request + 64'(2 * TICK) * (trial + 1);
+      requests = 0;
+      for (int index = 0; index < tx_kind_log[race].size(); index++) begin
+        if (tx_kind_log[race][index] != 2) continue;
+        if (tx_cycle_log[race][index] < due - 200 || tx_cycle_log[race][index] >= due + 2 * TICK - 200) continue;
+        requests++;
+        if (tx_cycle_log[race][index] == due) begin
+          order = {order, "-"};
+          on_time++;
+        end else if (tx_cycle_log[race][index] == due + TICK) begin
+          order = {order, "D"};
+          delayed++;
+        end else begin
+          fail($sformatf("request of trial %0d left %0d cycles after its visit, expected 0 or one tick", trial,
+                         tx_cycle_log[race][index] - due));
+        end
+      end
+      if (requests != 1)
+        fail($sformatf("%0d requests in trial %0d, one per due tick expected", requests, trial));
+      if (trial == 11) order = {order, " "};
+    end
+    // The other path holds no entry and one is free, so its reply is granted
+    // in the DMM's own slot, whose start depends on the bank's two-cycle phase
+    for (int trial = 0; trial < 12; trial++)
+      if (abs_value(tx_cycle_log[other][2 + 2 * trial] - applied_cycles[trial] - latency) > 1)
+        fail($sformatf("DMR-1 of path %0d left %0d cycles after its DMM, %0d +- 1 expected with an entry free", other,
+                       tx_cycle_log[other][2 + 2 * trial] - applied_cycles[trial], latency));
+    $display("review_a: request on time (-) or one tick late (D), DMM %0d to %0d cycles before it, same path then other path: %s",
+             latency + 6, latency - 5, order);
+    if (order.substr(0, 11) == "------------" || order.substr(0, 11) == "DDDDDDDDDDDD")
+      fail($sformatf("DMMs on the requesting path never met its visit on both sides (%s)", order));
+    tx_paths[2] = 10'd902;
+    tx_paths[7] = 10'd907;
+    expect_reg(ADDR_NEG_DELAYS, 32'd0, "NEG_DELAYS");
+    expect_reg(ADDR_MISSED_TX, 32'd0, "MISSED_TX");
+  endtask
+
+  // ==========================================================================
+  // Review cases, pending marks and released entries
+  // ==========================================================================
+  task automatic run_review_b();
+    logic [31:0] data, drops, missed;
+    logic [9:0]  path;
+    logic [31:0] written [256];
+    bit          was_written [256];
+    longint      first_write, enabled, window_start, window_end, sent, waited;
+    int          unanswered, total, low, high, target;
+    calibrate(10'd1021);
+    track            = 1;
+    result_strict    = 1;
+    result_tolerance = 0;
+    reg_write(ADDR_CLEAR, 32'h1);
+
+    // Every entry of bank 2 holds a reply of a path absent from the calendar
+    tx_rotate_bank = 2;
+    for (int row = 0; row < 4; row++) begin
+      tx_absent[bank_path(row, 2)] = 1;
+      send_one(bank_path(row, 2), row, 4'd2, 8'd0, 100, 40'h0);
+    end
+    drain_frames();
+    wait_core(100);
+
+    // DMMs for the other 252 rows at the bank rate, with ring writes to the
+    // PATH_CONFIG rows that the marks land on
+    for (int row = 4; row < 256; row++) begin
+      send_one(bank_path(row, 2), row % 8, 4'd2, 8'd0, 100, 40'h0);
+      rx_frames.push_back(idle_frame());
+    end
+    for (int row = 0; row < 256; row++) was_written[row] = 0;
+    while (rx_frames.size() > 8) begin
+      target = 4 + (504 - rx_frames.size()) / 2 + 8;
+      if (target > 255) break;
+      written[target]     = {10'd0, 16'(target * 37), 4'(target % 16), 1'b1, 1'b0};
+      was_written[target] = 1;
+      reg_write(ADDR_CONFIG + 20'(bank_path(target, 2)), written[target]);
+    end
+    drain_frames();
+    wait_core(200);
+    reg_read(ADDR_EVENT_DROPS + 20'd2, drops);
+
+    // Entries free again: every DMM that entered the queue is answered once
+    for (int row = 0; row < 4; row++) tx_absent[bank_path(row, 2)] = 0;
+    waited = 0;
+    do begin
+      wait_core(TICK);
+      waited += TICK;
+      total = 0;
+      for (int row = 0; row < 256; row++) total += int'(replies_sent[bank_path(row, 2)]);
+    end while (total < 256 - int'(drops) && waited < 16 * TICK);
+    wait_core(200);
+    unanswered = 0;
+    total      = 0;
+    for (int row = 0; row < 256; row++) begin
+      path = bank_path(row, 2);
+      if (replies_sent[path] > 1) fail($sformatf("%0d replies for one DMM on path %0d", replies_sent[path], path));
+      if (replies_sent[path] == 0) unanswered++;
+      total += int'(replies_sent[path]);
+    end
+    $display("review_b: 256 DMMs with every entry busy, %0d dropped at the queue, %0d answered", drops, total);
+    if (unanswered != int'(drops))
+      fail($sformatf("%0d DMMs unanswered, but %0d dropped at the event queue", unanswered, drops));
+    for (int row = 0; row < 256; row++)
+      if (was_written[row])
+        expect_reg(ADDR_CONFIG + 20'(bank_path(row, 2)), written[row], "PATH_CONFIG written while marks were posted");
+    tx_rotate_bank = -1;
+
+    // Four enabled paths of bank 3 absent from the calendar, two present
+    reg_write(ADDR_CLEAR, 32'h1);
+    tx_paths[0] = bank_path(8, 3);
+    tx_paths[1] = bank_path(9, 3);
+    tx_paths[2] = bank_path(10, 3);
+    first_write = cycle;
+    for (int row = 0; row < 4; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, 3)), 32'h3);
+    reg_write(ADDR_CONFIG + 20'(bank_path(8, 3)), 32'h3);
+    reg_write(ADDR_CONFIG + 20'(bank_path(9, 3)), 32'h3);
+    enabled = cycle;
+
+    // Until the first release the absent paths hold all four entries
+    while (cycle < enabled + 2 * TICK) wait_core(1);
+    window_start = cycle;
+    sent = tx_kind_log[bank_path(8, 3)].size() + tx_kind_log[bank_path(9, 3)].size();
+    wait_core(TICK);
+    expect_reg(ADDR_CONFIG + 20'(bank_path(8, 3)), 32'h0040_0003, "PATH_CONFIG of a path refused an entry");
+    while (cycle < first_write + RELEASE - 300) wait_core(64);
+    expect_reg(ADDR_MISSED_TX, 32'd0, "MISSED_TX before 65,536 cycles");
+    if (tx_kind_log[bank_path(8, 3)].size() + tx_kind_log[bank_path(9, 3)].size() != sent)
+      fail("a present path of the bank got an entry while four absent paths held them all");
+
+    // After the release, stale paths keep to entry 3
+    while (cycle < enabled + RELEASE + 3 * TICK) wait_core(64);
+    expect_reg(ADDR_MISSED_TX, 32'd4, "MISSED_TX after the first release");
+    window_start = cycle;
+    low  = tx_kind_log[bank_path(8, 3)].size();
+    high = tx_kind_log[bank_path(9, 3)].size();
+    send_one(bank_path(10, 3), 4, 4'd2, 8'd0, 100, 40'h0);
+    while (cycle < first_write + 2 * RELEASE - 300) wait_core(64);
+    window_end = cycle;
+    expect_reg(ADDR_MISSED_TX, 32'd4, "MISSED_TX before the stale path's entry is released");
+    low  = tx_kind_log[bank_path(8, 3)].size() - low;
+    high = tx_kind_log[bank_path(9, 3)].size() - high;
+    $display("review_b: %0d and %0d requests of two present paths in %0d ticks after the release", low, high,
+             (window_end - window_start) / TICK);
+    if (low < (window_end - window_start) / TICK - 2 || high < (window_end - window_start) / TICK - 2)
+      fail($sformatf("present paths sent %0d and %0d requests in %0d ticks while stale paths were released", low,
+                     high, (window_end - window_start) / TICK));
+    if (replies_sent[bank_path(10, 3)] != 1) fail("no reply for a present path while stale paths were released");
+    while (cycle < enabled + 2 * RELEASE + 6 * TICK) wait_core(64);
+    expect_reg(ADDR_MISSED_TX, 32'd5, "MISSED_TX after the stale paths' second release");
+    for (int row = 0; row < 10; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, 3)), 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Statistics against the reference model
+  // ==========================================================================
+  task automatic run_model();
+    int          file, code, line_number, mismatches, negatives, one_way;
+    string       line, op;
+    longint      path, tag, t41, t32, expect_result, expect_delay, expect_variation;
+    longint      expect_min, expect_max, expect_last, expect_sum, expect_count, raw;
+    logic [31:0] stats [6];
+    logic [63:0] record;
+    int          earlier;
+    calibrate(10'd1022);
+    result_strict = 0;
+    reg_write(ADDR_CLEAR, 32'h1);
+    file = $fopen("tests/cases/stats_case.txt", "r");
+    if (file == 0) fail("cannot open tests/cases/stats_case.txt");
+    line_number = 0;
+    mismatches  = 0;
+    negatives   = 0;
+    one_way     = 0;
+    while (!$feof(file)) begin
+      code = $fgets(line, file);
+      if (code == 0) break;
+      line_number++;
+      if (line.len() < 2 || line[0] == "#") continue;
+      code = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d", op, path, tag, t41, t32, expect_result,
+                     expect_delay, expect_variation, expect_min, expect_max, expect_last, expect_sum, expect_count);
+      if (code != 13) fail($sformatf("stats_case.txt line %0d has %0d fields, expected 13", line_number, code));
+      earlier = path_records[path].size();
+
+      // The line's messages, and on path 5 a 1DM after them
+      if (op == "R" || op == "D1") send_one(10'(path), 0, 4'd3, 8'(tag), t41, 40'h0);
+      if (op == "R") rx_frames.push_back(idle_frame());
+      if (op == "R" || op == "D2") send_one(10'(path), 3, 4'd4, 8'(tag), 0, 40'(t32));
+      if (path == 5) send_one(10'(path), 6, 4'd1, 8'd0, 7000 + line_number, 40'h0);
+      drain_frames();
+      if (op == "D2" && expect_result == 0) mismatches++;
+
+      // Records
+      wait_records(10'(path), earlier + int'(expect_result) + (path == 5 ? 1 : 0), 400);
+      wait_core(20);
+      if (path_records[path].size() != earlier + int'(expect_result) + (path == 5 ? 1 : 0))
+        fail($sformatf("stats_case.txt line %0d: %0d records for path %0d, expected %0d", line_number,
+                       path_records[path].size() - earlier, path, expect_result + (path == 5 ? 1 : 0)));
+      if (expect_result != 0) begin
+        record = path_records[path][earlier];
+        raw    = (t41 > 536870911 ? 536870911 : (t41 < -536870911 ? -536870911 : t41)) - t32;
+        if (record[63:60] != 4'd1 || record[59:50] != 10'(path) ||
+            longint'($signed(record[23:0])) != expect_delay ||
+            longint'($signed(record[47:24])) != expect_variation ||
+            record[49] != (expect_delay < 0) || record[48] != (raw > 8388607 || raw < -8388607))
+          fail($sformatf("stats_case.txt line %0d: record %h, expected two-way path %0d delay %0d variation %0d",
+                         line_number, record, path, expect_delay, expect_variation));
+        if (expect_delay < 0) negatives++;
+      end
+      if (path == 5) begin
+        record = path_records[path][path_records[path].size() - 1];
+        if (record[63:60] != 4'd2 || longint'($signed(record[23:0])) != 7000 + line_number || record[47:24] != 0)
+          fail($sformatf("stats_case.txt line %0d: 1DM record %h, expected one-way delay %0d", line_number, record,
+                         7000 + line_number));
+        one_way++;
+      end
+
+      // Statistics row
+      stats[0] = 32'(expect_min);
+      stats[1] = 32'(expect_max);
+      stats[2] = 32'(expect_last);
+      stats[3] = 32'(expect_sum);
+      stats[4] = 32'(expect_sum >>> 32);
+      stats[5] = 32'(expect_count);
+      expect_stats(10'(path), stats, $sformatf("stats_case.txt line %0d", line_number));
+    end
+    $fclose(file);
+    expect_reg(ADDR_TAG_MISMATCH, 32'(mismatches), "TAG_MISMATCHES over the case file");
+    expect_reg(ADDR_NEG_DELAYS, 32'(negatives), "NEG_DELAYS over the case file");
+    $display("model: %0d case lines, %0d tag mismatches, %0d negative delays, %0d 1DMs mixed in", line_number,
+             mismatches, negatives, one_way);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
-  initial begin
-    #200000;
-    fail("watchdog");
-  end
+  always @(negedge core_clk)
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog after %0d core cycles", watchdog_cycles));
 
   always @(negedge ring_clk) begin
     if (rst_ring_n === 1'b1 && ring_out_valid === 1'b1 && ring_out_data[55:52] == OP_READ && ring_out_data[63:56] == 8'hFF)
@@ -952,11 +1831,17 @@ module skinkor_oam_tb;
 
   initial begin
     cycle             = 0;
+    failed            = 0;
+    watchdog_cycles   = 60000;
     tod_count         = 0;
+    tod_every         = 4;
     tod_drive         = 1;
+    tod_single        = 0;
     tod_offset_ninths = 0;
     tod_valid         = 0;
     tod_time          = '0;
+    calibrated        = 0;
+    core_offset       = 0;
     test_mode         = 0;
     scan_en           = 0;
     scan_in           = '0;
@@ -965,14 +1850,18 @@ module skinkor_oam_tb;
     result_ready      = 0;
     result_hold       = 0;
     result_strict     = 0;
+    result_tolerance  = 4;
     result_count      = 0;
     held_valid        = 0;
+    half_reset_window = 0;
     traffic_mode      = 0;
     offered_events    = 0;
     offered_dmm       = 0;
     track             = 0;
     stream_check      = 1;
+    tx_plain_from     = 0;
     tx_plain_until    = 0;
+    tx_rotate_bank    = -1;
     rx_latency        = -1;
     tx_latency        = -1;
     rx_marker_pending = 0;
@@ -982,10 +1871,19 @@ module skinkor_oam_tb;
     tx_request_count  = 0;
     for (int p = 0; p < 8; p++) tx_paths[p] = 10'(900 + p);
     for (int path = 0; path < 1024; path++) begin
-      reply_tag[path] = 0;
-      dmr1_open[path] = 0;
+      reply_tag[path]    = 0;
+      dmr1_open[path]    = 0;
+      replies_sent[path] = 0;
+      tx_absent[path]    = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    case (test_name)
+      "review_a": watchdog_cycles = 160000;
+      "review_b": watchdog_cycles = 220000;
+      "tod":      watchdog_cycles = 100000;
+      "model":    watchdog_cycles = 120000;
+      default:    watchdog_cycles = 60000;
+    endcase
 
     power_up();
     case (test_name)
@@ -994,10 +1892,17 @@ module skinkor_oam_tb;
       "queue":      run_queue();
       "results":    run_results();
       "reset_core": run_reset_core();
+      "reset_half": run_reset_half();
+      "reset_tod":  run_reset_tod();
       "reset_ring": run_reset_ring();
+      "tod":        run_tod();
+      "review_a":   run_review_a();
+      "review_b":   run_review_b();
+      "model":      run_model();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
-    $display("BENCH PASS");
+    if (test_name != "workload") $display("FIGURE banks 4");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
