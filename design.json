@@ -75,17 +75,24 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/stats_case.txt"
+      "tests/cases/stats_case.txt",
+      "tests/cases/count_case.txt"
     ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
       "+test=ring",
       "+test=queue",
       "+test=results",
       "+test=reset_core",
-      "+test=reset_ring"
+      "+test=reset_half",
+      "+test=reset_tod",
+      "+test=reset_ring",
+      "+test=tod",
+      "+test=review_a",
+      "+test=review_b",
+      "+test=model"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,16 +67,13 @@ module insert_buffer (
     logic [3:0]   bank_valid;
     logic [3:0]   reply_match;
     logic [3:0]   request_match;
+    logic         reply_stale;
+    logic         request_stale;
+    logic         request_known;
     logic [3:0]   reply_allowed;
     logic [3:0]   request_allowed;
     logic [3:0]   reply_pick;
     logic [3:0]   request_pick;
-    logic [255:0] marks;
-    logic         marks_clk;
-    logic         mark_set;
-    logic [7:0]   mark_set_row;
-    logic         mark_clear;
-    logic [7:0]   mark_clear_row;
 
     assign reply_row   = bank_row[8*b +: 8];
     assign request_row = sched_row[8*b +: 8];
@@ -88,8 +85,8 @@ module insert_buffer (
     end
 
     // Stale paths may take only the last entry
-    assign reply_allowed   = marks[reply_row] ? {~bank_valid[3], 3'b000} : ~bank_valid;
-    assign request_allowed = marks[request_row] ? {~bank_valid[3], 3'b000} : ~bank_valid;
+    assign reply_allowed   = reply_stale ? {~bank_valid[3], 3'b000} : ~bank_valid;
+    assign request_allowed = request_stale ? {~bank_valid[3], 3'b000} : ~bank_valid;
 
     // Lowest allowed entry
     assign reply_pick   = reply_allowed & ~(reply_allowed - 4'd1);
@@ -97,17 +94,30 @@ module insert_buffer (
 
     // Bank wins
     assign bank_grant[b]  = bank_req[b] & ~(|reply_match) & (|reply_allowed);
-    assign sched_grant[b] = sched_req[b] & ~bank_grant[b] & ~(|request_match) & (|request_allowed);
+    assign sched_grant[b] = sched_req[b] & request_known & ~bank_grant[b] & ~(|request_match) & (|request_allowed);
 
     assign alloc_write[4*b +: 4] = ({4{bank_grant[b]}} & reply_pick) | ({4{sched_grant[b]}} & request_pick);
     assign alloc_row[b]          = bank_grant[b] ? reply_row : request_row;
     assign alloc_reply[b]        = bank_grant[b];
     assign alloc_one_way[b]      = sched_kind[b];
 
+    // ------------------------------------------------------------------------
     // Stale marks
+    // ------------------------------------------------------------------------
     // Grants of one bank fall in different cycles, so at most one of its
     // entries expires in a cycle. A stale path holds only entry 3, so only
     // that entry's completion can clear a set mark.
+    logic [255:0] marks;
+    logic         marks_clk;
+    logic         mark_set;
+    logic [7:0]   mark_set_row;
+    logic         mark_clear;
+    logic [7:0]   mark_clear_row;
+    logic [15:0]  set_high;
+    logic [15:0]  set_low;
+    logic [15:0]  clear_high;
+    logic [15:0]  clear_low;
+
     always_comb begin
       mark_set     = 1'b0;
       mark_set_row = row[4*b];
@@ -122,6 +132,17 @@ module insert_buffer (
     assign mark_clear     = completes[4*b+3];
     assign mark_clear_row = row[4*b+3];
 
+    // Reset clears every mark through the clear decoder, which saves a gate
+    // on each of the 256 marks.
+    always_comb begin
+      for (int k = 0; k < 16; k++) begin
+        set_high[k]   = mark_set & ~rst & (mark_set_row[7:4] == 4'(k));
+        set_low[k]    = mark_set_row[3:0] == 4'(k);
+        clear_high[k] = (mark_clear & (mark_clear_row[7:4] == 4'(k))) | rst;
+        clear_low[k]  = (mark_clear_row[3:0] == 4'(k)) | rst;
+      end
+    end
+
     clock_gate u_marks_gate (
       .clk         (clk),
       .enable      (mark_set | mark_clear | rst),
@@ -130,18 +151,50 @@ module insert_buffer (
     );
 
     always_ff @(posedge marks_clk) begin
-      if (rst) begin
-        marks <= '0;
-      end else begin
-        for (int i = 0; i < 256; i++) begin
-          if (mark_set && mark_set_row == 8'(i)) begin
-            marks[i] <= 1'b1;
-          end else if (mark_clear && mark_clear_row == 8'(i)) begin
-            marks[i] <= 1'b0;
-          end
-        end
+      for (int i = 0; i < 256; i++) begin
+        marks[i] <= (set_high[i/16] & set_low[i%16]) | (marks[i] & ~(clear_high[i/16] & clear_low[i%16]));
       end
     end
+
+    // ------------------------------------------------------------------------
+    // Mark lookup
+    // ------------------------------------------------------------------------
+    // One read port serves both requesters. The bank reads it in the cycle
+    // of its request. The scheduler's row stays put for the four cycles of a
+    // visit, and the bank requests at most every other cycle, so the
+    // scheduler's mark is read ahead in a free cycle and kept current with
+    // the writes. A scheduler request whose mark was not read is refused and
+    // tried again at the next visit.
+    logic [7:0] lookup_row;
+    logic       lookup_mark;
+    logic       held_mark;
+    logic [7:0] held_row;
+    logic       held_valid;
+
+    function automatic logic written(input logic current, input logic [7:0] address);
+      return (mark_set & (mark_set_row == address)) | (current & ~(mark_clear & (mark_clear_row == address)));
+    endfunction
+
+    assign lookup_row  = bank_req[b] ? reply_row : request_row;
+    assign lookup_mark = marks[lookup_row];
+    assign reply_stale = lookup_mark;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_valid <= 1'b0;
+        held_mark  <= 1'b0;
+        held_row   <= 8'd0;
+      end else if (!bank_req[b]) begin
+        held_valid <= 1'b1;
+        held_mark  <= written(lookup_mark, request_row);
+        held_row   <= request_row;
+      end else begin
+        held_mark <= written(held_mark, held_row);
+      end
+    end
+
+    assign request_known = held_valid & (held_row == request_row);
+    assign request_stale = held_mark;
   end
 
   // ==========================================================================

@@ -71,18 +71,20 @@ module result_path (
   // ==========================================================================
   // Round-robin merge
   // ==========================================================================
-  // The merge stops while the FIFO has no room beside the record in the merge
-  // register, so records wait in their bank queues and are dropped there.
-  // While the half side is in reset it runs on and drops at the FIFO.
+  // The merge stops while the port side has no room beside the record in the
+  // merge register, so records wait in their bank queues and are dropped
+  // there. The record on the port counts as one of the DEPTH. While the half
+  // side is in reset the merge runs on and drops at the FIFO.
   logic [1:0] turn;
   logic [1:0] grant_bank;
   logic       grant_valid;
   logic       merge_valid;
   logic       merge_room;
   logic       write_side_reset;
-  logic [4:0] fill;
+  logic       output_valid;
+  logic [4:0] port_count;
 
-  assign merge_room = write_side_reset | ((fill != 5'(DEPTH)) & ~((fill == 5'(DEPTH - 1)) & merge_valid));
+  assign merge_room = write_side_reset | (port_count < 5'(DEPTH - 1)) | ((port_count == 5'(DEPTH - 1)) & ~merge_valid);
 
   always_comb begin
     grant_valid = 1'b0;
@@ -152,7 +154,7 @@ module result_path (
   logic       fifo_write;
   logic       fifo_drop;
 
-  assign fill       = write_pointer - read_pointer;
+  assign port_count = write_pointer - read_pointer + {4'd0, output_valid};
   assign fifo_write = merge_valid & ~write_side_reset;
   assign fifo_drop  = merge_valid & write_side_reset;
 
@@ -203,7 +205,6 @@ module result_path (
   // FIFO read side
   // ==========================================================================
   logic fifo_empty;
-  logic output_valid;
   logic output_load;
 
   assign fifo_empty  = (write_pointer == read_pointer);

@@ -86,24 +86,35 @@ module rx_extractor (
   end
 
   // ==========================================================================
-  // Raw differences
+  // Differences
   // ==========================================================================
   // 1DM and DMR-1 keep the local stamp minus value[39:0], that is
-  // {seconds[7:0], nanoseconds} of the stamp minus the echoed T1, with the
-  // seconds difference reduced to a class. DMM keeps {T2, T1}, and DMR-2
+  // {seconds[7:0], nanoseconds} of the stamp minus the echoed T1, in
+  // nanoseconds with the seconds folded in. DMM keeps {T2, T1}, and DMR-2
   // keeps {tag, T3 - T2}.
-  logic [1:0]         in_kind   [LANES];
+  logic [1:0]         in_kind       [LANES];
   logic [LANES-1:0]   in_is_difference;
-  logic [7:0]         in_seconds[LANES];
-  logic signed [32:0] in_ns     [LANES];
-  logic [79:0]        in_payload[LANES];
+  logic [7:0]         in_seconds    [LANES];
+  logic [LANES-1:0]   in_far;
+  logic signed [33:0] in_correction [LANES];
+  logic signed [33:0] in_delta      [LANES];
+  logic [79:0]        in_payload    [LANES];
 
   always_comb begin
     for (int p = 0; p < LANES; p++) begin
       in_kind[p]          = in_block[66*p+10 +: 2] - 2'd1;
       in_is_difference[p] = (in_kind[p] == KIND_ONE_WAY) | (in_kind[p] == KIND_DMR1);
       in_seconds[p]       = rx_stamp[48*p+32 +: 8] - in_block[66*p+50 +: 8];
-      in_ns[p]            = {1'b0, rx_stamp[48*p +: 32]} - {1'b0, in_block[66*p+18 +: 32]};
+      in_far[p]           = (in_seconds[p] != 8'h00) & (in_seconds[p] != 8'h01) & (in_seconds[p] != 8'hFF);
+
+      case (in_seconds[p])
+        8'h01:   in_correction[p] = NS_PER_SECOND;
+        8'hFF:   in_correction[p] = -NS_PER_SECOND;
+        default: in_correction[p] = 34'sd0;
+      endcase
+
+      in_delta[p] = $signed({2'b00, rx_stamp[48*p +: 32]}) - $signed({2'b00, in_block[66*p+18 +: 32]})
+                  + in_correction[p];
 
       in_payload[p][79:72] = (in_kind[p] == KIND_DMM) ? rx_stamp[48*p+32 +: 8] : in_block[66*p+58 +: 8];
       in_payload[p][71:40] = rx_stamp[48*p +: 32];
@@ -111,9 +122,8 @@ module rx_extractor (
       if (in_is_difference[p]) begin
         in_payload[p][39:36] = 4'd0;
         in_payload[p][35]    = in_seconds[p][7];
-        in_payload[p][34]    = (in_seconds[p] != 8'h00) & (in_seconds[p] != 8'h01) & (in_seconds[p] != 8'hFF);
-        in_payload[p][33]    = in_seconds[p] == 8'h01;
-        in_payload[p][32:0]  = in_ns[p];
+        in_payload[p][34]    = in_far[p];
+        in_payload[p][33:0]  = in_delta[p];
       end
     end
   end
@@ -144,16 +154,13 @@ module rx_extractor (
   assign received_count = 4'($countones(is_event));
 
   // ==========================================================================
-  // Seconds correction and saturation
+  // Saturation and event fields
   // ==========================================================================
   // The event leaves without a register, because every queue entry takes
   // it straight from here.
   for (genvar p = 0; p < LANES; p++) begin : g_lane
     logic               negative;
     logic               far;
-    logic               plus;
-    logic               minus;
-    logic signed [33:0] correction;
     logic signed [33:0] delta;
     logic               one_way_saturated;
     logic [23:0]        one_way_delay;
@@ -161,19 +168,7 @@ module rx_extractor (
 
     assign negative = raw_payload[p][35];
     assign far      = raw_payload[p][34];
-    assign plus     = raw_payload[p][33];
-    assign minus    = ~far & negative;
-
-    always_comb begin
-      correction = 34'sd0;
-      if (plus) begin
-        correction = NS_PER_SECOND;
-      end else if (minus) begin
-        correction = -NS_PER_SECOND;
-      end
-    end
-
-    assign delta = {raw_payload[p][32], raw_payload[p][32:0]} + correction;
+    assign delta    = raw_payload[p][33:0];
 
     // 1DM, 24 bits with flag
     always_comb begin

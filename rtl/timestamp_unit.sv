@@ -137,16 +137,29 @@ module timestamp_unit (
   // ==========================================================================
   // Lock and jump
   // ==========================================================================
-  logic [47:0] time_sec;
-  logic [31:0] time_ns;
-  logic [3:0]  time_ninth;
-  logic [32:0] ns_difference;
-  logic        far;
-  logic        load;
+  // A sample and core time on either side of a second boundary are compared
+  // across it, so a small difference there is not taken for a jump.
+  localparam logic signed [32:0] NEAR_AHEAD  = -33'sd999_999_992;
+  localparam logic signed [32:0] NEAR_BEHIND = 33'sd999_999_992;
 
-  assign ns_difference = {1'b0, adjust_ns} - {1'b0, time_ns};
-  assign far           = (adjust_sec != time_sec) | ($signed(ns_difference) > 33'sd8) | ($signed(ns_difference) < -33'sd8);
-  assign load          = adjust_valid & (~time_locked | far);
+  logic [47:0]        time_sec;
+  logic [31:0]        time_ns;
+  logic [3:0]         time_ninth;
+  logic [47:0]        sec_difference;
+  logic signed [32:0] ns_difference;
+  logic               near_same;
+  logic               near_ahead;
+  logic               near_behind;
+  logic               far;
+  logic               load;
+
+  assign sec_difference = adjust_sec - time_sec;
+  assign ns_difference  = $signed({1'b0, adjust_ns}) - $signed({1'b0, time_ns});
+  assign near_same      = (sec_difference == 48'd0) & (ns_difference <= 33'sd8) & (ns_difference >= -33'sd8);
+  assign near_ahead     = (sec_difference == 48'd1) & (ns_difference <= NEAR_AHEAD);
+  assign near_behind    = (sec_difference == '1) & (ns_difference >= NEAR_BEHIND);
+  assign far            = ~(near_same | near_ahead | near_behind);
+  assign load           = adjust_valid & (~time_locked | far);
 
   always_ff @(posedge clk) begin
     if (core_side_reset) begin

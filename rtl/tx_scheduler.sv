@@ -88,12 +88,15 @@ module tx_scheduler #(
   logic [31:0] sram_wdata;
   logic [31:0] sram_rdata;
   logic [22:0] write_word;
+  logic        access_read;
+  logic        access_write;
+  logic        held_pending;
 
   always_comb begin
-    sram_enable  = slot_read | slot_write;
-    sram_write   = slot_write;
-    sram_address = visit_row;
-    sram_wdata   = {9'd0, write_word};
+    sram_enable  = slot_read | slot_write | access_read | access_write;
+    sram_write   = slot_write | access_write;
+    sram_address = (access_read | access_write) ? creg_row : visit_row;
+    sram_wdata   = access_write ? {9'd0, held_pending, creg_wdata} : {9'd0, write_word};
     if (sweep_busy) begin
       sram_enable  = 1'b1;
       sram_write   = 1'b1;
@@ -114,10 +117,14 @@ module tx_scheduler #(
   // ==========================================================================
   // Row data and early decode
   // ==========================================================================
-  logic [22:0] row_word;
-  logic        reply_selected;
-  logic        creg_match;
+  logic [22:0]  row_word;
+  logic         reply_selected;
+  logic         creg_match;
   logic [255:0] reply_pending;
+  logic         access_free;
+  logic         access_started;
+  logic         access_returning;
+  logic         access_write_wait;
 
   // Read data is unknown after a cycle without enable, so it is taken only in
   // the cycle right after the read.
@@ -129,7 +136,7 @@ module tx_scheduler #(
     end else if (slot_data) begin
       row_word       <= sram_rdata[22:0];
       reply_selected <= reply_pending[visit_row];
-      creg_match     <= creg_req & ~creg_done & (creg_row == visit_row);
+      creg_match     <= creg_req & (creg_row == visit_row) & (access_free | access_write_wait);
     end
   end
 
@@ -191,14 +198,46 @@ module tx_scheduler #(
   // ==========================================================================
   // Register access
   // ==========================================================================
+  // An access to the visited row merges into its write-back. Any other row
+  // is read in the free cycle v+1, and a write puts the row back with its
+  // request-pending bit in cycle v+1 of the next visit. Only a visit to that
+  // row could change the bit in between, and such a visit takes the merge.
+  assign access_free  = ~access_started;
+  assign access_read  = slot_data & creg_req & access_free & (creg_row != visit_row);
+  assign access_write = slot_data & access_write_wait & (creg_row != visit_row);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_started    <= 1'b0;
+      access_returning  <= 1'b0;
+      access_write_wait <= 1'b0;
+      held_pending      <= 1'b0;
+    end else begin
+      access_returning <= access_read;
+      if (access_read) begin
+        access_started <= 1'b1;
+      end else if (creg_done) begin
+        access_started <= 1'b0;
+      end
+      if (access_returning & creg_write) begin
+        access_write_wait <= 1'b1;
+        held_pending      <= sram_rdata[22];
+      end else if (access_write | (slot_decide & creg_match)) begin
+        access_write_wait <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       creg_done  <= 1'b0;
       creg_rdata <= 23'd0;
     end else begin
-      creg_done <= slot_decide & creg_match;
+      creg_done <= (slot_decide & creg_match) | (access_returning & ~creg_write) | access_write;
       if (slot_decide & creg_match) begin
         creg_rdata <= row_word;
+      end else if (access_returning) begin
+        creg_rdata <= sram_rdata[22:0];
       end
     end
   end

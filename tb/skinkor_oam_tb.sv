@@ -115,12 +115,15 @@ module skinkor_oam_tb;
   bit      calibrated;
   longint  core_offset;
 
-  // Traffic modes: 0 idles, 1 workload, 2 background DMR-1 events
+  // Traffic modes: 0 idles, 1 workload, 2 background DMR-1 events, 3 pairs
+  // on one path, one every five cycles
   int      traffic_mode;
   longint  traffic_start;
   longint  offered_events;
   longint  offered_dmm;
   bit      track;
+  logic [9:0] count_path;
+  longint  count_issued, count_target, count_start;
 
   // Stream history for the output checks
   logic [527:0] rx_hist_block [HISTORY];
@@ -498,6 +501,29 @@ module skinkor_oam_tb;
     end
   endtask
 
+  // Pair i on one path: T4 - T1 = (i * 7919) % 4001 - 1000 ns, T3 - T2 = 0
+  function automatic longint count_delay(input longint index);
+    return (index * 7919) % 4001 - 1000;
+  endfunction
+
+  task automatic count_rx(inout logic [527:0] block, inout logic [79:0] path);
+    logic [47:0] stamp;
+    if (count_issued >= count_target) return;
+    case ((cycle - count_start) % 5)
+      0: begin
+        stamp       = ns_stamp(base_ns(cycle, 0) - count_delay(count_issued));
+        block[65:0] = oam_block(4'd3, {8'(count_issued), stamp[39:0]});
+        path[9:0]   = count_path;
+      end
+      2: begin
+        block[131:66] = oam_block(4'd4, {8'(count_issued), 40'd0});
+        path[19:10]   = count_path;
+        count_issued++;
+      end
+      default: ;
+    endcase
+  endtask
+
   // ==========================================================================
   // Stream driver
   // ==========================================================================
@@ -545,6 +571,8 @@ module skinkor_oam_tb;
       end
     end else if (traffic_mode == 1) begin
       workload_rx(block, path);
+    end else if (traffic_mode == 3) begin
+      count_rx(block, path);
     end else if (traffic_mode == 2) begin
       stamp = ns_stamp(base_ns(cycle, int'(cycle % 8)) - 500);
       block[66*(cycle % 8) +: 66] = oam_block(4'd3, {8'(cycle), stamp[39:0]});
@@ -815,46 +843,50 @@ module skinkor_oam_tb;
   endtask
 
   task automatic wait_records(input logic [9:0] path, input int count, input int limit);
+    logic [31:0] event_drops, result_drops;
     for (int waited = 0; waited < limit; waited++) begin
       if (path_records[path].size() >= count) return;
       @(negedge core_clk);
     end
-    fail($sformatf("%0d result records for path %0d after %0d cycles, expected %0d", path_records[path].size(),
-                   path, limit, count));
+    reg_read(ADDR_EVENT_DROPS + 20'(path[1:0]), event_drops);
+    reg_read(ADDR_RESULT_DROPS, result_drops);
+    fail($sformatf("%0d result records for path %0d after %0d cycles, expected %0d (EVENT_DROPS %0d, RESULT_DROPS %0d)",
+                   path_records[path].size(), path, limit, count, event_drops, result_drops));
   endtask
 
   // ==========================================================================
   // Core time against the bench's time
   // ==========================================================================
-  // Nine 1DMs in consecutive cycles carry the time of day that the bench
-  // drives. Their delays are the block's rounded stamps less that time, and
-  // only one offset in ninths gives all nine.
-  task automatic calibrate(input logic [9:0] path);
+  // Nine 1DMs at position 0 in consecutive cycles, spread over the four
+  // banks, carry the time of day that the bench drives. Their delays are the
+  // block's rounded stamps less that time, and only one offset in ninths
+  // gives all nine.
+  task automatic calibrate();
     frame_t      frame;
     longint      at [9];
     longint      delay [9];
-    longint      found_offset, fits, ninths;
-    longint      hint;
+    longint      found_offset, fits, ninths, hint;
+    logic [63:0] record;
     bit          good, strict_before;
     strict_before = result_strict;
     result_strict = 0;
     calibrated    = 0;
     hint          = tod_offset_ninths / 9;
-    path_records[path].delete();
+    for (int bank = 0; bank < 4; bank++) path_records[bank_path(250, bank)].delete();
     applied_cycles.delete();
     for (int index = 0; index < 9; index++) begin
       frame = idle_frame();
-      put_message(frame, 0, path, 4'd1, 8'd0, -hint, 40'h0);
+      put_message(frame, 0, bank_path(250, index % 4), 4'd1, 8'd0, -hint, 40'h0);
       frame.log_apply = 1;
       rx_frames.push_back(frame);
     end
     drain_frames();
-    wait_records(path, 9, 400);
+    for (int bank = 0; bank < 4; bank++) wait_records(bank_path(250, bank), bank == 0 ? 3 : 2, 400);
     for (int index = 0; index < 9; index++) begin
+      record       = path_records[bank_path(250, index % 4)][index / 4];
       at[index]    = applied_cycles[index];
-      delay[index] = longint'($signed(path_records[path][index][23:0]));
-      if (path_records[path][index][63:60] != 4'd2)
-        fail($sformatf("record %h for a 1DM is not a one-way record", path_records[path][index]));
+      delay[index] = longint'($signed(record[23:0]));
+      if (record[63:60] != 4'd2) fail($sformatf("record %h for a 1DM is not a one-way record", record));
     end
     fits = 0;
     for (longint offset = 9 * (delay[0] + hint) - 100; offset <= 9 * (delay[0] + hint) + 100; offset++) begin
@@ -874,7 +906,7 @@ module skinkor_oam_tb;
     core_offset   = found_offset;
     calibrated    = 1;
     result_strict = strict_before;
-    path_records[path].delete();
+    for (int bank = 0; bank < 4; bank++) path_records[bank_path(250, bank)].delete();
   endtask
 
   // ==========================================================================
@@ -1026,6 +1058,18 @@ module skinkor_oam_tb;
     longint      offered;
     reg_write(ADDR_CLEAR, 32'h1);
 
+    // One position of one bank in 20 consecutive cycles fills 10 entries
+    for (int burst = 0; burst < 20; burst++) begin
+      frame = idle_frame();
+      put_message(frame, 3, bank_path(30 + burst, 0), 4'd3, 8'(burst), 500, 40'h0);
+      rx_frames.push_back(frame);
+    end
+    drain_frames();
+    wait_core(100);
+    expect_reg(ADDR_EVENT_DROPS, 32'd0, "EVENT_DROPS bank 0 after 20 events at one position in 20 cycles");
+    expect_reg(ADDR_RECEIVED, 32'd20, "OAM_RECEIVED after 20 events at one position in 20 cycles");
+    reg_write(ADDR_CLEAR, 32'h1);
+
     // Eight DMR-1 blocks for bank 0 in each of twelve cycles
     offered = 0;
     for (int burst = 0; burst < 12; burst++) begin
@@ -1095,6 +1139,14 @@ module skinkor_oam_tb;
     drain_frames();
     wait_core(50);
     expect_reg(ADDR_TAG_MISMATCH, 32'd1, "TAG_MISMATCHES before the core reset");
+
+    // Records waiting on the result port when the reset comes
+    result_hold = 1;
+    for (int pair = 0; pair < 3; pair++) send_pair(bank_path(80 + pair, 0), 8'(pair + 1), 2200, 100);
+    drain_frames();
+    wait_core(60);
+    if (result_valid !== 1'b1) fail("no record waiting on the result port before the core reset");
+    for (int pair = 0; pair < 3; pair++) expect_two[bank_path(80 + pair, 0)].delete();
     for (int burst = 0; burst < 400; burst++) begin
       frame = idle_frame();
       put_message(frame, burst % 8, bank_path(71, burst % 4), 4'd3, 8'(burst), 500, 40'h0);
@@ -1122,6 +1174,8 @@ module skinkor_oam_tb;
       dmr1_open[path] = 0;
     end
 
+    result_hold = 0;
+
     // Access in the first cycle after the reset
     @(negedge ring_clk);
     ring_access(OP_READ, ADDR_STATUS, 32'h0, response);
@@ -1145,6 +1199,9 @@ module skinkor_oam_tb;
     wait_core(100);
     expect_reg(ADDR_STATS + 20'(bank_path(72, 1)) * 8 + 5, 32'd1, "PATH_STATS count after the core reset");
     if (result_count != 1) fail($sformatf("%0d records after the core reset, expected 1", result_count));
+    for (int pair = 0; pair < 3; pair++)
+      if (path_records[bank_path(80 + pair, 0)].size() != 0)
+        fail($sformatf("record of path %0d, waiting when the core reset came, read after it", bank_path(80 + pair, 0)));
   endtask
 
   task automatic run_reset_ring();
@@ -1186,6 +1243,28 @@ module skinkor_oam_tb;
       fail($sformatf("first request after the ring reset answered %h, expected PATH_CONFIG 12340", response));
     repeat (40) @(negedge ring_clk);
     if (ring_out_valid !== 1'b0) fail("second response after the ring reset");
+
+    // Reset during a write that core has taken, and a write sent in reset
+    ring_send({8'd0, OP_WRITE, ADDR_CONFIG + 20'd301, 32'h0000_5550});
+    repeat (3) @(negedge ring_clk);
+    rst_ring_n = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_in_data  <= {8'd0, OP_WRITE, ADDR_CONFIG + 20'd300, 32'h003F_FFF0};
+    ring_in_valid <= 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= 64'h0;
+    for (int count = 0; count < 8; count++) begin
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid while the ring is in reset");
+      @(negedge ring_clk);
+    end
+    rst_ring_n = 1;
+    for (int count = 0; count < 60; count++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid !== 1'b0) fail($sformatf("ring out %h after the ring reset with no request", ring_out_data));
+    end
+    expect_reg(ADDR_CONFIG + 20'd301, 32'h0000_5550, "PATH_CONFIG written by an access that a ring reset met");
+    expect_reg(ADDR_CONFIG + 20'd300, 32'h0001_2340, "PATH_CONFIG after a write sent during the ring reset");
     drain_frames();
     wait_core(40);
     reg_read(ADDR_RECEIVED, received_after);
@@ -1206,7 +1285,7 @@ module skinkor_oam_tb;
     pair_path = bank_path(41, 3);
 
     // Lock after power-up
-    calibrate(probe);
+    calibrate();
     locked_offset = core_offset;
     $display("tod: core time %0d ninths from the time of day after lock", locked_offset);
     if (abs_value(locked_offset) > 72)
@@ -1218,7 +1297,7 @@ module skinkor_oam_tb;
     tod_every = 1;
     wait_core(3000);
     expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS with a sample on every edge");
-    calibrate(probe);
+    calibrate();
     if (core_offset != locked_offset)
       fail($sformatf("core time moved from %0d to %0d ninths without a jump", locked_offset, core_offset));
 
@@ -1227,7 +1306,7 @@ module skinkor_oam_tb;
     tod_offset_ninths += 9 * step;
     wait_core(3000);
     expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after a 4 ns step");
-    calibrate(probe);
+    calibrate();
     if (core_offset != locked_offset)
       fail($sformatf("core time moved from %0d to %0d ninths after a 4 ns step", locked_offset, core_offset));
 
@@ -1236,7 +1315,7 @@ module skinkor_oam_tb;
     tod_offset_ninths += 9 * 5000;
     wait_core(2000);
     expect_reg(ADDR_TOD_JUMPS, 32'd1, "TOD_JUMPS after a 5 us jump");
-    calibrate(probe);
+    calibrate();
     $display("tod: core time %0d ninths from the time of day after a 5 us jump", core_offset - tod_offset_ninths);
     if (abs_value(core_offset - tod_offset_ninths) > 72)
       fail($sformatf("core time %0d ninths from the time of day after a 5 us jump", core_offset - tod_offset_ninths));
@@ -1246,7 +1325,7 @@ module skinkor_oam_tb;
     tod_offset_ninths -= 9 * (64'd1000000000 + 5000);
     wait_core(2000);
     expect_reg(ADDR_TOD_JUMPS, 32'd2, "TOD_JUMPS after a jump back across seconds");
-    calibrate(probe);
+    calibrate();
     if (abs_value(core_offset - tod_offset_ninths) > 72)
       fail($sformatf("core time %0d ninths from the time of day after a jump back", core_offset - tod_offset_ninths));
     tod_every = 4;
@@ -1282,7 +1361,7 @@ module skinkor_oam_tb;
     tx_plain_until = cycle;
     wait_ready();
     expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after lock");
-    calibrate(probe);
+    calibrate();
     if (abs_value(core_offset - tod_offset_ninths) > 72)
       fail($sformatf("core time %0d ninths from the time of day after a new lock", core_offset - tod_offset_ninths));
     result_strict    = 1;
@@ -1306,7 +1385,7 @@ module skinkor_oam_tb;
     requester = bank_path(40, 2);
     pair_path = bank_path(41, 3);
     replier   = bank_path(42, 1);
-    calibrate(probe);
+    calibrate();
     track = 1;
 
     // Traffic: a request every tick, Rx events, replies
@@ -1348,7 +1427,7 @@ module skinkor_oam_tb;
     repeat (30) @(negedge tod_clk);
     expect_reg(ADDR_STATUS, 32'h2, "STATUS after one sample in the first cycle after the tod reset");
     expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after the lock that follows the tod reset");
-    calibrate(probe);
+    calibrate();
     $display("reset_tod: core time %0d ninths from the time of day after the reset", core_offset - tod_offset_ninths);
     if (abs_value(core_offset - tod_offset_ninths) > 72)
       fail($sformatf("core time %0d ninths from the first sample after the tod reset", core_offset - tod_offset_ninths));
@@ -1466,7 +1545,7 @@ module skinkor_oam_tb;
     longint      first_request, due, start;
     int          requests, dmms_race, dmms_other, delayed, on_time, latency;
     string       order;
-    calibrate(10'd1021);
+    calibrate();
     track            = 1;
     result_strict    = 1;
     result_tolerance = 0;
@@ -1635,7 +1714,7 @@ module skinkor_oam_tb;
     bit          was_written [256];
     longint      first_write, enabled, window_start, window_end, sent, waited;
     int          unanswered, total, low, high, target;
-    calibrate(10'd1021);
+    calibrate();
     track            = 1;
     result_strict    = 1;
     result_tolerance = 0;
@@ -1749,8 +1828,8 @@ module skinkor_oam_tb;
     longint      expect_min, expect_max, expect_last, expect_sum, expect_count, raw;
     logic [31:0] stats [6];
     logic [63:0] record;
-    int          earlier;
-    calibrate(10'd1022);
+    int          earlier, checkpoints;
+    calibrate();
     result_strict = 0;
     reg_write(ADDR_CLEAR, 32'h1);
     file = $fopen("tests/cases/stats_case.txt", "r");
@@ -1816,6 +1895,51 @@ module skinkor_oam_tb;
     expect_reg(ADDR_NEG_DELAYS, 32'(negatives), "NEG_DELAYS over the case file");
     $display("model: %0d case lines, %0d tag mismatches, %0d negative delays, %0d 1DMs mixed in", line_number,
              mismatches, negatives, one_way);
+
+    // Count saturation: pairs up to each checkpoint, then the row and the last record
+    file = $fopen("tests/cases/count_case.txt", "r");
+    if (file == 0) fail("cannot open tests/cases/count_case.txt");
+    count_issued = 0;
+    count_target = 0;
+    checkpoints  = 0;
+    while (!$feof(file)) begin
+      code = $fgets(line, file);
+      if (code == 0) break;
+      if (line.len() < 2 || line[0] == "#") continue;
+      if (line.substr(0, 4) == "path ") begin
+        code       = $sscanf(line, "path %d", path);
+        count_path = 10'(path);
+        continue;
+      end
+      code = $sscanf(line, "after %d %d %d %d %d %d %d %d", count_target, expect_min, expect_max, expect_last,
+                     expect_sum, expect_count, expect_delay, expect_variation);
+      if (code != 8) fail($sformatf("count_case.txt line \"%s\" has %0d fields, expected 8", line, code));
+      count_start  = cycle + 1;
+      traffic_mode = 3;
+      while (count_issued < count_target) wait_core(64);
+      traffic_mode = 0;
+      drain_frames();
+      wait_records(count_path, int'(count_target), 400);
+      record = path_records[count_path][count_target - 1];
+      if (longint'($signed(record[23:0])) != expect_delay || longint'($signed(record[47:24])) != expect_variation)
+        fail($sformatf("count_case.txt after %0d pairs: record %h, expected delay %0d variation %0d", count_target,
+                       record, expect_delay, expect_variation));
+      stats[0] = 32'(expect_min);
+      stats[1] = 32'(expect_max);
+      stats[2] = 32'(expect_last);
+      stats[3] = 32'(expect_sum);
+      stats[4] = 32'(expect_sum >>> 32);
+      stats[5] = 32'(expect_count);
+      expect_stats(count_path, stats, $sformatf("count_case.txt after %0d pairs", count_target));
+      checkpoints++;
+    end
+    $fclose(file);
+    if (checkpoints == 0) fail("count_case.txt holds no checkpoint");
+    for (longint index = 0; index < count_target; index++) if (count_delay(index) < 0) negatives++;
+    expect_reg(ADDR_NEG_DELAYS, 32'(negatives), "NEG_DELAYS after the count saturation case");
+    expect_reg(ADDR_TAG_MISMATCH, 32'(mismatches), "TAG_MISMATCHES after the count saturation case");
+    $display("model: %0d pairs on path %0d, %0d checkpoints at count saturation", count_target, count_path,
+             checkpoints);
   endtask
 
   // ==========================================================================
@@ -1855,6 +1979,8 @@ module skinkor_oam_tb;
     held_valid        = 0;
     half_reset_window = 0;
     traffic_mode      = 0;
+    count_issued      = 0;
+    count_target      = 0;
     offered_events    = 0;
     offered_dmm       = 0;
     track             = 0;
@@ -1881,7 +2007,7 @@ module skinkor_oam_tb;
       "review_a": watchdog_cycles = 160000;
       "review_b": watchdog_cycles = 220000;
       "tod":      watchdog_cycles = 100000;
-      "model":    watchdog_cycles = 120000;
+      "model":    watchdog_cycles = 450000;
       default:    watchdog_cycles = 60000;
     endcase
 
