@@ -8,8 +8,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from skinkor_model import (ContextBank, Event, InsertBuffer, decode_result, mask,
-                           saturate, stats_tuple)
+from skinkor_model import (NUM_BANKS, ContextBank, Event, InsertBuffer, bank_of, decode_result,
+                           mask, row_of, saturate, stats_tuple)
 
 SEED = 20261222
 OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases" / "stats_case.txt"
@@ -76,11 +76,12 @@ def plan(generator):
     return lines
 
 
-def evaluate(lines):
-    banks = [ContextBank(bank, InsertBuffer()) for bank in range(4)]
+def evaluate(lines, num_banks=NUM_BANKS):
+    buffer = InsertBuffer(num_banks)
+    banks = [ContextBank(bank, buffer) for bank in range(num_banks)]
     rows = []
     for op, path, tag, t41, t32 in lines:
-        bank = banks[path & 3]
+        bank = banks[bank_of(path, num_banks)]
         record = None
         if op in ("R", "D1"):
             bank.operate(Event(2, path, tag, t41 & mask(30), 0))
@@ -90,14 +91,14 @@ def evaluate(lines):
         if record is not None:
             fields = decode_result(record)
             delay, variation = fields["delay"], fields["variation"]
-        stats = stats_tuple(bank.rows_b[path >> 2])
+        stats = stats_tuple(bank.rows_b[row_of(path, num_banks)])
         rows.append((op, path, tag, t41, t32, int(record is not None), delay, variation) + stats)
     return rows
 
 
-def render():
+def render(num_banks=NUM_BANKS):
     generator = random.Random(SEED)
-    rows = evaluate(plan(generator))
+    rows = evaluate(plan(generator), num_banks)
     text = HEADER + "".join(" ".join(str(value) for value in row) + "\n" for row in rows)
     return text
 

@@ -7,7 +7,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from skinkor_model import COUNT_LIMIT, ContextBank, Event, InsertBuffer, decode_result, mask, stats_tuple
+from skinkor_model import (COUNT_LIMIT, NUM_BANKS, ContextBank, Event, InsertBuffer, bank_of,
+                           decode_result, mask, row_of, stats_tuple)
 
 OUTPUT = Path(__file__).resolve().parent.parent / "tests" / "cases" / "count_case.txt"
 PATH = 701
@@ -27,15 +28,15 @@ def delay(index):
     return (index * 7919) % 4001 - 1000
 
 
-def render():
-    bank = ContextBank(PATH & 3, InsertBuffer())
+def render(num_banks=NUM_BANKS):
+    bank = ContextBank(bank_of(PATH, num_banks), InsertBuffer(num_banks))
     lines = [f"path {PATH}\n"]
     for index in range(CHECKPOINTS[-1]):
         bank.operate(Event(2, PATH, index & 0xFF, delay(index) & mask(30), 0))
         record = bank.operate(Event(3, PATH, index & 0xFF, 0, 0))
         if index + 1 in CHECKPOINTS:
             fields = decode_result(record)
-            values = stats_tuple(bank.rows_b[PATH >> 2]) + (fields["delay"], fields["variation"])
+            values = stats_tuple(bank.rows_b[row_of(PATH, num_banks)]) + (fields["delay"], fields["variation"])
             lines.append("after " + " ".join(str(value) for value in (index + 1,) + values) + "\n")
     return HEADER + "".join(lines)
 

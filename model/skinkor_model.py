@@ -3,7 +3,8 @@
 # =============================================================================
 
 NUM_BANKS = 4
-ROWS = 256
+PATHS = 1024
+INSERT_ENTRIES = 16
 NS_PER_SECOND = 1_000_000_000
 
 SYNC_CONTROL = 0b10
@@ -44,6 +45,32 @@ def saturate(value, width):
     if value < -limit:
         return -limit, True
     return value, False
+
+
+# -----------------------------------------------------------------------------
+# Bank mapping
+# -----------------------------------------------------------------------------
+
+def bank_rows(num_banks=NUM_BANKS):
+    return PATHS // num_banks
+
+
+def bank_of(path, num_banks=NUM_BANKS):
+    return path % num_banks
+
+
+def row_of(path, num_banks=NUM_BANKS):
+    return path // num_banks
+
+
+def path_of(bank, row, num_banks=NUM_BANKS):
+    return row * num_banks + bank
+
+
+def sram_location(row, num_banks=NUM_BANKS):
+    """(SRAM of the bank's set, address) of a row; 256 rows per SRAM, interleaved on the low row bit."""
+    srams = bank_rows(num_banks) // 256
+    return row % srams, row // srams
 
 
 # -----------------------------------------------------------------------------
@@ -195,8 +222,9 @@ def rx_extract(blocks, paths, valids, core_time, events_enable):
 class EventQueue:
     DEPTH = 16
 
-    def __init__(self, bank):
+    def __init__(self, bank, num_banks=NUM_BANKS):
         self.bank = bank
+        self.num_banks = num_banks
         self.entries = []
         self.drops = 0
 
@@ -207,7 +235,7 @@ class EventQueue:
         """Takes the bank's events in lane order; returns the number dropped."""
         dropped = 0
         for event in events:
-            if event.path % NUM_BANKS != self.bank:
+            if bank_of(event.path, self.num_banks) != self.bank:
                 continue
             if len(self.entries) < self.DEPTH:
                 self.entries.append(event)
@@ -330,23 +358,22 @@ class Entry:
 
 
 class InsertBuffer:
-    ENTRIES_PER_BANK = 4
-
-    def __init__(self):
+    def __init__(self, num_banks=NUM_BANKS):
+        self.num_banks = num_banks
+        self.entries_per_bank = INSERT_ENTRIES // num_banks
         self.reset()
 
     def reset(self):
-        self.entries = [None] * (NUM_BANKS * self.ENTRIES_PER_BANK)
-        self.stale = [False] * 1024
+        self.entries = [None] * INSERT_ENTRIES
+        self.stale = [False] * PATHS
         self.missed = 0
 
     def choose(self, path):
-        bank = path % NUM_BANKS
-        first = bank * self.ENTRIES_PER_BANK
-        own = range(first, first + self.ENTRIES_PER_BANK)
+        first = bank_of(path, self.num_banks) * self.entries_per_bank
+        own = range(first, first + self.entries_per_bank)
         if any(self.entries[e] is not None and self.entries[e].path == path for e in own):
             return None
-        allowed = [first + 3] if self.stale[path] else list(own)
+        allowed = [own[-1]] if self.stale[path] else list(own)
         for index in allowed:
             if self.entries[index] is None:
                 return index
@@ -408,8 +435,8 @@ def scheduler_write_back(row_c, due, granted):
 
 
 class PendingReplyFlops:
-    def __init__(self):
-        self.flops = [False] * ROWS
+    def __init__(self, rows):
+        self.flops = [False] * rows
 
     def cycle(self, set_row=None, clear_row=None):
         if clear_row is not None:
@@ -426,18 +453,23 @@ class ContextBank:
     def __init__(self, bank, insert_buffer):
         self.bank = bank
         self.insert_buffer = insert_buffer
-        self.pending_replies = PendingReplyFlops()
+        self.num_banks = insert_buffer.num_banks
+        self.rows = bank_rows(self.num_banks)
+        self.pending_replies = PendingReplyFlops(self.rows)
         self.results = []
         self.tag_mismatches = 0
         self.negative_delays = 0
         self.sweep()
 
     def sweep(self):
-        self.rows_a = [RowA() for _ in range(ROWS)]
-        self.rows_b = [RowB() for _ in range(ROWS)]
+        self.rows_a = [RowA() for _ in range(self.rows)]
+        self.rows_b = [RowB() for _ in range(self.rows)]
 
     def path(self, row):
-        return (row << 2) | self.bank
+        return path_of(self.bank, row, self.num_banks)
+
+    def row(self, path):
+        return row_of(path, self.num_banks)
 
     def count_negative(self, delay):
         if delay < 0:
@@ -455,7 +487,7 @@ class ContextBank:
 
     def operate(self, event, cycle=0):
         """Applies one queue event; returns the result record or None."""
-        row = event.path >> 2
+        row = self.row(event.path)
         row_a = self.rows_a[row]
         if event.kind == 0:
             delay = to_signed(event.a, 24)

@@ -2,40 +2,43 @@
 // context_bank.sv  Path context and statistics bank
 // ============================================================================
 module context_bank #(
-  parameter int BANK = 0
+  parameter  int NUM_BANKS = 4,
+  parameter  int BANK      = 0,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS  = 10 - BANK_BITS
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        test_enable,
-  output logic        sweep_busy,
-  input  logic        q_valid,
-  input  logic [1:0]  q_kind,
-  input  logic [7:0]  q_row,
-  input  logic [7:0]  q_tag,
-  input  logic [39:0] q_a,
-  input  logic [39:0] q_b,
-  output logic        q_pop,
-  input  logic        fetch_valid,
-  input  logic [7:0]  fetch_row,
-  output logic        fetch_ack,
-  output logic        mark_valid,
-  output logic [7:0]  mark_row,
-  input  logic        reg_req,
-  input  logic        reg_clear,
-  input  logic [7:0]  reg_row,
-  input  logic [2:0]  reg_field,
-  output logic        reg_done,
-  output logic [31:0] reg_rdata,
-  output logic        alloc_req,
-  output logic [7:0]  alloc_row,
-  output logic [39:0] alloc_t1,
-  output logic [39:0] alloc_t2,
-  output logic [7:0]  alloc_tag,
-  input  logic        alloc_grant,
-  output logic        result_valid,
-  output logic [63:0] result_data,
-  output logic        tag_mismatch,
-  output logic        negative_delay
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_enable,
+  output logic                sweep_busy,
+  input  logic                q_valid,
+  input  logic [1:0]          q_kind,
+  input  logic [ROW_BITS-1:0] q_row,
+  input  logic [7:0]          q_tag,
+  input  logic [39:0]         q_a,
+  input  logic [39:0]         q_b,
+  output logic                q_pop,
+  input  logic                fetch_valid,
+  input  logic [ROW_BITS-1:0] fetch_row,
+  output logic                fetch_ack,
+  output logic                mark_valid,
+  output logic [ROW_BITS-1:0] mark_row,
+  input  logic                reg_req,
+  input  logic                reg_clear,
+  input  logic [ROW_BITS-1:0] reg_row,
+  input  logic [2:0]          reg_field,
+  output logic                reg_done,
+  output logic [31:0]         reg_rdata,
+  output logic                alloc_req,
+  output logic [ROW_BITS-1:0] alloc_row,
+  output logic [39:0]         alloc_t1,
+  output logic [39:0]         alloc_t2,
+  output logic [7:0]          alloc_tag,
+  input  logic                alloc_grant,
+  output logic                result_valid,
+  output logic [63:0]         result_data,
+  output logic                tag_mismatch,
+  output logic                negative_delay
 );
 
   // ==========================================================================
@@ -49,10 +52,17 @@ module context_bank #(
   localparam logic [2:0] OP_READ     = 3'd5;
   localparam logic [2:0] OP_CLEAR    = 3'd6;
 
-  localparam logic [127:0] SWEEP_B   = {80'd0, 24'h800001, 24'h7FFFFF};
-  localparam logic [23:0]  DELAY_MAX = 24'h7FFFFF;
-  localparam logic [23:0]  DELAY_MIN = 24'h800001;
-  localparam logic [1:0]   BANK_ID   = BANK[1:0];
+  localparam logic [127:0]         SWEEP_B   = {80'd0, 24'h800001, 24'h7FFFFF};
+  localparam logic [23:0]          DELAY_MAX = 24'h7FFFFF;
+  localparam logic [23:0]          DELAY_MIN = 24'h800001;
+  localparam logic [BANK_BITS-1:0] BANK_ID   = BANK[BANK_BITS-1:0];
+
+  // With two banks each SRAM of a pair holds the rows of one low row bit
+  localparam int SRAMS = 4 / NUM_BANKS;
+
+  function automatic int sram_of(input logic [ROW_BITS-1:0] row);
+    return int'(row) % SRAMS;
+  endfunction
 
   // ==========================================================================
   // Sweep and phase
@@ -88,8 +98,8 @@ module context_bank #(
   logic       take_reg;
   logic       take_fetch;
   logic       take_event;
-  logic [2:0] select_op;
-  logic [7:0] select_row;
+  logic [2:0]          select_op;
+  logic [ROW_BITS-1:0] select_row;
 
   assign read_slot  = ~sweep_busy & ~write_slot;
   assign take_reg   = read_slot & reg_req & ~reg_busy & ~reg_done;
@@ -122,19 +132,19 @@ module context_bank #(
   end
 
   // D to R registers
-  logic        d_valid;
-  logic [2:0]  d_op;
-  logic [7:0]  d_row;
-  logic [7:0]  d_tag;
-  logic [39:0] d_a;
-  logic [39:0] d_b;
-  logic [2:0]  d_field;
+  logic                d_valid;
+  logic [2:0]          d_op;
+  logic [ROW_BITS-1:0] d_row;
+  logic [7:0]          d_tag;
+  logic [39:0]         d_a;
+  logic [39:0]         d_b;
+  logic [2:0]          d_field;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       d_valid <= 1'b0;
       d_op    <= 3'd0;
-      d_row   <= 8'd0;
+      d_row   <= '0;
       d_tag   <= 8'd0;
       d_a     <= 40'd0;
       d_b     <= 40'd0;
@@ -155,56 +165,61 @@ module context_bank #(
   // ==========================================================================
   // SRAM A and B
   // ==========================================================================
-  logic         e_valid;
-  logic [7:0]   e_row;
-  logic [127:0] e_row_a;
-  logic [127:0] e_row_b;
-  logic         sram_enable;
-  logic         sram_write;
-  logic [7:0]   sram_address;
-  logic [127:0] sram_a_wdata;
-  logic [127:0] sram_b_wdata;
-  logic [127:0] sram_a_rdata;
-  logic [127:0] sram_b_rdata;
+  logic                e_valid;
+  logic [ROW_BITS-1:0] e_row;
+  logic [127:0]        e_row_a;
+  logic [127:0]        e_row_b;
+  logic                sram_access;
+  logic                sram_write;
+  logic [ROW_BITS-1:0] sram_row;
+  logic [127:0]        sram_a_wdata;
+  logic [127:0]        sram_b_wdata;
+  logic [127:0]        sram_a_rdata [SRAMS];
+  logic [127:0]        sram_b_rdata [SRAMS];
 
   always_comb begin
-    sram_enable  = 1'b0;
+    sram_access  = take_reg | take_fetch | take_event;
     sram_write   = 1'b0;
-    sram_address = select_row;
+    sram_row     = select_row;
     sram_a_wdata = e_row_a;
     sram_b_wdata = e_row_b;
     if (sweep_busy) begin
-      sram_enable  = 1'b1;
       sram_write   = 1'b1;
-      sram_address = sweep_row;
       sram_a_wdata = 128'd0;
       sram_b_wdata = SWEEP_B;
     end else if (write_slot) begin
-      sram_enable  = e_valid;
+      sram_access  = e_valid;
       sram_write   = 1'b1;
-      sram_address = e_row;
-    end else begin
-      sram_enable  = take_reg | take_fetch | take_event;
+      sram_row     = e_row;
     end
   end
 
-  sram_256x128 u_sram_a (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_a_wdata),
-    .read_data  (sram_a_rdata)
-  );
+  // The sweep writes the same address of every SRAM at once
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_sram
+    logic       enable;
+    logic [7:0] address;
 
-  sram_256x128 u_sram_b (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_b_wdata),
-    .read_data  (sram_b_rdata)
-  );
+    assign enable  = sweep_busy | (sram_access & (sram_of(sram_row) == sram));
+    assign address = sweep_busy ? sweep_row : sram_row[ROW_BITS-1 -: 8];
+
+    sram_256x128 u_sram_a (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (sram_write),
+      .address    (address),
+      .write_data (sram_a_wdata),
+      .read_data  (sram_a_rdata[sram])
+    );
+
+    sram_256x128 u_sram_b (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (sram_write),
+      .address    (address),
+      .write_data (sram_b_wdata),
+      .read_data  (sram_b_rdata[sram])
+    );
+  end
 
   // ==========================================================================
   // Stage R forwarding and delay
@@ -221,8 +236,8 @@ module context_bank #(
   // The write of the previous operation lands in this same cycle, so its row
   // comes from the E output register instead of the SRAM.
   assign forward = e_valid & (e_row == d_row);
-  assign row_a   = forward ? e_row_a : sram_a_rdata;
-  assign row_b   = forward ? e_row_b : sram_b_rdata;
+  assign row_a   = forward ? e_row_a : sram_a_rdata[sram_of(d_row)];
+  assign row_b   = forward ? e_row_b : sram_b_rdata[sram_of(d_row)];
 
   assign two_way_wide = {{11{row_a[118]}}, row_a[118:89]} - {d_a[39], d_a};
   assign two_way_high = ~two_way_wide[40] & (two_way_wide[39:23] != 17'd0);
@@ -239,24 +254,24 @@ module context_bank #(
   end
 
   // R to E registers
-  logic         r_valid;
-  logic [2:0]   r_op;
-  logic [7:0]   r_row;
-  logic [7:0]   r_tag;
-  logic [39:0]  r_a;
-  logic [39:0]  r_b;
-  logic [2:0]   r_field;
-  logic [127:0] r_row_a;
-  logic [127:0] r_row_b;
-  logic [23:0]  r_two_way;
-  logic         r_two_way_saturated;
-  logic         r_tag_match;
+  logic                r_valid;
+  logic [2:0]          r_op;
+  logic [ROW_BITS-1:0] r_row;
+  logic [7:0]          r_tag;
+  logic [39:0]         r_a;
+  logic [39:0]         r_b;
+  logic [2:0]          r_field;
+  logic [127:0]        r_row_a;
+  logic [127:0]        r_row_b;
+  logic [23:0]         r_two_way;
+  logic                r_two_way_saturated;
+  logic                r_tag_match;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid             <= 1'b0;
       r_op                <= 3'd0;
-      r_row               <= 8'd0;
+      r_row               <= '0;
       r_tag               <= 8'd0;
       r_a                 <= 40'd0;
       r_b                 <= 40'd0;
@@ -408,7 +423,7 @@ module context_bank #(
   always_ff @(posedge clk) begin
     if (rst) begin
       e_valid <= 1'b0;
-      e_row   <= 8'd0;
+      e_row   <= '0;
       e_row_a <= 128'd0;
       e_row_b <= 128'd0;
     end else begin
@@ -441,7 +456,7 @@ module context_bank #(
       tag_mismatch   <= 1'b0;
       negative_delay <= 1'b0;
       mark_valid     <= 1'b0;
-      mark_row       <= 8'd0;
+      mark_row       <= '0;
     end else begin
       result_valid   <= one_way | accepted;
       tag_mismatch   <= r_valid & (r_op == OP_DMR2) & ~r_tag_match;

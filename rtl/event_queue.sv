@@ -2,30 +2,33 @@
 // event_queue.sv  Per-bank event queue, sixteen entries
 // ============================================================================
 module event_queue #(
-  parameter int BANK = 0
+  parameter  int NUM_BANKS = 4,
+  parameter  int BANK      = 0,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS  = 10 - BANK_BITS
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         test_enable,
-  input  logic [7:0]   ev_valid,
-  input  logic [15:0]  ev_kind,
-  input  logic [79:0]  ev_path,
-  input  logic [319:0] ev_a,
-  input  logic [319:0] ev_b,
-  output logic         q_valid,
-  output logic [1:0]   q_kind,
-  output logic [7:0]   q_row,
-  output logic [7:0]   q_tag,
-  output logic [39:0]  q_a,
-  output logic [39:0]  q_b,
-  input  logic         q_pop,
-  output logic [3:0]   drop_count
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_enable,
+  input  logic [7:0]          ev_valid,
+  input  logic [15:0]         ev_kind,
+  input  logic [79:0]         ev_path,
+  input  logic [319:0]        ev_a,
+  input  logic [319:0]        ev_b,
+  output logic                q_valid,
+  output logic [1:0]          q_kind,
+  output logic [ROW_BITS-1:0] q_row,
+  output logic [7:0]          q_tag,
+  output logic [39:0]         q_a,
+  output logic [39:0]         q_b,
+  input  logic                q_pop,
+  output logic [3:0]          drop_count
 );
 
   localparam int LANES   = 8;
   localparam int COLUMNS = 8;
   localparam int ENTRIES = 16;
-  localparam int WIDTH   = 90;
+  localparam int WIDTH   = 82 + ROW_BITS;
 
   // ==========================================================================
   // Admission
@@ -51,7 +54,7 @@ module event_queue #(
   always_comb begin
     offered = 4'd0;
     for (int p = 0; p < LANES; p++) begin
-      lane_event[p]  = ev_valid[p] & (ev_path[10*p +: 2] == BANK[1:0]);
+      lane_event[p]  = ev_valid[p] & (ev_path[10*p +: BANK_BITS] == BANK[BANK_BITS-1:0]);
       lane_write[p]  = lane_event[p] & ({1'b0, offered} < free);
       lane_column[p] = write_pointer[2:0] + offered[2:0];
       offered        = offered + {3'd0, lane_event[p]};
@@ -76,7 +79,7 @@ module event_queue #(
         if (lane_write[p] && lane_column[p] == 3'(c)) begin
           column_write[c] = 1'b1;
           column_data[c]  = column_data[c]
-                          | {ev_kind[2*p +: 2], ev_path[10*p+2 +: 8], ev_b[40*p +: 40], ev_a[40*p +: 40]};
+                          | {ev_kind[2*p +: 2], ev_path[10*p+BANK_BITS +: ROW_BITS], ev_b[40*p +: 40], ev_a[40*p +: 40]};
         end
       end
     end
@@ -142,8 +145,8 @@ module event_queue #(
   end
 
   assign q_valid = count != 5'd0;
-  assign q_kind  = q_valid ? head[89:88] : 2'd0;
-  assign q_row   = q_valid ? head[87:80] : 8'd0;
+  assign q_kind  = q_valid ? head[WIDTH-1 -: 2] : 2'd0;
+  assign q_row   = q_valid ? head[80 +: ROW_BITS] : '0;
   assign q_b     = head[79:40];
   assign q_tag   = head[79:72];
   assign q_a     = head[39:0];

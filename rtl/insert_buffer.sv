@@ -1,33 +1,38 @@
 // ============================================================================
 // insert_buffer.sv  Transmit message entries and stale paths
 // ============================================================================
-module insert_buffer (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         test_enable,
-  input  logic [3:0]   bank_req,
-  input  logic [31:0]  bank_row,
-  input  logic [159:0] bank_t1,
-  input  logic [159:0] bank_t2,
-  input  logic [31:0]  bank_tag,
-  output logic [3:0]   bank_grant,
-  input  logic [3:0]   sched_req,
-  input  logic [31:0]  sched_row,
-  input  logic [3:0]   sched_kind,
-  output logic [3:0]   sched_grant,
-  output logic [15:0]  ent_ready,
-  output logic [127:0] ent_row,
-  output logic [31:0]  ent_message,
-  output logic [767:0] ent_value,
-  input  logic [15:0]  ent_sent,
-  input  logic [15:0]  ent_capture,
-  input  logic [15:0]  ent_capture_high,
-  input  logic [39:0]  stamp_low,
-  output logic [4:0]   missed_count
+module insert_buffer #(
+  parameter  int NUM_BANKS = 4,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS  = 10 - BANK_BITS
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          test_enable,
+  input  logic [NUM_BANKS-1:0]          bank_req,
+  input  logic [ROW_BITS*NUM_BANKS-1:0] bank_row,
+  input  logic [40*NUM_BANKS-1:0]       bank_t1,
+  input  logic [40*NUM_BANKS-1:0]       bank_t2,
+  input  logic [8*NUM_BANKS-1:0]        bank_tag,
+  output logic [NUM_BANKS-1:0]          bank_grant,
+  input  logic [NUM_BANKS-1:0]          sched_req,
+  input  logic [ROW_BITS*NUM_BANKS-1:0] sched_row,
+  input  logic [NUM_BANKS-1:0]          sched_kind,
+  output logic [NUM_BANKS-1:0]          sched_grant,
+  output logic [15:0]                   ent_ready,
+  output logic [ROW_BITS*16-1:0]        ent_row,
+  output logic [31:0]                   ent_message,
+  output logic [767:0]                  ent_value,
+  input  logic [15:0]                   ent_sent,
+  input  logic [15:0]                   ent_capture,
+  input  logic [15:0]                   ent_capture_high,
+  input  logic [39:0]                   stamp_low,
+  output logic [4:0]                    missed_count
 );
 
-  localparam int         NUM_BANKS   = 4;
   localparam int         ENTRIES     = 16;
+  localparam int         SLOTS       = ENTRIES / NUM_BANKS;
+  localparam int         ROWS        = 1 << ROW_BITS;
   localparam logic [1:0] HOLD_CYCLES = 2'd2;
 
   // ==========================================================================
@@ -36,16 +41,16 @@ module insert_buffer (
   logic [15:0] valid;
   logic [15:0] second_half;
   logic [15:0] reply;
-  logic [7:0]  row [ENTRIES];
+  logic [ROW_BITS-1:0] row [ENTRIES];
   logic [15:0] alloc_write;
   logic [15:0] completes;
   logic [15:0] expires;
   logic [15:0] now;
   logic        low_at_end;
 
-  logic [7:0]  alloc_row   [NUM_BANKS];
-  logic [3:0]  alloc_reply;
-  logic [3:0]  alloc_one_way;
+  logic [ROW_BITS-1:0]  alloc_row [NUM_BANKS];
+  logic [NUM_BANKS-1:0] alloc_reply;
+  logic [NUM_BANKS-1:0] alloc_one_way;
 
   assign low_at_end = stamp_low[31:0] == 32'd999_999_999;
 
@@ -62,41 +67,43 @@ module insert_buffer (
   // Allocation per bank
   // ==========================================================================
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-    logic [7:0]   reply_row;
-    logic [7:0]   request_row;
-    logic [3:0]   bank_valid;
-    logic [3:0]   reply_match;
-    logic [3:0]   request_match;
-    logic         reply_stale;
-    logic         request_stale;
-    logic         request_known;
-    logic [3:0]   reply_allowed;
-    logic [3:0]   request_allowed;
-    logic [3:0]   reply_pick;
-    logic [3:0]   request_pick;
+    logic [ROW_BITS-1:0] reply_row;
+    logic [ROW_BITS-1:0] request_row;
+    logic [SLOTS-1:0]    bank_valid;
+    logic [SLOTS-1:0]    reply_match;
+    logic [SLOTS-1:0]    request_match;
+    logic                reply_stale;
+    logic                request_stale;
+    logic                request_known;
+    logic [SLOTS-1:0]    last_free;
+    logic [SLOTS-1:0]    reply_allowed;
+    logic [SLOTS-1:0]    request_allowed;
+    logic [SLOTS-1:0]    reply_pick;
+    logic [SLOTS-1:0]    request_pick;
 
-    assign reply_row   = bank_row[8*b +: 8];
-    assign request_row = sched_row[8*b +: 8];
-    assign bank_valid  = valid[4*b +: 4];
+    assign reply_row   = bank_row[ROW_BITS*b +: ROW_BITS];
+    assign request_row = sched_row[ROW_BITS*b +: ROW_BITS];
+    assign bank_valid  = valid[SLOTS*b +: SLOTS];
 
-    for (genvar s = 0; s < 4; s++) begin : g_slot
-      assign reply_match[s]   = bank_valid[s] & (row[4*b+s] == reply_row);
-      assign request_match[s] = bank_valid[s] & (row[4*b+s] == request_row);
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign reply_match[s]   = bank_valid[s] & (row[SLOTS*b+s] == reply_row);
+      assign request_match[s] = bank_valid[s] & (row[SLOTS*b+s] == request_row);
     end
 
     // Stale paths may take only the last entry
-    assign reply_allowed   = reply_stale ? {~bank_valid[3], 3'b000} : ~bank_valid;
-    assign request_allowed = request_stale ? {~bank_valid[3], 3'b000} : ~bank_valid;
+    assign last_free       = {~bank_valid[SLOTS-1], {(SLOTS-1){1'b0}}};
+    assign reply_allowed   = reply_stale ? last_free : ~bank_valid;
+    assign request_allowed = request_stale ? last_free : ~bank_valid;
 
     // Lowest allowed entry
-    assign reply_pick   = reply_allowed & ~(reply_allowed - 4'd1);
-    assign request_pick = request_allowed & ~(request_allowed - 4'd1);
+    assign reply_pick   = reply_allowed & ~(reply_allowed - 1'b1);
+    assign request_pick = request_allowed & ~(request_allowed - 1'b1);
 
     // Bank wins
     assign bank_grant[b]  = bank_req[b] & ~(|reply_match) & (|reply_allowed);
     assign sched_grant[b] = sched_req[b] & request_known & ~bank_grant[b] & ~(|request_match) & (|request_allowed);
 
-    assign alloc_write[4*b +: 4] = ({4{bank_grant[b]}} & reply_pick) | ({4{sched_grant[b]}} & request_pick);
+    assign alloc_write[SLOTS*b +: SLOTS] = ({SLOTS{bank_grant[b]}} & reply_pick) | ({SLOTS{sched_grant[b]}} & request_pick);
     assign alloc_row[b]          = bank_grant[b] ? reply_row : request_row;
     assign alloc_reply[b]        = bank_grant[b];
     assign alloc_one_way[b]      = sched_kind[b];
@@ -105,41 +112,45 @@ module insert_buffer (
     // Stale marks
     // ------------------------------------------------------------------------
     // Grants of one bank fall in different cycles, so at most one of its
-    // entries expires in a cycle. A stale path holds only entry 3, so only
-    // that entry's completion can clear a set mark.
-    logic [255:0] marks;
-    logic         marks_clk;
-    logic         mark_set;
-    logic [7:0]   mark_set_row;
-    logic         mark_clear;
-    logic [7:0]   mark_clear_row;
-    logic [15:0]  set_high;
-    logic [15:0]  set_low;
-    logic [15:0]  clear_high;
-    logic [15:0]  clear_low;
+    // entries expires in a cycle. A stale path holds only the last entry,
+    // so only that entry's completion can clear a set mark.
+    localparam int HIGH = ROWS / 16;
+
+    logic [ROWS-1:0]     marks;
+    logic                marks_clk;
+    logic                mark_set;
+    logic [ROW_BITS-1:0] mark_set_row;
+    logic                mark_clear;
+    logic [ROW_BITS-1:0] mark_clear_row;
+    logic [HIGH-1:0]     set_high;
+    logic [15:0]         set_low;
+    logic [HIGH-1:0]     clear_high;
+    logic [15:0]         clear_low;
 
     always_comb begin
       mark_set     = 1'b0;
-      mark_set_row = row[4*b];
-      for (int s = 0; s < 4; s++) begin
-        if (expires[4*b+s]) begin
+      mark_set_row = row[SLOTS*b];
+      for (int s = 0; s < SLOTS; s++) begin
+        if (expires[SLOTS*b+s]) begin
           mark_set     = 1'b1;
-          mark_set_row = row[4*b+s];
+          mark_set_row = row[SLOTS*b+s];
         end
       end
     end
 
-    assign mark_clear     = completes[4*b+3];
-    assign mark_clear_row = row[4*b+3];
+    assign mark_clear     = completes[SLOTS*b+SLOTS-1];
+    assign mark_clear_row = row[SLOTS*b+SLOTS-1];
 
     // Reset clears every mark through the clear decoder, which saves a gate
-    // on each of the 256 marks.
+    // on each mark.
     always_comb begin
+      for (int k = 0; k < HIGH; k++) begin
+        set_high[k]   = mark_set & ~rst & (mark_set_row[ROW_BITS-1:4] == (ROW_BITS-4)'(k));
+        clear_high[k] = (mark_clear & (mark_clear_row[ROW_BITS-1:4] == (ROW_BITS-4)'(k))) | rst;
+      end
       for (int k = 0; k < 16; k++) begin
-        set_high[k]   = mark_set & ~rst & (mark_set_row[7:4] == 4'(k));
-        set_low[k]    = mark_set_row[3:0] == 4'(k);
-        clear_high[k] = (mark_clear & (mark_clear_row[7:4] == 4'(k))) | rst;
-        clear_low[k]  = (mark_clear_row[3:0] == 4'(k)) | rst;
+        set_low[k]   = mark_set_row[3:0] == 4'(k);
+        clear_low[k] = (mark_clear_row[3:0] == 4'(k)) | rst;
       end
     end
 
@@ -151,7 +162,7 @@ module insert_buffer (
     );
 
     always_ff @(posedge marks_clk) begin
-      for (int i = 0; i < 256; i++) begin
+      for (int i = 0; i < ROWS; i++) begin
         marks[i] <= (set_high[i/16] & set_low[i%16]) | (marks[i] & ~(clear_high[i/16] & clear_low[i%16]));
       end
     end
@@ -160,18 +171,18 @@ module insert_buffer (
     // Mark lookup
     // ------------------------------------------------------------------------
     // One read port serves both requesters. The bank reads it in the cycle
-    // of its request. The scheduler's row stays put for the four cycles of a
-    // visit, and the bank requests at most every other cycle, so the
-    // scheduler's mark is read ahead in a free cycle and kept current with
-    // the writes. A scheduler request whose mark was not read is refused and
-    // tried again at the next visit.
-    logic [7:0] lookup_row;
-    logic       lookup_mark;
-    logic       held_mark;
-    logic [7:0] held_row;
-    logic       held_valid;
+    // of its request. The scheduler's row is already steady in the cycle
+    // before its request, and the bank requests only in the other phase, so
+    // the scheduler's mark is read ahead in that free cycle and kept current
+    // with the writes. A scheduler request whose mark was not read is
+    // refused and tried again at the next visit.
+    logic [ROW_BITS-1:0] lookup_row;
+    logic                lookup_mark;
+    logic                held_mark;
+    logic [ROW_BITS-1:0] held_row;
+    logic                held_valid;
 
-    function automatic logic written(input logic current, input logic [7:0] address);
+    function automatic logic written(input logic current, input logic [ROW_BITS-1:0] address);
       return (mark_set & (mark_set_row == address)) | (current & ~(mark_clear & (mark_clear_row == address)));
     endfunction
 
@@ -183,7 +194,7 @@ module insert_buffer (
       if (rst) begin
         held_valid <= 1'b0;
         held_mark  <= 1'b0;
-        held_row   <= 8'd0;
+        held_row   <= '0;
       end else if (!bank_req[b]) begin
         held_valid <= 1'b1;
         held_mark  <= written(lookup_mark, request_row);
@@ -201,24 +212,24 @@ module insert_buffer (
   // Entries
   // ==========================================================================
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    localparam int BANK = e / 4;
+    localparam int BANK = e / SLOTS;
 
-    logic [1:0]  hold_off;
-    logic        capture;
-    logic        payload_clk;
-    logic        first_clk;
-    logic [15:0] grant_time;
-    logic [7:0]  entry_row;
-    logic        entry_reply;
-    logic        entry_one_way;
-    logic [7:0]  entry_tag;
-    logic [39:0] entry_first;
-    logic [39:0] entry_t2;
-    logic        rolled;
-    logic        near;
-    logic [7:0]  seconds;
-    logic [32:0] nanoseconds;
-    logic [39:0] difference;
+    logic [1:0]          hold_off;
+    logic                capture;
+    logic                payload_clk;
+    logic                first_clk;
+    logic [15:0]         grant_time;
+    logic [ROW_BITS-1:0] entry_row;
+    logic                entry_reply;
+    logic                entry_one_way;
+    logic [7:0]          entry_tag;
+    logic [39:0]         entry_first;
+    logic [39:0]         entry_t2;
+    logic                rolled;
+    logic                near;
+    logic [7:0]          seconds;
+    logic [32:0]         nanoseconds;
+    logic [39:0]         difference;
 
     assign completes[e] = valid[e] & ent_sent[e] & (~reply[e] | second_half[e]);
     assign expires[e]   = valid[e] & ~completes[e] & (now == grant_time);
@@ -301,10 +312,10 @@ module insert_buffer (
     assign reply[e] = entry_reply;
 
     // Outputs to the inserter
-    assign ent_ready[e]          = valid[e] & (hold_off == 2'd0);
-    assign ent_row[8*e +: 8]     = entry_row;
-    assign ent_message[2*e +: 2] = entry_reply ? {1'b1, second_half[e]} : {1'b0, ~entry_one_way};
-    assign ent_value[48*e +: 48] = {entry_tag, entry_first};
+    assign ent_ready[e]                    = valid[e] & (hold_off == 2'd0);
+    assign ent_row[ROW_BITS*e +: ROW_BITS] = entry_row;
+    assign ent_message[2*e +: 2]           = entry_reply ? {1'b1, second_half[e]} : {1'b0, ~entry_one_way};
+    assign ent_value[48*e +: 48]           = {entry_tag, entry_first};
   end
 
   // ==========================================================================

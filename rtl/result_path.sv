@@ -1,24 +1,26 @@
 // ============================================================================
 // result_path.sv  Result queues, merge and half_clk result FIFO
 // ============================================================================
-module result_path (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         test_enable,
-  input  logic         half_clk,
-  input  logic         half_rst,
-  input  logic         half_rst_in_core,
-  input  logic         core_rst_in_half,
-  input  logic [3:0]   bank_valid,
-  input  logic [255:0] bank_data,
-  output logic [63:0]  result_data,
-  output logic         result_valid,
-  input  logic         result_ready,
-  output logic [2:0]   drop_count
+module result_path #(
+  parameter  int NUM_BANKS = 4,
+  localparam int BANK_BITS = $clog2(NUM_BANKS)
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_enable,
+  input  logic                    half_clk,
+  input  logic                    half_rst,
+  input  logic                    half_rst_in_core,
+  input  logic                    core_rst_in_half,
+  input  logic [NUM_BANKS-1:0]    bank_valid,
+  input  logic [64*NUM_BANKS-1:0] bank_data,
+  output logic [63:0]             result_data,
+  output logic                    result_valid,
+  input  logic                    result_ready,
+  output logic [2:0]              drop_count
 );
 
-  localparam int NUM_BANKS = 4;
-  localparam int DEPTH     = 16;
+  localparam int DEPTH = 16;
 
   // ==========================================================================
   // Bank queues
@@ -75,14 +77,14 @@ module result_path (
   // merge register, so records wait in their bank queues and are dropped
   // there. The record on the port counts as one of the DEPTH. While the half
   // side is in reset the merge runs on and drops at the FIFO.
-  logic [1:0] turn;
-  logic [1:0] grant_bank;
-  logic       grant_valid;
-  logic       merge_valid;
-  logic       merge_room;
-  logic       write_side_reset;
-  logic       output_valid;
-  logic [4:0] port_count;
+  logic [BANK_BITS-1:0] turn;
+  logic [BANK_BITS-1:0] grant_bank;
+  logic                 grant_valid;
+  logic                 merge_valid;
+  logic                 merge_room;
+  logic                 write_side_reset;
+  logic                 output_valid;
+  logic [4:0]           port_count;
 
   assign merge_room = write_side_reset | (port_count < 5'(DEPTH - 1)) | ((port_count == 5'(DEPTH - 1)) & ~merge_valid);
 
@@ -90,9 +92,9 @@ module result_path (
     grant_valid = 1'b0;
     grant_bank  = turn;
     for (int i = NUM_BANKS - 1; i >= 0; i--) begin
-      if (queue_ready[turn + 2'(i)]) begin
+      if (queue_ready[turn + BANK_BITS'(i)]) begin
         grant_valid = merge_room;
-        grant_bank  = turn + 2'(i);
+        grant_bank  = turn + BANK_BITS'(i);
       end
     end
   end
@@ -106,12 +108,12 @@ module result_path (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      turn        <= 2'd0;
+      turn        <= '0;
       merge_valid <= 1'b0;
     end else begin
       merge_valid <= grant_valid;
       if (grant_valid) begin
-        turn <= grant_bank + 2'd1;
+        turn <= grant_bank + 1'b1;
       end
     end
   end

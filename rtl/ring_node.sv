@@ -1,43 +1,45 @@
 // ============================================================================
 // ring_node.sv  Register ring node, register file and counters
 // ============================================================================
-module ring_node (
-  input  logic         ring_clk,
-  input  logic         ring_rst,
-  input  logic         core_clk,
-  input  logic         core_rst,
-  input  logic         test_enable,
-  input  logic         core_rst_in_ring,
-  input  logic         ring_rst_in_core,
-  input  logic [63:0]  ring_in_data,
-  input  logic         ring_in_valid,
-  output logic [63:0]  ring_out_data,
-  output logic         ring_out_valid,
-  output logic [3:0]   reg_req,
-  output logic [3:0]   reg_clear,
-  output logic [31:0]  reg_row,
-  output logic [11:0]  reg_field,
-  input  logic [3:0]   reg_done,
-  input  logic [127:0] reg_rdata,
-  output logic [3:0]   creg_req,
-  output logic [3:0]   creg_write,
-  output logic [31:0]  creg_row,
-  output logic [87:0]  creg_wdata,
-  input  logic [3:0]   creg_done,
-  input  logic [91:0]  creg_rdata,
-  input  logic [15:0]  event_drop_count,
-  input  logic [2:0]   result_drop_count,
-  input  logic [4:0]   missed_count,
-  input  logic [3:0]   tag_mismatch,
-  input  logic [3:0]   negative_delay,
-  input  logic         tod_jump,
-  input  logic [3:0]   received_count,
-  input  logic [3:0]   sent_count,
-  input  logic         sweep_busy,
-  input  logic         time_locked
+module ring_node #(
+  parameter  int NUM_BANKS = 4,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS  = 10 - BANK_BITS
+) (
+  input  logic                          ring_clk,
+  input  logic                          ring_rst,
+  input  logic                          core_clk,
+  input  logic                          core_rst,
+  input  logic                          test_enable,
+  input  logic                          core_rst_in_ring,
+  input  logic                          ring_rst_in_core,
+  input  logic [63:0]                   ring_in_data,
+  input  logic                          ring_in_valid,
+  output logic [63:0]                   ring_out_data,
+  output logic                          ring_out_valid,
+  output logic [NUM_BANKS-1:0]          reg_req,
+  output logic [NUM_BANKS-1:0]          reg_clear,
+  output logic [ROW_BITS*NUM_BANKS-1:0] reg_row,
+  output logic [3*NUM_BANKS-1:0]        reg_field,
+  input  logic [NUM_BANKS-1:0]          reg_done,
+  input  logic [32*NUM_BANKS-1:0]       reg_rdata,
+  output logic [NUM_BANKS-1:0]          creg_req,
+  output logic [NUM_BANKS-1:0]          creg_write,
+  output logic [ROW_BITS*NUM_BANKS-1:0] creg_row,
+  output logic [22*NUM_BANKS-1:0]       creg_wdata,
+  input  logic [NUM_BANKS-1:0]          creg_done,
+  input  logic [23*NUM_BANKS-1:0]       creg_rdata,
+  input  logic [4*NUM_BANKS-1:0]        event_drop_count,
+  input  logic [2:0]                    result_drop_count,
+  input  logic [4:0]                    missed_count,
+  input  logic [NUM_BANKS-1:0]          tag_mismatch,
+  input  logic [NUM_BANKS-1:0]          negative_delay,
+  input  logic                          tod_jump,
+  input  logic [3:0]                    received_count,
+  input  logic [3:0]                    sent_count,
+  input  logic                          sweep_busy,
+  input  logic                          time_locked
 );
-
-  localparam int NUM_BANKS = 4;
 
   localparam logic [3:0] OP_READ           = 4'd1;
   localparam logic [3:0] OP_WRITE          = 4'd2;
@@ -260,16 +262,16 @@ module ring_node (
   // ==========================================================================
   // Address decode
   // ==========================================================================
-  logic       decode_id;
-  logic       decode_status;
-  logic       decode_clear;
-  logic       decode_counter;
-  logic       decode_config;
-  logic       decode_stats;
-  logic [3:0] decode_counter_index;
-  logic [1:0] decode_bank;
-  logic [7:0] decode_row;
-  logic [2:0] decode_field;
+  logic                 decode_id;
+  logic                 decode_status;
+  logic                 decode_clear;
+  logic                 decode_counter;
+  logic                 decode_config;
+  logic                 decode_stats;
+  logic [3:0]           decode_counter_index;
+  logic [BANK_BITS-1:0] decode_bank;
+  logic [ROW_BITS-1:0]  decode_row;
+  logic [2:0]           decode_field;
 
   assign decode_id            = (command_address == ADDRESS_ID);
   assign decode_status        = (command_address == ADDRESS_STATUS);
@@ -278,15 +280,20 @@ module ring_node (
   assign decode_config        = (command_address[19:10] == 10'b0000_0001_00);
   assign decode_stats         = (command_address[19:13] == 7'b000_0001) & (command_address[2:0] <= 3'd5);
   assign decode_counter_index = command_address[3:0];
-  assign decode_bank          = decode_config ? command_address[1:0] : command_address[4:3];
-  assign decode_row           = decode_config ? command_address[9:2] : command_address[12:5];
+  assign decode_bank          = decode_config ? command_address[0 +: BANK_BITS] : command_address[3 +: BANK_BITS];
+  assign decode_row           = decode_config ? command_address[9:BANK_BITS] : command_address[12:3+BANK_BITS];
   assign decode_field         = command_address[2:0];
 
   // ==========================================================================
   // Counter increments
   // ==========================================================================
-  // Increments are registered first to keep the saturating adders short
+  // Increments are registered first to keep the saturating adders short.
+  // The EVENT_DROPS counters of banks that are not built read as zero.
   localparam int COUNTERS = 12;
+
+  function automatic logic counter_built(input int index);
+    return (index >= 4) || (index < NUM_BANKS);
+  endfunction
 
   logic [4:0] increment [COUNTERS];
   logic [2:0] mismatch_total;
@@ -324,6 +331,9 @@ module ring_node (
         increment[i] <= 5'd0;
       end
     end else begin
+      for (int b = 0; b < 4; b++) begin
+        increment[b] <= 5'd0;
+      end
       for (int b = 0; b < NUM_BANKS; b++) begin
         increment[b] <= {1'b0, event_drop_count[4*b +: 4]};
       end
@@ -360,7 +370,7 @@ module ring_node (
       end
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        if (counter_clear) begin
+        if (counter_clear || !counter_built(i)) begin
           counter[i] <= 32'd0;
         end else if (counter_sum[i][32]) begin
           counter[i] <= 32'hFFFF_FFFF;
@@ -399,8 +409,8 @@ module ring_node (
       acknowledge   <= 1'b0;
       counter_clear <= 1'b0;
       bank_config   <= 1'b0;
-      reg_req       <= 4'd0;
-      creg_req      <= 4'd0;
+      reg_req       <= '0;
+      creg_req      <= '0;
     end else begin
       counter_clear <= 1'b0;
       case (core_state)
@@ -427,8 +437,8 @@ module ring_node (
         // A bank access runs to its end even when the request has fallen
         CORE_BANK: begin
           if (bank_done) begin
-            reg_req  <= 4'd0;
-            creg_req <= 4'd0;
+            reg_req  <= '0;
+            creg_req <= '0;
             if (request_synced) begin
               core_state  <= CORE_ACKNOWLEDGE;
               acknowledge <= 1'b1;
@@ -468,12 +478,12 @@ module ring_node (
   // ==========================================================================
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      reg_clear[b]          = command_write;
-      reg_row[8*b +: 8]     = decode_row;
-      reg_field[3*b +: 3]   = decode_field;
-      creg_write[b]         = command_write;
-      creg_row[8*b +: 8]    = decode_row;
-      creg_wdata[22*b +: 22] = command_data[21:0];
+      reg_clear[b]                     = command_write;
+      reg_row[ROW_BITS*b +: ROW_BITS]  = decode_row;
+      reg_field[3*b +: 3]              = decode_field;
+      creg_write[b]                    = command_write;
+      creg_row[ROW_BITS*b +: ROW_BITS] = decode_row;
+      creg_wdata[22*b +: 22]           = command_data[21:0];
     end
   end
 

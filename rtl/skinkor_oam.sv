@@ -2,7 +2,9 @@
 // skinkor_oam.sv  Path delay-measurement engine, top level
 // ============================================================================
 module skinkor_oam #(
-  parameter int NUM_BANKS = 4
+  parameter  int NUM_BANKS = 4,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS  = 10 - BANK_BITS
 ) (
   input  logic         core_clk,
   input  logic         half_clk,
@@ -148,49 +150,49 @@ module skinkor_oam #(
   // ==========================================================================
   // Banks
   // ==========================================================================
-  logic [4*NUM_BANKS-1:0]  event_drop_count;
-  logic [NUM_BANKS-1:0]    alloc_req;
-  logic [8*NUM_BANKS-1:0]  alloc_row;
-  logic [40*NUM_BANKS-1:0] alloc_t1;
-  logic [40*NUM_BANKS-1:0] alloc_t2;
-  logic [8*NUM_BANKS-1:0]  alloc_tag;
-  logic [NUM_BANKS-1:0]    alloc_grant;
-  logic [NUM_BANKS-1:0]    sched_req;
-  logic [8*NUM_BANKS-1:0]  sched_row;
-  logic [NUM_BANKS-1:0]    sched_kind;
-  logic [NUM_BANKS-1:0]    sched_grant;
-  logic [NUM_BANKS-1:0]    bank_result_valid;
-  logic [64*NUM_BANKS-1:0] bank_result_data;
-  logic [NUM_BANKS-1:0]    tag_mismatch;
-  logic [NUM_BANKS-1:0]    negative_delay;
-  logic [NUM_BANKS-1:0]    reg_req;
-  logic [NUM_BANKS-1:0]    reg_clear;
-  logic [8*NUM_BANKS-1:0]  reg_row;
-  logic [3*NUM_BANKS-1:0]  reg_field;
-  logic [NUM_BANKS-1:0]    reg_done;
-  logic [32*NUM_BANKS-1:0] reg_rdata;
-  logic [NUM_BANKS-1:0]    creg_req;
-  logic [NUM_BANKS-1:0]    creg_write;
-  logic [8*NUM_BANKS-1:0]  creg_row;
-  logic [22*NUM_BANKS-1:0] creg_wdata;
-  logic [NUM_BANKS-1:0]    creg_done;
-  logic [23*NUM_BANKS-1:0] creg_rdata;
+  logic [4*NUM_BANKS-1:0]        event_drop_count;
+  logic [NUM_BANKS-1:0]          alloc_req;
+  logic [ROW_BITS*NUM_BANKS-1:0] alloc_row;
+  logic [40*NUM_BANKS-1:0]       alloc_t1;
+  logic [40*NUM_BANKS-1:0]       alloc_t2;
+  logic [8*NUM_BANKS-1:0]        alloc_tag;
+  logic [NUM_BANKS-1:0]          alloc_grant;
+  logic [NUM_BANKS-1:0]          sched_req;
+  logic [ROW_BITS*NUM_BANKS-1:0] sched_row;
+  logic [NUM_BANKS-1:0]          sched_kind;
+  logic [NUM_BANKS-1:0]          sched_grant;
+  logic [NUM_BANKS-1:0]          bank_result_valid;
+  logic [64*NUM_BANKS-1:0]       bank_result_data;
+  logic [NUM_BANKS-1:0]          tag_mismatch;
+  logic [NUM_BANKS-1:0]          negative_delay;
+  logic [NUM_BANKS-1:0]          reg_req;
+  logic [NUM_BANKS-1:0]          reg_clear;
+  logic [ROW_BITS*NUM_BANKS-1:0] reg_row;
+  logic [3*NUM_BANKS-1:0]        reg_field;
+  logic [NUM_BANKS-1:0]          reg_done;
+  logic [32*NUM_BANKS-1:0]       reg_rdata;
+  logic [NUM_BANKS-1:0]          creg_req;
+  logic [NUM_BANKS-1:0]          creg_write;
+  logic [ROW_BITS*NUM_BANKS-1:0] creg_row;
+  logic [22*NUM_BANKS-1:0]       creg_wdata;
+  logic [NUM_BANKS-1:0]          creg_done;
+  logic [23*NUM_BANKS-1:0]       creg_rdata;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    logic        q_valid;
-    logic [1:0]  q_kind;
-    logic [7:0]  q_row;
-    logic [7:0]  q_tag;
-    logic [39:0] q_a;
-    logic [39:0] q_b;
-    logic        q_pop;
-    logic        fetch_valid;
-    logic [7:0]  fetch_row;
-    logic        fetch_ack;
-    logic        mark_valid;
-    logic [7:0]  mark_row;
+    logic                q_valid;
+    logic [1:0]          q_kind;
+    logic [ROW_BITS-1:0] q_row;
+    logic [7:0]          q_tag;
+    logic [39:0]         q_a;
+    logic [39:0]         q_b;
+    logic                q_pop;
+    logic                fetch_valid;
+    logic [ROW_BITS-1:0] fetch_row;
+    logic                fetch_ack;
+    logic                mark_valid;
+    logic [ROW_BITS-1:0] mark_row;
 
-    event_queue #(.BANK(bank)) u_queue (
+    event_queue #(.NUM_BANKS(NUM_BANKS), .BANK(bank)) u_queue (
       .clk         (core_root),
       .rst         (core_rst),
       .test_enable (scan_en),
@@ -209,7 +211,7 @@ module skinkor_oam #(
       .drop_count  (event_drop_count[4*bank+:4])
     );
 
-    context_bank #(.BANK(bank)) u_bank (
+    context_bank #(.NUM_BANKS(NUM_BANKS), .BANK(bank)) u_bank (
       .clk            (core_root),
       .rst            (core_rst),
       .test_enable    (scan_en),
@@ -228,12 +230,12 @@ module skinkor_oam #(
       .mark_row       (mark_row),
       .reg_req        (reg_req[bank]),
       .reg_clear      (reg_clear[bank]),
-      .reg_row        (reg_row[8*bank+:8]),
+      .reg_row        (reg_row[ROW_BITS*bank+:ROW_BITS]),
       .reg_field      (reg_field[3*bank+:3]),
       .reg_done       (reg_done[bank]),
       .reg_rdata      (reg_rdata[32*bank+:32]),
       .alloc_req      (alloc_req[bank]),
-      .alloc_row      (alloc_row[8*bank+:8]),
+      .alloc_row      (alloc_row[ROW_BITS*bank+:ROW_BITS]),
       .alloc_t1       (alloc_t1[40*bank+:40]),
       .alloc_t2       (alloc_t2[40*bank+:40]),
       .alloc_tag      (alloc_tag[8*bank+:8]),
@@ -244,14 +246,14 @@ module skinkor_oam #(
       .negative_delay (negative_delay[bank])
     );
 
-    tx_scheduler #(.BANK(bank)) u_scheduler (
+    tx_scheduler #(.NUM_BANKS(NUM_BANKS)) u_scheduler (
       .clk         (core_root),
       .rst         (core_rst),
       .test_enable (scan_en),
       .tx_enable   (engine_enable),
       .sweep_busy  (scheduler_sweep[bank]),
       .sched_req   (sched_req[bank]),
-      .sched_row   (sched_row[8*bank+:8]),
+      .sched_row   (sched_row[ROW_BITS*bank+:ROW_BITS]),
       .sched_kind  (sched_kind[bank]),
       .sched_grant (sched_grant[bank]),
       .mark_valid  (mark_valid),
@@ -261,7 +263,7 @@ module skinkor_oam #(
       .fetch_ack   (fetch_ack),
       .creg_req    (creg_req[bank]),
       .creg_write  (creg_write[bank]),
-      .creg_row    (creg_row[8*bank+:8]),
+      .creg_row    (creg_row[ROW_BITS*bank+:ROW_BITS]),
       .creg_wdata  (creg_wdata[22*bank+:22]),
       .creg_done   (creg_done[bank]),
       .creg_rdata  (creg_rdata[23*bank+:23])
@@ -271,17 +273,17 @@ module skinkor_oam #(
   // ==========================================================================
   // Tx insertion
   // ==========================================================================
-  logic [15:0]  ent_ready;
-  logic [127:0] ent_row;
-  logic [31:0]  ent_message;
-  logic [767:0] ent_value;
-  logic [15:0]  ent_sent;
-  logic [15:0]  ent_capture;
-  logic [15:0]  ent_capture_high;
-  logic [4:0]   missed_count;
-  logic [3:0]   sent_count;
+  logic [15:0]            ent_ready;
+  logic [ROW_BITS*16-1:0] ent_row;
+  logic [31:0]            ent_message;
+  logic [767:0]           ent_value;
+  logic [15:0]            ent_sent;
+  logic [15:0]            ent_capture;
+  logic [15:0]            ent_capture_high;
+  logic [4:0]             missed_count;
+  logic [3:0]             sent_count;
 
-  insert_buffer u_insert_buffer (
+  insert_buffer #(.NUM_BANKS(NUM_BANKS)) u_insert_buffer (
     .clk              (core_root),
     .rst              (core_rst),
     .test_enable      (scan_en),
@@ -306,7 +308,7 @@ module skinkor_oam #(
     .missed_count     (missed_count)
   );
 
-  tx_inserter u_tx_inserter (
+  tx_inserter #(.NUM_BANKS(NUM_BANKS)) u_tx_inserter (
     .clk              (core_root),
     .rst              (core_rst),
     .tx_in_block      (tx_in_block),
@@ -332,7 +334,7 @@ module skinkor_oam #(
   // ==========================================================================
   logic [2:0] result_drop_count;
 
-  result_path u_result_path (
+  result_path #(.NUM_BANKS(NUM_BANKS)) u_result_path (
     .clk              (core_root),
     .rst              (core_rst),
     .test_enable      (scan_en),
@@ -351,7 +353,7 @@ module skinkor_oam #(
   // ==========================================================================
   // Register ring
   // ==========================================================================
-  ring_node u_ring_node (
+  ring_node #(.NUM_BANKS(NUM_BANKS)) u_ring_node (
     .ring_clk          (ring_root),
     .ring_rst          (ring_rst),
     .core_clk          (core_root),

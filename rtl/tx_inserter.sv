@@ -1,29 +1,34 @@
 // ============================================================================
 // tx_inserter.sv  OAM block insertion into Tx idles
 // ============================================================================
-module tx_inserter (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic [527:0] tx_in_block,
-  input  logic [79:0]  tx_in_path,
-  input  logic [7:0]   tx_in_valid,
-  output logic [527:0] tx_out_block,
-  output logic [79:0]  tx_out_path,
-  output logic [7:0]   tx_out_valid,
-  input  logic [383:0] tx_stamp,
-  input  logic         tx_enable,
-  input  logic [15:0]  ent_ready,
-  input  logic [127:0] ent_row,
-  input  logic [31:0]  ent_message,
-  input  logic [767:0] ent_value,
-  output logic [15:0]  ent_sent,
-  output logic [15:0]  ent_capture,
-  output logic [15:0]  ent_capture_high,
-  output logic [3:0]   sent_count
+module tx_inserter #(
+  parameter  int NUM_BANKS = 4,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS  = 10 - BANK_BITS
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [527:0]           tx_in_block,
+  input  logic [79:0]            tx_in_path,
+  input  logic [7:0]             tx_in_valid,
+  output logic [527:0]           tx_out_block,
+  output logic [79:0]            tx_out_path,
+  output logic [7:0]             tx_out_valid,
+  input  logic [383:0]           tx_stamp,
+  input  logic                   tx_enable,
+  input  logic [15:0]            ent_ready,
+  input  logic [ROW_BITS*16-1:0] ent_row,
+  input  logic [31:0]            ent_message,
+  input  logic [767:0]           ent_value,
+  output logic [15:0]            ent_sent,
+  output logic [15:0]            ent_capture,
+  output logic [15:0]            ent_capture_high,
+  output logic [3:0]             sent_count
 );
 
   localparam int LANES   = 8;
   localparam int ENTRIES = 16;
+  localparam int SLOTS   = ENTRIES / NUM_BANKS;
 
   localparam logic [65:0] IDLE     = {56'h0, 8'h1E, 2'b10};
   localparam logic [3:0]  OAM_CODE = 4'hC;
@@ -87,7 +92,9 @@ module tx_inserter (
 
     for (int e = 0; e < ENTRIES; e++) begin
       for (int p = 0; p < LANES; p++) begin
-        hit[e][p] = ent_ready[e] & candidate[p] & (input_path[10*p +: 2] == 2'(e / 4)) & (ent_row[8*e +: 8] == input_path[10*p+2 +: 8]);
+        hit[e][p] = ent_ready[e] & candidate[p]
+                  & (input_path[10*p +: BANK_BITS] == BANK_BITS'(e / SLOTS))
+                  & (ent_row[ROW_BITS*e +: ROW_BITS] == input_path[10*p+BANK_BITS +: ROW_BITS]);
       end
       take[e]     = hit[e] & ~(hit[e] - 8'd1);
       ent_sent[e] = |hit[e];

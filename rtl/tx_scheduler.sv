@@ -1,34 +1,43 @@
 // ============================================================================
 // tx_scheduler.sv  Request scheduler and SRAM C owner
 // ============================================================================
-// The bank index is unused here and kept so that every bank unit takes the
-// same parameter.
-// verilator lint_off UNUSEDPARAM
 module tx_scheduler #(
-  parameter int BANK = 0
+  parameter  int NUM_BANKS = 4,
+  localparam int BANK_BITS = $clog2(NUM_BANKS),
+  localparam int ROW_BITS  = 10 - BANK_BITS
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        test_enable,
-  input  logic        tx_enable,
-  output logic        sweep_busy,
-  output logic        sched_req,
-  output logic [7:0]  sched_row,
-  output logic        sched_kind,
-  input  logic        sched_grant,
-  input  logic        mark_valid,
-  input  logic [7:0]  mark_row,
-  output logic        fetch_valid,
-  output logic [7:0]  fetch_row,
-  input  logic        fetch_ack,
-  input  logic        creg_req,
-  input  logic        creg_write,
-  input  logic [7:0]  creg_row,
-  input  logic [21:0] creg_wdata,
-  output logic        creg_done,
-  output logic [22:0] creg_rdata
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_enable,
+  input  logic                tx_enable,
+  output logic                sweep_busy,
+  output logic                sched_req,
+  output logic [ROW_BITS-1:0] sched_row,
+  output logic                sched_kind,
+  input  logic                sched_grant,
+  input  logic                mark_valid,
+  input  logic [ROW_BITS-1:0] mark_row,
+  output logic                fetch_valid,
+  output logic [ROW_BITS-1:0] fetch_row,
+  input  logic                fetch_ack,
+  input  logic                creg_req,
+  input  logic                creg_write,
+  input  logic [ROW_BITS-1:0] creg_row,
+  input  logic [21:0]         creg_wdata,
+  output logic                creg_done,
+  output logic [22:0]         creg_rdata
 );
-  // verilator lint_on UNUSEDPARAM
+
+  // Rows interleave over the SRAMs on their low bit, and a visit starts
+  // every VISIT_CYCLES, so each SRAM still sees one visit every four cycles
+  // and a scan of all rows takes 1,024 cycles.
+  localparam int SRAMS        = 4 / NUM_BANKS;
+  localparam int ROWS         = 256 * SRAMS;
+  localparam int VISIT_CYCLES = 4 / SRAMS;
+
+  function automatic int sram_of(input logic [ROW_BITS-1:0] row);
+    return int'(row) % SRAMS;
+  endfunction
 
   // ==========================================================================
   // Sweep
@@ -48,83 +57,124 @@ module tx_scheduler #(
   end
 
   // ==========================================================================
-  // Visit slot, row and tick
+  // Visit stages, rows and tick
   // ==========================================================================
-  logic [1:0]  slot;
-  logic [7:0]  visit_row;
-  logic [15:0] tick;
-  logic        slot_read;
-  logic        slot_data;
-  logic        slot_decide;
-  logic        slot_write;
+  // With two SRAMs the visits of two rows overlap by two cycles. Each stage
+  // carries its own row, so one set of stage registers serves both.
+  logic [1:0]          slot;
+  logic                slot_read;
+  logic                slot_data;
+  logic                slot_decide;
+  logic                slot_write;
+  logic [ROW_BITS-1:0] read_row;
+  logic [ROW_BITS-1:0] data_row;
+  logic [ROW_BITS-1:0] decide_row;
+  logic [ROW_BITS-1:0] write_row;
+  logic [15:0]         tick;
 
-  assign slot_read   = ~sweep_busy & (slot == 2'd0);
-  assign slot_data   = ~sweep_busy & (slot == 2'd1);
-  assign slot_decide = ~sweep_busy & (slot == 2'd2);
-  assign slot_write  = ~sweep_busy & (slot == 2'd3);
+  assign slot_read = ~sweep_busy & (int'(slot) % VISIT_CYCLES == 0);
 
   always_ff @(posedge clk) begin
     if (rst || sweep_busy) begin
-      slot      <= 2'd0;
-      visit_row <= 8'd0;
-      tick      <= 16'd0;
+      slot        <= 2'd0;
+      slot_data   <= 1'b0;
+      slot_decide <= 1'b0;
+      slot_write  <= 1'b0;
+      read_row    <= '0;
+      tick        <= 16'd0;
     end else begin
-      slot <= slot + 2'd1;
-      if (slot_write) begin
-        visit_row <= visit_row + 8'd1;
-        if (visit_row == 8'd255) begin
-          tick <= tick + 16'd1;
-        end
+      slot        <= slot + 2'd1;
+      slot_data   <= slot_read;
+      slot_decide <= slot_data;
+      slot_write  <= slot_decide;
+      if (slot_read) begin
+        read_row <= read_row + 1'b1;
       end
+      if (slot_write && write_row == ROW_BITS'(ROWS - 1)) begin
+        tick <= tick + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_row   <= '0;
+      decide_row <= '0;
+      write_row  <= '0;
+    end else begin
+      data_row   <= read_row;
+      decide_row <= data_row;
+      write_row  <= decide_row;
     end
   end
 
   // ==========================================================================
   // SRAM C
   // ==========================================================================
-  logic        sram_enable;
-  logic        sram_write;
-  logic [7:0]  sram_address;
-  logic [31:0] sram_wdata;
-  logic [31:0] sram_rdata;
+  logic [31:0] sram_rdata [SRAMS];
   logic [22:0] write_word;
   logic        access_read;
   logic        access_write;
   logic        held_pending;
 
-  always_comb begin
-    sram_enable  = slot_read | slot_write | access_read | access_write;
-    sram_write   = slot_write | access_write;
-    sram_address = (access_read | access_write) ? creg_row : visit_row;
-    sram_wdata   = access_write ? {9'd0, held_pending, creg_wdata} : {9'd0, write_word};
-    if (sweep_busy) begin
-      sram_enable  = 1'b1;
-      sram_write   = 1'b1;
-      sram_address = sweep_row;
-      sram_wdata   = 32'd0;
-    end
-  end
+  // A register access uses its SRAM in cycle v+1 of a visit to that SRAM,
+  // which no other visit stage touches.
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_sram
+    logic        enable;
+    logic        write;
+    logic [7:0]  address;
+    logic [31:0] write_data;
+    logic        visit_read;
+    logic        visit_write;
+    logic        access;
 
-  sram_256x32 u_sram_c (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_wdata),
-    .read_data  (sram_rdata)
-  );
+    assign visit_read  = slot_read & (sram_of(read_row) == sram);
+    assign visit_write = slot_write & (sram_of(write_row) == sram);
+    assign access      = (access_read | access_write) & (sram_of(creg_row) == sram);
+
+    always_comb begin
+      enable     = visit_read | visit_write | access;
+      write      = visit_write | (access & access_write);
+      address    = write_row[ROW_BITS-1 -: 8];
+      write_data = {9'd0, write_word};
+      if (visit_read) begin
+        address = read_row[ROW_BITS-1 -: 8];
+      end else if (access) begin
+        address = creg_row[ROW_BITS-1 -: 8];
+      end
+      if (access) begin
+        write_data = {9'd0, held_pending, creg_wdata};
+      end
+      if (sweep_busy) begin
+        enable     = 1'b1;
+        write      = 1'b1;
+        address    = sweep_row;
+        write_data = 32'd0;
+      end
+    end
+
+    sram_256x32 u_sram_c (
+      .clk        (clk),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (sram_rdata[sram])
+    );
+  end
 
   // ==========================================================================
   // Row data and early decode
   // ==========================================================================
-  logic [22:0]  row_word;
-  logic         reply_selected;
-  logic         creg_match;
-  logic [255:0] reply_pending;
-  logic         access_free;
-  logic         access_started;
-  logic         access_returning;
-  logic         access_write_wait;
+  logic [22:0]     row_word;
+  logic            reply_selected;
+  logic            creg_match;
+  logic [ROWS-1:0] reply_pending;
+  logic            access_free;
+  logic            access_started;
+  logic            access_returning;
+  logic            access_write_wait;
+  logic            access_turn;
 
   // Read data is unknown after a cycle without enable, so it is taken only in
   // the cycle right after the read.
@@ -134,9 +184,9 @@ module tx_scheduler #(
       reply_selected <= 1'b0;
       creg_match     <= 1'b0;
     end else if (slot_data) begin
-      row_word       <= sram_rdata[22:0];
-      reply_selected <= reply_pending[visit_row];
-      creg_match     <= creg_req & (creg_row == visit_row) & (access_free | access_write_wait);
+      row_word       <= sram_rdata[sram_of(data_row)][22:0];
+      reply_selected <= reply_pending[data_row];
+      creg_match     <= creg_req & (creg_row == data_row) & (access_free | access_write_wait);
     end
   end
 
@@ -152,6 +202,7 @@ module tx_scheduler #(
   logic        phase_hit;
   logic        due;
   logic        pending_next;
+  logic        fetch_spaced;
   logic        post_fetch;
 
   assign row_enable   = row_word[0];
@@ -165,7 +216,7 @@ module tx_scheduler #(
   assign due         = row_enable & (row_pending | phase_hit);
 
   assign sched_req  = slot_decide & tx_enable & due;
-  assign sched_row  = visit_row;
+  assign sched_row  = decide_row;
   assign sched_kind = row_kind;
 
   // A due request that finds the transmit side disabled keeps its old pending
@@ -179,7 +230,7 @@ module tx_scheduler #(
     end
   end
 
-  assign post_fetch = slot_decide & tx_enable & reply_selected & ~fetch_valid;
+  assign post_fetch = slot_decide & tx_enable & reply_selected & ~fetch_valid & fetch_spaced;
 
   // Write-back word
   always_ff @(posedge clk) begin
@@ -196,15 +247,39 @@ module tx_scheduler #(
   end
 
   // ==========================================================================
+  // Fetch spacing
+  // ==========================================================================
+  // Decisions come every other cycle with two SRAMs. A fetch is then
+  // skipped at the decision after a post, so that fetches take at most
+  // every other slot of the bank and events keep the rest.
+  if (SRAMS > 1) begin : g_spacing
+    logic posted;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        posted <= 1'b0;
+      end else if (slot_decide) begin
+        posted <= post_fetch;
+      end
+    end
+
+    assign fetch_spaced = ~posted;
+  end else begin : g_no_spacing
+    assign fetch_spaced = 1'b1;
+  end
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
   // An access to the visited row merges into its write-back. Any other row
-  // is read in the free cycle v+1, and a write puts the row back with its
-  // request-pending bit in cycle v+1 of the next visit. Only a visit to that
-  // row could change the bit in between, and such a visit takes the merge.
+  // is read in the free cycle v+1 of a visit to its SRAM, and a write puts
+  // the row back with its request-pending bit in cycle v+1 of the next such
+  // visit. Only a visit to that row could change the bit in between, and
+  // such a visit takes the merge.
   assign access_free  = ~access_started;
-  assign access_read  = slot_data & creg_req & access_free & (creg_row != visit_row);
-  assign access_write = slot_data & access_write_wait & (creg_row != visit_row);
+  assign access_turn  = slot_data & (sram_of(creg_row) == sram_of(data_row)) & (creg_row != data_row);
+  assign access_read  = access_turn & creg_req & access_free;
+  assign access_write = access_turn & access_write_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,7 +296,7 @@ module tx_scheduler #(
       end
       if (access_returning & creg_write) begin
         access_write_wait <= 1'b1;
-        held_pending      <= sram_rdata[22];
+        held_pending      <= sram_rdata[sram_of(creg_row)][22];
       end else if (access_write | (slot_decide & creg_match)) begin
         access_write_wait <= 1'b0;
       end
@@ -237,7 +312,7 @@ module tx_scheduler #(
       if (slot_decide & creg_match) begin
         creg_rdata <= row_word;
       end else if (access_returning) begin
-        creg_rdata <= sram_rdata[22:0];
+        creg_rdata <= sram_rdata[sram_of(creg_row)][22:0];
       end
     end
   end
@@ -248,12 +323,12 @@ module tx_scheduler #(
   // A mark and a fetch post on the same row in one cycle leave the flop set.
   always_ff @(posedge clk) begin
     if (rst) begin
-      reply_pending <= 256'd0;
+      reply_pending <= '0;
     end else begin
-      for (int row = 0; row < 256; row++) begin
-        if (mark_valid && (mark_row == 8'(row))) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (mark_valid && (mark_row == ROW_BITS'(row))) begin
           reply_pending[row] <= 1'b1;
-        end else if (post_fetch && (visit_row == 8'(row))) begin
+        end else if (post_fetch && (decide_row == ROW_BITS'(row))) begin
           reply_pending[row] <= 1'b0;
         end
       end
@@ -266,10 +341,10 @@ module tx_scheduler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
-      fetch_row   <= 8'd0;
+      fetch_row   <= '0;
     end else if (post_fetch) begin
       fetch_valid <= 1'b1;
-      fetch_row   <= visit_row;
+      fetch_row   <= decide_row;
     end else if (fetch_ack) begin
       fetch_valid <= 1'b0;
     end
