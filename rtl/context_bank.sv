@@ -139,6 +139,7 @@ module context_bank #(
   logic [39:0]         d_a;
   logic [39:0]         d_b;
   logic [2:0]          d_field;
+  logic                d_forward;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,7 +236,7 @@ module context_bank #(
 
   // The write of the previous operation lands in this same cycle, so its row
   // comes from the E output register instead of the SRAM.
-  assign forward = e_valid & (e_row == d_row);
+  assign forward = d_forward;
   assign row_a   = forward ? e_row_a : sram_a_rdata[sram_of(d_row)];
   assign row_b   = forward ? e_row_b : sram_b_rdata[sram_of(d_row)];
 
@@ -296,6 +297,17 @@ module context_bank #(
         r_two_way_saturated <= two_way_high | two_way_low;
         r_tag_match         <= tag_match;
       end
+    end
+  end
+
+  // Row match with the operation ahead, taken in stage D. That operation is
+  // in E now and in the E output register when this one reads, so the
+  // compare stays off the SRAM read path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_forward <= 1'b0;
+    end else if (read_slot) begin
+      d_forward <= r_valid & (r_row == select_row);
     end
   end
 

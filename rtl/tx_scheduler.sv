@@ -175,6 +175,7 @@ module tx_scheduler #(
   logic            access_returning;
   logic            access_write_wait;
   logic            access_turn;
+  logic            access_other;
 
   // Read data is unknown after a cycle without enable, so it is taken only in
   // the cycle right after the read.
@@ -277,9 +278,20 @@ module tx_scheduler #(
   // visit. Only a visit to that row could change the bit in between, and
   // such a visit takes the merge.
   assign access_free  = ~access_started;
-  assign access_turn  = slot_data & (sram_of(creg_row) == sram_of(data_row)) & (creg_row != data_row);
+  assign access_turn  = slot_data & access_other;
   assign access_read  = access_turn & creg_req & access_free;
   assign access_write = access_turn & access_write_wait;
+
+  // The row compare is taken a cycle ahead against the row that enters the
+  // data stage, to keep it off the SRAM address. The ring node holds
+  // creg_row from the cycle before it raises creg_req until the access ends.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_other <= 1'b0;
+    end else begin
+      access_other <= (sram_of(creg_row) == sram_of(read_row)) & (creg_row != read_row);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
