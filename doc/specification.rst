@@ -132,6 +132,10 @@ synchronized resets are held inactive.
 A clock gate (``clock_gate``, cell ICGx1) opens while its domain is in reset,
 so gated flops see the reset. Its test enable is ``scan_en``.
 
+Flops that hold data behind a valid bit carry no reset: the stream
+registers, the event-queue entries and the insert-buffer payload. Their valid
+bits and every control flop reset synchronously.
+
 3.3 What a reset of one domain does
 -----------------------------------
 
@@ -182,6 +186,14 @@ per OAM delay block into the event queue of the path's bank, stamped with T2
 or T4 (section 6). Up to eight events a cycle enter one queue. A queue that
 has no room drops the events beyond its free entries (higher positions
 first) and counts them in ``EVENT_DROPS``.
+
+An event is stored as 90 bits: kind, row and an 80-bit payload. The payload
+is ``{T2, T1[39:0]}`` for a DMM, ``{tag, T3 - T2}`` for a DMR-2, the
+saturated one-way delay and its flag for a 1DM, and ``{tag, saturated
+T4 - T1}`` for a DMR-1. The extractor forms and saturates the differences,
+and an event can be dequeued in the third cycle after its block is at Rx in.
+The events of a word take consecutive entries in position order. Entry e
+sits in column e mod 8, and each column has one write port.
 
 Each context bank takes one operation every two cycles from its queue, from
 the register file, or from the scheduler's reply fetches (section 5). The
@@ -361,7 +373,13 @@ An entry not completely sent within 65,536 cycles of its grant is released,
 counted in ``MISSED_TX``, and its path is marked stale. A stale mark (one
 flop per path) is cleared when an entry of that path completes its last
 block. Paths absent from the Tx calendar therefore hold at most one entry of
-their bank.
+their bank. Only entry 3 of a bank can hold a stale path, so only its
+completion clears a mark.
+
+The stale marks of a bank have one read port. The scheduler's mark is read
+in a cycle of its visit in which the bank does not allocate. A scheduler
+request whose mark was not read is refused and tried at the next visit. This
+cannot occur while the bank allocates at most every other cycle.
 
 7.3 Tx inserter
 ---------------
@@ -371,8 +389,10 @@ entry compares its path with the candidates, and the lowest candidate
 position of that path takes its next block. An entry sends at most one block
 a cycle and waits two cycles after a send before its next block. A request
 entry sends one block (DMM or 1DM with T1) and is freed. A reply entry sends
-DMR-1 with ``{tag, T1[39:0]}``, stamps T3, stores T3 - T2, sends DMR-2 with
-``{tag, T3 - T2}`` at a later idle, and is freed.
+DMR-1 with ``{tag, T1[39:0]}`` and is stamped T3. The entry forms T3 - T2
+two cycles after DMR-1 is sent, from the word's stamp, and DMR-2 with
+``{tag, T3 - T2}`` is built from it after the two-cycle hold-off, at a later
+idle. The entry is then freed.
 
 8. Results
 ==========
