@@ -11,7 +11,7 @@ PYTHON         ?= python3
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test lock
+test: model-test function
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff_lock
