@@ -177,8 +177,8 @@ every other port  0 / 4000          0 / 4000
 =========
 
 Each domain has its own active-low reset port, and the domains can be reset
-in any order and at any time. A reset must be held for at least four cycles
-of its own clock, with every clock running. Each port enters a two-stage
+in any order and at any time. A reset must be held low for at least 16 ns
+(four ring_clk cycles), with every clock running. Each port enters a two-stage
 synchronizer in its own domain, so its effect starts two cycles after the
 port falls and ends two cycles after it rises.
 

@@ -77,7 +77,8 @@ are stitched after placement.
 
 The clock frequencies and relations are given in the specification's section
 3.1. Every reset port is active low and asynchronous. A reset must be held
-for at least four cycles of its own clock, with every clock running. The
+low for at least 16 ns (four ring_clk cycles), with every clock running, so
+that every crossing sees it from both sides. The
 effect of a reset of one domain alone is given in the specification's section
 3.3. ``test_mode`` is 0 in the functional mode and 1 in shift, where every
 functional clock root carries scan_clk and the synchronized resets are held
@@ -167,10 +168,12 @@ reset. ``result_ready`` can change in any cycle. Records of one path leave
 in the order of their operations. Records of different banks are merged
 round-robin, so their order is free.
 
-The block holds up to 16 records on the port side and two per bank. A record
-that finds its bank's queue full is dropped and counted in ``RESULT_DROPS``,
-and the statistics are updated all the same. ``result_valid`` is 0 while
-half or core is in reset.
+The block holds up to 16 records on the port side, including the record on
+``result_data``, and two per bank. A record that finds its bank's queue full
+is dropped and counted in ``RESULT_DROPS``, and the statistics are updated
+all the same. ``result_valid`` is 0 while half is in reset, and from the
+first half_clk edge after core enters reset. A record can still be taken at
+that edge.
 
 5. Time of day
 ==============
@@ -238,7 +241,9 @@ A write to a read-only register gets a write response and changes nothing.
 6.4 Pass-through and overlap
 ----------------------------
 
-A request with a non-zero hop count leaves on ring out one ring cycle later,
+Operations 8, 9 and 10 are responses, and every other operation is a
+request. A request with a non-zero hop count leaves on ring out one ring
+cycle later,
 with the hop count less one and its other fields unchanged. A response word
 (operations 8, 9 and 10) leaves on ring out one ring cycle later, unchanged.
 

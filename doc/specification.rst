@@ -123,8 +123,11 @@ Each domain has an active-low reset port: ``rst_core_n``, ``rst_half_n``,
 ``rst_tod_n`` and ``rst_ring_n``. Each port is sampled by a two-stage
 synchronizer (``reset_sync``) in its own domain, and every flop of the domain
 resets synchronously from that output, because no ASAP7 scan flop has an
-asynchronous reset. A reset must be held for at least four cycles of its own
-clock, and all clocks run during reset. Every crossing also receives the
+asynchronous reset. A reset must be held low for at least 16 ns (four cycles
+of ring_clk, the slowest functional clock), so that every crossing sees it
+from both sides, and all clocks run during reset. The synchronized reset ends
+at the second clock edge after the port rises, and transfers are taken from
+the third edge on. Every crossing also receives the
 other side's reset port through a ``reset_sync`` in its own domain, and stays
 idle until both sides are out of reset. In shift mode (``test_mode`` = 1) the
 synchronized resets are held inactive.
@@ -325,6 +328,8 @@ the handshake is busy are ignored. Core time loads a sample plus 24 ninths
 (the nominal crossing latency) when it is unlocked, and it then becomes
 locked. When locked, a sample that differs from core time by more than 8 ns
 is loaded and counted in ``TOD_JUMPS``. Smaller differences change nothing.
+The difference is taken across a second boundary, so a sample and a core
+time on either side of one are compared as nanoseconds.
 Core time is unlocked after a core or tod reset. While unlocked, no event is
 written and no message is inserted.
 
@@ -350,9 +355,12 @@ v+3    write C back with request pending set when refused, cleared when
        granted or disabled
 =====  =====================================================================
 
-Register writes to C are posted in one holding register and done in cycle v+1
-of a visit to another row, or merged into the write-back of a visit to the
-same row. Register reads of C take the same slot. Each bank has 256
+Register accesses to C are posted in one holding register. An access to
+another row reads C in cycle v+1 of the current visit, and a write puts the
+row back, with its request-pending bit kept, in cycle v+1 of the next visit.
+An access to the visited row is merged into its write-back. An access
+finishes within 10 core cycles of its start, and a read of the
+request-pending bit (bit 22) may be one visit old. Each bank has 256
 pending-reply flops, one per row, set by the bank and cleared when the
 scheduler posts the fetch. A set and a clear in the same cycle leave it set.
 A fetch is posted only when the bank's fetch register is free. Otherwise the
