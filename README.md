@@ -13,29 +13,32 @@ No layout picture exists yet: the flow has not reached placement.
 ## Status
 
 The block is not signed off. The table below gives the targets of the
-specification against the results measured so far.
+specification against the results measured so far. Bench figures come from
+`signoff run signoff/skinkor_oam.toml --only lock,design,bench` on commit
+8b4040e.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Updates per bank per cycle | at least 0.5 | not measured (no bench) | none |
-| Rx port-to-port latency | at most 6 cycles | not measured (no bench) | none |
-| Tx port-to-port latency | at most 6 cycles | not measured (no bench) | none |
+| Updates per bank per cycle | at least 0.5 | 0.5 (2.0 with 4 banks) | bench workload, 8b4040e |
+| Rx port-to-port latency | at most 6 cycles | 3 cycles | bench workload, 8b4040e |
+| Tx port-to-port latency | at most 6 cycles | 4 cycles | bench workload, 8b4040e |
+| Bench runs | at most 12, under 40 s | 12 runs, all pass | bench, 8b4040e |
+| Mutants caught | 26 of 30, 14 of 20 in control | 21 of 30 (control passes) | mutants, 8b4040e |
+| RTL line and branch coverage | at least 90% | passes | coverage, 8b4040e |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 (from the macros' LEF sizes) | none |
-| Instances | about 50,000 (ceiling 150,000) | 302,249 cells, 30,538 flip-flops after mapping | run s1, 13e9114 |
+| Instances | about 50,000 (ceiling 150,000) | 302,249 cells at run s1; about 136,000 after the queue and inserter rework | run s1, 13e9114 |
 | Placed setup WNS at SS, func | -45 ps or better | not run | none |
 | Utilization | 53% | not run | none |
 
 What exists: the block specification, interface and integration documents,
-the review table, the reference model with its cases and tests, the full RTL
-(every unit and the top, lint clean in Verilator, never simulated), a
-testbench with six of its twelve runs (built against the top's ports, never
-run on the RTL), the constraints of both modes, the flow scripts through
-placement, and the floorplan check script with its failing case.
+the review table, the reference model with its cases and tests, the full RTL,
+a testbench of twelve runs that pass on the RTL, the constraints of both
+modes, the flow scripts through placement, and the floorplan check script
+with its failing case.
 
-What is open: simulation of the RTL, the remaining bench runs and the bench
-figures, mutants, the design's size (six times the plan, see the
-specification's section 11), placement and everything after it. Every open
-sign-off item stands in `signoff/pending`.
+What is open: the mutant score, the design's size (see the specification's
+section 11), placement and everything after it. Every open sign-off item
+stands in `signoff/pending`.
 
 ## Tools
 
@@ -50,10 +53,9 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the project's own tests (`tests/`) and the lock check of
-`signoff run signoff/skinkor_oam.toml --only lock`. The design, bench and
-mutant checks and the flow through global placement join it once the RTL and
-the testbench are complete.
+It runs the project's own tests (`tests/`) and
+`signoff run signoff/skinkor_oam.toml --only lock,design,bench,mutants`. The
+flow through global placement joins it once placement runs in CI time.
 
 ## Layout of the repository
 
