@@ -3,35 +3,67 @@
 # ==============================================================================
 
 FLOW_HOME  ?= /opt/orfs/flow
-REPO       := ..
+REPO       := $(abspath ..)
 BUILD      := $(REPO)/build/flow
-ORFS_WORK  := $(abspath $(BUILD))/orfs
+ORFS_WORK  := $(BUILD)/orfs
 RESULTS    := $(ORFS_WORK)/results/asap7/skinkor_oam/base
+LOGS       := $(ORFS_WORK)/logs/asap7/skinkor_oam/base
+PYTHON     ?= python3
+NUM_CORES  ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
-DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 has no scan twin; SDFH stays usable so that repair can size scan flops.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath config.mk) \
-       WORK_HOME=$(ORFS_WORK) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+# Reduced effort for CI: global placement without the routability passes
+CI_EFFORT  := GPL_ROUTABILITY_DRIVEN=0
 
-.PHONY: synth floorplan place check early clean
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath config.mk) \
+       WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(EFFORT)
+
+RTL        := $(wildcard $(REPO)/rtl/*.sv)
+HOOKS      := config.mk scan_swap.tcl pdn.tcl constraints/skinkor_oam.sdc constraints/skinkor_oam_scan.sdc
+STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
+
+.PHONY: synth floorplan place ci check timing early picture clean
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place:     $(BUILD)/3_place.odb
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
-synth:
-	$(ORFS) synth
-	cp $(RESULTS)/1_synth.v $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(RTL) config.mk
+	mkdir -p $(BUILD)
+	cd $(REPO) && md5sum rtl/*.sv > $(BUILD)/rtl.md5
+	$(STAGE_TIME) $(ORFS) synth
+	cp $(RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
+	cp $(RESULTS)/1_2_yosys.v $@
 
-floorplan: synth
-	$(ORFS) floorplan
-	cp $(RESULTS)/2_floorplan.odb $(BUILD)/2_floorplan.odb
+$(BUILD)/floorplan/floorplan.mk: $(BUILD)/1_synth.v floorplan.py
+	openroad -python -no_splash -exit floorplan.py $(BUILD)/1_synth.odb $(BUILD)/floorplan \
+	  | tee $(BUILD)/floorplan.log
 
-place: floorplan
-	$(ORFS) place
-	cp $(RESULTS)/3_place.odb $(BUILD)/3_place.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan/floorplan.mk $(HOOKS)
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
+	$(STAGE_TIME) $(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb
+	rm -f $(RESULTS)/3_*
+	$(STAGE_TIME) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(STAGE_TIME) $(ORFS) do-3_3_place_gp
+	$(STAGE_TIME) $(ORFS) do-3_4_place_resized
+	$(STAGE_TIME) $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $@
+
+# CI runs the same stages at reduced placement effort, then the checks.
+ci:
+	$(MAKE) place EFFORT="$(CI_EFFORT)"
 	$(MAKE) check
+	$(MAKE) early
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -39,12 +71,24 @@ place: floorplan
 
 check:
 	CHECK_ODB=$(BUILD)/3_place.odb SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
-	  SLOW_LIB_FILES="$$($(ORFS) --no-print-directory print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  SKINKOR_SCAN_SDC=$(abspath constraints/skinkor_oam_scan.sdc) \
+	  LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 	  openroad -no_init -no_splash -exit check_setup.tcl
 	openroad -python -no_splash -exit $(REPO)/scripts/check_floorplan.py $(BUILD)/3_place.odb
 
-early: place
+# Placed timing at both corners as sign-off reads the functional mode
+timing:
+	SIGNOFF_MODE=func CHECK_ODB=$(BUILD)/3_place.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) SKINKOR_SCAN_SDC=$(abspath constraints/skinkor_oam_scan.sdc) \
+	  SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  FAST_LIB_FILES="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+	  openroad -no_init -no_splash -exit report_timing.tcl | tee $(BUILD)/timing.txt
+
+early:
 	cd $(REPO) && signoff run signoff/skinkor_oam.toml --early build/flow/3_place.odb --out build/signoff_early
 
+picture:
+	xvfb-run -a openroad -no_splash -exit $(REPO)/scripts/placement_picture.tcl
+
 clean:
-	rm -rf $(ORFS_WORK)
+	rm -rf $(ORFS_WORK) $(BUILD)/floorplan $(BUILD)/*.odb $(BUILD)/1_synth.v

@@ -26,6 +26,9 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 1
 export ASAP7_USE_VT       = LVT RVT SLVT
 
+# The SDC sets its periods through variables, which the flow's period scan misses.
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
 export SDC_FILE           = $(FLOW_DIR)/constraints/skinkor_oam.sdc
 export SKINKOR_SDC        = $(SDC_FILE)
 export SKINKOR_SCAN_SDC   = $(FLOW_DIR)/constraints/skinkor_oam_scan.sdc
@@ -48,23 +51,35 @@ export HOLD_SLACK_MARGIN = 10
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# 1.6:1 outline for 53% utilization of cells and macros over the core
-export DIE_AREA          = 0 0 270.0 168.75
-export CORE_AREA         = 1.08 1.08 268.92 167.67
-export MACRO_PLACE_HALO  = 2 2
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
-export IO_CONSTRAINTS    = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export MAX_ROUTING_LAYER = M7
-export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
+# floorplan.py writes the outline, SRAM band, port strip and pin order from
+# the synthesized netlist; the file is absent until synthesis has run.
+FLOORPLAN_OUT := $(REPO_DIR)/build/flow/floorplan
+-include $(FLOORPLAN_OUT)/floorplan.mk
+
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
+export IO_CONSTRAINTS      = $(FLOORPLAN_OUT)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO    = 2 2
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER   = M7
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_strip.tcl
-export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY         = 0.60
+
+# Timing-driven placement first removes every synthesis buffer, and repair then
+# rebuilds the reset and scan enable trees net by net for over 20 minutes.
+export GPL_TIMING_DRIVEN     = 0
+export SKIP_REPORT_METRICS   = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# The port strip's density limit binds global placement only. The detailed
+# placer takes any placement blockage as a hard one and would reject the taps
+# under it, so the blockage is released once global placement is done.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOORPLAN_OUT)/strip.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/strip_release.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -252,8 +252,9 @@ module insert_buffer (
     // sent DMR-1 carries lane 0's stamp or one nanosecond more. The
     // difference is taken from lane 0's stamp and kept raw, with the extra
     // nanosecond, the seconds difference and its class, and the inserter
-    // completes it when DMR-2 is built. A stamp one nanosecond past lane 0's
-    // last nanosecond of a second moves the class window down by one second.
+    // completes it when DMR-2 is built. When lane 0's stamp is the last
+    // nanosecond of a second, the extra nanosecond starts the next second, so
+    // the seconds range that gives an exact result moves down by one.
     assign rolled      = ent_capture_high[e] & low_at_end;
     assign seconds     = stamp_low[39:32] - entry_t2[39:32];
     assign nanoseconds = {1'b0, stamp_low[31:0]} - {1'b0, entry_t2[31:0]};

@@ -87,7 +87,9 @@ module tx_inserter (
 
     for (int e = 0; e < ENTRIES; e++) begin
       for (int p = 0; p < LANES; p++) begin
-        hit[e][p] = ent_ready[e] & candidate[p] & (input_path[10*p +: 2] == 2'(e / 4)) & (ent_row[8*e +: 8] == input_path[10*p+2 +: 8]);
+        hit[e][p] = ent_ready[e] & candidate[p]
+                  & (input_path[10*p +: 2] == 2'(e / 4))
+                  & (ent_row[8*e +: 8] == input_path[10*p+2 +: 8]);
       end
       take[e]     = hit[e] & ~(hit[e] - 8'd1);
       ent_sent[e] = |hit[e];
@@ -131,8 +133,9 @@ module tx_inserter (
   // ==========================================================================
   // Build
   // ==========================================================================
-  // The entry is read one cycle after its match. Its value stays put until
-  // then, because a DMR-1 entry stores T3 - T2 two cycles after its send.
+  // The entry is read one cycle after its match. Its value is still in
+  // place, because a DMR-1 entry stores T3 - T2 two cycles after its send
+  // and a completed entry takes a new grant no earlier than this cycle.
   logic [LANES-1:0] request_next;
   logic [LANES-1:0] first_next;
 

@@ -3,163 +3,408 @@
 # check_floorplan.py  Floorplan and scan targets on the placed design
 # ==============================================================================
 
-import glob
 import os
 import re
 import sys
-import tempfile
 
-PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+import odb
+
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-TARGET_UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 8.0
-STRIP_DENSITY = 55.0
-ALLOWED_ORIENTATIONS = {"N", "FN", "FS", "S"}
-SRAM_MASTERS = {"fakeram_256x128", "fakeram7_256x32"}
-ALLOWED_LAYERS = {"M5", "M7"}
-LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-NORTH_PREFIXES = ("tod_", "ring_", "rst_", "scan_", "test_mode", "core_clk", "half_clk")
-SOUTH_PREFIXES = ("rx_", "tx_", "result_")
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+ASPECT             = 1.6
+ASPECT_TOLERANCE   = 0.01
+UTILIZATION_RANGE  = (50.0, 60.0)
+STRIP_DENSITY      = 55.0
+STRIP_MINIMUM      = 9.9
+MACRO_HALO         = 2.0
+CHANNEL_MINIMUM    = 8.0
+WIDE_MASTER        = "fakeram_256x128"
+NARROW_MASTER      = "fakeram7_256x32"
+MACRO_COUNTS       = {WIDE_MASTER: 8, NARROW_MASTER: 4}
+LEGAL_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
+FLIPPED            = {"MX", "R180"}
+PIN_LAYERS         = {"M5", "M7"}
+TOP_SIGNAL_LAYER   = "M7"
+SUPPLY_LAYERS      = {"M1", "M2", "M5", "M6", "M8", "M9"}
+LAYER_ORDER        = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SOUTH_GROUPS       = ("rx_in_", "rx_out_", "tx_in_", "tx_out_", "result_")
+STREAMS            = ("rx_in", "rx_out", "tx_in", "tx_out")
+FIELDS             = {"block": 66, "path": 10, "valid": 1}
+
+failures = []
 
 
-def read_sizes():
-    sizes = {}
-    for path in glob.glob(os.path.join(PLATFORM_LEF, "*.lef")):
-        master = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    master = words[1]
-                elif master and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
+def fail(message):
+    failures.append(message)
 
 
-def odb_to_def(path):
-    import odb
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    handle, def_path = tempfile.mkstemp(suffix=".def")
-    os.close(handle)
-    odb.write_def(database.getChip().getBlock(), def_path)
-    return def_path
+def microns(value, dbu):
+    return value / float(dbu)
 
 
-def parse_def(path):
-    text = open(path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-
-    rows = []
-    for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
-        site, x, y, count_x, count_y, step_x, step_y = match.groups()
-        rows.append((float(x) / units, float(y) / units, int(count_x) * float(step_x) / units))
-
-    components = []
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
-    for entry in section.group(1).split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry, re.S)
-        if match:
-            name, master, status, x, y, orientation = match.groups()
-            components.append((name, master, float(x) / units, float(y) / units, orientation))
-
-    pins = []
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
-    if section:
-        for entry in section.group(1).split(";"):
-            name = re.search(r"-\s+(\S+)", entry)
-            layer = re.search(r"LAYER\s+(\S+)", entry)
-            place = re.search(r"(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
-            if name and layer and place:
-                pins.append((name.group(1), layer.group(1), float(place.group(2)) / units, float(place.group(3)) / units))
-
-    blockages = re.findall(r"- PLACEMENT\s+(?:\+\s+PARTIAL\s+(\S+))?\s*RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
-    return die, rows, components, pins, blockages, units
+def box_um(box, dbu):
+    return tuple(microns(value, dbu) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 
-def check(path, config_path):
-    failures = []
-    def_path = odb_to_def(path) if path.endswith(".odb") else path
-    die, rows, components, pins, blockages, units = parse_def(def_path)
-    sizes = read_sizes()
+def overlap_area(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0.0
 
-    core_bottom = min(row[1] for row in rows)
-    core_top = max(row[1] for row in rows) + 0.27
-    core_left = min(row[0] for row in rows)
-    core_right = max(row[0] + row[2] for row in rows)
-    core_area = (core_top - core_bottom) * (core_right - core_left)
 
-    # Utilization
-    cell_area = 0.0
-    for name, master, x, y, orientation in components:
-        if master in sizes and not master.startswith("FILLER"):
-            cell_area += sizes[master][0] * sizes[master][1]
-    utilization = 100.0 * cell_area / core_area
-    print(f"utilization {utilization:.1f}% of {core_area:.0f} um2 core, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
-    if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {utilization:.1f}% is not near {TARGET_UTILIZATION}%")
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
 
-    # Outline
-    ratio = (die[2] - die[0]) / (die[3] - die[1])
-    if abs(ratio - 1.6) > 0.02:
-        failures.append(f"outline ratio {ratio:.3f} is not 1.6")
+def check_outline(block, dbu):
+    die = box_um(block.getDieArea(), dbu)
+    core = box_um(block.getCoreArea(), dbu)
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"die {width:.3f} x {height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
+    if abs(width / height - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+        fail(f"outline ratio {width / height:.4f} is not {ASPECT}:1")
+    if width <= height:
+        fail("the long edge is not south")
+    return die, core
 
-    # Macros
-    macros = [component for component in components if component[1] in SRAM_MASTERS]
-    if len(macros) != 12:
-        failures.append(f"{len(macros)} SRAM macros found, 12 expected")
-    for name, master, x, y, orientation in macros:
-        if orientation not in ALLOWED_ORIENTATIONS:
-            failures.append(f"{name} has orientation {orientation}")
-        width, height = sizes[master]
-        if orientation in {"W", "E", "FW", "FE"}:
-            width, height = height, width
-        top = y + height
-        if master == "fakeram_256x128" and abs(top - core_top) > 0.3:
-            failures.append(f"{name} top {top:.3f} is not at the north core edge {core_top:.3f}")
-        if round(x * 1000) % 1 or round(y * 1000) % 1:
-            failures.append(f"{name} is off the manufacturing grid")
 
-    # Keep-out over the port strip
-    strip = [blockage for blockage in blockages
-             if blockage[0] and float(blockage[0]) <= STRIP_DENSITY and float(blockage[2]) / units <= core_bottom + 0.5]
-    if not strip:
-        failures.append("no partial placement blockage of at most 55% over the port strip")
+def check_utilization(block, dbu, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = 0.0
+    macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isFiller():
+            continue
+        area = microns(master.getWidth(), dbu) * microns(master.getHeight(), dbu)
+        if master.isBlock():
+            macros += area
+        else:
+            cells += area
+    utilization = 100.0 * (cells + macros) / core_area
+    print(f"utilization {utilization:.1f}% (cells and taps {cells:.0f} um2, macros {macros:.0f} um2, "
+          f"core {core_area:.0f} um2)")
+    if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
+        fail(f"utilization {utilization:.1f}% outside {UTILIZATION_RANGE[0]}% to {UTILIZATION_RANGE[1]}%")
 
-    # Pins
-    middle = (die[1] + die[3]) / 2.0
-    for name, layer, x, y in pins:
-        if layer not in ALLOWED_LAYERS:
-            failures.append(f"pin {name} on {layer}")
-        if name.startswith(SOUTH_PREFIXES) and y > middle:
-            failures.append(f"pin {name} is not on the south edge")
-        if name.startswith(NORTH_PREFIXES) and y < middle:
-            failures.append(f"pin {name} is not on the north edge")
 
-    # Routing layers
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+def pin_side(inst):
+    """fakeram pins lie on the west edge in R0; a mirror about y moves them east."""
+    return "east" if inst.getOrient() in ("MY", "R180") else "west"
+
+
+def check_macros(block, dbu, core, grid):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for master, count in MACRO_COUNTS.items():
+        found = sum(1 for inst in macros if inst.getMaster().getName() == master)
+        if found != count:
+            fail(f"{found} {master} macros, {count} expected")
+
+    boxes = {}
+    for inst in macros:
+        name = inst.getName()
+        orientation = inst.getOrient()
+        box = box_um(inst.getBBox(), dbu)
+        boxes[name] = box
+        if orientation not in LEGAL_ORIENTATIONS:
+            fail(f"{name} has orientation {orientation}")
+        elif orientation not in FLIPPED:
+            fail(f"{name} in {orientation} has its clock and address pins north")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
+        x, y = inst.getLocation()
+        if x % grid or y % grid:
+            fail(f"{name} is off the manufacturing grid")
+        if box[0] < core[0] or box[2] > core[2] or box[1] < core[1] or box[3] > core[3]:
+            fail(f"{name} lies outside the core")
+        if inst.getMaster().getName() == WIDE_MASTER and abs(box[3] - core[3]) > 0.01:
+            fail(f"{name} top {box[3]:.3f} is not at the north core edge {core[3]:.3f}")
+
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlap_area(boxes[first], boxes[second]) > 0:
+                fail(f"{first} overlaps {second}")
+
+    # Every pin edge faces a channel whose far side is a 256x128 pin edge.
+    def across(inst, wide_only):
+        box = boxes[inst.getName()]
+        side = pin_side(inst)
+        found = []
+        for other in macros:
+            other_box = boxes[other.getName()]
+            if other is inst or min(box[3], other_box[3]) - max(box[1], other_box[1]) <= 0:
+                continue
+            if wide_only and other.getMaster().getName() != WIDE_MASTER:
+                continue
+            gap = other_box[0] - box[2] if side == "east" else box[0] - other_box[2]
+            if gap >= 0:
+                found.append((gap, other))
+        return min(found, key=lambda item: item[0]) if found else (None, None)
+
+    for inst in macros:
+        gap, nearest = across(inst, False)
+        if nearest is None:
+            fail(f"{inst.getName()} pins face no channel")
+            continue
+        if gap < CHANNEL_MINIMUM:
+            fail(f"{inst.getName()} pin channel is {gap:.2f} um wide, {CHANNEL_MINIMUM} um at least")
+        gap, partner = across(inst, True)
+        if partner is None or pin_side(partner) == pin_side(inst):
+            fail(f"{inst.getName()} faces no 256x128 pin edge across its channel")
+    return boxes
+
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+def flow_setting(text, name):
+    match = re.search(rf"^export\s+{name}\s*\??=\s*(.+?)\s*$", text, re.M)
+    return match.group(1) if match else None
+
+
+def check_keepouts(block, dbu, core, macro_boxes, config_path, floorplan_dir):
+    # The strip blockage binds global placement only, so the flow's settings and
+    # the generated hook are checked, and the placed density is measured.
     config = open(config_path).read()
-    match = re.search(r"MAX_ROUTING_LAYER\s*\??=\s*(\S+)", config)
-    if not match or LAYER_ORDER.index(match.group(1)) > LAYER_ORDER.index("M7"):
-        failures.append("MAX_ROUTING_LAYER is not M7 or lower")
+    if "strip.tcl" not in (flow_setting(config, "PRE_GLOBAL_PLACE_TCL") or ""):
+        fail("global placement does not load the port strip blockage")
+    generated = os.path.join(floorplan_dir, "floorplan.mk")
+    hook = os.path.join(floorplan_dir, "strip.tcl")
+    if not os.path.exists(generated) or not os.path.exists(hook):
+        fail(f"no generated floorplan settings in {floorplan_dir}")
+        return
+    match = re.search(r"setMaxDensity\s+(\S+)", open(hook).read())
+    if not match or float(match.group(1)) > STRIP_DENSITY:
+        fail(f"port strip blockage allows more than {STRIP_DENSITY}%")
+    height = float(flow_setting(open(generated).read(), "SKINKOR_STRIP_HEIGHT") or 0)
+    if height < STRIP_MINIMUM:
+        fail(f"port strip is {height:.2f} um high")
+        return
+    strip = (core[0], core[1], core[2], core[1] + height)
+    strip_area = (strip[2] - strip[0]) * (strip[3] - strip[1])
 
-    # Scan flops
-    plain = [component[0] for component in components if component[1].startswith("DFFHQN")]
-    scan = [component[0] for component in components if component[1].startswith("SDFH")]
-    print(f"scan flops {len(scan)}, plain flops {len(plain)}")
+    used = 0.0
+    intruders = 0
+    halos = [(box[0] - MACRO_HALO, box[1] - MACRO_HALO, box[2] + MACRO_HALO, box[3] + MACRO_HALO)
+             for box in macro_boxes.values()]
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller():
+            continue
+        box = box_um(inst.getBBox(), dbu)
+        used += overlap_area(box, strip)
+        if any(overlap_area(box, halo) > 0 for halo in halos):
+            intruders += 1
+    density = 100.0 * used / strip_area
+    print(f"port strip {height:.2f} um high, {density:.1f}% used")
+    if density > STRIP_DENSITY:
+        fail(f"port strip density {density:.1f}% over {STRIP_DENSITY}%")
+    if intruders:
+        fail(f"{intruders} cells inside the {MACRO_HALO} um macro halo")
+
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+def south_key(name):
+    """Position, stream, field and bit of a south pin in the path layer's order."""
+    match = re.match(r"^(rx_in|rx_out|tx_in|tx_out)_(block|path|valid)\[(\d+)\]$", name)
+    if match:
+        stream, field, bit = match.group(1), match.group(2), int(match.group(3))
+        width = FIELDS[field]
+        return (bit // width, STREAMS.index(stream), list(FIELDS).index(field), bit % width)
+    match = re.match(r"^result_data\[(\d+)\]$", name)
+    if match:
+        return (8, 0, 0, int(match.group(1)))
+    return (8, 1, 0, 0 if name == "result_valid" else 1)
+
+
+def check_pins(block, dbu, die):
+    south = []
+    north = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        bpins = bterm.getBPins()
+        if not bpins or not any(bpin.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER")
+                                for bpin in bpins):
+            fail(f"pin {name} is not placed")
+            continue
+        box = bpins[0].getBoxes()[0]
+        layer = box.getTechLayer().getName()
+        x = microns((box.xMin() + box.xMax()) // 2, dbu)
+        y = microns((box.yMin() + box.yMax()) // 2, dbu)
+        if layer not in PIN_LAYERS:
+            fail(f"pin {name} on {layer}")
+        if name.startswith(SOUTH_GROUPS):
+            if y > die[1] + 1.0:
+                fail(f"pin {name} is not on the south edge")
+            south.append((south_key(name), x, layer, name))
+        else:
+            if y < die[3] - 1.0:
+                fail(f"pin {name} is not on the north edge")
+            north.append((x, layer, name))
+
+    south.sort()
+    misordered = [current[3] for previous, current in zip(south, south[1:]) if current[1] <= previous[1]]
+    if misordered:
+        fail(f"{len(misordered)} south pins out of the path layer's order, first {misordered[0]}")
+    repeated = [current[3] for previous, current in zip(south, south[1:]) if current[2] == previous[2]]
+    north.sort()
+    repeated += [current[2] for previous, current in zip(north, north[1:]) if current[1] == previous[1]]
+    if repeated:
+        fail(f"{len(repeated)} pins on the same layer as their neighbour, first {repeated[0]}")
+    clocks = [x for x, layer, name in north if name.endswith("_clk")]
+    if clocks and abs((min(clocks) + max(clocks)) / 2.0 - (die[0] + die[2]) / 2.0) > 5.0:
+        fail("clock pins are not at the centre of the north edge")
+    print(f"pins: {len(south)} south, {len(north)} north")
+
+
+# ------------------------------------------------------------------------------
+# Scan and clock gates
+# ------------------------------------------------------------------------------
+
+def source_port(net, depth=0):
+    """Port behind a net, through the buffers that repair puts on it."""
+    if net is None or depth > 12:
+        return None
+    for bterm in net.getBTerms():
+        return bterm.getName()
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            if re.match(r"^BUF", inst.getMaster().getName()):
+                return source_port(inst.findITerm("A").getNet(), depth + 1)
+    return None
+
+
+def check_scan(block):
+    plain = []
+    scan = []
+    gates = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if re.match(r"^DFF", master):
+            plain.append(inst.getName())
+        elif master.startswith("SDFH"):
+            scan.append(inst)
+        elif master.startswith("ICG"):
+            gates.append(inst)
+    print(f"scan flops {len(scan)}, plain flops {len(plain)}, clock gates {len(gates)}")
     if plain:
-        failures.append(f"{len(plain)} flops not swapped to scan flops, first {plain[0]}")
+        fail(f"{len(plain)} flops not swapped to scan flops, first {plain[0]}")
     if not scan:
-        failures.append("no scan flops")
+        fail("no scan flops")
+    if not gates:
+        fail("no clock gates")
 
-    for failure in failures:
-        print(f"FAIL {failure}")
+    off_enable = [inst.getName() for inst in scan if source_port(inst.findITerm("SE").getNet()) != "scan_en"]
+    off_enable += [inst.getName() for inst in gates if source_port(inst.findITerm("SE").getNet()) != "scan_en"]
+    if off_enable:
+        fail(f"{len(off_enable)} scan or test enables not on scan_en, first {off_enable[0]}")
+
+    # Chains start at the scan_in ports; before stitching those drive no scan input.
+    scan_inputs = [bterm for bterm in block.getBTerms() if re.match(r"^scan_in\[\d+\]$", bterm.getName())]
+    if not any(iterm.getMTerm().getName() == "SI" for bterm in scan_inputs if bterm.getNet() is not None
+               for iterm in bterm.getNet().getITerms()):
+        print("chains: not stitched yet, no scan_in port reaches a scan input")
+        return
+    chains = 0
+    reached = set()
+    for bterm in block.getBTerms():
+        if not re.match(r"^scan_in\[\d+\]$", bterm.getName()):
+            continue
+        net = bterm.getNet()
+        length = 0
+        while net is not None:
+            sinks = [iterm.getInst() for iterm in net.getITerms()
+                     if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI"]
+            outputs = [b.getName() for b in net.getBTerms() if b.getName().startswith("scan_out")]
+            if outputs or not sinks:
+                break
+            flop = sinks[0]
+            if flop.getName() in reached:
+                fail(f"chain from {bterm.getName()} loops at {flop.getName()}")
+                break
+            reached.add(flop.getName())
+            length += 1
+            net = flop.findITerm("QN").getNet()
+        chains += 1
+        print(f"chain {bterm.getName()}: {length} flops")
+    if len(reached) != len(scan):
+        fail(f"{len(scan) - len(reached)} scan flops on no chain")
+
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+def check_layers(block, config_path):
+    config = open(config_path).read()
+    match = re.search(r"^export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)", config, re.M)
+    if not match or match.group(1) != TOP_SIGNAL_LAYER:
+        fail(f"MAX_ROUTING_LAYER is not {TOP_SIGNAL_LAYER} in {os.path.basename(config_path)}")
+
+    # Straps and rails only; the grid's via landing patches are DRCFILL shapes.
+    supply = set()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getWireShapeType() in ("STRIPE", "FOLLOWPIN", "RING"):
+                    supply.add(box.getTechLayer().getName())
+    print(f"supply layers {' '.join(sorted(supply, key=LAYER_ORDER.index))}")
+    if supply != SUPPLY_LAYERS:
+        fail(f"supply straps on {sorted(supply)}, expected {sorted(SUPPLY_LAYERS)}")
+
+    taps = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("TAPCELL"))
+    print(f"tap cells {taps}")
+    if not taps:
+        fail("no tap cells")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main(database_path, config_path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, database_path)
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    tech = database.getTech()
+    grid = tech.getManufacturingGrid() if tech.hasManufacturingGrid() else 1
+
+    die, core = check_outline(block, dbu)
+    check_utilization(block, dbu, core)
+    macro_boxes = check_macros(block, dbu, core, grid)
+    floorplan_dir = os.environ.get("FLOORPLAN_DIR",
+                                   os.path.join(os.path.dirname(os.path.abspath(database_path)), "floorplan"))
+    check_keepouts(block, dbu, core, macro_boxes, config_path, floorplan_dir)
+    check_pins(block, dbu, die)
+    check_scan(block)
+    check_layers(block, config_path)
+
+    for message in failures:
+        print(f"FAIL {message}")
     print("check_floorplan: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    arguments = [argument for argument in sys.argv[1:] if not argument.startswith("-")]
+    arguments = sys.argv[1:]
+    if not arguments:
+        sys.exit("usage: openroad -python check_floorplan.py DATABASE.odb [config.mk]")
     config_path = arguments[1] if len(arguments) > 1 else os.path.join(REPO, "flow", "config.mk")
-    sys.exit(check(arguments[0], config_path))
+    sys.exit(main(arguments[0], config_path))

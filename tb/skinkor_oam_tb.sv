@@ -409,7 +409,9 @@ module skinkor_oam_tb;
     int     slot;
     logic [65:0] sent, seen;
     logic [9:0]  path;
-    bit          used [1024];
+    logic [9:0]  used [8];
+    int          used_count;
+    used_count = 0;
     slot = int'((cycle - TX_LATENCY) % HISTORY);
     for (int p = 0; p < 8; p++) begin
       sent = tx_hist_block[slot][66*p +: 66];
@@ -424,9 +426,11 @@ module skinkor_oam_tb;
         fail($sformatf("Tx out position %0d block %h, expected %h (Tx in 4 cycles earlier)", p, seen, sent));
       if (cycle >= tx_plain_from && cycle < tx_plain_until)
         fail($sformatf("Tx out position %0d carries OAM block %h while no insertion is allowed", p, seen));
-      if (used[path])
-        fail($sformatf("Tx out carries two blocks of path %0d in one word (position %0d)", path, p));
-      used[path] = 1;
+      for (int index = 0; index < used_count; index++)
+        if (used[index] == path)
+          fail($sformatf("Tx out carries two blocks of path %0d in one word (position %0d)", path, p));
+      used[used_count] = path;
+      used_count++;
       check_tx_block(p, seen, path);
     end
   endtask
@@ -1054,7 +1058,7 @@ module skinkor_oam_tb;
 
   task automatic run_queue();
     frame_t      frame;
-    logic [31:0] drops, received, count, minimum, maximum, other;
+    logic [31:0] drops, received, count, minimum, maximum, other, total;
     longint      offered;
     reg_write(ADDR_CLEAR, 32'h1);
 
@@ -1091,7 +1095,44 @@ module skinkor_oam_tb;
     end
     $display("queue: %0d offered, %0d dropped, %0d received", offered, drops, received);
 
+    // Three full words for bank 0: an overflowing word keeps its lowest
+    // positions, seen from which DMR-1s later pair with their DMR-2
+    reg_write(ADDR_CLEAR, 32'h1);
+    total = 0;
+    for (int word = 0; word < 3; word++) begin
+      frame = idle_frame();
+      for (int p = 0; p < 8; p++) put_message(frame, p, bank_path(140 + 8 * word + p, 0), 4'd3, 8'd9, 800, 40'h0);
+      rx_frames.push_back(frame);
+    end
+    drain_frames();
+    wait_core(100);
+    reg_read(ADDR_EVENT_DROPS, drops);
+    for (int word = 0; word < 3; word++)
+      for (int p = 0; p < 8; p++) begin
+        send_one(bank_path(140 + 8 * word + p, 0), p, 4'd4, 8'd9, 0, 40'd300);
+        repeat (3) rx_frames.push_back(idle_frame());
+      end
+    drain_frames();
+    wait_core(200);
+    expect_reg(ADDR_TAG_MISMATCH, drops, "TAG_MISMATCHES for DMR-2s whose DMR-1 was dropped");
+    for (int word = 0; word < 3; word++) begin
+      count = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (path_records[bank_path(140 + 8 * word + p, 0)].size() > 1)
+          fail($sformatf("%0d records for one pair on path %0d", path_records[bank_path(140 + 8 * word + p, 0)].size(),
+                         bank_path(140 + 8 * word + p, 0)));
+        if (path_records[bank_path(140 + 8 * word + p, 0)].size() == 1) begin
+          if (32'(p) != count) fail($sformatf("word %0d kept position %0d but dropped a lower one", word, p));
+          count++;
+        end
+      end
+      total += count;
+    end
+    if (total + drops != 24) fail($sformatf("%0d pairs completed and %0d events dropped of three full words", total, drops));
+    $display("queue: three full words, %0d events kept, %0d dropped", total, drops);
+
     // Back-to-back pairs on one path
+    result_count  = 0;
     result_strict = 1;
     for (int pair = 0; pair < 10; pair++) send_pair(bank_path(50, 2), 8'(pair + 1), 900 + 37 * pair, 100 + pair);
     drain_frames();
@@ -1110,6 +1151,7 @@ module skinkor_oam_tb;
   endtask
 
   task automatic run_results();
+    frame_t frame;
     result_strict = 1;
     result_hold   = 1;
     for (int pair = 0; pair < 6; pair++) send_pair(bank_path(60 + pair, 1), 8'(pair + 7), 2000 + 100 * pair, 50);
@@ -1124,6 +1166,50 @@ module skinkor_oam_tb;
         fail($sformatf("record %0d is %h, expected type 1 for path %0d", index, result_log[index],
                        bank_path(60 + index, 1)));
     end
+
+    // FIFO full: 16 records on the port side and two in the bank's queue
+    // are held, later ones are dropped and counted
+    reg_write(ADDR_CLEAR, 32'h1);
+    result_count = 0;
+    result_log.delete();
+    result_hold  = 1;
+    for (int pair = 0; pair < 30; pair++) begin
+      send_pair(bank_path(100 + pair, 2), 8'(pair + 1), 3000 + pair, 70);
+      if (pair >= 18) expect_two[bank_path(100 + pair, 2)].delete();
+    end
+    drain_frames();
+    wait_core(200);
+    expect_reg(ADDR_RESULT_DROPS, 32'd12, "RESULT_DROPS with 30 records and result_ready low");
+    result_hold = 0;
+    wait_core(200);
+    if (result_count != 18) fail($sformatf("%0d records read after the release, expected 18 held", result_count));
+    for (int index = 0; index < 18; index++)
+      if (result_log[index][59:50] != bank_path(100 + index, 2))
+        fail($sformatf("record %0d after the release is for path %0d, expected %0d in order of operations", index,
+                       result_log[index][59:50], bank_path(100 + index, 2)));
+    expect_reg(ADDR_STATS + 20'(bank_path(129, 2)) * 8 + 5, 32'd1, "PATH_STATS count for a dropped record");
+
+    // Negative delays and tag mismatches in all four banks at once
+    reg_write(ADDR_CLEAR, 32'h1);
+    result_strict = 0;
+    frame = idle_frame();
+    for (int bank = 0; bank < 4; bank++) put_message(frame, bank, bank_path(170, bank), 4'd3, 8'd3, 400, 40'h0);
+    rx_frames.push_back(frame);
+    repeat (3) rx_frames.push_back(idle_frame());
+    frame = idle_frame();
+    for (int bank = 0; bank < 4; bank++) put_message(frame, bank, bank_path(170, bank), 4'd4, 8'd3, 0, 40'd900);
+    rx_frames.push_back(frame);
+    repeat (3) rx_frames.push_back(idle_frame());
+    frame = idle_frame();
+    for (int bank = 0; bank < 4; bank++) put_message(frame, 4 + bank, bank_path(171, bank), 4'd4, 8'd1, 0, 40'd10);
+    rx_frames.push_back(frame);
+    drain_frames();
+    wait_core(200);
+    expect_reg(ADDR_NEG_DELAYS, 32'd4, "NEG_DELAYS after negative delays in four banks at once");
+    expect_reg(ADDR_TAG_MISMATCH, 32'd4, "TAG_MISMATCHES after mismatches in four banks at once");
+    for (int bank = 0; bank < 4; bank++)
+      if (path_records[bank_path(170, bank)].size() != 1 || path_records[bank_path(170, bank)][0][49] != 1'b1)
+        fail($sformatf("no record below zero for path %0d", bank_path(170, bank)));
   endtask
 
   task automatic run_reset_core();
@@ -1330,12 +1416,18 @@ module skinkor_oam_tb;
       fail($sformatf("core time %0d ninths from the time of day after a jump back", core_offset - tod_offset_ninths));
     tod_every = 4;
 
-    // Core reset with no time of day: sweep, then unlocked
-    tod_drive      = 0;
-    calibrated     = 0;
-    tx_plain_from  = 0;
-    tx_plain_until = 64'h7FFF_FFFF_FFFF;
-    pulse_core_reset(10);
+    // Core reset with samples of a wrong time during it and none after it:
+    // sweep, then unlocked
+    calibrated        = 0;
+    tx_plain_from     = 0;
+    tx_plain_until    = 64'h7FFF_FFFF_FFFF;
+    tod_offset_ninths += 9 * 64'd1000000000;
+    @(negedge core_clk) rst_core_n = 0;
+    wait_core(60);
+    tod_drive = 0;
+    repeat (3) @(negedge tod_clk);
+    pulse_core_reset(1);
+    tod_offset_ninths -= 9 * 64'd1000000000;
     for (int attempt = 0; attempt < 300; attempt++) begin
       ring_access(OP_READ, ADDR_STATUS, 32'h0, response);
       if (response[55:52] == OP_READ_RESP && response[0] == 1'b0) break;
@@ -1544,6 +1636,10 @@ module skinkor_oam_tb;
     logic [9:0]  own, reverse, tag_path, race, other, replier;
     longint      first_request, due, start;
     int          requests, dmms_race, dmms_other, delayed, on_time, latency;
+    bit          done;
+    logic [9:0]  periodic [5];
+    longint      separation;
+    logic [31:0] config_word [5] = '{32'h003, 32'h005, 32'h00B, 32'h08B, 32'h14D};
     string       order;
     calibrate();
     track            = 1;
@@ -1551,33 +1647,46 @@ module skinkor_oam_tb;
     result_tolerance = 0;
     reg_write(ADDR_CLEAR, 32'h1);
 
-    // A DMM arrives while the path's own request waits in its entry
-    own = bank_path(20, 1);
-    reg_write(ADDR_CONFIG + 20'(own), 32'h1);
+    // A DMM arrives while the path's own request waits in its entry, in
+    // every bank at once
+    for (int bank = 0; bank < 4; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(20, bank)), 32'h1);
     wait_core(TICK + 100);
-    reg_write(ADDR_CONFIG + 20'(own), 32'h0);
+    for (int bank = 0; bank < 4; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(20, bank)), 32'h0);
     wait_core(TICK + 100);
-    expect_reg(ADDR_CONFIG + 20'(own), 32'h0, "PATH_CONFIG of a disabled path with its request in an entry");
-    send_one(own, 1, 4'd2, 8'd0, 300, 40'h0);
+    for (int bank = 0; bank < 4; bank++) begin
+      own = bank_path(20, bank);
+      expect_reg(ADDR_CONFIG + 20'(own), 32'h0, "PATH_CONFIG of a disabled path with its request in an entry");
+      send_one(own, 2 * bank + 1, 4'd2, 8'd0, 300, 40'h0);
+    end
     drain_frames();
     wait_core(200);
-    if (tx_kind_log[own].size() != 0) fail($sformatf("path %0d sent a block with no idle of its own", own));
-    tx_paths[5] = own;
-    tx_paths[6] = own;
-    for (int waited = 0; waited < 3 * TICK && tx_kind_log[own].size() < 3; waited++) wait_core(1);
+    for (int bank = 0; bank < 4; bank++) begin
+      own = bank_path(20, bank);
+      if (tx_kind_log[own].size() != 0) fail($sformatf("path %0d sent a block with no idle of its own", own));
+      tx_paths[2 * bank]     = own;
+      tx_paths[2 * bank + 1] = own;
+    end
+    for (int waited = 0; waited < 3 * TICK; waited++) begin
+      done = 1;
+      for (int bank = 0; bank < 4; bank++) if (tx_kind_log[bank_path(20, bank)].size() < 3) done = 0;
+      if (done) break;
+      wait_core(1);
+    end
     wait_core(100);
-    tx_paths[5] = 10'd905;
-    tx_paths[6] = 10'd906;
-    if (tx_kind_log[own].size() != 3 || tx_kind_log[own][0] != 2 || tx_kind_log[own][1] != 3 ||
-        tx_kind_log[own][2] != 4)
-      fail($sformatf("path %0d sent %0d blocks (first kinds %0d %0d %0d), expected its DMM, then DMR-1 and DMR-2",
-                     own, tx_kind_log[own].size(), tx_kind_log[own].size() > 0 ? tx_kind_log[own][0] : 0,
-                     tx_kind_log[own].size() > 1 ? tx_kind_log[own][1] : 0,
-                     tx_kind_log[own].size() > 2 ? tx_kind_log[own][2] : 0));
-    for (int index = 0; index < 3; index++)
-      if (tx_pos_log[own][index] != 5)
-        fail($sformatf("path %0d block %0d left at position %0d, the lowest idle of the path is 5", own, index,
-                       tx_pos_log[own][index]));
+    for (int p = 0; p < 8; p++) tx_paths[p] = 10'(900 + p);
+    for (int bank = 0; bank < 4; bank++) begin
+      own = bank_path(20, bank);
+      if (tx_kind_log[own].size() != 3 || tx_kind_log[own][0] != 2 || tx_kind_log[own][1] != 3 ||
+          tx_kind_log[own][2] != 4)
+        fail($sformatf("path %0d sent %0d blocks (first kinds %0d %0d %0d), expected its DMM, then DMR-1 and DMR-2",
+                       own, tx_kind_log[own].size(), tx_kind_log[own].size() > 0 ? tx_kind_log[own][0] : 0,
+                       tx_kind_log[own].size() > 1 ? tx_kind_log[own][1] : 0,
+                       tx_kind_log[own].size() > 2 ? tx_kind_log[own][2] : 0));
+      for (int index = 0; index < 3; index++)
+        if (tx_pos_log[own][index] != 2 * bank)
+          fail($sformatf("path %0d block %0d left at position %0d, the lowest idle of the path is %0d", own, index,
+                         tx_pos_log[own][index], 2 * bank));
+    end
 
     // The path's reply holds its entry when its request comes due
     reverse = bank_path(21, 1);
@@ -1700,6 +1809,47 @@ module skinkor_oam_tb;
       fail($sformatf("DMMs on the requesting path never met its visit on both sides (%s)", order));
     tx_paths[2] = 10'd902;
     tx_paths[7] = 10'd907;
+
+    // Request periods and phases over exactly 16 ticks
+    for (int index = 0; index < 5; index++) begin
+      periodic[index]    = bank_path(200 + index, index == 3 ? 2 : index % 4);
+      tx_paths[index]    = periodic[index];
+      reg_write(ADDR_CONFIG + 20'(periodic[index]), config_word[index]);
+    end
+    wait_core(TICK + 100);
+    start = cycle;
+    for (int index = 0; index < 5; index++) begin
+      tx_kind_log[periodic[index]].delete();
+      tx_cycle_log[periodic[index]].delete();
+    end
+    wait_core(16 * TICK);
+    for (int index = 0; index < 5; index++) begin
+      requests = 0;
+      for (int entry = 0; entry < tx_kind_log[periodic[index]].size(); entry++) begin
+        if (tx_cycle_log[periodic[index]][entry] >= start + 16 * TICK) continue;
+        requests++;
+        if (tx_kind_log[periodic[index]][entry] != (config_word[index][1] ? 1 : 2))
+          fail($sformatf("path %0d with kind %0d sent message type %0d", periodic[index], config_word[index][1],
+                         tx_kind_log[periodic[index]][entry]));
+        if (entry > 0 && tx_cycle_log[periodic[index]][entry] - tx_cycle_log[periodic[index]][entry - 1] !=
+            64'(TICK) << config_word[index][5:2])
+          fail($sformatf("path %0d with exponent %0d sent requests %0d cycles apart", periodic[index],
+                         config_word[index][5:2],
+                         tx_cycle_log[periodic[index]][entry] - tx_cycle_log[periodic[index]][entry - 1]));
+      end
+      if (requests != 16 >> config_word[index][5:2])
+        fail($sformatf("path %0d with exponent %0d sent %0d requests in 16 ticks, expected %0d", periodic[index],
+                       config_word[index][5:2], requests, 16 >> config_word[index][5:2]));
+    end
+    // Rows of one bank differ by less than a tick within the scan
+    separation = (tx_cycle_log[periodic[3]][0] - tx_cycle_log[periodic[2]][0] + 8 * TICK) % (4 * TICK);
+    if (separation <= TICK || separation >= 3 * TICK)
+      fail($sformatf("paths with phases 0 and 2 of a four-tick period sent %0d cycles apart modulo four ticks",
+                     separation));
+    for (int index = 0; index < 5; index++) begin
+      reg_write(ADDR_CONFIG + 20'(periodic[index]), 32'h0);
+      tx_paths[index] = 10'(900 + index);
+    end
     expect_reg(ADDR_NEG_DELAYS, 32'd0, "NEG_DELAYS");
     expect_reg(ADDR_MISSED_TX, 32'd0, "MISSED_TX");
   endtask
@@ -1714,6 +1864,8 @@ module skinkor_oam_tb;
     bit          was_written [256];
     longint      first_write, enabled, window_start, window_end, sent, waited;
     int          unanswered, total, low, high, target;
+    longint      present [4];
+    longint      sent_before;
     calibrate();
     track            = 1;
     result_strict    = 1;
@@ -1773,49 +1925,61 @@ module skinkor_oam_tb;
         expect_reg(ADDR_CONFIG + 20'(bank_path(row, 2)), written[row], "PATH_CONFIG written while marks were posted");
     tx_rotate_bank = -1;
 
-    // Four enabled paths of bank 3 absent from the calendar, two present
+    // In every bank, four enabled paths absent from the calendar (rows 136 to
+    // 139) and one present (row 155); row 160 later receives a DMM
     reg_write(ADDR_CLEAR, 32'h1);
-    tx_paths[0] = bank_path(8, 3);
-    tx_paths[1] = bank_path(9, 3);
-    tx_paths[2] = bank_path(10, 3);
+    sent_before = tx_request_count + tx_dmr1_count + tx_dmr2_count;
+    for (int bank = 0; bank < 4; bank++) begin
+      tx_paths[bank]     = bank_path(155, bank);
+      tx_paths[4 + bank] = bank_path(160, bank);
+    end
     first_write = cycle;
-    for (int row = 0; row < 4; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, 3)), 32'h3);
-    reg_write(ADDR_CONFIG + 20'(bank_path(8, 3)), 32'h3);
-    reg_write(ADDR_CONFIG + 20'(bank_path(9, 3)), 32'h3);
+    for (int bank = 0; bank < 4; bank++)
+      for (int row = 136; row < 140; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h3);
+    for (int bank = 0; bank < 4; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h3);
     enabled = cycle;
 
     // Until the first release the absent paths hold all four entries
     while (cycle < enabled + 2 * TICK) wait_core(1);
-    window_start = cycle;
-    sent = tx_kind_log[bank_path(8, 3)].size() + tx_kind_log[bank_path(9, 3)].size();
+    sent = 0;
+    for (int bank = 0; bank < 4; bank++) sent += tx_kind_log[bank_path(155, bank)].size();
     wait_core(TICK);
-    expect_reg(ADDR_CONFIG + 20'(bank_path(8, 3)), 32'h0040_0003, "PATH_CONFIG of a path refused an entry");
+    for (int bank = 0; bank < 4; bank++)
+      expect_reg(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0040_0003, "PATH_CONFIG of a path refused an entry");
     while (cycle < first_write + RELEASE - 300) wait_core(64);
     expect_reg(ADDR_MISSED_TX, 32'd0, "MISSED_TX before 65,536 cycles");
-    if (tx_kind_log[bank_path(8, 3)].size() + tx_kind_log[bank_path(9, 3)].size() != sent)
-      fail("a present path of the bank got an entry while four absent paths held them all");
+    for (int bank = 0; bank < 4; bank++) sent -= tx_kind_log[bank_path(155, bank)].size();
+    if (sent != 0) fail("a present path got an entry while four absent paths of its bank held them all");
 
     // After the release, stale paths keep to entry 3
     while (cycle < enabled + RELEASE + 3 * TICK) wait_core(64);
-    expect_reg(ADDR_MISSED_TX, 32'd4, "MISSED_TX after the first release");
+    expect_reg(ADDR_MISSED_TX, 32'd16, "MISSED_TX after the first release");
     window_start = cycle;
-    low  = tx_kind_log[bank_path(8, 3)].size();
-    high = tx_kind_log[bank_path(9, 3)].size();
-    send_one(bank_path(10, 3), 4, 4'd2, 8'd0, 100, 40'h0);
+    for (int bank = 0; bank < 4; bank++) begin
+      present[bank] = tx_kind_log[bank_path(155, bank)].size();
+      send_one(bank_path(160, bank), bank, 4'd2, 8'd0, 100, 40'h0);
+    end
     while (cycle < first_write + 2 * RELEASE - 300) wait_core(64);
     window_end = cycle;
-    expect_reg(ADDR_MISSED_TX, 32'd4, "MISSED_TX before the stale path's entry is released");
-    low  = tx_kind_log[bank_path(8, 3)].size() - low;
-    high = tx_kind_log[bank_path(9, 3)].size() - high;
-    $display("review_b: %0d and %0d requests of two present paths in %0d ticks after the release", low, high,
-             (window_end - window_start) / TICK);
-    if (low < (window_end - window_start) / TICK - 2 || high < (window_end - window_start) / TICK - 2)
-      fail($sformatf("present paths sent %0d and %0d requests in %0d ticks while stale paths were released", low,
-                     high, (window_end - window_start) / TICK));
-    if (replies_sent[bank_path(10, 3)] != 1) fail("no reply for a present path while stale paths were released");
+    expect_reg(ADDR_MISSED_TX, 32'd16, "MISSED_TX before the stale paths' entries are released");
+    for (int bank = 0; bank < 4; bank++) begin
+      present[bank] = tx_kind_log[bank_path(155, bank)].size() - present[bank];
+      $display("review_b: bank %0d, %0d requests of a present path in %0d ticks after the release", bank,
+               present[bank], (window_end - window_start) / TICK);
+      if (present[bank] < (window_end - window_start) / TICK - 2)
+        fail($sformatf("present path of bank %0d sent %0d requests in %0d ticks while stale paths were released",
+                       bank, present[bank], (window_end - window_start) / TICK));
+      if (replies_sent[bank_path(160, bank)] != 1)
+        fail($sformatf("no reply for a present path of bank %0d while stale paths were released", bank));
+    end
     while (cycle < enabled + 2 * RELEASE + 6 * TICK) wait_core(64);
-    expect_reg(ADDR_MISSED_TX, 32'd5, "MISSED_TX after the stale paths' second release");
-    for (int row = 0; row < 10; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, 3)), 32'h0);
+    expect_reg(ADDR_MISSED_TX, 32'd20, "MISSED_TX after the stale paths' second release");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 136; row < 140; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h0);
+      reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0);
+    end
+    expect_reg(ADDR_SENT, 32'(tx_request_count + tx_dmr1_count + tx_dmr2_count - sent_before),
+               "OAM_SENT against the blocks inserted since the counters were cleared");
   endtask
 
   // ==========================================================================

@@ -27,6 +27,7 @@ set tod_inputs     [get_ports {tod_time[*] tod_valid}]
 set ring_inputs    [get_ports {ring_in_data[*] ring_in_valid}]
 set ring_outputs   [get_ports {ring_out_data[*] ring_out_valid}]
 set reset_ports    [get_ports {rst_core_n rst_half_n rst_tod_n rst_ring_n}]
+set clock_ports    [get_ports {core_clk half_clk tod_clk ring_clk}]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -38,10 +39,15 @@ if {$mode eq "func"} {
   create_clock -name tod_clk  -period $tod_period  [get_ports tod_clk]
   create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
+  # scan_clk is declared in func as well so that its port is no unclocked
+  # input; test_mode at 0 stops it at the clock muxes.
+  create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
   set_clock_uncertainty -setup 25  [get_clocks core_clk]
   set_clock_uncertainty -setup 50  [get_clocks half_clk]
   set_clock_uncertainty -setup 100 [get_clocks {tod_clk ring_clk}]
-  set_clock_uncertainty -hold  8   [get_clocks {core_clk half_clk tod_clk ring_clk}]
+  set_clock_uncertainty -setup 200 [get_clocks scan_clk]
+  set_clock_uncertainty -hold  8   [get_clocks {core_clk half_clk tod_clk ring_clk scan_clk}]
 } else {
   create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
@@ -178,14 +184,32 @@ if {$mode eq "func"} {
   set_input_delay  {*}$outside -min 0    $ring_inputs
   set_output_delay {*}$outside -max 4000 $ring_outputs
   set_output_delay {*}$outside -min 0    $ring_outputs
+
+  # ----------------------------------------------------------------------------
+  # Functional clock ports in shift (scan_clk)
+  # ----------------------------------------------------------------------------
+
+  set_input_delay  {*}$outside -max 4000 $clock_ports
+  set_input_delay  {*}$outside -min 0    $clock_ports
 }
 
 # ------------------------------------------------------------------------------
 # Reset ports
 # ------------------------------------------------------------------------------
 
+# Each reset is launched from its own domain so that the synchronizers' first
+# stages become timed endpoints.
+if {$mode eq "func"} {
+  foreach {port clock} {rst_core_n core_clk rst_half_n half_clk rst_tod_n tod_clk rst_ring_n ring_clk} {
+    set_input_delay 0 {*}[at_mean_arrival $clock] [get_ports $port]
+  }
+} else {
+  set_input_delay 0 {*}[at_mean_arrival scan_clk] $reset_ports
+}
+
 # The resets are asynchronous and enter two-stage synchronizers in their own
-# domains, so only a bound on the wire to the first stage applies.
+# domains and across each crossing, so only a bound on the wire to the first
+# stage applies.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # Hold is meaningless on an asynchronous input; the bound above stays.
 set_false_path -hold -from $reset_ports
