@@ -138,8 +138,9 @@ module tx_inserter #(
   // ==========================================================================
   // Build
   // ==========================================================================
-  // The entry is read one cycle after its match. Its value stays put until
-  // then, because a DMR-1 entry stores T3 - T2 two cycles after its send.
+  // The entry is read one cycle after its match. Its value is still in
+  // place, because a DMR-1 entry stores T3 - T2 two cycles after its send
+  // and a completed entry takes a new grant no earlier than this cycle.
   logic [LANES-1:0] request_next;
   logic [LANES-1:0] first_next;
 
