@@ -288,7 +288,7 @@ means that a write with any data clears the path's whole statistics row.
 7.2 STATUS
 ----------
 
-The fields of ``STATUS`` are given below. Bits 31:2 read 0.
+The fields of ``STATUS`` are given below. Bits 31:8 and 3:2 read 0.
 
 =====  ==============  ========================================================
 Bit    Field           Meaning
@@ -296,10 +296,11 @@ Bit    Field           Meaning
 0      sweep busy      1 from core reset until the SRAM sweep of every bank
                        is done (256 cycles)
 1      time locked     1 while core time is locked to the time of day
+7:4    banks           NUM_BANKS, the number of context banks (2 or 4)
 =====  ==============  ========================================================
 
-After a core reset ``STATUS`` reads 1 during the sweep and 0 after it until
-the first time-of-day sample is loaded.
+After a core reset, bits 1:0 of ``STATUS`` read 1 during the sweep and 0
+after it until the first time-of-day sample is loaded.
 
 7.3 PATH_CONFIG
 ---------------

@@ -394,7 +394,7 @@ module ring_node #(
     if (decode_id) begin
       local_data = ID_VALUE;
     end else if (decode_status) begin
-      local_data = {30'd0, time_locked, sweep_busy};
+      local_data = {24'd0, 4'(NUM_BANKS), 2'd0, time_locked, sweep_busy};
     end else if (decode_counter) begin
       local_data = counter[decode_counter_index];
     end
