@@ -17,9 +17,18 @@ reached. A dash marks a figure that the run did not produce.
 Run    Commit    Stage        WNS (ps)   TNS (ps)   Hold      Overflow    DRC    Area (um2)
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 s1     13e9114   synthesis    --         --         --        --          --     --
+p1     6294f7e   placement    -1105.3    -2307656   -13.0     0.31%       --     29,642
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
+
+Hold is the worst hold slack at the fast corner with ideal clocks, and
+overflow is the share of global-placement tiles that overflow in the
+placer's own routing estimate. Area is the synthesized cell and macro area.
 
 Run s1 mapped 302,249 cells and stopped at the constraint read. Its record
 is ``s1_first_synthesis.rst``. The constraints were also read in OpenROAD on
 a netlist with the top's ports, its four clock muxes and one SRAM of each
 kind, in both modes, and matched every name.
+
+Run p1 synthesized the RTL of commit 6294f7e to 135,980 cells and placed it
+with the flow scripts of commit ce244e9. Its record is
+``p1_first_placement.rst``.
