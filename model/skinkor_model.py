@@ -568,7 +568,8 @@ COUNTER_NAMES = ["event_drops_0", "event_drops_1", "event_drops_2", "event_drops
 
 
 class Registers:
-    def __init__(self):
+    def __init__(self, num_banks=NUM_BANKS):
+        self.num_banks = num_banks
         self.core_in_reset = False
         self.sweep_busy = False
         self.time_locked = False
@@ -600,7 +601,8 @@ class Registers:
         if address == 0x00000:
             return (reply, 0 if write else ID_VALUE)
         if address == 0x00001:
-            return (reply, 0 if write else int(self.sweep_busy) | (int(self.time_locked) << 1))
+            status = int(self.sweep_busy) | (int(self.time_locked) << 1) | (self.num_banks << 4)
+            return (reply, 0 if write else status)
         if address == 0x00002:
             if write:
                 self.counters = {name: 0 for name in COUNTER_NAMES}
