@@ -101,8 +101,9 @@ valid of position p                     ``rx_in_valid[p]``
 
 Bit 0 of a block is its first bit on the line. The block fields, the OAM
 delay block, the idle block and the four message formats are given in the
-specification's section 2. The path index selects the bank (``path[1:0]``)
-and the SRAM row (``path[9:2]``).
+specification's section 2. The path index selects the bank and the row:
+``path[0]`` and ``path[9:1]`` with two banks, ``path[1:0]`` and
+``path[9:2]`` with four. ``STATUS`` gives the bank count.
 
 3. Streams
 ==========
@@ -268,7 +269,8 @@ Address            Name              Acc    Reset         Content
 0x00001            STATUS            RO     see 7.2       sweep and time lock
 0x00002            COUNTER_CLEAR     WO     0x00000000    any write clears
                                                           every counter
-0x00010 + b        EVENT_DROPS       RO     0             bank b (0 to 3)
+0x00010 + b        EVENT_DROPS       RO     0             bank b (0 to 3),
+                                                          0 for b >= banks
 0x00014            RESULT_DROPS      RO     0             counter (7.4)
 0x00015            MISSED_TX         RO     0             counter (7.4)
 0x00016            TAG_MISMATCHES    RO     0             counter (7.4)
@@ -399,8 +401,9 @@ Two idles of one path in one word  The lowest position takes the message's
                                    next block. The other idle passes as an
                                    idle, because a message sends at most one
                                    block a cycle and then waits two cycles.
-A path marked stale asks for an    It can take only entry 3 of its bank. Other
-entry                              paths of the bank keep entries 0 to 2.
+A path marked stale asks for an    It can take only the last entry of its bank
+entry                              (7 with two banks, 3 with four). Other
+                                   paths of the bank keep the rest.
 =================================  ============================================
 
 8.2 Rows of SRAM A, B and C

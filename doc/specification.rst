@@ -18,8 +18,10 @@ request and reply blocks into idle positions of the Tx stream, and keeps
 two-way delay statistics for 1,024 paths. The switch carries eight instances.
 
 The block is one flat level, ``skinkor_oam``, in ASAP7 at 1.125 GHz. The
-parameter ``NUM_BANKS`` is 4, so the bank of a path is ``path[1:0]`` and its
-SRAM row is ``path[9:2]``. Section 11 records the sizing choice.
+parameter ``NUM_BANKS`` is 2 or 4 and is set to 2 (section 11). With two
+banks the bank of a path is ``path[0]`` and its row ``path[9:1]``, and with
+four banks ``path[1:0]`` and ``path[9:2]``. Each bank holds 1,024 / NUM_BANKS
+rows.
 
 Each stream carries eight 66b blocks per cycle (positions 0 to 7), each with a
 10-bit path index and a valid bit. No stream has backpressure. Position p of
@@ -190,7 +192,8 @@ or T4 (section 6). Up to eight events a cycle enter one queue. A queue that
 has no room drops the events beyond its free entries (higher positions
 first) and counts them in ``EVENT_DROPS``.
 
-An event is stored as 90 bits: kind, row and an 80-bit payload. The payload
+An event is stored as 82 bits plus the row (91 bits with two banks, 90
+with four): kind, row and an 80-bit payload. The payload
 is ``{T2, T1[39:0]}`` for a DMM, ``{tag, T3 - T2}`` for a DMR-2, the
 saturated one-way delay and its flag for a 1DM, and ``{tag, saturated
 T4 - T1}`` for a DMR-1. The extractor forms and saturates the differences,
@@ -201,7 +204,7 @@ sits in column e mod 8, and each column has one write port.
 Each context bank takes one operation every two cycles from its queue, from
 the register file, or from the scheduler's reply fetches (section 5). The
 tx_scheduler of each bank scans SRAM C and asks the insert buffer for entries
-for due requests. The insert buffer holds up to four messages per bank. The
+for due requests. The insert buffer holds up to 16 / NUM_BANKS messages per bank. The
 Tx inserter places each message into idle blocks of its path.
 
 Result records leave each bank when a two-way measurement (DMR-2 accepted) or
@@ -214,9 +217,12 @@ and the ``result_*`` port are on half_clk.
 5.1 Memories and row layouts
 ----------------------------
 
-Each bank has SRAM A and SRAM B (256x128, fakeram_256x128) and SRAM C
-(256x32, fakeram7_256x32), all addressed by the path's row. A and B belong to
-the context bank, and C to the tx_scheduler. Their row layouts are given
+SRAM A and SRAM B are 256x128 (fakeram_256x128) and SRAM C is 256x32
+(fakeram7_256x32). With four banks each bank has one of each, addressed by
+the row. With two banks each bank has two of each, and SRAM s of a kind
+holds the rows whose bit 0 is s, at address ``row[8:1]``. The SRAM count is
+12 at either value. A and B belong to the context bank, and C to the
+tx_scheduler. Their row layouts are given
 below. Signed fields are two's complement.
 
 ======  =========  ========================================================
@@ -242,7 +248,7 @@ C       22         request pending (due, but no entry was granted)
 C       31:23      zero
 ======  =========  ========================================================
 
-The sweep writes A with all zeros, B with minimum 24'h7FFFFF, maximum
+The sweep writes every SRAM at once and takes 256 cycles. It writes A with all zeros, B with minimum 24'h7FFFFF, maximum
 24'h800001 and zeros elsewhere, and C with all zeros.
 
 5.2 Pipeline
@@ -261,7 +267,8 @@ t+2    E       new rows, result record, insert-buffer allocation, counters
 t+3    W       SRAM A and B write of the new rows
 =====  ======  ===============================================================
 
-The loop from dequeue to write-back is 4 cycles. The next operation's read
+An operation reads and writes only the SRAM of its row. The loop from
+dequeue to write-back is 4 cycles. The next operation's read
 data arrives in cycle t+3, the cycle in which the previous operation writes.
 When the two rows are equal, the row held in the E output register is taken
 in place of the SRAM data, so back-to-back operations on one row run at full
@@ -300,7 +307,9 @@ first delay of a row. The count and sum stop together.
 
 Each bank chooses the operation for stage D in this order: register access,
 reply fetch, event. A reply fetch is offered at most once every four cycles,
-so events keep at least half of the slots.
+so events keep at least half of the slots. With two banks the scheduler
+decides every other cycle and posts no fetch at the decision after a post,
+so a fetch is still offered at most once every four cycles.
 
 6. Timestamps and core time
 ===========================
@@ -339,8 +348,10 @@ written and no message is inserted.
 7.1 Scheduler
 -------------
 
-The tx_scheduler is the only client of SRAM C. It visits one row every four
-cycles, so a full scan, the tick, takes 1,024 cycles. The tick counter is 16
+The tx_scheduler is the only client of SRAM C. Each C SRAM sees one visit
+every four cycles, so a full scan, the tick, takes 1,024 cycles. With two
+banks a visit starts every two cycles, alternating between the bank's two C
+SRAMs, and two visits overlap, so its 512 rows take 1,024 cycles as well. The tick counter is 16
 bits. The visit of a row is as follows.
 
 =====  =====================================================================
@@ -356,12 +367,12 @@ v+3    write C back with request pending set when refused, cleared when
 =====  =====================================================================
 
 Register accesses to C are posted in one holding register. An access to
-another row reads C in cycle v+1 of the current visit, and a write puts the
+another row reads C in cycle v+1 of a visit to the SRAM that holds the row, and a write puts the
 row back, with its request-pending bit kept, in cycle v+1 of the next visit.
 An access to the visited row is merged into its write-back. An access
 finishes within 10 core cycles of its start, and a read of the
-request-pending bit (bit 22) may be one visit old. Each bank has 256
-pending-reply flops, one per row, set by the bank and cleared when the
+request-pending bit (bit 22) may be one visit old. Each bank has one
+pending-reply flop per row (512 with two banks, 256 with four), set by the bank and cleared when the
 scheduler posts the fetch. A set and a clear in the same cycle leave it set.
 A fetch is posted only when the bank's fetch register is free. Otherwise the
 flop stays set until a later visit.
@@ -369,25 +380,27 @@ flop stays set until a later visit.
 7.2 Insert buffer
 -----------------
 
-The insert buffer has 16 entries, entries 4b to 4b+3 for bank b. It is the
+The insert buffer has 16 entries. Entries kE to kE+E-1 belong to bank k,
+with E = 16 / NUM_BANKS. It is the
 only allocator. Each bank has two requesters: the context bank (stage E,
 replies) and the scheduler (cycle v+2, requests). At most one grant is given
 per bank per cycle, and the context bank wins. A request is granted when no
 valid entry of the bank holds the path and an allowed entry is free: the
-lowest free entry, or only entry 3 of the bank when the path is marked stale.
+lowest free entry, or only the bank's last entry (entry 7 with two banks,
+entry 3 with four) when the path is marked stale.
 A refused requester keeps its message pending (5.3, 7.1).
 
 An entry not completely sent within 65,536 cycles of its grant is released,
 counted in ``MISSED_TX``, and its path is marked stale. A stale mark (one
 flop per path) is cleared when an entry of that path completes its last
 block. Paths absent from the Tx calendar therefore hold at most one entry of
-their bank. Only entry 3 of a bank can hold a stale path, so only its
-completion clears a mark.
+their bank. Only the last entry of a bank can hold a stale path, so only
+its completion clears a mark. There is one stale mark per path.
 
 The stale marks of a bank have one read port. The scheduler's mark is read
-in a cycle of its visit in which the bank does not allocate. A scheduler
-request whose mark was not read is refused and tried at the next visit. This
-cannot occur while the bank allocates at most every other cycle.
+in the cycle before its request. The bank and the scheduler both allocate
+only in even cycles counted from the end of the sweep, so that cycle is
+always free for the read.
 
 7.3 Tx inserter
 ---------------
