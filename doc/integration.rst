@@ -180,7 +180,9 @@ Each domain has its own active-low reset port, and the domains can be reset
 in any order and at any time. A reset must be held low for at least 16 ns
 (four ring_clk cycles), with every clock running. Each port enters a two-stage
 synchronizer in its own domain, so its effect starts two cycles after the
-port falls and ends two cycles after it rises.
+port falls and ends two cycles after it rises. Core logic takes one more
+register stage, so a core reset starts and ends three core cycles after
+the port edge.
 
 After a core reset the block sweeps its SRAMs for 256 core cycles and then
 waits for a time-of-day sample before it removes events or inserts messages.

@@ -118,8 +118,8 @@ an OAM block with a message type outside 1 to 4 included, passes unchanged.
 The latency is the same in every state, and the streams have no
 backpressure.
 
-With the sweep done and core time locked (``STATUS``), each OAM delay block
-at a position with valid at 1 gives one event to the queue of its path's
+From the cycle after the sweep is done and core time is locked
+(``STATUS``), each OAM delay block at a position with valid at 1 gives one event to the queue of its path's
 bank, stamped at Rx in as given in the specification's section 6.1. Each
 queue has 16 entries. When the events of one cycle for one bank exceed the
 free entries, the lowest positions are kept and the rest are dropped and
@@ -153,8 +153,8 @@ block is sent, the message sends nothing in the next two cycles. A message
 not sent completely within 65,536 cycles of its grant is abandoned and
 counted in ``MISSED_TX``.
 
-No block is inserted until the sweep is done and core time is locked. In
-that time Tx out carries Tx in unchanged.
+No block is inserted until the cycle after the sweep is done and core time
+is locked. In that time Tx out carries Tx in unchanged.
 
 4. Result port
 ==============

@@ -129,7 +129,10 @@ asynchronous reset. A reset must be held low for at least 16 ns (four cycles
 of ring_clk, the slowest functional clock), so that every crossing sees it
 from both sides, and all clocks run during reset. The synchronized reset ends
 at the second clock edge after the port rises, and transfers are taken from
-the third edge on. Every crossing also receives the
+the third edge on. In core_clk every unit takes its own registered copy of
+the synchronized reset, to keep the reset fan-out short, so core logic
+leaves reset at the third edge after ``rst_core_n`` rises and takes
+transfers from the fourth edge on. Every crossing also receives the
 other side's reset port through a ``reset_sync`` in its own domain, and stays
 idle until both sides are out of reset. In shift mode (``test_mode`` = 1) the
 synchronized resets are held inactive.
@@ -186,7 +189,8 @@ block presented at Tx in in cycle n appears at Tx out in cycle n + 4. Both
 latencies are constant, including in reset and during the sweep.
 
 The Rx extractor replaces every OAM delay block on Rx out by an idle with the
-same path and valid, in every state. With the sweep done, it writes one event
+same path and valid, in every state. From the cycle after the sweep is done
+and core time is locked, it writes one event
 per OAM delay block into the event queue of the path's bank, stamped with T2
 or T4 (section 6). Up to eight events a cycle enter one queue. A queue that
 has no room drops the events beyond its free entries (higher positions
@@ -261,14 +265,18 @@ of an operation started in cycle t are listed below.
 =====  ======  ===============================================================
 Cycle  Stage   Action
 =====  ======  ===============================================================
-t      D       select the operation, SRAM A and B read with the row
+t-1    S       select and dequeue the operation, register the SRAM address
+t      D       SRAM A and B read with the row
 t+1    R       SRAM read data, forwarding mux, register the current row
 t+2    E       new rows, result record, insert-buffer allocation, counters
 t+3    W       SRAM A and B write of the new rows
 =====  ======  ===============================================================
 
-An operation reads and writes only the SRAM of its row. The loop from
-dequeue to write-back is 4 cycles. The next operation's read
+The SRAM address, enable and write of every cycle are registered in the
+cycle before, so stage S falls in the write cycle of the operation two
+ahead. An operation reads and writes only the SRAM of its row. The loop
+from dequeue to write-back is 5 cycles. The first operation after the
+sweep is selected in the sweep's last cycle. The next operation's read
 data arrives in cycle t+3, the cycle in which the previous operation writes.
 When the two rows are equal, the row held in the E output register is taken
 in place of the SRAM data, so back-to-back operations on one row run at full
@@ -305,7 +313,7 @@ while the count is below 65,535, adds d to the sum and one to the count. The
 variation is d minus the old last delay, saturated to 24 bits, and 0 for the
 first delay of a row. The count and sum stop together.
 
-Each bank chooses the operation for stage D in this order: register access,
+Each bank chooses the operation for stage S in this order: register access,
 reply fetch, event. A reply fetch is offered at most once every four cycles,
 so events keep at least half of the slots. With two banks the scheduler
 decides every other cycle and posts no fetch at the decision after a post,
@@ -397,10 +405,9 @@ block. Paths absent from the Tx calendar therefore hold at most one entry of
 their bank. Only the last entry of a bank can hold a stale path, so only
 its completion clears a mark. There is one stale mark per path.
 
-The stale marks of a bank have one read port. The scheduler's mark is read
-in the cycle before its request. The bank and the scheduler both allocate
-only in even cycles counted from the end of the sweep, so that cycle is
-always free for the read.
+The stale marks of a bank have two read ports, one for each requester. The
+row of a request is known in the cycle before it, so the mark is read then
+and updated with the mark writes of that cycle.
 
 7.3 Tx inserter
 ---------------
@@ -411,9 +418,11 @@ position of that path takes its next block. An entry sends at most one block
 a cycle and waits two cycles after a send before its next block. A request
 entry sends one block (DMM or 1DM with T1) and is freed. A reply entry sends
 DMR-1 with ``{tag, T1[39:0]}`` and is stamped T3. The entry forms T3 - T2
-two cycles after DMR-1 is sent, from the word's stamp, and DMR-2 with
+three cycles after DMR-1 is sent, from the word's stamp, and DMR-2 with
 ``{tag, T3 - T2}`` is built from it after the two-cycle hold-off, at a later
-idle. The entry is then freed.
+idle. The entry is then freed. The inserter registers each send before the
+insert buffer sees it, so an entry is freed in the cycle after its last
+block is placed.
 
 8. Results
 ==========

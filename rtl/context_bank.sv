@@ -31,6 +31,7 @@ module context_bank #(
   output logic [31:0]         reg_rdata,
   output logic                alloc_req,
   output logic [ROW_BITS-1:0] alloc_row,
+  output logic [ROW_BITS-1:0] alloc_next_row,
   output logic [39:0]         alloc_t1,
   output logic [39:0]         alloc_t2,
   output logic [7:0]          alloc_tag,
@@ -91,20 +92,27 @@ module context_bank #(
   end
 
   // ==========================================================================
-  // Stage D select
+  // Stage S select
   // ==========================================================================
-  logic       reg_busy;
-  logic       read_slot;
-  logic       take_reg;
-  logic       take_fetch;
-  logic       take_event;
+  // The operation is chosen in the cycle before its SRAM read, so that the
+  // SRAM address and controls come straight from flops. The first read slot
+  // after the sweep is chosen in the sweep's last cycle.
+  logic                reg_busy;
+  logic                sweep_last;
+  logic                select_slot;
+  logic                take_reg;
+  logic                take_fetch;
+  logic                take_event;
+  logic                take_any;
   logic [2:0]          select_op;
   logic [ROW_BITS-1:0] select_row;
 
-  assign read_slot  = ~sweep_busy & ~write_slot;
-  assign take_reg   = read_slot & reg_req & ~reg_busy & ~reg_done;
-  assign take_fetch = read_slot & ~take_reg & fetch_valid;
-  assign take_event = read_slot & ~take_reg & ~fetch_valid & q_valid;
+  assign sweep_last  = sweep_busy & (sweep_row == 8'd255);
+  assign select_slot = sweep_last | (~sweep_busy & write_slot);
+  assign take_reg    = select_slot & reg_req & ~reg_busy & ~reg_done;
+  assign take_fetch  = select_slot & ~take_reg & fetch_valid;
+  assign take_event  = select_slot & ~take_reg & ~fetch_valid & q_valid;
+  assign take_any    = take_reg | take_fetch | take_event;
 
   assign q_pop     = take_event;
   assign fetch_ack = take_fetch;
@@ -131,7 +139,10 @@ module context_bank #(
     end
   end
 
-  // D to R registers
+  // S to D registers
+  // The fields hold for two cycles, through stages D and R, and only the
+  // valid moves on each cycle.
+  logic                s_valid;
   logic                d_valid;
   logic [2:0]          d_op;
   logic [ROW_BITS-1:0] d_row;
@@ -143,6 +154,7 @@ module context_bank #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      s_valid <= 1'b0;
       d_valid <= 1'b0;
       d_op    <= 3'd0;
       d_row   <= '0;
@@ -151,8 +163,9 @@ module context_bank #(
       d_b     <= 40'd0;
       d_field <= 3'd0;
     end else begin
-      d_valid <= take_reg | take_fetch | take_event;
-      if (read_slot) begin
+      s_valid <= take_any;
+      d_valid <= s_valid;
+      if (select_slot) begin
         d_op    <= select_op;
         d_row   <= select_row;
         d_tag   <= q_tag;
@@ -163,60 +176,71 @@ module context_bank #(
     end
   end
 
+  assign alloc_next_row = d_row;
+
   // ==========================================================================
   // SRAM A and B
   // ==========================================================================
+  // Address, enable and write are registered for the next cycle: the sweep
+  // row, the selected operation's read, or the write of the operation now
+  // in stage E.
   logic                e_valid;
   logic [ROW_BITS-1:0] e_row;
   logic [127:0]        e_row_a;
   logic [127:0]        e_row_b;
-  logic                sram_access;
+  logic                r_valid;
+  logic [ROW_BITS-1:0] r_row;
+  logic [SRAMS-1:0]    sram_enable;
   logic                sram_write;
-  logic [ROW_BITS-1:0] sram_row;
+  logic [7:0]          sram_address;
   logic [127:0]        sram_a_wdata;
   logic [127:0]        sram_b_wdata;
   logic [127:0]        sram_a_rdata [SRAMS];
   logic [127:0]        sram_b_rdata [SRAMS];
 
-  always_comb begin
-    sram_access  = take_reg | take_fetch | take_event;
-    sram_write   = 1'b0;
-    sram_row     = select_row;
-    sram_a_wdata = e_row_a;
-    sram_b_wdata = e_row_b;
-    if (sweep_busy) begin
-      sram_write   = 1'b1;
-      sram_a_wdata = 128'd0;
-      sram_b_wdata = SWEEP_B;
-    end else if (write_slot) begin
-      sram_access  = e_valid;
-      sram_write   = 1'b1;
-      sram_row     = e_row;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_enable  <= '1;
+      sram_write   <= 1'b1;
+      sram_address <= 8'd0;
+    end else if (sweep_busy & ~sweep_last) begin
+      sram_enable  <= '1;
+      sram_write   <= 1'b1;
+      sram_address <= sweep_row + 8'd1;
+    end else if (select_slot) begin
+      for (int sram = 0; sram < SRAMS; sram++) begin
+        sram_enable[sram] <= take_any & (sram_of(select_row) == sram);
+      end
+      sram_write   <= 1'b0;
+      sram_address <= select_row[ROW_BITS-1 -: 8];
+    end else begin
+      for (int sram = 0; sram < SRAMS; sram++) begin
+        sram_enable[sram] <= r_valid & (sram_of(r_row) == sram);
+      end
+      sram_write   <= 1'b1;
+      sram_address <= r_row[ROW_BITS-1 -: 8];
     end
   end
 
+  assign sram_a_wdata = sweep_busy ? 128'd0 : e_row_a;
+  assign sram_b_wdata = sweep_busy ? SWEEP_B : e_row_b;
+
   // The sweep writes the same address of every SRAM at once
   for (genvar sram = 0; sram < SRAMS; sram++) begin : g_sram
-    logic       enable;
-    logic [7:0] address;
-
-    assign enable  = sweep_busy | (sram_access & (sram_of(sram_row) == sram));
-    assign address = sweep_busy ? sweep_row : sram_row[ROW_BITS-1 -: 8];
-
     sram_256x128 u_sram_a (
       .clk        (clk),
-      .enable     (enable),
+      .enable     (sram_enable[sram]),
       .write      (sram_write),
-      .address    (address),
+      .address    (sram_address),
       .write_data (sram_a_wdata),
       .read_data  (sram_a_rdata[sram])
     );
 
     sram_256x128 u_sram_b (
       .clk        (clk),
-      .enable     (enable),
+      .enable     (sram_enable[sram]),
       .write      (sram_write),
-      .address    (address),
+      .address    (sram_address),
       .write_data (sram_b_wdata),
       .read_data  (sram_b_rdata[sram])
     );
@@ -255,9 +279,7 @@ module context_bank #(
   end
 
   // R to E registers
-  logic                r_valid;
   logic [2:0]          r_op;
-  logic [ROW_BITS-1:0] r_row;
   logic [7:0]          r_tag;
   logic [39:0]         r_a;
   logic [39:0]         r_b;
@@ -300,14 +322,14 @@ module context_bank #(
     end
   end
 
-  // Row match with the operation ahead, taken in stage D. That operation is
-  // in E now and in the E output register when this one reads, so the
+  // Row match with the operation ahead, taken in stage S. That operation is
+  // in R now and in the E output register when this one reads, so the
   // compare stays off the SRAM read path.
   always_ff @(posedge clk) begin
     if (rst) begin
       d_forward <= 1'b0;
-    end else if (read_slot) begin
-      d_forward <= r_valid & (r_row == select_row);
+    end else if (select_slot) begin
+      d_forward <= d_valid & (d_row == select_row);
     end
   end
 

@@ -11,12 +11,14 @@ module insert_buffer #(
   input  logic                          test_enable,
   input  logic [NUM_BANKS-1:0]          bank_req,
   input  logic [ROW_BITS*NUM_BANKS-1:0] bank_row,
+  input  logic [ROW_BITS*NUM_BANKS-1:0] bank_next_row,
   input  logic [40*NUM_BANKS-1:0]       bank_t1,
   input  logic [40*NUM_BANKS-1:0]       bank_t2,
   input  logic [8*NUM_BANKS-1:0]        bank_tag,
   output logic [NUM_BANKS-1:0]          bank_grant,
   input  logic [NUM_BANKS-1:0]          sched_req,
   input  logic [ROW_BITS*NUM_BANKS-1:0] sched_row,
+  input  logic [ROW_BITS*NUM_BANKS-1:0] sched_next_row,
   input  logic [NUM_BANKS-1:0]          sched_kind,
   output logic [NUM_BANKS-1:0]          sched_grant,
   output logic [15:0]                   ent_ready,
@@ -33,7 +35,9 @@ module insert_buffer #(
   localparam int         ENTRIES     = 16;
   localparam int         SLOTS       = ENTRIES / NUM_BANKS;
   localparam int         ROWS        = 1 << ROW_BITS;
-  localparam logic [1:0] HOLD_CYCLES = 2'd2;
+  // The inserter holds an entry off in the cycle of its registered send
+  // itself, so one more cycle here gives the two-cycle gap between blocks.
+  localparam logic [1:0] HOLD_CYCLES = 2'd1;
 
   // ==========================================================================
   // Entry state
@@ -47,12 +51,20 @@ module insert_buffer #(
   logic [15:0] expires;
   logic [15:0] now;
   logic        low_at_end;
+  logic [39:0] stamp_held;
 
   logic [ROW_BITS-1:0]  alloc_row [NUM_BANKS];
   logic [NUM_BANKS-1:0] alloc_reply;
   logic [NUM_BANKS-1:0] alloc_one_way;
 
-  assign low_at_end = stamp_low[31:0] == 32'd999_999_999;
+  // Capture stamp
+  // The stamp of a DMR-1 is registered once for all entries, and T3 - T2 is
+  // formed from it in the next cycle.
+  always_ff @(posedge clk) begin
+    stamp_held <= stamp_low;
+  end
+
+  assign low_at_end = stamp_held[31:0] == 32'd999_999_999;
 
   // Grant time base
   always_ff @(posedge clk) begin
@@ -74,7 +86,6 @@ module insert_buffer #(
     logic [SLOTS-1:0]    request_match;
     logic                reply_stale;
     logic                request_stale;
-    logic                request_known;
     logic [SLOTS-1:0]    last_free;
     logic [SLOTS-1:0]    reply_allowed;
     logic [SLOTS-1:0]    request_allowed;
@@ -101,7 +112,7 @@ module insert_buffer #(
 
     // Bank wins
     assign bank_grant[b]  = bank_req[b] & ~(|reply_match) & (|reply_allowed);
-    assign sched_grant[b] = sched_req[b] & request_known & ~bank_grant[b] & ~(|request_match) & (|request_allowed);
+    assign sched_grant[b] = sched_req[b] & ~bank_grant[b] & ~(|request_match) & (|request_allowed);
 
     assign alloc_write[SLOTS*b +: SLOTS] = ({SLOTS{bank_grant[b]}} & reply_pick) | ({SLOTS{sched_grant[b]}} & request_pick);
     assign alloc_row[b]          = bank_grant[b] ? reply_row : request_row;
@@ -170,42 +181,33 @@ module insert_buffer #(
     // ------------------------------------------------------------------------
     // Mark lookup
     // ------------------------------------------------------------------------
-    // One read port serves both requesters. The bank reads it in the cycle
-    // of its request. The scheduler's row is already steady in the cycle
-    // before its request, and the bank requests only in the other phase, so
-    // the scheduler's mark is read ahead in that free cycle and kept current
-    // with the writes. A scheduler request whose mark was not read is
-    // refused and tried again at the next visit.
-    logic [ROW_BITS-1:0] lookup_row;
-    logic                lookup_mark;
-    logic                held_mark;
-    logic [ROW_BITS-1:0] held_row;
-    logic                held_valid;
+    // Each requester's row is known a cycle before its request, so its mark
+    // is read then and kept current with that cycle's writes. This keeps the
+    // 256-way mark read out of the grant.
+    logic [ROW_BITS-1:0] reply_next_row;
+    logic [ROW_BITS-1:0] request_next_row;
+    logic                reply_mark;
+    logic                request_mark;
 
     function automatic logic written(input logic current, input logic [ROW_BITS-1:0] address);
       return (mark_set & (mark_set_row == address)) | (current & ~(mark_clear & (mark_clear_row == address)));
     endfunction
 
-    assign lookup_row  = bank_req[b] ? reply_row : request_row;
-    assign lookup_mark = marks[lookup_row];
-    assign reply_stale = lookup_mark;
+    assign reply_next_row   = bank_next_row[ROW_BITS*b +: ROW_BITS];
+    assign request_next_row = sched_next_row[ROW_BITS*b +: ROW_BITS];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        held_valid <= 1'b0;
-        held_mark  <= 1'b0;
-        held_row   <= '0;
-      end else if (!bank_req[b]) begin
-        held_valid <= 1'b1;
-        held_mark  <= written(lookup_mark, request_row);
-        held_row   <= request_row;
+        reply_mark   <= 1'b0;
+        request_mark <= 1'b0;
       end else begin
-        held_mark <= written(held_mark, held_row);
+        reply_mark   <= written(marks[reply_next_row], reply_next_row);
+        request_mark <= written(marks[request_next_row], request_next_row);
       end
     end
 
-    assign request_known = held_valid & (held_row == request_row);
-    assign request_stale = held_mark;
+    assign reply_stale   = reply_mark;
+    assign request_stale = request_mark;
   end
 
   // ==========================================================================
@@ -216,6 +218,8 @@ module insert_buffer #(
 
     logic [1:0]          hold_off;
     logic                capture;
+    logic                capture_held;
+    logic                capture_high;
     logic                payload_clk;
     logic                first_clk;
     logic [15:0]         grant_time;
@@ -233,7 +237,7 @@ module insert_buffer #(
 
     assign completes[e] = valid[e] & ent_sent[e] & (~reply[e] | second_half[e]);
     assign expires[e]   = valid[e] & ~completes[e] & (now == grant_time);
-    assign capture      = ent_capture[e] & second_half[e] & ~alloc_write[e];
+    assign capture      = capture_held & second_half[e] & ~alloc_write[e];
 
     // Control
     always_ff @(posedge clk) begin
@@ -258,6 +262,18 @@ module insert_buffer #(
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        capture_held <= 1'b0;
+      end else begin
+        capture_held <= ent_capture[e];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      capture_high <= ent_capture_high[e];
+    end
+
     // Raw T3 - T2
     // The stamps of one word span less than a nanosecond, so the lane that
     // sent DMR-1 carries lane 0's stamp or one nanosecond more. The
@@ -266,14 +282,14 @@ module insert_buffer #(
     // completes it when DMR-2 is built. When lane 0's stamp is the last
     // nanosecond of a second, the extra nanosecond starts the next second, so
     // the seconds range that gives an exact result moves down by one.
-    assign rolled      = ent_capture_high[e] & low_at_end;
-    assign seconds     = stamp_low[39:32] - entry_t2[39:32];
-    assign nanoseconds = {1'b0, stamp_low[31:0]} - {1'b0, entry_t2[31:0]};
+    assign rolled      = capture_high & low_at_end;
+    assign seconds     = stamp_held[39:32] - entry_t2[39:32];
+    assign nanoseconds = {1'b0, stamp_held[31:0]} - {1'b0, entry_t2[31:0]};
     assign near        = rolled ? (seconds == 8'hFE) | (seconds == 8'hFF) | (seconds == 8'h00)
                                 : (seconds == 8'hFF) | (seconds == 8'h00) | (seconds == 8'h01);
 
     assign difference[39:38] = 2'd0;
-    assign difference[37]    = ent_capture_high[e];
+    assign difference[37]    = capture_high;
     assign difference[36]    = seconds[7];
     assign difference[35]    = ~near;
     assign difference[34:33] = seconds[1:0];

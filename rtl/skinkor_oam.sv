@@ -80,6 +80,33 @@ module skinkor_oam #(
   reset_sync u_half_reset_core (.clk(core_root), .rst_n(rst_half_n), .test_mode(test_mode), .rst(half_rst_in_core));
   reset_sync u_core_reset_half (.clk(half_root), .rst_n(rst_core_n), .test_mode(test_mode), .rst(core_rst_in_half));
 
+  // Core reset copies
+  // Each core unit takes its own registered copy of the synchronized reset,
+  // to keep the reset fan-out a short path. The keep attribute stops
+  // synthesis from merging the copies back into one flop.
+  logic                 timestamp_rst;
+  logic                 rx_rst;
+  logic                 tx_rst;
+  logic                 insert_rst;
+  logic                 result_rst;
+  logic                 ring_core_rst;
+  logic [NUM_BANKS-1:0] queue_rst;
+  logic [NUM_BANKS-1:0] bank_rst;
+  logic [NUM_BANKS-1:0] scheduler_rst;
+
+  (* keep *) always_ff @(posedge core_root) timestamp_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_root) rx_rst        <= core_rst;
+  (* keep *) always_ff @(posedge core_root) tx_rst        <= core_rst;
+  (* keep *) always_ff @(posedge core_root) insert_rst    <= core_rst;
+  (* keep *) always_ff @(posedge core_root) result_rst    <= core_rst;
+  (* keep *) always_ff @(posedge core_root) ring_core_rst <= core_rst;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank_rst
+    (* keep *) always_ff @(posedge core_root) queue_rst[bank]     <= core_rst;
+    (* keep *) always_ff @(posedge core_root) bank_rst[bank]      <= core_rst;
+    (* keep *) always_ff @(posedge core_root) scheduler_rst[bank] <= core_rst;
+  end
+
   // Chains are stitched after placement
   assign scan_out = 16'h0000;
 
@@ -93,7 +120,7 @@ module skinkor_oam #(
 
   timestamp_unit u_timestamp (
     .clk             (core_root),
-    .rst             (core_rst),
+    .rst             (timestamp_rst),
     .test_enable     (scan_en),
     .tod_clk         (tod_root),
     .tod_rst         (tod_rst),
@@ -110,13 +137,34 @@ module skinkor_oam #(
   // ==========================================================================
   // Enables
   // ==========================================================================
+  // Every unit takes its own registered copy of the enable, so the sweep
+  // and lock flops drive only these copies. Events and insertion start one
+  // cycle after the sweep ends and time locks.
   logic [NUM_BANKS-1:0] bank_sweep;
   logic [NUM_BANKS-1:0] scheduler_sweep;
   logic                 sweep_busy;
   logic                 engine_enable;
+  logic                 rx_enable;
+  logic                 tx_enable;
+  logic [NUM_BANKS-1:0] scheduler_enable;
+  logic                 status_sweep;
 
   assign sweep_busy    = (|bank_sweep) | (|scheduler_sweep);
   assign engine_enable = time_locked & ~sweep_busy;
+
+  always_ff @(posedge core_root) begin
+    if (core_rst) begin
+      rx_enable        <= 1'b0;
+      tx_enable        <= 1'b0;
+      scheduler_enable <= '0;
+      status_sweep     <= 1'b1;
+    end else begin
+      rx_enable        <= engine_enable;
+      tx_enable        <= engine_enable;
+      scheduler_enable <= {NUM_BANKS{engine_enable}};
+      status_sweep     <= sweep_busy;
+    end
+  end
 
   // ==========================================================================
   // Rx extraction
@@ -130,7 +178,7 @@ module skinkor_oam #(
 
   rx_extractor u_rx_extractor (
     .clk            (core_root),
-    .rst            (core_rst),
+    .rst            (rx_rst),
     .rx_in_block    (rx_in_block),
     .rx_in_path     (rx_in_path),
     .rx_in_valid    (rx_in_valid),
@@ -138,7 +186,7 @@ module skinkor_oam #(
     .rx_out_path    (rx_out_path),
     .rx_out_valid   (rx_out_valid),
     .rx_stamp       (rx_stamp),
-    .events_enable  (engine_enable),
+    .events_enable  (rx_enable),
     .ev_valid       (ev_valid),
     .ev_kind        (ev_kind),
     .ev_path        (ev_path),
@@ -153,12 +201,14 @@ module skinkor_oam #(
   logic [4*NUM_BANKS-1:0]        event_drop_count;
   logic [NUM_BANKS-1:0]          alloc_req;
   logic [ROW_BITS*NUM_BANKS-1:0] alloc_row;
+  logic [ROW_BITS*NUM_BANKS-1:0] alloc_next_row;
   logic [40*NUM_BANKS-1:0]       alloc_t1;
   logic [40*NUM_BANKS-1:0]       alloc_t2;
   logic [8*NUM_BANKS-1:0]        alloc_tag;
   logic [NUM_BANKS-1:0]          alloc_grant;
   logic [NUM_BANKS-1:0]          sched_req;
   logic [ROW_BITS*NUM_BANKS-1:0] sched_row;
+  logic [ROW_BITS*NUM_BANKS-1:0] sched_next_row;
   logic [NUM_BANKS-1:0]          sched_kind;
   logic [NUM_BANKS-1:0]          sched_grant;
   logic [NUM_BANKS-1:0]          bank_result_valid;
@@ -194,7 +244,7 @@ module skinkor_oam #(
 
     event_queue #(.NUM_BANKS(NUM_BANKS), .BANK(bank)) u_queue (
       .clk         (core_root),
-      .rst         (core_rst),
+      .rst         (queue_rst[bank]),
       .test_enable (scan_en),
       .ev_valid    (ev_valid),
       .ev_kind     (ev_kind),
@@ -213,7 +263,7 @@ module skinkor_oam #(
 
     context_bank #(.NUM_BANKS(NUM_BANKS), .BANK(bank)) u_bank (
       .clk            (core_root),
-      .rst            (core_rst),
+      .rst            (bank_rst[bank]),
       .test_enable    (scan_en),
       .sweep_busy     (bank_sweep[bank]),
       .q_valid        (q_valid),
@@ -236,6 +286,7 @@ module skinkor_oam #(
       .reg_rdata      (reg_rdata[32*bank+:32]),
       .alloc_req      (alloc_req[bank]),
       .alloc_row      (alloc_row[ROW_BITS*bank+:ROW_BITS]),
+      .alloc_next_row (alloc_next_row[ROW_BITS*bank+:ROW_BITS]),
       .alloc_t1       (alloc_t1[40*bank+:40]),
       .alloc_t2       (alloc_t2[40*bank+:40]),
       .alloc_tag      (alloc_tag[8*bank+:8]),
@@ -247,26 +298,27 @@ module skinkor_oam #(
     );
 
     tx_scheduler #(.NUM_BANKS(NUM_BANKS)) u_scheduler (
-      .clk         (core_root),
-      .rst         (core_rst),
-      .test_enable (scan_en),
-      .tx_enable   (engine_enable),
-      .sweep_busy  (scheduler_sweep[bank]),
-      .sched_req   (sched_req[bank]),
-      .sched_row   (sched_row[ROW_BITS*bank+:ROW_BITS]),
-      .sched_kind  (sched_kind[bank]),
-      .sched_grant (sched_grant[bank]),
-      .mark_valid  (mark_valid),
-      .mark_row    (mark_row),
-      .fetch_valid (fetch_valid),
-      .fetch_row   (fetch_row),
-      .fetch_ack   (fetch_ack),
-      .creg_req    (creg_req[bank]),
-      .creg_write  (creg_write[bank]),
-      .creg_row    (creg_row[ROW_BITS*bank+:ROW_BITS]),
-      .creg_wdata  (creg_wdata[22*bank+:22]),
-      .creg_done   (creg_done[bank]),
-      .creg_rdata  (creg_rdata[23*bank+:23])
+      .clk            (core_root),
+      .rst            (scheduler_rst[bank]),
+      .test_enable    (scan_en),
+      .tx_enable      (scheduler_enable[bank]),
+      .sweep_busy     (scheduler_sweep[bank]),
+      .sched_req      (sched_req[bank]),
+      .sched_row      (sched_row[ROW_BITS*bank+:ROW_BITS]),
+      .sched_next_row (sched_next_row[ROW_BITS*bank+:ROW_BITS]),
+      .sched_kind     (sched_kind[bank]),
+      .sched_grant    (sched_grant[bank]),
+      .mark_valid     (mark_valid),
+      .mark_row       (mark_row),
+      .fetch_valid    (fetch_valid),
+      .fetch_row      (fetch_row),
+      .fetch_ack      (fetch_ack),
+      .creg_req       (creg_req[bank]),
+      .creg_write     (creg_write[bank]),
+      .creg_row       (creg_row[ROW_BITS*bank+:ROW_BITS]),
+      .creg_wdata     (creg_wdata[22*bank+:22]),
+      .creg_done      (creg_done[bank]),
+      .creg_rdata     (creg_rdata[23*bank+:23])
     );
   end
 
@@ -285,16 +337,18 @@ module skinkor_oam #(
 
   insert_buffer #(.NUM_BANKS(NUM_BANKS)) u_insert_buffer (
     .clk              (core_root),
-    .rst              (core_rst),
+    .rst              (insert_rst),
     .test_enable      (scan_en),
     .bank_req         (alloc_req),
     .bank_row         (alloc_row),
+    .bank_next_row    (alloc_next_row),
     .bank_t1          (alloc_t1),
     .bank_t2          (alloc_t2),
     .bank_tag         (alloc_tag),
     .bank_grant       (alloc_grant),
     .sched_req        (sched_req),
     .sched_row        (sched_row),
+    .sched_next_row   (sched_next_row),
     .sched_kind       (sched_kind),
     .sched_grant      (sched_grant),
     .ent_ready        (ent_ready),
@@ -310,7 +364,7 @@ module skinkor_oam #(
 
   tx_inserter #(.NUM_BANKS(NUM_BANKS)) u_tx_inserter (
     .clk              (core_root),
-    .rst              (core_rst),
+    .rst              (tx_rst),
     .tx_in_block      (tx_in_block),
     .tx_in_path       (tx_in_path),
     .tx_in_valid      (tx_in_valid),
@@ -318,7 +372,7 @@ module skinkor_oam #(
     .tx_out_path      (tx_out_path),
     .tx_out_valid     (tx_out_valid),
     .tx_stamp         (tx_stamp),
-    .tx_enable        (engine_enable),
+    .tx_enable        (tx_enable),
     .ent_ready        (ent_ready),
     .ent_row          (ent_row),
     .ent_message      (ent_message),
@@ -336,7 +390,7 @@ module skinkor_oam #(
 
   result_path #(.NUM_BANKS(NUM_BANKS)) u_result_path (
     .clk              (core_root),
-    .rst              (core_rst),
+    .rst              (result_rst),
     .test_enable      (scan_en),
     .half_clk         (half_root),
     .half_rst         (half_rst),
@@ -357,7 +411,7 @@ module skinkor_oam #(
     .ring_clk          (ring_root),
     .ring_rst          (ring_rst),
     .core_clk          (core_root),
-    .core_rst          (core_rst),
+    .core_rst          (ring_core_rst),
     .test_enable       (scan_en),
     .core_rst_in_ring  (core_rst_in_ring),
     .ring_rst_in_core  (ring_rst_in_core),
@@ -385,7 +439,7 @@ module skinkor_oam #(
     .tod_jump          (tod_jump),
     .received_count    (received_count),
     .sent_count        (sent_count),
-    .sweep_busy        (sweep_busy),
+    .sweep_busy        (status_sweep),
     .time_locked       (time_locked)
   );
 

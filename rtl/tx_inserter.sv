@@ -77,8 +77,12 @@ module tx_inserter #(
   // ==========================================================================
   // Each entry compares its path once per position, and the lowest idle
   // position of its path takes it. A path holds at most one entry, so a
-  // position is taken by at most one entry.
+  // position is taken by at most one entry. The send is registered before
+  // it reaches the insert buffer, to keep the match out of its allocation,
+  // so an entry that sent is held off here for the one cycle in which the
+  // buffer does not know of the send yet.
   logic [LANES-1:0] candidate;
+  logic [15:0]      sent_next;
   logic [LANES-1:0] hit  [ENTRIES];
   logic [LANES-1:0] take [ENTRIES];
   logic [LANES-1:0] lane_take;
@@ -92,12 +96,12 @@ module tx_inserter #(
 
     for (int e = 0; e < ENTRIES; e++) begin
       for (int p = 0; p < LANES; p++) begin
-        hit[e][p] = ent_ready[e] & candidate[p]
+        hit[e][p] = ent_ready[e] & ~ent_sent[e] & candidate[p]
                   & (input_path[10*p +: BANK_BITS] == BANK_BITS'(e / SLOTS))
                   & (ent_row[ROW_BITS*e +: ROW_BITS] == input_path[10*p+BANK_BITS +: ROW_BITS]);
       end
-      take[e]     = hit[e] & ~(hit[e] - 8'd1);
-      ent_sent[e] = |hit[e];
+      take[e]      = hit[e] & ~(hit[e] - 8'd1);
+      sent_next[e] = |hit[e];
     end
 
     for (int p = 0; p < LANES; p++) begin
@@ -121,8 +125,10 @@ module tx_inserter #(
   always_ff @(posedge clk) begin
     if (rst) begin
       match_take <= '0;
+      ent_sent   <= '0;
     end else begin
       match_take <= lane_take;
+      ent_sent   <= sent_next;
     end
   end
 
@@ -139,8 +145,8 @@ module tx_inserter #(
   // Build
   // ==========================================================================
   // The entry is read one cycle after its match. Its value is still in
-  // place, because a DMR-1 entry stores T3 - T2 two cycles after its send
-  // and a completed entry takes a new grant no earlier than this cycle.
+  // place, because a DMR-1 entry stores T3 - T2 three cycles after its send
+  // and a completed entry is freed only at the end of this cycle.
   logic [LANES-1:0] request_next;
   logic [LANES-1:0] first_next;
 

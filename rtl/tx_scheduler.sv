@@ -13,6 +13,7 @@ module tx_scheduler #(
   output logic                sweep_busy,
   output logic                sched_req,
   output logic [ROW_BITS-1:0] sched_row,
+  output logic [ROW_BITS-1:0] sched_next_row,
   output logic                sched_kind,
   input  logic                sched_grant,
   input  logic                mark_valid,
@@ -216,9 +217,10 @@ module tx_scheduler #(
   assign phase_hit   = ((tick ^ row_phase) & period_mask) == 16'd0;
   assign due         = row_enable & (row_pending | phase_hit);
 
-  assign sched_req  = slot_decide & tx_enable & due;
-  assign sched_row  = decide_row;
-  assign sched_kind = row_kind;
+  assign sched_req      = slot_decide & tx_enable & due;
+  assign sched_row      = decide_row;
+  assign sched_next_row = data_row;
+  assign sched_kind     = row_kind;
 
   // A due request that finds the transmit side disabled keeps its old pending
   // bit, so periods that pass while unlocked are not sent in a burst later.
