@@ -2,7 +2,7 @@
 # skinkor_model.py  Skinkor-OAM reference model
 # =============================================================================
 
-NUM_BANKS = 4
+NUM_BANKS = 2
 PATHS = 1024
 INSERT_ENTRIES = 16
 NS_PER_SECOND = 1_000_000_000

@@ -2,7 +2,7 @@
 // context_bank.sv  Path context and statistics bank
 // ============================================================================
 module context_bank #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   parameter  int BANK      = 0,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int ROW_BITS  = 10 - BANK_BITS

@@ -2,7 +2,7 @@
 // event_queue.sv  Per-bank event queue, sixteen entries
 // ============================================================================
 module event_queue #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   parameter  int BANK      = 0,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int ROW_BITS  = 10 - BANK_BITS

@@ -2,7 +2,7 @@
 // insert_buffer.sv  Transmit message entries and stale paths
 // ============================================================================
 module insert_buffer #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int ROW_BITS  = 10 - BANK_BITS
 ) (

@@ -2,7 +2,7 @@
 // result_path.sv  Result queues, merge and half_clk result FIFO
 // ============================================================================
 module result_path #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   localparam int BANK_BITS = $clog2(NUM_BANKS)
 ) (
   input  logic                    clk,

@@ -2,7 +2,7 @@
 // ring_node.sv  Register ring node, register file and counters
 // ============================================================================
 module ring_node #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int ROW_BITS  = 10 - BANK_BITS
 ) (

@@ -2,7 +2,7 @@
 // skinkor_oam.sv  Path delay-measurement engine, top level
 // ============================================================================
 module skinkor_oam #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int ROW_BITS  = 10 - BANK_BITS
 ) (

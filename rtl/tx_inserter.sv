@@ -2,7 +2,7 @@
 // tx_inserter.sv  OAM block insertion into Tx idles
 // ============================================================================
 module tx_inserter #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int ROW_BITS  = 10 - BANK_BITS
 ) (

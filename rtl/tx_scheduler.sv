@@ -2,7 +2,7 @@
 // tx_scheduler.sv  Request scheduler and SRAM C owner
 // ============================================================================
 module tx_scheduler #(
-  parameter  int NUM_BANKS = 4,
+  parameter  int NUM_BANKS = 2,
   localparam int BANK_BITS = $clog2(NUM_BANKS),
   localparam int ROW_BITS  = 10 - BANK_BITS
 ) (

@@ -84,14 +84,21 @@ def test_tag_mismatch():
 # -----------------------------------------------------------------------------
 
 def test_one_entry_per_path():
-    buffer = InsertBuffer()
+    buffer = InsertBuffer(4)
     assert buffer.allocate_cycle(Entry(6, "reply", 0), None, 0) == (8, None)
     assert buffer.allocate_cycle(None, Entry(6, "request", 0), 1) == (None, None)
     assert buffer.allocate_cycle(Entry(10, "reply", 0), Entry(14, "request", 0), 2) == (9, None)
 
 
+def test_one_entry_per_path_two_banks():
+    buffer = InsertBuffer(2)
+    assert buffer.allocate_cycle(Entry(6, "reply", 0), None, 0) == (0, None)
+    assert buffer.allocate_cycle(None, Entry(6, "request", 0), 1) == (None, None)
+    assert buffer.allocate_cycle(Entry(10, "reply", 0), Entry(14, "request", 0), 2) == (1, None)
+
+
 def test_stale_path_only_entry_three():
-    buffer = InsertBuffer()
+    buffer = InsertBuffer(4)
     buffer.allocate_cycle(Entry(3, "reply", 0), None, 0)
     assert buffer.expire(65_535) == 0
     assert buffer.expire(65_536) == 1
@@ -103,7 +110,7 @@ def test_stale_path_only_entry_three():
 
 
 def test_stale_path_refused_when_entry_three_busy():
-    buffer = InsertBuffer()
+    buffer = InsertBuffer(4)
     buffer.stale[4] = True
     for path in (8, 12, 16, 20):
         buffer.allocate_cycle(None, Entry(path, "request", 0), 0)
