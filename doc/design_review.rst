@@ -44,7 +44,8 @@ not reached yet.
      - SRAMs start random, so every path looks enabled with a reply pending
        and outputs go unknown.
      - A 256-cycle sweep of A, B and C after every core reset.
-     - ``+test=reset_core``, four-state simulation script
+     - ``+test=reset_core``. The four-state simulation script is open
+       until the first routed netlist.
    * - O4
      - serious
      - Reply fetches take bank slots from events when both ends measure, so
@@ -85,7 +86,8 @@ not reached yet.
      - serious
      - A flop behind a closed clock gate never sees its synchronous reset.
      - Clock gates open during their domain's reset.
-     - reset runs, four-state simulation script
+     - Reset runs. The four-state simulation script is open until the
+       first routed netlist.
    * - L3
      - moderate
      - A negative one-way delay becomes the largest value, and the sum wraps
@@ -119,14 +121,16 @@ not reached yet.
        hold cells.
      - The strip holds only the port flops. Inner lane stages form a band
        above it.
-     - Open: floorplan check script in CI, from placement
+     - Floorplan check script in CI (strip height and use, SRAM
+       orientation), placed run p2
    * - B3
      - serious
      - A 256x32 beside a 256x128 pair faces a pinless edge, and the
        channels cannot hold four bank pipelines.
      - 256x32 columns inside channels facing 256x128 pins, flipped to put
        their pins south. Pipelines in the middle band.
-     - Open: floorplan check script in CI, from placement
+     - Floorplan check script in CI (strip height and use, SRAM
+       orientation), placed run p2
    * - B4
      - moderate
      - An output flop clocked 30 ps early reaches its pin at 17 ps at FF,
@@ -159,7 +163,8 @@ not reached yet.
    * - R3
      - moderate
      - Paths absent from the Tx calendar block their bank's entries.
-     - Stale paths can take only entry 3 (specification, section 7.2).
+     - Stale paths can take only the last entry of their bank
+       (specification, section 7.2).
      - ``+test=review_b``
    * - R4
      - serious

@@ -479,30 +479,38 @@ and saturate. A status register shows the sweep and the time lock.
 11. Size
 ========
 
-The first synthesis (run s1 in the run table) mapped the full design, with
-NUM_BANKS at 4, to 302,249 cells, 30,538 of them flip-flops, before any
-placement buffer. The count by unit is given below.
+NUM_BANKS is set to 2, the value whose synthesized count lies nearer the
+planned 50,000 instances. The counts below come from the flow's synthesis of
+the RTL of run p2 in the run table, at each bank count, and were tabulated by
+``scripts/unit_counts.py`` from the synthesis statistics. The row "other"
+holds the clock gates, clock multiplexers, reset and bit synchronizers, the
+top level's own cells and the 12 SRAM macros.
 
-======================  ========  =========  ===========
-Unit                    Copies    Cells      Flip-flops
-======================  ========  =========  ===========
-event_queue             4         140,184    9,612
-tx_inserter             1         39,224     3,608
-insert_buffer           1         33,330     2,933
-context_bank            4         29,677     3,475
-rx_extractor            1         26,247     5,700
-tx_scheduler            4         10,249     1,484
-timestamp_unit          1         9,657      1,323
-result_path             1         8,007      1,691
-ring_node               1         5,582      692
-wrappers and resets     --        92         32
-======================  ========  =========  ===========
+======================  ======  ========  =======  ======  ========  =======
+Unit                    Copies  Cells     Flops    Copies  Cells     Flops
+                        (2)     (2)       (2)      (4)     (4)       (4)
+======================  ======  ========  =======  ======  ========  =======
+tx_inserter             1       21,859    2,584    1       21,891    2,584
+insert_buffer           1       19,274    3,025    1       19,436    3,013
+rx_extractor            1       16,260    2,512    1       16,400    2,512
+event_queue             2       15,309    2,946    4       30,099    5,828
+context_bank            2       15,291    1,753    4       28,298    3,487
+timestamp_unit          1       10,752    1,319    1       10,817    1,319
+tx_scheduler            2       9,745     1,328    4       11,008    1,612
+result_path             1       6,781     1,429    1       8,160     1,691
+ring_node               1       4,749     618      1       5,626     696
+other                   --      221       42       --      388       48
+Total                   --      120,241   17,556   --      152,123   22,790
+======================  ======  ========  =======  ======  ========  =======
 
-The count is six times the planned 50,000 and twice the specification's
-ceiling of 150,000 synthesized cells. The eight-way write port of each
-event queue (16 entries of 98 bits, each written from any of eight lanes)
-and the 16-entry by 8-lane match of the Tx inserter take most of it.
-The count is after ABC mapping onto the cell library, so these structures
-must change before the count falls. NUM_BANKS stays at 4 until the queue
-write port and the inserter match are restructured and counted again,
-because NUM_BANKS = 2 halves the queue count but not their lane width.
+With two banks the count is 2.4 times the planned 50,000 and under the
+specification's ceiling of 150,000 synthesized cells, which four banks
+exceed. Flip-flops take about a third of the cells, because each of the
+17,556 maps to a scan flop and an output inverter in ASAP7, and the
+eight-lane datapaths of the extractor, inserter and insert buffer are sized
+by the stream width rather than by the bank count. Two banks keep the update
+rate of section 5, since each bank executes one operation every two cycles
+and the sustained workload offers it half an update a cycle.
+
+The first synthesis (run s1) mapped 302,249 cells with four banks, before
+the event queue write port and the Tx inserter match were restructured.

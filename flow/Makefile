@@ -51,7 +51,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan/floorplan.mk $(HOOKS)
 	$(STAGE_TIME) $(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb
+$(BUILD)/3_place_legal.odb: $(BUILD)/2_floorplan.odb
 	rm -f $(RESULTS)/3_*
 	$(STAGE_TIME) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 	$(STAGE_TIME) $(ORFS) do-3_3_place_gp
@@ -59,9 +59,23 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb
 	$(STAGE_TIME) $(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/3_place.odb $@
 
+# Setup repair on the placed database, which the clock tree stage then reads.
+# CI skips it, since its reduced-effort placement is not carried further.
+$(BUILD)/3_place.odb: $(BUILD)/3_place_legal.odb place_repair.tcl
+ifeq ($(SKIP_PLACE_REPAIR),1)
+	cp $< $@
+else
+	$(STAGE_TIME) env PLACED_ODB=$< REPAIRED_ODB=$@ NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
+	  SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  FAST_LIB_FILES="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+	  openroad -no_init -no_splash -exit place_repair.tcl > $(BUILD)/place_repair.log 2>&1
+	cp $@ $(RESULTS)/3_place.odb
+endif
+
 # CI runs the same stages at reduced placement effort, then the checks.
 ci:
-	$(MAKE) place EFFORT="$(CI_EFFORT)"
+	$(MAKE) place EFFORT="$(CI_EFFORT)" SKIP_PLACE_REPAIR=1
 	$(MAKE) check
 	$(MAKE) early
 

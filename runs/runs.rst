@@ -18,6 +18,7 @@ Run    Commit    Stage        WNS (ps)   TNS (ps)   Hold      Overflow    DRC   
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 s1     13e9114   synthesis    --         --         --        --          --     --
 p1     6294f7e   placement    -1105.3    -2307656   -13.0     0.31%       --     29,642
+p2     1ad63dd   placement    -23.1      -51        -16.3     0.97%       --     27,418
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner with ideal clocks, and
@@ -32,3 +33,6 @@ kind, in both modes, and matched every name.
 Run p1 synthesized the RTL of commit 6294f7e to 135,980 cells and placed it
 with the flow scripts of commit ce244e9. Its record is
 ``p1_first_placement.rst``.
+
+Run p2 took NUM_BANKS to 2 and added the setup repair step after placement.
+Its record is ``p2_two_banks.rst``. The WNS before that step was -373.1 ps.
