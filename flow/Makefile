@@ -25,11 +25,15 @@ RTL        := $(wildcard $(REPO)/rtl/*.sv)
 HOOKS      := config.mk scan_swap.tcl pdn.tcl constraints/skinkor_oam.sdc constraints/skinkor_oam_scan.sdc
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place ci check timing early picture clean
+.PHONY: synth floorplan place cts grt route final ci check timing early picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
+cts:       $(BUILD)/4_cts.odb
+grt:       $(BUILD)/5_1_grt.odb
+route:     $(BUILD)/5_route.odb
+final:     $(BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -72,6 +76,27 @@ else
 	  openroad -no_init -no_splash -exit place_repair.tcl > $(BUILD)/place_repair.log 2>&1
 	cp $@ $(RESULTS)/3_place.odb
 endif
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb post_cts.tcl
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(STAGE_TIME) $(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(STAGE_TIME) $(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	$(STAGE_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(STAGE_TIME) $(ORFS) do-finish
+	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
+	cp $(RESULTS)/6_final.odb $@
 
 # CI runs the same stages at reduced placement effort, then the checks.
 ci:
