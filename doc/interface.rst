@@ -172,7 +172,9 @@ round-robin, so their order is free.
 The block holds up to 16 records on the port side, including the record on
 ``result_data``, and two per bank. A record that finds its bank's queue full
 is dropped and counted in ``RESULT_DROPS``, and the statistics are updated
-all the same. ``result_valid`` is 0 while half is in reset, and from the
+all the same. A place freed by a transfer can be taken by a waiting record
+from the first core_clk cycle that begins after the transfer's half_clk
+edge. ``result_valid`` is 0 while half is in reset, and from the
 first half_clk edge after core enters reset. A record can still be taken at
 that edge.
 

@@ -203,7 +203,12 @@ saturated one-way delay and its flag for a 1DM, and ``{tag, saturated
 T4 - T1}`` for a DMR-1. The extractor forms and saturates the differences,
 and an event can be dequeued in the third cycle after its block is at Rx in.
 The events of a word take consecutive entries in position order. Entry e
-sits in column e mod 8, and each column has one write port.
+sits in column e mod 8, and each column has one write port. The extractor
+registers each event's offset among its bank's events of the word and each
+bank's event count, so a queue places its events from flops. The queue head
+is registered from the entry under the one-hot read pointer, or from the
+word's first event when the queue is empty. This is exact because a bank
+dequeues only in its select cycles, which are never adjacent.
 
 Each context bank takes one operation every two cycles from its queue, from
 the register file, or from the scheduler's reply fetches (section 5). The
@@ -365,11 +370,12 @@ bits. The visit of a row is as follows.
 =====  =====================================================================
 Cycle  Action
 =====  =====================================================================
-v      read C at the row
-v+1    C data, forwarding of a register write to the same row
-v+2    decide: a request is due when enable and either request pending or
-       ``(tick ^ phase) & (2^e - 1)`` is 0. Alloc a request entry.
-       A pending-reply flop set for the row posts a reply fetch.
+v      read C at the row, read the row's group of 16 pending-reply flops
+v+1    C data, forwarding of a register write to the same row. The row is
+       due when enable and either request pending or
+       ``(tick ^ phase) & (2^e - 1)`` is 0, with the tick of cycle v+2.
+v+2    decide: alloc a request entry for a due row. A pending-reply flop
+       set for the row posts a reply fetch.
 v+3    write C back with request pending set when refused, cleared when
        granted or disabled
 =====  =====================================================================
@@ -406,8 +412,10 @@ their bank. Only the last entry of a bank can hold a stale path, so only
 its completion clears a mark. There is one stale mark per path.
 
 The stale marks of a bank have two read ports, one for each requester. The
-row of a request is known in the cycle before it, so the mark is read then
-and updated with the mark writes of that cycle.
+row of a request is known and held in the two cycles before it, so the
+mark is read over those two cycles: the row's group of 16 marks in the
+first and one mark of the group in the second, each updated with the mark
+writes of its cycle.
 
 7.3 Tx inserter
 ---------------
@@ -443,7 +451,10 @@ Bits     Field
 Each bank has a two-entry result queue. The merge takes one record a cycle,
 round-robin over the banks, into a 16-entry FIFO written on core_clk and read
 on half_clk. A record that finds its bank queue full is dropped and counted in
-``RESULT_DROPS``. The statistics are updated all the same. A record is
+``RESULT_DROPS``. The statistics are updated all the same. The merge reads
+the FIFO's fill from a register formed a cycle ahead, so a place freed by a
+transfer on the result port is offered to the merge from the first core_clk
+cycle that begins after the transfer's half_clk edge. A record is
 transferred on a half_clk edge with result_valid and result_ready both at 1.
 
 9. Register ring

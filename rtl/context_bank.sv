@@ -150,7 +150,7 @@ module context_bank #(
   logic [39:0]         d_a;
   logic [39:0]         d_b;
   logic [2:0]          d_field;
-  logic                d_forward;
+  logic [SRAMS:0]      d_source;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,32 +249,68 @@ module context_bank #(
   // ==========================================================================
   // Stage R forwarding and delay
   // ==========================================================================
-  logic         forward;
-  logic [127:0] row_a;
-  logic [127:0] row_b;
-  logic [40:0]  two_way_wide;
-  logic         two_way_high;
-  logic         two_way_low;
-  logic [23:0]  two_way;
-  logic         tag_match;
-
   // The write of the previous operation lands in this same cycle, so its row
-  // comes from the E output register instead of the SRAM.
-  assign forward = d_forward;
-  assign row_a   = forward ? e_row_a : sram_a_rdata[sram_of(d_row)];
-  assign row_b   = forward ? e_row_b : sram_b_rdata[sram_of(d_row)];
+  // comes from the E output register instead of the SRAM. Each source, the
+  // SRAMs and the forwarded row, gets its own delay and tag compare, and the
+  // registered source select picks the results afterwards, so that its
+  // fan-out stays off the subtractors.
+  localparam int SOURCES = SRAMS + 1;
 
-  assign two_way_wide = {{11{row_a[118]}}, row_a[118:89]} - {d_a[39], d_a};
-  assign two_way_high = ~two_way_wide[40] & (two_way_wide[39:23] != 17'd0);
-  assign two_way_low  = two_way_wide[40] & ~((two_way_wide[39:23] == 17'h1FFFF) & (two_way_wide[22:0] != 23'd0));
-  assign tag_match    = row_a[127] & (row_a[126:119] == d_tag);
+  logic [127:0]       row_a;
+  logic [127:0]       row_b;
+  logic [23:0]        two_way;
+  logic               two_way_saturated;
+  logic               tag_match;
+  logic [127:0]       source_a         [SOURCES];
+  logic [127:0]       source_b         [SOURCES];
+  logic [23:0]        source_two_way   [SOURCES];
+  logic [SOURCES-1:0] source_saturated;
+  logic [SOURCES-1:0] source_tag_match;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_source
+    logic [40:0] wide;
+    logic        high;
+    logic        low;
+
+    if (source < SRAMS) begin : g_sram_data
+      assign source_a[source] = sram_a_rdata[source];
+      assign source_b[source] = sram_b_rdata[source];
+    end else begin : g_forward_data
+      assign source_a[source] = e_row_a;
+      assign source_b[source] = e_row_b;
+    end
+
+    assign wide = {{11{source_a[source][118]}}, source_a[source][118:89]} - {d_a[39], d_a};
+    assign high = ~wide[40] & (wide[39:23] != 17'd0);
+    assign low  = wide[40] & ~((wide[39:23] == 17'h1FFFF) & (wide[22:0] != 23'd0));
+
+    always_comb begin
+      source_two_way[source] = wide[23:0];
+      if (high) begin
+        source_two_way[source] = DELAY_MAX;
+      end else if (low) begin
+        source_two_way[source] = DELAY_MIN;
+      end
+    end
+
+    assign source_saturated[source] = high | low;
+    assign source_tag_match[source] = source_a[source][127] & (source_a[source][126:119] == d_tag);
+  end
 
   always_comb begin
-    two_way = two_way_wide[23:0];
-    if (two_way_high) begin
-      two_way = DELAY_MAX;
-    end else if (two_way_low) begin
-      two_way = DELAY_MIN;
+    row_a             = 128'd0;
+    row_b             = 128'd0;
+    two_way           = 24'd0;
+    two_way_saturated = 1'b0;
+    tag_match         = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (d_source[source]) begin
+        row_a             = row_a | source_a[source];
+        row_b             = row_b | source_b[source];
+        two_way           = two_way | source_two_way[source];
+        two_way_saturated = two_way_saturated | source_saturated[source];
+        tag_match         = tag_match | source_tag_match[source];
+      end
     end
   end
 
@@ -289,6 +325,21 @@ module context_bank #(
   logic [23:0]         r_two_way;
   logic                r_two_way_saturated;
   logic                r_tag_match;
+
+  // The allocation request is decoded here, a cycle ahead of stage E, so the
+  // insert buffer's grant starts from flops of its own.
+  logic r_dmm;
+  logic r_alloc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_dmm   <= 1'b0;
+      r_alloc <= 1'b0;
+    end else begin
+      r_dmm   <= d_valid & (d_op == OP_DMM);
+      r_alloc <= d_valid & ((d_op == OP_DMM) | ((d_op == OP_FETCH) & row_a[88]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -316,7 +367,7 @@ module context_bank #(
         r_row_a             <= row_a;
         r_row_b             <= row_b;
         r_two_way           <= two_way;
-        r_two_way_saturated <= two_way_high | two_way_low;
+        r_two_way_saturated <= two_way_saturated;
         r_tag_match         <= tag_match;
       end
     end
@@ -324,12 +375,20 @@ module context_bank #(
 
   // Row match with the operation ahead, taken in stage S. That operation is
   // in R now and in the E output register when this one reads, so the
-  // compare stays off the SRAM read path.
+  // compare stays off the SRAM read path. The match and the row's SRAM give
+  // a one-hot source select for stage R.
+  logic select_forward;
+
+  assign select_forward = d_valid & (d_row == select_row);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      d_forward <= 1'b0;
+      d_source <= '0;
     end else if (select_slot) begin
-      d_forward <= d_valid & (d_row == select_row);
+      for (int source = 0; source < SRAMS; source++) begin
+        d_source[source] <= ~select_forward & (sram_of(select_row) == source);
+      end
+      d_source[SRAMS] <= select_forward;
     end
   end
 
@@ -359,8 +418,6 @@ module context_bank #(
   // ==========================================================================
   // Stage E statistics
   // ==========================================================================
-  logic        is_dmm;
-  logic        is_fetch;
   logic        accepted;
   logic        below_minimum;
   logic        above_maximum;
@@ -372,8 +429,6 @@ module context_bank #(
   logic [39:0] sum_next;
   logic [127:0] stats_next;
 
-  assign is_dmm   = r_valid & (r_op == OP_DMM);
-  assign is_fetch = r_valid & (r_op == OP_FETCH) & reply_pending;
   assign accepted = r_valid & (r_op == OP_DMR2) & r_tag_match;
 
   assign below_minimum  = $signed(r_two_way) < $signed(stat_minimum);
@@ -409,11 +464,11 @@ module context_bank #(
   logic [7:0] dmm_tag;
 
   assign dmm_tag   = reply_tag + 8'd1;
-  assign alloc_req = is_dmm | is_fetch;
+  assign alloc_req = r_alloc;
   assign alloc_row = r_row;
-  assign alloc_t1  = is_dmm ? r_a : reply_t1;
-  assign alloc_t2  = is_dmm ? r_b : reply_t2;
-  assign alloc_tag = is_dmm ? dmm_tag : reply_tag;
+  assign alloc_t1  = r_dmm ? r_a : reply_t1;
+  assign alloc_t2  = r_dmm ? r_b : reply_t2;
+  assign alloc_tag = r_dmm ? dmm_tag : reply_tag;
 
   // ==========================================================================
   // Stage E new rows

@@ -183,9 +183,14 @@ module insert_buffer #(
     // ------------------------------------------------------------------------
     // Each requester's row is known a cycle before its request, so its mark
     // is read then and kept current with that cycle's writes. This keeps the
-    // 256-way mark read out of the grant.
+    // mark read out of the grant. Both requesters also hold that row for the
+    // cycle before, so the read is split: the row's group of 16 marks is
+    // taken in the first cycle and one mark of it in the second, each kept
+    // current with its own cycle's writes.
     logic [ROW_BITS-1:0] reply_next_row;
     logic [ROW_BITS-1:0] request_next_row;
+    logic [15:0]         reply_group;
+    logic [15:0]         request_group;
     logic                reply_mark;
     logic                request_mark;
 
@@ -193,16 +198,29 @@ module insert_buffer #(
       return (mark_set & (mark_set_row == address)) | (current & ~(mark_clear & (mark_clear_row == address)));
     endfunction
 
+    function automatic logic [15:0] group_written(input logic [ROW_BITS-5:0] group);
+      logic [15:0] result;
+      for (int k = 0; k < 16; k++) begin
+        result[k] = written(marks[16*group+k], {group, 4'(k)});
+      end
+      return result;
+    endfunction
+
     assign reply_next_row   = bank_next_row[ROW_BITS*b +: ROW_BITS];
     assign request_next_row = sched_next_row[ROW_BITS*b +: ROW_BITS];
+
+    always_ff @(posedge clk) begin
+      reply_group   <= group_written(reply_next_row[ROW_BITS-1:4]);
+      request_group <= group_written(request_next_row[ROW_BITS-1:4]);
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         reply_mark   <= 1'b0;
         request_mark <= 1'b0;
       end else begin
-        reply_mark   <= written(marks[reply_next_row], reply_next_row);
-        request_mark <= written(marks[request_next_row], request_next_row);
+        reply_mark   <= written(reply_group[reply_next_row[3:0]], reply_next_row);
+        request_mark <= written(request_group[request_next_row[3:0]], request_next_row);
       end
     end
 
@@ -237,7 +255,10 @@ module insert_buffer #(
 
     assign completes[e] = valid[e] & ent_sent[e] & (~reply[e] | second_half[e]);
     assign expires[e]   = valid[e] & ~completes[e] & (now == grant_time);
-    assign capture      = capture_held & second_half[e] & ~alloc_write[e];
+    // Only a free entry is allocated, so a capture, which needs a valid
+    // entry, never meets an allocation, and the grant stays off the payload
+    // select.
+    assign capture      = capture_held & second_half[e] & valid[e];
 
     // Control
     always_ff @(posedge clk) begin
@@ -322,7 +343,7 @@ module insert_buffer #(
     );
 
     always_ff @(posedge first_clk) begin
-      entry_first <= alloc_write[e] ? bank_t1[40*BANK +: 40] : difference;
+      entry_first <= capture ? difference : bank_t1[40*BANK +: 40];
     end
 
     assign row[e]   = entry_row;

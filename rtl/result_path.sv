@@ -84,9 +84,10 @@ module result_path #(
   logic                 merge_room;
   logic                 write_side_reset;
   logic                 output_valid;
-  logic [4:0]           port_count;
+  logic                 room_below;
+  logic                 room_last;
 
-  assign merge_room = write_side_reset | (port_count < 5'(DEPTH - 1)) | ((port_count == 5'(DEPTH - 1)) & ~merge_valid);
+  assign merge_room = write_side_reset | room_below | (room_last & ~merge_valid);
 
   always_comb begin
     grant_valid = 1'b0;
@@ -156,7 +157,6 @@ module result_path #(
   logic       fifo_write;
   logic       fifo_drop;
 
-  assign port_count = write_pointer - read_pointer + {4'd0, output_valid};
   assign fifo_write = merge_valid & ~write_side_reset;
   assign fifo_drop  = merge_valid & write_side_reset;
 
@@ -166,6 +166,22 @@ module result_path #(
     end else if (fifo_write) begin
       write_pointer <= write_pointer + 5'd1;
     end
+  end
+
+  // Port-side count a cycle ahead
+  // The count is formed from the next write pointer and the read side as it
+  // is now, and registered, to keep the read pointer out of the merge grant.
+  // The read side only ever lowers the count, so a place freed by a transfer
+  // reaches the merge one core cycle late and no record is ever lost.
+  logic [4:0] write_pointer_next;
+  logic [4:0] count_ahead;
+
+  assign write_pointer_next = write_side_reset ? 5'd0 : write_pointer + {4'd0, fifo_write};
+  assign count_ahead        = write_pointer_next - read_pointer + {4'd0, output_valid};
+
+  always_ff @(posedge clk) begin
+    room_below <= count_ahead < 5'(DEPTH - 1);
+    room_last  <= count_ahead == 5'(DEPTH - 1);
   end
 
   // Storage

@@ -299,7 +299,7 @@ module ring_node #(
   logic [2:0] mismatch_total;
   logic [2:0] negative_total;
   logic [3:0] drop_total;
-  logic [3:0] received_delayed [2];
+  logic [3:0] received_delayed;
 
   always_comb begin
     mismatch_total = 3'd0;
@@ -312,16 +312,14 @@ module ring_node #(
     end
   end
 
-  // The queues report a cycle's drops two cycles after the extractor counts
+  // The queues report a cycle's drops one cycle after the extractor counts
   // its events, so the event count is delayed to meet them and only the
   // events written to a queue are counted.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      received_delayed[0] <= 4'd0;
-      received_delayed[1] <= 4'd0;
+      received_delayed <= 4'd0;
     end else begin
-      received_delayed[0] <= received_count;
-      received_delayed[1] <= received_delayed[0];
+      received_delayed <= received_count;
     end
   end
 
@@ -343,7 +341,7 @@ module ring_node #(
       increment[7]  <= {2'd0, negative_total};
       increment[8]  <= {4'd0, tod_jump};
       increment[9]  <= 5'd0;
-      increment[10] <= {1'b0, received_delayed[1] - drop_total};
+      increment[10] <= {1'b0, received_delayed - drop_total};
       increment[11] <= {1'b0, sent_count};
     end
   end

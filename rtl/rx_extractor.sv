@@ -1,23 +1,28 @@
 // ============================================================================
 // rx_extractor.sv  Rx OAM delay block removal and event extraction
 // ============================================================================
-module rx_extractor (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic [527:0] rx_in_block,
-  input  logic [79:0]  rx_in_path,
-  input  logic [7:0]   rx_in_valid,
-  output logic [527:0] rx_out_block,
-  output logic [79:0]  rx_out_path,
-  output logic [7:0]   rx_out_valid,
-  input  logic [383:0] rx_stamp,
-  input  logic         events_enable,
-  output logic [7:0]   ev_valid,
-  output logic [15:0]  ev_kind,
-  output logic [79:0]  ev_path,
-  output logic [319:0] ev_a,
-  output logic [319:0] ev_b,
-  output logic [3:0]   received_count
+module rx_extractor #(
+  parameter  int NUM_BANKS = 2,
+  localparam int BANK_BITS = $clog2(NUM_BANKS)
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [527:0]            rx_in_block,
+  input  logic [79:0]             rx_in_path,
+  input  logic [7:0]              rx_in_valid,
+  output logic [527:0]            rx_out_block,
+  output logic [79:0]             rx_out_path,
+  output logic [7:0]              rx_out_valid,
+  input  logic [383:0]            rx_stamp,
+  input  logic                    events_enable,
+  output logic [8*NUM_BANKS-1:0]  ev_bank_valid,
+  output logic [24*NUM_BANKS-1:0] ev_bank_offset,
+  output logic [4*NUM_BANKS-1:0]  ev_bank_count,
+  output logic [15:0]             ev_kind,
+  output logic [79:0]             ev_path,
+  output logic [319:0]            ev_a,
+  output logic [319:0]            ev_b,
+  output logic [3:0]              received_count
 );
 
   localparam int LANES = 8;
@@ -149,9 +154,52 @@ module rx_extractor (
     end
   end
 
-  // Events written to a queue are counted two cycles after this count, in
+  // Events written to a queue are counted one cycle after this count, in
   // the cycle in which the queues report their drops of the same word.
-  assign received_count = 4'($countones(is_event));
+  assign received_count = 4'($countones(raw_valid));
+
+  // ==========================================================================
+  // Bank offsets
+  // ==========================================================================
+  // Each event's offset among the events of its bank in the word, and each
+  // bank's event count, are registered here, so that the queues place the
+  // events from flops.
+  logic [NUM_BANKS-1:0] bank_event [8];
+  logic [2:0]           bank_offset [NUM_BANKS][8];
+  logic [3:0]           bank_count  [NUM_BANKS];
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_count[b] = 4'd0;
+      for (int p = 0; p < LANES; p++) begin
+        bank_event[p][b]  = is_event[p] & (in_path[10*p +: BANK_BITS] == BANK_BITS'(b));
+        bank_offset[b][p] = bank_count[b][2:0];
+        bank_count[b]     = bank_count[b] + {3'd0, bank_event[p][b]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_bank_valid <= '0;
+      ev_bank_count <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        ev_bank_count[4*b +: 4] <= bank_count[b];
+        for (int p = 0; p < LANES; p++) begin
+          ev_bank_valid[8*b+p] <= bank_event[p][b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int p = 0; p < LANES; p++) begin
+        ev_bank_offset[24*b+3*p +: 3] <= bank_offset[b][p];
+      end
+    end
+  end
 
   // ==========================================================================
   // Saturation and event fields
@@ -207,7 +255,6 @@ module rx_extractor (
       endcase
     end
 
-    assign ev_valid[p]         = raw_valid[p];
     assign ev_kind[2*p +: 2]   = raw_kind[p];
     assign ev_path[10*p +: 10] = raw_path[p];
     assign ev_b[40*p +: 40]    = raw_payload[p][79:40];

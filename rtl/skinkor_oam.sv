@@ -139,7 +139,8 @@ module skinkor_oam #(
   // ==========================================================================
   // Every unit takes its own registered copy of the enable, so the sweep
   // and lock flops drive only these copies. Events and insertion start one
-  // cycle after the sweep ends and time locks.
+  // cycle after the sweep ends and time locks. The keep attribute stops
+  // synthesis from merging the copies, which are placed apart.
   logic [NUM_BANKS-1:0] bank_sweep;
   logic [NUM_BANKS-1:0] scheduler_sweep;
   logic                 sweep_busy;
@@ -152,31 +153,34 @@ module skinkor_oam #(
   assign sweep_busy    = (|bank_sweep) | (|scheduler_sweep);
   assign engine_enable = time_locked & ~sweep_busy;
 
+  (* keep *) always_ff @(posedge core_root) rx_enable <= engine_enable & ~core_rst;
+  (* keep *) always_ff @(posedge core_root) tx_enable <= engine_enable & ~core_rst;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_enable
+    (* keep *) always_ff @(posedge core_root) scheduler_enable[bank] <= engine_enable & ~core_rst;
+  end
+
   always_ff @(posedge core_root) begin
     if (core_rst) begin
-      rx_enable        <= 1'b0;
-      tx_enable        <= 1'b0;
-      scheduler_enable <= '0;
-      status_sweep     <= 1'b1;
+      status_sweep <= 1'b1;
     end else begin
-      rx_enable        <= engine_enable;
-      tx_enable        <= engine_enable;
-      scheduler_enable <= {NUM_BANKS{engine_enable}};
-      status_sweep     <= sweep_busy;
+      status_sweep <= sweep_busy;
     end
   end
 
   // ==========================================================================
   // Rx extraction
   // ==========================================================================
-  logic [7:0]   ev_valid;
-  logic [15:0]  ev_kind;
-  logic [79:0]  ev_path;
-  logic [319:0] ev_a;
-  logic [319:0] ev_b;
-  logic [3:0]   received_count;
+  logic [8*NUM_BANKS-1:0]  ev_bank_valid;
+  logic [24*NUM_BANKS-1:0] ev_bank_offset;
+  logic [4*NUM_BANKS-1:0]  ev_bank_count;
+  logic [15:0]             ev_kind;
+  logic [79:0]             ev_path;
+  logic [319:0]            ev_a;
+  logic [319:0]            ev_b;
+  logic [3:0]              received_count;
 
-  rx_extractor u_rx_extractor (
+  rx_extractor #(.NUM_BANKS(NUM_BANKS)) u_rx_extractor (
     .clk            (core_root),
     .rst            (rx_rst),
     .rx_in_block    (rx_in_block),
@@ -187,7 +191,9 @@ module skinkor_oam #(
     .rx_out_valid   (rx_out_valid),
     .rx_stamp       (rx_stamp),
     .events_enable  (rx_enable),
-    .ev_valid       (ev_valid),
+    .ev_bank_valid  (ev_bank_valid),
+    .ev_bank_offset (ev_bank_offset),
+    .ev_bank_count  (ev_bank_count),
     .ev_kind        (ev_kind),
     .ev_path        (ev_path),
     .ev_a           (ev_a),
@@ -242,11 +248,13 @@ module skinkor_oam #(
     logic                mark_valid;
     logic [ROW_BITS-1:0] mark_row;
 
-    event_queue #(.NUM_BANKS(NUM_BANKS), .BANK(bank)) u_queue (
+    event_queue #(.NUM_BANKS(NUM_BANKS)) u_queue (
       .clk         (core_root),
       .rst         (queue_rst[bank]),
       .test_enable (scan_en),
-      .ev_valid    (ev_valid),
+      .lane_valid  (ev_bank_valid[8*bank+:8]),
+      .lane_offset (ev_bank_offset[24*bank+:24]),
+      .lane_count  (ev_bank_count[4*bank+:4]),
       .ev_kind     (ev_kind),
       .ev_path     (ev_path),
       .ev_a        (ev_a),

@@ -81,10 +81,17 @@ module tx_inserter #(
   // it reaches the insert buffer, to keep the match out of its allocation,
   // so an entry that sent is held off here for the one cycle in which the
   // buffer does not know of the send yet.
+  //
+  // The idle compare is the slow input, so everything else is formed beside
+  // it: the entry that matches each position's path, and which lower
+  // positions carry the same path. A position then takes its entry when it
+  // is idle and no lower idle position has its path.
   logic [LANES-1:0] candidate;
+  logic [LANES-1:0] first;
   logic [15:0]      sent_next;
-  logic [LANES-1:0] hit  [ENTRIES];
-  logic [LANES-1:0] take [ENTRIES];
+  logic [LANES-1:0] ready_match [ENTRIES];
+  logic [LANES-1:0] same_path   [LANES];
+  logic [LANES-1:0] lane_match;
   logic [LANES-1:0] lane_take;
   logic [3:0]       lane_entry   [LANES];
   logic [1:0]       lane_message [LANES];
@@ -92,29 +99,33 @@ module tx_inserter #(
   always_comb begin
     for (int p = 0; p < LANES; p++) begin
       candidate[p] = tx_enable & input_valid[p] & (input_block[66*p +: 66] == IDLE);
+      for (int q = 0; q < LANES; q++) begin
+        same_path[p][q] = (q < p) && (input_path[10*q +: 10] == input_path[10*p +: 10]);
+      end
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
       for (int p = 0; p < LANES; p++) begin
-        hit[e][p] = ent_ready[e] & ~ent_sent[e] & candidate[p]
-                  & (input_path[10*p +: BANK_BITS] == BANK_BITS'(e / SLOTS))
-                  & (ent_row[ROW_BITS*e +: ROW_BITS] == input_path[10*p+BANK_BITS +: ROW_BITS]);
+        ready_match[e][p] = ent_ready[e] & ~ent_sent[e]
+                          & (input_path[10*p +: BANK_BITS] == BANK_BITS'(e / SLOTS))
+                          & (ent_row[ROW_BITS*e +: ROW_BITS] == input_path[10*p+BANK_BITS +: ROW_BITS]);
       end
-      take[e]      = hit[e] & ~(hit[e] - 8'd1);
-      sent_next[e] = |hit[e];
+      sent_next[e] = |(ready_match[e] & candidate);
     end
 
     for (int p = 0; p < LANES; p++) begin
-      lane_take[p]    = 1'b0;
+      first[p]        = candidate[p] & ~(|(same_path[p] & candidate));
+      lane_match[p]   = 1'b0;
       lane_entry[p]   = 4'd0;
       lane_message[p] = 2'd0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (take[e][p]) begin
-          lane_take[p]    = 1'b1;
+        if (ready_match[e][p]) begin
+          lane_match[p]   = 1'b1;
           lane_entry[p]   = lane_entry[p] | 4'(e);
           lane_message[p] = lane_message[p] | ent_message[2*e +: 2];
         end
       end
+      lane_take[p] = first[p] & lane_match[p];
     end
   end
 

@@ -167,7 +167,22 @@ module tx_scheduler #(
   // ==========================================================================
   // Row data and early decode
   // ==========================================================================
+  // The due check is made on the read data, against the tick as it will be
+  // in the decide cycle, so that the request leaves the scheduler from a
+  // flop. The tick steps in the write of the last row, which can fall in
+  // this cycle.
+  assign data_word   = sram_rdata[sram_of(data_row)][22:0];
+  assign tick_decide = (slot_write && write_row == ROW_BITS'(ROWS - 1)) ? tick + 16'd1 : tick;
+  assign period_mask = ~(16'hFFFF << data_word[5:2]);
+  assign phase_hit   = ((tick_decide ^ data_word[21:6]) & period_mask) == 16'd0;
+
+  logic [22:0]     data_word;
   logic [22:0]     row_word;
+  logic            row_due;
+  logic [15:0]     tick_decide;
+  logic [15:0]     period_mask;
+  logic            phase_hit;
+  logic [15:0]     reply_group;
   logic            reply_selected;
   logic            creg_match;
   logic [ROWS-1:0] reply_pending;
@@ -185,10 +200,12 @@ module tx_scheduler #(
       row_word       <= 23'd0;
       reply_selected <= 1'b0;
       creg_match     <= 1'b0;
+      row_due        <= 1'b0;
     end else if (slot_data) begin
-      row_word       <= sram_rdata[sram_of(data_row)][22:0];
-      reply_selected <= reply_pending[data_row];
+      row_word       <= data_word;
+      reply_selected <= reply_group[data_row[3:0]];
       creg_match     <= creg_req & (creg_row == data_row) & (access_free | access_write_wait);
+      row_due        <= data_word[0] & (data_word[22] | phase_hit);
     end
   end
 
@@ -197,25 +214,16 @@ module tx_scheduler #(
   // ==========================================================================
   logic        row_enable;
   logic        row_kind;
-  logic [3:0]  row_exponent;
-  logic [15:0] row_phase;
   logic        row_pending;
-  logic [15:0] period_mask;
-  logic        phase_hit;
   logic        due;
   logic        pending_next;
   logic        fetch_spaced;
   logic        post_fetch;
 
-  assign row_enable   = row_word[0];
-  assign row_kind     = row_word[1];
-  assign row_exponent = row_word[5:2];
-  assign row_phase    = row_word[21:6];
-  assign row_pending  = row_word[22];
-
-  assign period_mask = ~(16'hFFFF << row_exponent);
-  assign phase_hit   = ((tick ^ row_phase) & period_mask) == 16'd0;
-  assign due         = row_enable & (row_pending | phase_hit);
+  assign row_enable  = row_word[0];
+  assign row_kind    = row_word[1];
+  assign row_pending = row_word[22];
+  assign due         = row_due;
 
   assign sched_req      = slot_decide & tx_enable & due;
   assign sched_row      = decide_row;
@@ -344,6 +352,37 @@ module tx_scheduler #(
           reply_pending[row] <= 1'b1;
         end else if (post_fetch && (decide_row == ROW_BITS'(row))) begin
           reply_pending[row] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Row group lookup
+  // The flop of the visited row is read in two steps. In the read cycle the
+  // 16 flops of its group are taken, with that cycle's mark and clear
+  // applied, so the group holds exactly what the flops hold in the data
+  // cycle, and the data cycle picks one of them.
+  logic [ROW_BITS-5:0] read_group;
+  logic [15:0]         group_now;
+  logic                mark_in_group;
+  logic                clear_in_group;
+
+  assign read_group     = read_row[ROW_BITS-1:4];
+  assign group_now      = reply_pending[16*read_group +: 16];
+  assign mark_in_group  = mark_valid & (mark_row[ROW_BITS-1:4] == read_group);
+  assign clear_in_group = post_fetch & (decide_row[ROW_BITS-1:4] == read_group);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reply_group <= 16'd0;
+    end else if (slot_read) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (mark_in_group && (mark_row[3:0] == 4'(bit_index))) begin
+          reply_group[bit_index] <= 1'b1;
+        end else if (clear_in_group && (decide_row[3:0] == 4'(bit_index))) begin
+          reply_group[bit_index] <= 1'b0;
+        end else begin
+          reply_group[bit_index] <= group_now[bit_index];
         end
       end
     end
