@@ -199,9 +199,11 @@ first) and counts them in ``EVENT_DROPS``.
 An event is stored as 82 bits plus the row (91 bits with two banks, 90
 with four): kind, row and an 80-bit payload. The payload
 is ``{T2, T1[39:0]}`` for a DMM, ``{tag, T3 - T2}`` for a DMR-2, the
-saturated one-way delay and its flag for a 1DM, and ``{tag, saturated
-T4 - T1}`` for a DMR-1. The extractor forms and saturates the differences,
-and an event can be dequeued in the third cycle after its block is at Rx in.
+difference T2 - T1 for a 1DM, and ``{tag, T4 - T1}`` for a DMR-1. Such a
+difference is held as 34 bits of nanoseconds with the sign of the seconds
+difference and a flag for seconds more than one apart. The extractor forms
+the differences, the bank saturates them in stage D (5.2), and an event
+can be dequeued in the third cycle after its block is at Rx in.
 The events of a word take consecutive entries in position order. Entry e
 sits in column e mod 8, and each column has one write port. The extractor
 registers each event's offset among its bank's events of the word and each
@@ -271,7 +273,8 @@ of an operation started in cycle t are listed below.
 Cycle  Stage   Action
 =====  ======  ===============================================================
 t-1    S       select and dequeue the operation, register the SRAM address
-t      D       SRAM A and B read with the row
+t      D       SRAM A and B read with the row, saturation of a 1DM or
+               DMR-1 difference (2.3)
 t+1    R       SRAM read data, forwarding mux, register the current row
 t+2    E       new rows, result record, insert-buffer allocation, counters
 t+3    W       SRAM A and B write of the new rows

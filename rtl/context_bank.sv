@@ -56,6 +56,8 @@ module context_bank #(
   localparam logic [127:0]         SWEEP_B   = {80'd0, 24'h800001, 24'h7FFFFF};
   localparam logic [23:0]          DELAY_MAX = 24'h7FFFFF;
   localparam logic [23:0]          DELAY_MIN = 24'h800001;
+  localparam logic signed [33:0]   ONE_WAY_LIMIT = 34'sd8388607;
+  localparam logic signed [33:0]   DMR1_LIMIT    = 34'sd536870911;
   localparam logic [BANK_BITS-1:0] BANK_ID   = BANK[BANK_BITS-1:0];
 
   // With two banks each SRAM of a pair holds the rows of one low row bit
@@ -187,6 +189,8 @@ module context_bank #(
   logic                e_valid;
   logic [ROW_BITS-1:0] e_row;
   logic [127:0]        e_row_a;
+  logic [127:0]        e_row_a_pending;
+  logic                e_granted;
   logic [127:0]        e_row_b;
   logic                r_valid;
   logic [ROW_BITS-1:0] r_row;
@@ -222,7 +226,7 @@ module context_bank #(
     end
   end
 
-  assign sram_a_wdata = sweep_busy ? 128'd0 : e_row_a;
+  assign sram_a_wdata = sweep_busy ? 128'd0 : e_row_a_pending;
   assign sram_b_wdata = sweep_busy ? SWEEP_B : e_row_b;
 
   // The sweep writes the same address of every SRAM at once
@@ -276,7 +280,7 @@ module context_bank #(
       assign source_a[source] = sram_a_rdata[source];
       assign source_b[source] = sram_b_rdata[source];
     end else begin : g_forward_data
-      assign source_a[source] = e_row_a;
+      assign source_a[source] = e_row_a_pending;
       assign source_b[source] = e_row_b;
     end
 
@@ -326,6 +330,55 @@ module context_bank #(
   logic                r_two_way_saturated;
   logic                r_tag_match;
 
+  // Stage D saturation
+  // A 1DM or DMR-1 event carries its raw difference with the seconds sign
+  // in bit 35 and the far flag in bit 34, and is saturated here.
+  logic               difference_negative;
+  logic               difference_far;
+  logic signed [33:0] difference;
+  logic               one_way_saturated;
+  logic [23:0]        one_way_delay;
+  logic [29:0]        dmr1_delay;
+  logic [39:0]        saturated_a;
+
+  assign difference_negative = d_a[35];
+  assign difference_far      = d_a[34];
+  assign difference          = d_a[33:0];
+
+  always_comb begin
+    one_way_saturated = 1'b1;
+    if (difference_far) begin
+      one_way_delay = difference_negative ? -ONE_WAY_LIMIT[23:0] : ONE_WAY_LIMIT[23:0];
+    end else if (difference > ONE_WAY_LIMIT) begin
+      one_way_delay = ONE_WAY_LIMIT[23:0];
+    end else if (difference < -ONE_WAY_LIMIT) begin
+      one_way_delay = -ONE_WAY_LIMIT[23:0];
+    end else begin
+      one_way_saturated = 1'b0;
+      one_way_delay     = difference[23:0];
+    end
+  end
+
+  always_comb begin
+    if (difference_far) begin
+      dmr1_delay = difference_negative ? -DMR1_LIMIT[29:0] : DMR1_LIMIT[29:0];
+    end else if (difference > DMR1_LIMIT) begin
+      dmr1_delay = DMR1_LIMIT[29:0];
+    end else if (difference < -DMR1_LIMIT) begin
+      dmr1_delay = -DMR1_LIMIT[29:0];
+    end else begin
+      dmr1_delay = difference[29:0];
+    end
+  end
+
+  always_comb begin
+    case (d_op)
+      OP_ONE_WAY: saturated_a = {15'd0, one_way_saturated, one_way_delay};
+      OP_DMR1:    saturated_a = {10'd0, dmr1_delay};
+      default:    saturated_a = d_a;
+    endcase
+  end
+
   // The allocation request is decoded here, a cycle ahead of stage E, so the
   // insert buffer's grant starts from flops of its own.
   logic r_dmm;
@@ -361,7 +414,7 @@ module context_bank #(
         r_op                <= d_op;
         r_row               <= d_row;
         r_tag               <= d_tag;
-        r_a                 <= d_a;
+        r_a                 <= saturated_a;
         r_b                 <= d_b;
         r_field             <= d_field;
         r_row_a             <= row_a;
@@ -484,7 +537,7 @@ module context_bank #(
         new_row_a[39:0]  = r_a;
         new_row_a[79:40] = r_b;
         new_row_a[87:80] = dmm_tag;
-        new_row_a[88]    = ~alloc_grant;
+        new_row_a[88]    = 1'b1;
       end
       OP_DMR1: begin
         new_row_a[118:89]  = r_a[29:0];
@@ -498,7 +551,7 @@ module context_bank #(
         end
       end
       OP_FETCH: begin
-        new_row_a[88] = reply_pending & ~alloc_grant;
+        new_row_a[88] = reply_pending;
       end
       OP_CLEAR: begin
         new_row_b = SWEEP_B;
@@ -509,20 +562,30 @@ module context_bank #(
   end
 
   // E to W registers
+  // Reply pending is stored set for a DMM and kept for a fetch, and the
+  // grant is registered beside it and clears it on the way out, so that the
+  // insert buffer's grant ends at a flop.
   always_ff @(posedge clk) begin
     if (rst) begin
-      e_valid <= 1'b0;
-      e_row   <= '0;
-      e_row_a <= 128'd0;
-      e_row_b <= 128'd0;
+      e_valid   <= 1'b0;
+      e_row     <= '0;
+      e_row_a   <= 128'd0;
+      e_row_b   <= 128'd0;
+      e_granted <= 1'b0;
     end else begin
       e_valid <= r_valid;
       if (r_valid) begin
-        e_row   <= r_row;
-        e_row_a <= new_row_a;
-        e_row_b <= new_row_b;
+        e_row     <= r_row;
+        e_row_a   <= new_row_a;
+        e_row_b   <= new_row_b;
+        e_granted <= alloc_req & alloc_grant;
       end
     end
+  end
+
+  always_comb begin
+    e_row_a_pending     = e_row_a;
+    e_row_a_pending[88] = e_row_a[88] & ~e_granted;
   end
 
   // ==========================================================================

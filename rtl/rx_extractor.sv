@@ -34,8 +34,6 @@ module rx_extractor #(
   localparam logic [1:0] KIND_DMR1    = 2'd2;
 
   localparam logic signed [33:0] NS_PER_SECOND = 34'sd1000000000;
-  localparam logic signed [33:0] ONE_WAY_LIMIT = 34'sd8388607;
-  localparam logic signed [33:0] DMR1_LIMIT    = 34'sd536870911;
 
   // ==========================================================================
   // Input register
@@ -167,15 +165,32 @@ module rx_extractor #(
   logic [NUM_BANKS-1:0] bank_event [8];
   logic [2:0]           bank_offset [NUM_BANKS][8];
   logic [3:0]           bank_count  [NUM_BANKS];
+  logic [1:0]           bank_pair   [NUM_BANKS][4];
+  logic [2:0]           bank_quad   [NUM_BANKS][2];
 
+  // Offsets and counts are sums over a tree of lane pairs and quads, so no
+  // carry runs through all eight lanes.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_count[b] = 4'd0;
       for (int p = 0; p < LANES; p++) begin
-        bank_event[p][b]  = is_event[p] & (in_path[10*p +: BANK_BITS] == BANK_BITS'(b));
-        bank_offset[b][p] = bank_count[b][2:0];
-        bank_count[b]     = bank_count[b] + {3'd0, bank_event[p][b]};
+        bank_event[p][b] = is_event[p] & (in_path[10*p +: BANK_BITS] == BANK_BITS'(b));
       end
+      for (int k = 0; k < 4; k++) begin
+        bank_pair[b][k] = {1'b0, bank_event[2*k][b]} + {1'b0, bank_event[2*k+1][b]};
+      end
+      for (int k = 0; k < 2; k++) begin
+        bank_quad[b][k] = {1'b0, bank_pair[b][2*k]} + {1'b0, bank_pair[b][2*k+1]};
+      end
+
+      bank_offset[b][0] = 3'd0;
+      bank_offset[b][1] = {2'd0, bank_event[0][b]};
+      bank_offset[b][2] = {1'b0, bank_pair[b][0]};
+      bank_offset[b][3] = {1'b0, bank_pair[b][0]} + {2'd0, bank_event[2][b]};
+      bank_offset[b][4] = bank_quad[b][0];
+      bank_offset[b][5] = bank_quad[b][0] + {2'd0, bank_event[4][b]};
+      bank_offset[b][6] = bank_quad[b][0] + {1'b0, bank_pair[b][2]};
+      bank_offset[b][7] = bank_quad[b][0] + {1'b0, bank_pair[b][2]} + {2'd0, bank_event[6][b]};
+      bank_count[b]     = {1'b0, bank_quad[b][0]} + {1'b0, bank_quad[b][1]};
     end
   end
 
@@ -202,61 +217,15 @@ module rx_extractor #(
   end
 
   // ==========================================================================
-  // Saturation and event fields
+  // Event fields
   // ==========================================================================
   // The event leaves without a register, because every queue entry takes
-  // it straight from here.
+  // it straight from here. A 1DM or DMR-1 difference leaves with its sign
+  // and its far flag, and the bank saturates it.
   for (genvar p = 0; p < LANES; p++) begin : g_lane
-    logic               negative;
-    logic               far;
-    logic signed [33:0] delta;
-    logic               one_way_saturated;
-    logic [23:0]        one_way_delay;
-    logic [29:0]        dmr1_delay;
-
-    assign negative = raw_payload[p][35];
-    assign far      = raw_payload[p][34];
-    assign delta    = raw_payload[p][33:0];
-
-    // 1DM, 24 bits with flag
-    always_comb begin
-      one_way_saturated = 1'b1;
-      if (far) begin
-        one_way_delay = negative ? -ONE_WAY_LIMIT[23:0] : ONE_WAY_LIMIT[23:0];
-      end else if (delta > ONE_WAY_LIMIT) begin
-        one_way_delay = ONE_WAY_LIMIT[23:0];
-      end else if (delta < -ONE_WAY_LIMIT) begin
-        one_way_delay = -ONE_WAY_LIMIT[23:0];
-      end else begin
-        one_way_saturated = 1'b0;
-        one_way_delay     = delta[23:0];
-      end
-    end
-
-    // DMR-1, 30 bits
-    always_comb begin
-      if (far) begin
-        dmr1_delay = negative ? -DMR1_LIMIT[29:0] : DMR1_LIMIT[29:0];
-      end else if (delta > DMR1_LIMIT) begin
-        dmr1_delay = DMR1_LIMIT[29:0];
-      end else if (delta < -DMR1_LIMIT) begin
-        dmr1_delay = -DMR1_LIMIT[29:0];
-      end else begin
-        dmr1_delay = delta[29:0];
-      end
-    end
-
-    // Fields by kind
-    always_comb begin
-      case (raw_kind[p])
-        KIND_ONE_WAY: ev_a[40*p +: 40] = {15'd0, one_way_saturated, one_way_delay};
-        KIND_DMR1:    ev_a[40*p +: 40] = {10'd0, dmr1_delay};
-        default:      ev_a[40*p +: 40] = raw_payload[p][39:0];
-      endcase
-    end
-
     assign ev_kind[2*p +: 2]   = raw_kind[p];
     assign ev_path[10*p +: 10] = raw_path[p];
+    assign ev_a[40*p +: 40]    = raw_payload[p][39:0];
     assign ev_b[40*p +: 40]    = raw_payload[p][79:40];
   end
 

@@ -126,11 +126,43 @@ module timestamp_unit (
       adjust_ns  <= 32'd0;
     end else if (sample_valid) begin
       adjust_sec <= sample_sec + {47'd0, sample_wrap};
-      if (sample_wrap) begin
-        adjust_ns <= {29'd0, 3'(sample_ns[2:0] + 3'd2)};
-      end else begin
-        adjust_ns <= sample_ns + 32'd2;
-      end
+      adjust_ns  <= adjust_ns_next;
+    end
+  end
+
+  // Compare bounds
+  // The seconds of core time one below, equal to and one above the sample,
+  // and the nanosecond bounds of each case, are registered with the sample,
+  // so the jump check against core time needs only equality and magnitude
+  // compares.
+  localparam logic signed [33:0] NEAR_NS   = 34'sd8;
+  localparam logic signed [33:0] SECOND_NS = 34'sd999_999_992;
+
+  logic [31:0]        adjust_ns_next;
+  logic [47:0]        sec_below;
+  logic [47:0]        sec_above;
+  logic signed [33:0] same_low;
+  logic signed [33:0] same_high;
+  logic signed [33:0] below_low;
+  logic signed [33:0] above_high;
+
+  assign adjust_ns_next = sample_wrap ? {29'd0, 3'(sample_ns[2:0] + 3'd2)} : sample_ns + 32'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sec_below  <= 48'd0;
+      sec_above  <= 48'd0;
+      same_low   <= 34'sd0;
+      same_high  <= 34'sd0;
+      below_low  <= 34'sd0;
+      above_high <= 34'sd0;
+    end else if (sample_valid) begin
+      sec_below  <= sample_sec + {47'd0, sample_wrap} - 48'd1;
+      sec_above  <= sample_sec + {47'd0, sample_wrap} + 48'd1;
+      same_low   <= $signed({2'b00, adjust_ns_next}) - NEAR_NS;
+      same_high  <= $signed({2'b00, adjust_ns_next}) + NEAR_NS;
+      below_low  <= $signed({2'b00, adjust_ns_next}) + SECOND_NS;
+      above_high <= $signed({2'b00, adjust_ns_next}) - SECOND_NS;
     end
   end
 
@@ -138,26 +170,23 @@ module timestamp_unit (
   // Lock and jump
   // ==========================================================================
   // A sample and core time on either side of a second boundary are compared
-  // across it, so a small difference there is not taken for a jump.
-  localparam logic signed [32:0] NEAR_AHEAD  = -33'sd999_999_992;
-  localparam logic signed [32:0] NEAR_BEHIND = 33'sd999_999_992;
-
+  // across it, so a small difference there is not taken for a jump. Core
+  // time is near when it is within 8 ns of the sample in the same second, or
+  // within 8 ns across the boundary in the second below or above.
   logic [47:0]        time_sec;
   logic [31:0]        time_ns;
   logic [3:0]         time_ninth;
-  logic [47:0]        sec_difference;
-  logic signed [32:0] ns_difference;
+  logic signed [33:0] time_ns_signed;
   logic               near_same;
   logic               near_ahead;
   logic               near_behind;
   logic               far;
   logic               load;
 
-  assign sec_difference = adjust_sec - time_sec;
-  assign ns_difference  = $signed({1'b0, adjust_ns}) - $signed({1'b0, time_ns});
-  assign near_same      = (sec_difference == 48'd0) & (ns_difference <= 33'sd8) & (ns_difference >= -33'sd8);
-  assign near_ahead     = (sec_difference == 48'd1) & (ns_difference <= NEAR_AHEAD);
-  assign near_behind    = (sec_difference == '1) & (ns_difference >= NEAR_BEHIND);
+  assign time_ns_signed = $signed({2'b00, time_ns});
+  assign near_same      = (time_sec == adjust_sec) & (time_ns_signed >= same_low) & (time_ns_signed <= same_high);
+  assign near_ahead     = (time_sec == sec_below) & (time_ns_signed >= below_low);
+  assign near_behind    = (time_sec == sec_above) & (time_ns_signed <= above_high);
   assign far            = ~(near_same | near_ahead | near_behind);
   assign load           = adjust_valid & (~time_locked | far);
 

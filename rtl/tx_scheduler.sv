@@ -114,6 +114,7 @@ module tx_scheduler #(
   // ==========================================================================
   logic [31:0] sram_rdata [SRAMS];
   logic [22:0] write_word;
+  logic        write_granted;
   logic        access_read;
   logic        access_write;
   logic        held_pending;
@@ -137,7 +138,7 @@ module tx_scheduler #(
       enable     = visit_read | visit_write | access;
       write      = visit_write | (access & access_write);
       address    = write_row[ROW_BITS-1 -: 8];
-      write_data = {9'd0, write_word};
+      write_data = {9'd0, write_word[22] & ~write_granted, write_word[21:0]};
       if (visit_read) begin
         address = read_row[ROW_BITS-1 -: 8];
       end else if (access) begin
@@ -232,12 +233,14 @@ module tx_scheduler #(
 
   // A due request that finds the transmit side disabled keeps its old pending
   // bit, so periods that pass while unlocked are not sent in a burst later.
+  // A request is written back pending, and the grant, registered beside the
+  // word, clears the bit on its way to the SRAM.
   always_comb begin
     pending_next = row_pending;
     if (~row_enable) begin
       pending_next = 1'b0;
     end else if (tx_enable & due) begin
-      pending_next = ~sched_grant;
+      pending_next = 1'b1;
     end
   end
 
@@ -246,8 +249,10 @@ module tx_scheduler #(
   // Write-back word
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_word <= 23'd0;
+      write_word    <= 23'd0;
+      write_granted <= 1'b0;
     end else if (slot_decide) begin
+      write_granted  <= sched_grant;
       write_word[22] <= pending_next;
       if (creg_match & creg_write) begin
         write_word[21:0] <= creg_wdata;
