@@ -96,9 +96,34 @@ module insert_buffer #(
     assign request_row = sched_row[ROW_BITS*b +: ROW_BITS];
     assign bank_valid  = valid[SLOTS*b +: SLOTS];
 
+    // Path match a cycle ahead
+    // Each requester's row is known in the cycle before its request, and the
+    // other requester cannot allocate in both cycles, so the match is taken
+    // then against the entries that stay, plus that cycle's allocation by
+    // the other requester, and the grant starts from flops.
+    logic [ROW_BITS-1:0] reply_ahead_row;
+    logic [ROW_BITS-1:0] request_ahead_row;
+    logic [SLOTS-1:0]    staying;
+    logic                reply_held;
+    logic                request_held;
+
+    assign reply_ahead_row   = bank_next_row[ROW_BITS*b +: ROW_BITS];
+    assign request_ahead_row = sched_next_row[ROW_BITS*b +: ROW_BITS];
+    assign staying           = bank_valid & ~completes[SLOTS*b +: SLOTS] & ~expires[SLOTS*b +: SLOTS];
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign reply_match[s]   = bank_valid[s] & (row[SLOTS*b+s] == reply_row);
-      assign request_match[s] = bank_valid[s] & (row[SLOTS*b+s] == request_row);
+      assign reply_match[s]   = staying[s] & (row[SLOTS*b+s] == reply_ahead_row);
+      assign request_match[s] = staying[s] & (row[SLOTS*b+s] == request_ahead_row);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reply_held   <= 1'b0;
+        request_held <= 1'b0;
+      end else begin
+        reply_held   <= (|reply_match) | (sched_grant[b] & (request_row == reply_ahead_row));
+        request_held <= (|request_match) | (bank_grant[b] & (reply_row == request_ahead_row));
+      end
     end
 
     // Stale paths may take only the last entry
@@ -111,8 +136,8 @@ module insert_buffer #(
     assign request_pick = request_allowed & ~(request_allowed - 1'b1);
 
     // Bank wins
-    assign bank_grant[b]  = bank_req[b] & ~(|reply_match) & (|reply_allowed);
-    assign sched_grant[b] = sched_req[b] & ~bank_grant[b] & ~(|request_match) & (|request_allowed);
+    assign bank_grant[b]  = bank_req[b] & ~reply_held & (|reply_allowed);
+    assign sched_grant[b] = sched_req[b] & ~bank_grant[b] & ~request_held & (|request_allowed);
 
     assign alloc_write[SLOTS*b +: SLOTS] = ({SLOTS{bank_grant[b]}} & reply_pick) | ({SLOTS{sched_grant[b]}} & request_pick);
     assign alloc_row[b]          = bank_grant[b] ? reply_row : request_row;
@@ -241,6 +266,7 @@ module insert_buffer #(
     logic                payload_clk;
     logic                first_clk;
     logic [15:0]         grant_time;
+    logic                expiry_due;
     logic [ROW_BITS-1:0] entry_row;
     logic                entry_reply;
     logic                entry_one_way;
@@ -253,8 +279,19 @@ module insert_buffer #(
     logic [32:0]         nanoseconds;
     logic [39:0]         difference;
 
+    // The grant time is compared with the next count and registered, so the
+    // expiry starts from a flop. A grant moves the grant time, so the flag is
+    // cleared in the cycle of the grant.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        expiry_due <= 1'b0;
+      end else begin
+        expiry_due <= ~alloc_write[e] & (grant_time == now + 16'd1);
+      end
+    end
+
     assign completes[e] = valid[e] & ent_sent[e] & (~reply[e] | second_half[e]);
-    assign expires[e]   = valid[e] & ~completes[e] & (now == grant_time);
+    assign expires[e]   = valid[e] & ~completes[e] & expiry_due;
     // Only a free entry is allocated, so a capture, which needs a valid
     // entry, never meets an allocation, and the grant stays off the payload
     // select.
