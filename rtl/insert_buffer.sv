@@ -96,9 +96,34 @@ module insert_buffer #(
     assign request_row = sched_row[ROW_BITS*b +: ROW_BITS];
     assign bank_valid  = valid[SLOTS*b +: SLOTS];
 
+    // Path match a cycle ahead
+    // Each requester's row is known in the cycle before its request, and the
+    // other requester cannot allocate in both cycles, so the match is taken
+    // then against the entries that stay, plus that cycle's allocation by
+    // the other requester, and the grant starts from flops.
+    logic [ROW_BITS-1:0] reply_ahead_row;
+    logic [ROW_BITS-1:0] request_ahead_row;
+    logic [SLOTS-1:0]    staying;
+    logic                reply_held;
+    logic                request_held;
+
+    assign reply_ahead_row   = bank_next_row[ROW_BITS*b +: ROW_BITS];
+    assign request_ahead_row = sched_next_row[ROW_BITS*b +: ROW_BITS];
+    assign staying           = bank_valid & ~completes[SLOTS*b +: SLOTS] & ~expires[SLOTS*b +: SLOTS];
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign reply_match[s]   = bank_valid[s] & (row[SLOTS*b+s] == reply_row);
-      assign request_match[s] = bank_valid[s] & (row[SLOTS*b+s] == request_row);
+      assign reply_match[s]   = staying[s] & (row[SLOTS*b+s] == reply_ahead_row);
+      assign request_match[s] = staying[s] & (row[SLOTS*b+s] == request_ahead_row);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reply_held   <= 1'b0;
+        request_held <= 1'b0;
+      end else begin
+        reply_held   <= (|reply_match) | (sched_grant[b] & (request_row == reply_ahead_row));
+        request_held <= (|request_match) | (bank_grant[b] & (reply_row == request_ahead_row));
+      end
     end
 
     // Stale paths may take only the last entry
@@ -111,8 +136,8 @@ module insert_buffer #(
     assign request_pick = request_allowed & ~(request_allowed - 1'b1);
 
     // Bank wins
-    assign bank_grant[b]  = bank_req[b] & ~(|reply_match) & (|reply_allowed);
-    assign sched_grant[b] = sched_req[b] & ~bank_grant[b] & ~(|request_match) & (|request_allowed);
+    assign bank_grant[b]  = bank_req[b] & ~reply_held & (|reply_allowed);
+    assign sched_grant[b] = sched_req[b] & ~bank_grant[b] & ~request_held & (|request_allowed);
 
     assign alloc_write[SLOTS*b +: SLOTS] = ({SLOTS{bank_grant[b]}} & reply_pick) | ({SLOTS{sched_grant[b]}} & request_pick);
     assign alloc_row[b]          = bank_grant[b] ? reply_row : request_row;
@@ -183,9 +208,14 @@ module insert_buffer #(
     // ------------------------------------------------------------------------
     // Each requester's row is known a cycle before its request, so its mark
     // is read then and kept current with that cycle's writes. This keeps the
-    // 256-way mark read out of the grant.
+    // mark read out of the grant. Both requesters also hold that row for the
+    // cycle before, so the read is split: the row's group of 16 marks is
+    // taken in the first cycle and one mark of it in the second, each kept
+    // current with its own cycle's writes.
     logic [ROW_BITS-1:0] reply_next_row;
     logic [ROW_BITS-1:0] request_next_row;
+    logic [15:0]         reply_group;
+    logic [15:0]         request_group;
     logic                reply_mark;
     logic                request_mark;
 
@@ -193,16 +223,29 @@ module insert_buffer #(
       return (mark_set & (mark_set_row == address)) | (current & ~(mark_clear & (mark_clear_row == address)));
     endfunction
 
+    function automatic logic [15:0] group_written(input logic [ROW_BITS-5:0] group);
+      logic [15:0] result;
+      for (int k = 0; k < 16; k++) begin
+        result[k] = written(marks[16*group+k], {group, 4'(k)});
+      end
+      return result;
+    endfunction
+
     assign reply_next_row   = bank_next_row[ROW_BITS*b +: ROW_BITS];
     assign request_next_row = sched_next_row[ROW_BITS*b +: ROW_BITS];
+
+    always_ff @(posedge clk) begin
+      reply_group   <= group_written(reply_next_row[ROW_BITS-1:4]);
+      request_group <= group_written(request_next_row[ROW_BITS-1:4]);
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         reply_mark   <= 1'b0;
         request_mark <= 1'b0;
       end else begin
-        reply_mark   <= written(marks[reply_next_row], reply_next_row);
-        request_mark <= written(marks[request_next_row], request_next_row);
+        reply_mark   <= written(reply_group[reply_next_row[3:0]], reply_next_row);
+        request_mark <= written(request_group[request_next_row[3:0]], request_next_row);
       end
     end
 
@@ -223,6 +266,7 @@ module insert_buffer #(
     logic                payload_clk;
     logic                first_clk;
     logic [15:0]         grant_time;
+    logic                expiry_due;
     logic [ROW_BITS-1:0] entry_row;
     logic                entry_reply;
     logic                entry_one_way;
@@ -235,9 +279,23 @@ module insert_buffer #(
     logic [32:0]         nanoseconds;
     logic [39:0]         difference;
 
+    // The grant time is compared with the next count and registered, so the
+    // expiry starts from a flop. A grant moves the grant time, so the flag is
+    // cleared in the cycle of the grant.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        expiry_due <= 1'b0;
+      end else begin
+        expiry_due <= ~alloc_write[e] & (grant_time == now + 16'd1);
+      end
+    end
+
     assign completes[e] = valid[e] & ent_sent[e] & (~reply[e] | second_half[e]);
-    assign expires[e]   = valid[e] & ~completes[e] & (now == grant_time);
-    assign capture      = capture_held & second_half[e] & ~alloc_write[e];
+    assign expires[e]   = valid[e] & ~completes[e] & expiry_due;
+    // Only a free entry is allocated, so a capture, which needs a valid
+    // entry, never meets an allocation, and the grant stays off the payload
+    // select.
+    assign capture      = capture_held & second_half[e] & valid[e];
 
     // Control
     always_ff @(posedge clk) begin
@@ -322,7 +380,7 @@ module insert_buffer #(
     );
 
     always_ff @(posedge first_clk) begin
-      entry_first <= alloc_write[e] ? bank_t1[40*BANK +: 40] : difference;
+      entry_first <= capture ? difference : bank_t1[40*BANK +: 40];
     end
 
     assign row[e]   = entry_row;
