@@ -4,7 +4,9 @@
 // Half a core period is 444.45 ps, so the precision must reach femtoseconds
 `timescale 1ns/1fs
 
-module skinkor_oam_tb;
+module skinkor_oam_tb #(
+  parameter int NUM_BANKS = 2
+);
 
   // Ports
   logic         core_clk, half_clk, tod_clk, ring_clk, scan_clk;
@@ -21,7 +23,14 @@ module skinkor_oam_tb;
   logic [63:0]  ring_in_data, ring_out_data;
   logic         ring_in_valid, ring_out_valid;
 
+  // The sign-off build keeps the design's default count, which STATUS must
+  // match. BENCH_SETS_BANKS hands NUM_BANKS to the design for a run at the
+  // other count.
+`ifdef BENCH_SETS_BANKS
+  skinkor_oam #(.NUM_BANKS(NUM_BANKS)) dut (
+`else
   skinkor_oam dut (
+`endif
     .core_clk      (core_clk),
     .half_clk      (half_clk),
     .tod_clk       (tod_clk),
@@ -68,6 +77,8 @@ module skinkor_oam_tb;
   localparam int          HISTORY      = 16;
   localparam int          TICK         = 1024;
   localparam int          RELEASE      = 65536;
+  localparam int          BANK_ENTRIES = 16 / NUM_BANKS;
+  localparam int          BUSY_BANK    = 2 % NUM_BANKS;
 
   localparam logic [3:0]  OP_READ      = 4'd1;
   localparam logic [3:0]  OP_WRITE     = 4'd2;
@@ -242,7 +253,21 @@ module skinkor_oam_tb;
   endfunction
 
   function automatic logic [9:0] bank_path(input int row, input int bank);
-    return 10'(row * 4 + bank);
+    return 10'(row * NUM_BANKS + bank);
+  endfunction
+
+  function automatic int bank_of(input logic [9:0] path);
+    return int'(path) % NUM_BANKS;
+  endfunction
+
+  // Index 0 to 3 of a group of four paths, one per bank at four banks. With
+  // two banks indices 2 and 3 move to rows 256 up, so the four stay apart.
+  function automatic logic [9:0] spread_path(input int row, input int index);
+    return bank_path(row + 256 * (index / NUM_BANKS), index % NUM_BANKS);
+  endfunction
+
+  function automatic logic [31:0] status_word(input logic [1:0] flags);
+    return {24'd0, 4'(NUM_BANKS), 2'd0, flags};
   endfunction
 
   task automatic fail(input string reason);
@@ -448,7 +473,8 @@ module skinkor_oam_tb;
     end
   endtask
 
-  // Workload events: banks 0 and 1 in even cycles, 2 and 3 in odd cycles
+  // Workload events: one per bank every other cycle, the lower half of the
+  // banks in even cycles and the upper half in odd cycles
   task automatic workload_rx(inout logic [527:0] block, inout logic [79:0] path);
     int          pos [2];
     int          bank, event_index, kind, group, row;
@@ -457,8 +483,8 @@ module skinkor_oam_tb;
     longint      delta;
     pos[0] = int'((cycle >> 1) % 8);
     pos[1] = int'((pos[0] + 1 + (cycle >> 4) % 7) % 8);
-    for (int slot = 0; slot < 2; slot++) begin
-      bank        = int'(cycle % 2) * 2 + slot;
+    for (int slot = 0; slot < NUM_BANKS / 2; slot++) begin
+      bank        = int'(cycle % 2) * (NUM_BANKS / 2) + slot;
       event_index = int'((cycle - traffic_start) >> 1);
       kind        = event_index % 4;
       group       = event_index / 4;
@@ -580,7 +606,7 @@ module skinkor_oam_tb;
     end else if (traffic_mode == 2) begin
       stamp = ns_stamp(base_ns(cycle, int'(cycle % 8)) - 500);
       block[66*(cycle % 8) +: 66] = oam_block(4'd3, {8'(cycle), stamp[39:0]});
-      path[10*(cycle % 8) +: 10]  = bank_path(int'(100 + (cycle / 4) % 8), int'(cycle % 4));
+      path[10*(cycle % 8) +: 10]  = spread_path(int'(100 + (cycle / 4) % 8), int'(cycle % 4));
     end
     if (traffic_mode == 1 && cycle == traffic_start + 101) begin
       for (int p = 0; p < 8; p++)
@@ -746,6 +772,9 @@ module skinkor_oam_tb;
     logic [63:0] response;
     for (int attempt = 0; attempt < 300; attempt++) begin
       ring_access(OP_READ, ADDR_STATUS, 32'h0, response);
+      if (response[55:52] == OP_READ_RESP && response[7:4] != 4'(NUM_BANKS))
+        fail($sformatf("STATUS %h gives %0d banks, the bench runs with %0d", response[31:0], response[7:4],
+                       NUM_BANKS));
       if (response[55:52] == OP_READ_RESP && response[1:0] == 2'b10) return;
       if (response[55:52] != OP_READ_RESP && response[55:52] != OP_ERROR)
         fail($sformatf("STATUS read answered with op %0d", response[55:52]));
@@ -852,7 +881,7 @@ module skinkor_oam_tb;
       if (path_records[path].size() >= count) return;
       @(negedge core_clk);
     end
-    reg_read(ADDR_EVENT_DROPS + 20'(path[1:0]), event_drops);
+    reg_read(ADDR_EVENT_DROPS + 20'(bank_of(path)), event_drops);
     reg_read(ADDR_RESULT_DROPS, result_drops);
     fail($sformatf("%0d result records for path %0d after %0d cycles, expected %0d (EVENT_DROPS %0d, RESULT_DROPS %0d)",
                    path_records[path].size(), path, limit, count, event_drops, result_drops));
@@ -861,10 +890,10 @@ module skinkor_oam_tb;
   // ==========================================================================
   // Core time against the bench's time
   // ==========================================================================
-  // Nine 1DMs at position 0 in consecutive cycles, spread over the four
-  // banks, carry the time of day that the bench drives. Their delays are the
-  // block's rounded stamps less that time, and only one offset in ninths
-  // gives all nine.
+  // Nine 1DMs at position 0 in consecutive cycles, spread over four paths
+  // and every bank, carry the time of day that the bench drives. Their
+  // delays are the block's rounded stamps less that time, and only one
+  // offset in ninths gives all nine.
   task automatic calibrate();
     frame_t      frame;
     longint      at [9];
@@ -876,18 +905,18 @@ module skinkor_oam_tb;
     result_strict = 0;
     calibrated    = 0;
     hint          = tod_offset_ninths / 9;
-    for (int bank = 0; bank < 4; bank++) path_records[bank_path(250, bank)].delete();
+    for (int index = 0; index < 4; index++) path_records[spread_path(250, index)].delete();
     applied_cycles.delete();
     for (int index = 0; index < 9; index++) begin
       frame = idle_frame();
-      put_message(frame, 0, bank_path(250, index % 4), 4'd1, 8'd0, -hint, 40'h0);
+      put_message(frame, 0, spread_path(250, index % 4), 4'd1, 8'd0, -hint, 40'h0);
       frame.log_apply = 1;
       rx_frames.push_back(frame);
     end
     drain_frames();
-    for (int bank = 0; bank < 4; bank++) wait_records(bank_path(250, bank), bank == 0 ? 3 : 2, 400);
+    for (int index = 0; index < 4; index++) wait_records(spread_path(250, index), index == 0 ? 3 : 2, 400);
     for (int index = 0; index < 9; index++) begin
-      record       = path_records[bank_path(250, index % 4)][index / 4];
+      record       = path_records[spread_path(250, index % 4)][index / 4];
       at[index]    = applied_cycles[index];
       delay[index] = longint'($signed(record[23:0]));
       if (record[63:60] != 4'd2) fail($sformatf("record %h for a 1DM is not a one-way record", record));
@@ -910,7 +939,7 @@ module skinkor_oam_tb;
     core_offset   = found_offset;
     calibrated    = 1;
     result_strict = strict_before;
-    for (int bank = 0; bank < 4; bank++) path_records[bank_path(250, bank)].delete();
+    for (int index = 0; index < 4; index++) path_records[spread_path(250, index)].delete();
   endtask
 
   // ==========================================================================
@@ -919,7 +948,7 @@ module skinkor_oam_tb;
   task automatic run_workload();
     logic [31:0] drops;
     longint      total_drops, accepted, cycles;
-    for (int p = 0; p < 8; p++) tx_paths[p] = bank_path(1 + p / 4, p % 4);
+    for (int p = 0; p < 8; p++) tx_paths[p] = bank_path(1 + (p / NUM_BANKS) % 2, p % NUM_BANKS);
     track         = 1;
     result_strict = 1;
     @(negedge core_clk);
@@ -930,7 +959,7 @@ module skinkor_oam_tb;
     cycles        = cycle - traffic_start + 1;
     wait_core(400);
     total_drops = 0;
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
       reg_read(ADDR_EVENT_DROPS + 20'(bank), drops);
       total_drops += drops;
     end
@@ -946,7 +975,7 @@ module skinkor_oam_tb;
     $display("workload: %0d events offered in %0d cycles, %0d dropped, %0d records read, %0d DMR-1 and %0d DMR-2 sent",
              offered_events, cycles, total_drops, result_count, tx_dmr1_count, tx_dmr2_count);
     $display("FIGURE updates_per_cycle %0.3f", real'(accepted) / real'(cycles));
-    $display("FIGURE banks 4");
+    $display("FIGURE banks %0d", NUM_BANKS);
     $display("FIGURE rx_latency_cycles %0d", rx_latency);
     $display("FIGURE tx_latency_cycles %0d", tx_latency);
     $display("FIGURE cycles %0d", cycles);
@@ -959,7 +988,7 @@ module skinkor_oam_tb;
     logic [21:0] values [4] = '{22'h000002, 22'h3FFFFE, 22'h15555A, 22'h2AAAA6};
 
     expect_reg(ADDR_ID, 32'h534B4F41, "ID");
-    expect_reg(ADDR_STATUS, 32'h2, "STATUS after start");
+    expect_reg(ADDR_STATUS, status_word(2'b10), "STATUS after start");
 
     // Configuration round trip, enable left off
     for (int index = 0; index < 4; index++) reg_write(ADDR_CONFIG + 20'(paths[index]), 32'(values[index]));
@@ -1091,7 +1120,10 @@ module skinkor_oam_tb;
       fail($sformatf("EVENT_DROPS %0d plus OAM_RECEIVED %0d differ from %0d offered", drops, received, offered));
     for (int bank = 1; bank < 4; bank++) begin
       reg_read(ADDR_EVENT_DROPS + 20'(bank), other);
-      if (other != 0) fail($sformatf("EVENT_DROPS bank %0d is %0d, no event offered", bank, other));
+      if (other != 0 && bank < NUM_BANKS)
+        fail($sformatf("EVENT_DROPS bank %0d is %0d, no event offered", bank, other));
+      if (other != 0 && bank >= NUM_BANKS)
+        fail($sformatf("EVENT_DROPS bank %0d is %0d, but only %0d banks exist", bank, other, NUM_BANKS));
     end
     $display("queue: %0d offered, %0d dropped, %0d received", offered, drops, received);
 
@@ -1131,23 +1163,26 @@ module skinkor_oam_tb;
     if (total + drops != 24) fail($sformatf("%0d pairs completed and %0d events dropped of three full words", total, drops));
     $display("queue: three full words, %0d events kept, %0d dropped", total, drops);
 
-    // Back-to-back pairs on one path
+    // Back-to-back pairs on one path. With two banks the path shares bank 0
+    // with the words above, so its drop counter is cleared first.
+    reg_write(ADDR_CLEAR, 32'h1);
     result_count  = 0;
     result_strict = 1;
-    for (int pair = 0; pair < 10; pair++) send_pair(bank_path(50, 2), 8'(pair + 1), 900 + 37 * pair, 100 + pair);
+    for (int pair = 0; pair < 10; pair++) send_pair(spread_path(50, 2), 8'(pair + 1), 900 + 37 * pair, 100 + pair);
     drain_frames();
     wait_core(200);
-    reg_read(ADDR_STATS + 20'(bank_path(50, 2)) * 8 + 5, count);
-    reg_read(ADDR_STATS + 20'(bank_path(50, 2)) * 8 + 0, minimum);
-    reg_read(ADDR_STATS + 20'(bank_path(50, 2)) * 8 + 1, maximum);
+    reg_read(ADDR_STATS + 20'(spread_path(50, 2)) * 8 + 5, count);
+    reg_read(ADDR_STATS + 20'(spread_path(50, 2)) * 8 + 0, minimum);
+    reg_read(ADDR_STATS + 20'(spread_path(50, 2)) * 8 + 1, maximum);
     if (count != 10) fail($sformatf("PATH_STATS count %0d after 10 pairs", count));
     if ($signed(minimum) > $signed(maximum)) fail($sformatf("PATH_STATS minimum %0d above maximum %0d", minimum, maximum));
     if (abs_value(longint'($signed(minimum)) - 800) > 4 || abs_value(longint'($signed(maximum)) - (900 + 37 * 9 - 109)) > 4)
       fail($sformatf("PATH_STATS minimum %0d, maximum %0d, expected about 800 and %0d", $signed(minimum),
                      $signed(maximum), 900 + 37 * 9 - 109));
     if (result_count != 10) fail($sformatf("%0d result records for 10 pairs", result_count));
-    reg_read(ADDR_EVENT_DROPS + 20'd2, drops);
-    if (drops != 0) fail($sformatf("EVENT_DROPS bank 2 is %0d for pairs at the bank rate", drops));
+    reg_read(ADDR_EVENT_DROPS + 20'(bank_of(spread_path(50, 2))), drops);
+    if (drops != 0)
+      fail($sformatf("EVENT_DROPS bank %0d is %0d for pairs at the bank rate", bank_of(spread_path(50, 2)), drops));
   endtask
 
   task automatic run_results();
@@ -1174,8 +1209,8 @@ module skinkor_oam_tb;
     result_log.delete();
     result_hold  = 1;
     for (int pair = 0; pair < 30; pair++) begin
-      send_pair(bank_path(100 + pair, 2), 8'(pair + 1), 3000 + pair, 70);
-      if (pair >= 18) expect_two[bank_path(100 + pair, 2)].delete();
+      send_pair(spread_path(100 + pair, 2), 8'(pair + 1), 3000 + pair, 70);
+      if (pair >= 18) expect_two[spread_path(100 + pair, 2)].delete();
     end
     drain_frames();
     wait_core(200);
@@ -1184,32 +1219,35 @@ module skinkor_oam_tb;
     wait_core(200);
     if (result_count != 18) fail($sformatf("%0d records read after the release, expected 18 held", result_count));
     for (int index = 0; index < 18; index++)
-      if (result_log[index][59:50] != bank_path(100 + index, 2))
+      if (result_log[index][59:50] != spread_path(100 + index, 2))
         fail($sformatf("record %0d after the release is for path %0d, expected %0d in order of operations", index,
-                       result_log[index][59:50], bank_path(100 + index, 2)));
-    expect_reg(ADDR_STATS + 20'(bank_path(129, 2)) * 8 + 5, 32'd1, "PATH_STATS count for a dropped record");
+                       result_log[index][59:50], spread_path(100 + index, 2)));
+    expect_reg(ADDR_STATS + 20'(spread_path(129, 2)) * 8 + 5, 32'd1, "PATH_STATS count for a dropped record");
 
-    // Negative delays and tag mismatches in all four banks at once
+    // Negative delays and tag mismatches on four paths over every bank at once
     reg_write(ADDR_CLEAR, 32'h1);
     result_strict = 0;
     frame = idle_frame();
-    for (int bank = 0; bank < 4; bank++) put_message(frame, bank, bank_path(170, bank), 4'd3, 8'd3, 400, 40'h0);
+    for (int index = 0; index < 4; index++)
+      put_message(frame, index, spread_path(170, index), 4'd3, 8'd3, 400, 40'h0);
     rx_frames.push_back(frame);
     repeat (3) rx_frames.push_back(idle_frame());
     frame = idle_frame();
-    for (int bank = 0; bank < 4; bank++) put_message(frame, bank, bank_path(170, bank), 4'd4, 8'd3, 0, 40'd900);
+    for (int index = 0; index < 4; index++)
+      put_message(frame, index, spread_path(170, index), 4'd4, 8'd3, 0, 40'd900);
     rx_frames.push_back(frame);
     repeat (3) rx_frames.push_back(idle_frame());
     frame = idle_frame();
-    for (int bank = 0; bank < 4; bank++) put_message(frame, 4 + bank, bank_path(171, bank), 4'd4, 8'd1, 0, 40'd10);
+    for (int index = 0; index < 4; index++)
+      put_message(frame, 4 + index, spread_path(171, index), 4'd4, 8'd1, 0, 40'd10);
     rx_frames.push_back(frame);
     drain_frames();
     wait_core(200);
-    expect_reg(ADDR_NEG_DELAYS, 32'd4, "NEG_DELAYS after negative delays in four banks at once");
-    expect_reg(ADDR_TAG_MISMATCH, 32'd4, "TAG_MISMATCHES after mismatches in four banks at once");
-    for (int bank = 0; bank < 4; bank++)
-      if (path_records[bank_path(170, bank)].size() != 1 || path_records[bank_path(170, bank)][0][49] != 1'b1)
-        fail($sformatf("no record below zero for path %0d", bank_path(170, bank)));
+    expect_reg(ADDR_NEG_DELAYS, 32'd4, "NEG_DELAYS after negative delays on four paths at once");
+    expect_reg(ADDR_TAG_MISMATCH, 32'd4, "TAG_MISMATCHES after mismatches on four paths at once");
+    for (int index = 0; index < 4; index++)
+      if (path_records[spread_path(170, index)].size() != 1 || path_records[spread_path(170, index)][0][49] != 1'b1)
+        fail($sformatf("no record below zero for path %0d", spread_path(170, index)));
   endtask
 
   task automatic run_reset_core();
@@ -1220,7 +1258,7 @@ module skinkor_oam_tb;
     // Traffic before the reset, with one tag mismatch counted
     reg_write(ADDR_CONFIG + 20'd77, 32'h0000_0042);
     frame = idle_frame();
-    put_message(frame, 2, bank_path(70, 3), 4'd4, 8'd9, 0, 40'd10);
+    put_message(frame, 2, spread_path(70, 3), 4'd4, 8'd9, 0, 40'd10);
     rx_frames.push_back(frame);
     drain_frames();
     wait_core(50);
@@ -1235,7 +1273,7 @@ module skinkor_oam_tb;
     for (int pair = 0; pair < 3; pair++) expect_two[bank_path(80 + pair, 0)].delete();
     for (int burst = 0; burst < 400; burst++) begin
       frame = idle_frame();
-      put_message(frame, burst % 8, bank_path(71, burst % 4), 4'd3, 8'(burst), 500, 40'h0);
+      put_message(frame, burst % 8, spread_path(71, burst % 4), 4'd3, 8'(burst), 500, 40'h0);
       rx_frames.push_back(frame);
     end
     wait_core(40);
@@ -1297,7 +1335,7 @@ module skinkor_oam_tb;
     reg_write(ADDR_CONFIG + 20'd300, 32'h0001_2340);
     for (int burst = 0; burst < 300; burst++) begin
       frame = idle_frame();
-      put_message(frame, burst % 8, bank_path(90, burst % 4), 4'd3, 8'(burst), 500, 40'h0);
+      put_message(frame, burst % 8, spread_path(90, burst % 4), 4'd3, 8'(burst), 500, 40'h0);
       rx_frames.push_back(frame);
     end
     wait_core(20);
@@ -1367,8 +1405,8 @@ module skinkor_oam_tb;
     logic [9:0]  probe, requester, pair_path;
     longint      locked_offset, step;
     probe     = 10'd1021;
-    requester = bank_path(40, 2);
-    pair_path = bank_path(41, 3);
+    requester = spread_path(40, 2);
+    pair_path = spread_path(41, 3);
 
     // Lock after power-up
     calibrate();
@@ -1432,7 +1470,7 @@ module skinkor_oam_tb;
       ring_access(OP_READ, ADDR_STATUS, 32'h0, response);
       if (response[55:52] == OP_READ_RESP && response[0] == 1'b0) break;
     end
-    expect_reg(ADDR_STATUS, 32'h0, "STATUS after the sweep with no time of day");
+    expect_reg(ADDR_STATUS, status_word(2'b00), "STATUS after the sweep with no time of day");
 
     // Unlocked: no event written, no message inserted
     reg_write(ADDR_CONFIG + 20'(requester), 32'h3);
@@ -1474,8 +1512,8 @@ module skinkor_oam_tb;
     logic [9:0]  probe, requester, pair_path, replier;
     longint      release_cycle, seen;
     probe     = 10'd1021;
-    requester = bank_path(40, 2);
-    pair_path = bank_path(41, 3);
+    requester = spread_path(40, 2);
+    pair_path = spread_path(41, 3);
     replier   = bank_path(42, 1);
     calibrate();
     track = 1;
@@ -1496,7 +1534,7 @@ module skinkor_oam_tb;
     tx_plain_until    = 64'h7FFF_FFFF_FFFF;
     tod_offset_ninths = 9 * 64'd1000000000;
     repeat (8) @(negedge tod_clk);
-    expect_reg(ADDR_STATUS, 32'h0, "STATUS during the tod reset");
+    expect_reg(ADDR_STATUS, status_word(2'b00), "STATUS during the tod reset");
     send_one(pair_path, 1, 4'd3, 8'd4, 700, 40'h0);
     send_one(pair_path, 5, 4'd4, 8'd4, 0, 40'd100);
     send_one(replier, 3, 4'd2, 8'd0, 100, 40'h0);
@@ -1517,7 +1555,7 @@ module skinkor_oam_tb;
     #0.1 tod_single = 0;
     tx_plain_until = release_cycle;
     repeat (30) @(negedge tod_clk);
-    expect_reg(ADDR_STATUS, 32'h2, "STATUS after one sample in the first cycle after the tod reset");
+    expect_reg(ADDR_STATUS, status_word(2'b10), "STATUS after one sample in the first cycle after the tod reset");
     expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after the lock that follows the tod reset");
     calibrate();
     $display("reset_tod: core time %0d ninths from the time of day after the reset", core_offset - tod_offset_ninths);
@@ -1581,19 +1619,19 @@ module skinkor_oam_tb;
 
     // Records reaching the port side in reset are dropped and counted
     for (int pair = 0; pair < 4; pair++) begin
-      send_pair(bank_path(70 + pair, 2), 8'(pair + 1), 3000, 100);
-      expect_two[bank_path(70 + pair, 2)].delete();
+      send_pair(spread_path(70 + pair, 2), 8'(pair + 1), 3000, 100);
+      expect_two[spread_path(70 + pair, 2)].delete();
     end
     drain_frames();
     wait_core(60);
     expect_reg(ADDR_RESULT_DROPS, 32'd4, "RESULT_DROPS for records made during the half reset");
     expect_reg(ADDR_ID, 32'h534B4F41, "ID during the half reset");
-    expect_reg(ADDR_STATS + 20'(bank_path(70, 2)) * 8 + 5, 32'd1, "PATH_STATS count for a record dropped in reset");
+    expect_reg(ADDR_STATS + 20'(spread_path(70, 2)) * 8 + 5, 32'd1, "PATH_STATS count for a record dropped in reset");
     expect_reg(ADDR_STATS + 20'(bank_path(60, 1)) * 8 + 5, 32'd1, "PATH_STATS count for a record discarded in reset");
 
     // Records made around the end of the reset: each is read once or counted
     result_hold = 0;
-    for (int pair = 0; pair < 8; pair++) send_pair(bank_path(80 + pair, 3), 8'(pair + 1), 2500 + pair, 20);
+    for (int pair = 0; pair < 8; pair++) send_pair(spread_path(80 + pair, 3), 8'(pair + 1), 2500 + pair, 20);
     wait_core(14);
     @(negedge half_clk) rst_half_n = 1;
     release_cycle = cycle;
@@ -1604,10 +1642,10 @@ module skinkor_oam_tb;
     reg_read(ADDR_RESULT_DROPS, drops);
     delivered = 0;
     for (int pair = 0; pair < 8; pair++) begin
-      delivered += path_records[bank_path(80 + pair, 3)].size();
-      if (path_records[bank_path(80 + pair, 3)].size() > 1)
-        fail($sformatf("record of path %0d read twice after the half reset", bank_path(80 + pair, 3)));
-      expect_two[bank_path(80 + pair, 3)].delete();
+      delivered += path_records[spread_path(80 + pair, 3)].size();
+      if (path_records[spread_path(80 + pair, 3)].size() > 1)
+        fail($sformatf("record of path %0d read twice after the half reset", spread_path(80 + pair, 3)));
+      expect_two[spread_path(80 + pair, 3)].delete();
     end
     $display("reset_half: of 8 records made around the end of the reset, %0d read and %0d dropped", delivered,
              drops - 4);
@@ -1647,45 +1685,45 @@ module skinkor_oam_tb;
     result_tolerance = 0;
     reg_write(ADDR_CLEAR, 32'h1);
 
-    // A DMM arrives while the path's own request waits in its entry, in
-    // every bank at once
-    for (int bank = 0; bank < 4; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(20, bank)), 32'h1);
+    // A DMM arrives while the path's own request waits in its entry, on four
+    // paths over every bank at once
+    for (int index = 0; index < 4; index++) reg_write(ADDR_CONFIG + 20'(spread_path(20, index)), 32'h1);
     wait_core(TICK + 100);
-    for (int bank = 0; bank < 4; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(20, bank)), 32'h0);
+    for (int index = 0; index < 4; index++) reg_write(ADDR_CONFIG + 20'(spread_path(20, index)), 32'h0);
     wait_core(TICK + 100);
-    for (int bank = 0; bank < 4; bank++) begin
-      own = bank_path(20, bank);
+    for (int index = 0; index < 4; index++) begin
+      own = spread_path(20, index);
       expect_reg(ADDR_CONFIG + 20'(own), 32'h0, "PATH_CONFIG of a disabled path with its request in an entry");
-      send_one(own, 2 * bank + 1, 4'd2, 8'd0, 300, 40'h0);
+      send_one(own, 2 * index + 1, 4'd2, 8'd0, 300, 40'h0);
     end
     drain_frames();
     wait_core(200);
-    for (int bank = 0; bank < 4; bank++) begin
-      own = bank_path(20, bank);
+    for (int index = 0; index < 4; index++) begin
+      own = spread_path(20, index);
       if (tx_kind_log[own].size() != 0) fail($sformatf("path %0d sent a block with no idle of its own", own));
-      tx_paths[2 * bank]     = own;
-      tx_paths[2 * bank + 1] = own;
+      tx_paths[2 * index]     = own;
+      tx_paths[2 * index + 1] = own;
     end
     for (int waited = 0; waited < 3 * TICK; waited++) begin
       done = 1;
-      for (int bank = 0; bank < 4; bank++) if (tx_kind_log[bank_path(20, bank)].size() < 3) done = 0;
+      for (int index = 0; index < 4; index++) if (tx_kind_log[spread_path(20, index)].size() < 3) done = 0;
       if (done) break;
       wait_core(1);
     end
     wait_core(100);
     for (int p = 0; p < 8; p++) tx_paths[p] = 10'(900 + p);
-    for (int bank = 0; bank < 4; bank++) begin
-      own = bank_path(20, bank);
+    for (int index = 0; index < 4; index++) begin
+      own = spread_path(20, index);
       if (tx_kind_log[own].size() != 3 || tx_kind_log[own][0] != 2 || tx_kind_log[own][1] != 3 ||
           tx_kind_log[own][2] != 4)
         fail($sformatf("path %0d sent %0d blocks (first kinds %0d %0d %0d), expected its DMM, then DMR-1 and DMR-2",
                        own, tx_kind_log[own].size(), tx_kind_log[own].size() > 0 ? tx_kind_log[own][0] : 0,
                        tx_kind_log[own].size() > 1 ? tx_kind_log[own][1] : 0,
                        tx_kind_log[own].size() > 2 ? tx_kind_log[own][2] : 0));
-      for (int index = 0; index < 3; index++)
-        if (tx_pos_log[own][index] != 2 * bank)
-          fail($sformatf("path %0d block %0d left at position %0d, the lowest idle of the path is %0d", own, index,
-                         tx_pos_log[own][index], 2 * bank));
+      for (int block = 0; block < 3; block++)
+        if (tx_pos_log[own][block] != 2 * index)
+          fail($sformatf("path %0d block %0d left at position %0d, the lowest idle of the path is %0d", own, block,
+                         tx_pos_log[own][block], 2 * index));
     end
 
     // The path's reply holds its entry when its request comes due
@@ -1812,7 +1850,7 @@ module skinkor_oam_tb;
 
     // Request periods and phases over exactly 16 ticks
     for (int index = 0; index < 5; index++) begin
-      periodic[index]    = bank_path(200 + index, index == 3 ? 2 : index % 4);
+      periodic[index]    = spread_path(200 + index, index == 3 ? 2 : index % 4);
       tx_paths[index]    = periodic[index];
       reg_write(ADDR_CONFIG + 20'(periodic[index]), config_word[index]);
     end
@@ -1865,6 +1903,7 @@ module skinkor_oam_tb;
     longint      first_write, enabled, window_start, window_end, sent, waited;
     int          unanswered, total, low, high, target;
     longint      present [4];
+    longint      replies_before [4];
     longint      sent_before;
     calibrate();
     track            = 1;
@@ -1872,47 +1911,47 @@ module skinkor_oam_tb;
     result_tolerance = 0;
     reg_write(ADDR_CLEAR, 32'h1);
 
-    // Every entry of bank 2 holds a reply of a path absent from the calendar
-    tx_rotate_bank = 2;
-    for (int row = 0; row < 4; row++) begin
-      tx_absent[bank_path(row, 2)] = 1;
-      send_one(bank_path(row, 2), row, 4'd2, 8'd0, 100, 40'h0);
+    // Every entry of one bank holds a reply of a path absent from the calendar
+    tx_rotate_bank = BUSY_BANK;
+    for (int row = 0; row < BANK_ENTRIES; row++) begin
+      tx_absent[bank_path(row, BUSY_BANK)] = 1;
+      send_one(bank_path(row, BUSY_BANK), row, 4'd2, 8'd0, 100, 40'h0);
     end
     drain_frames();
     wait_core(100);
 
-    // DMMs for the other 252 rows at the bank rate, with ring writes to the
-    // PATH_CONFIG rows that the marks land on
-    for (int row = 4; row < 256; row++) begin
-      send_one(bank_path(row, 2), row % 8, 4'd2, 8'd0, 100, 40'h0);
+    // DMMs for the bank's other rows up to 255 at the bank rate, with ring
+    // writes to the PATH_CONFIG rows that the marks land on
+    for (int row = BANK_ENTRIES; row < 256; row++) begin
+      send_one(bank_path(row, BUSY_BANK), row % 8, 4'd2, 8'd0, 100, 40'h0);
       rx_frames.push_back(idle_frame());
     end
     for (int row = 0; row < 256; row++) was_written[row] = 0;
     while (rx_frames.size() > 8) begin
-      target = 4 + (504 - rx_frames.size()) / 2 + 8;
+      target = BANK_ENTRIES + (2 * (256 - BANK_ENTRIES) - rx_frames.size()) / 2 + 8;
       if (target > 255) break;
       written[target]     = {10'd0, 16'(target * 37), 4'(target % 16), 1'b1, 1'b0};
       was_written[target] = 1;
-      reg_write(ADDR_CONFIG + 20'(bank_path(target, 2)), written[target]);
+      reg_write(ADDR_CONFIG + 20'(bank_path(target, BUSY_BANK)), written[target]);
     end
     drain_frames();
     wait_core(200);
-    reg_read(ADDR_EVENT_DROPS + 20'd2, drops);
+    reg_read(ADDR_EVENT_DROPS + 20'(BUSY_BANK), drops);
 
     // Entries free again: every DMM that entered the queue is answered once
-    for (int row = 0; row < 4; row++) tx_absent[bank_path(row, 2)] = 0;
+    for (int row = 0; row < BANK_ENTRIES; row++) tx_absent[bank_path(row, BUSY_BANK)] = 0;
     waited = 0;
     do begin
       wait_core(TICK);
       waited += TICK;
       total = 0;
-      for (int row = 0; row < 256; row++) total += int'(replies_sent[bank_path(row, 2)]);
+      for (int row = 0; row < 256; row++) total += int'(replies_sent[bank_path(row, BUSY_BANK)]);
     end while (total < 256 - int'(drops) && waited < 16 * TICK);
     wait_core(200);
     unanswered = 0;
     total      = 0;
     for (int row = 0; row < 256; row++) begin
-      path = bank_path(row, 2);
+      path = bank_path(row, BUSY_BANK);
       if (replies_sent[path] > 1) fail($sformatf("%0d replies for one DMM on path %0d", replies_sent[path], path));
       if (replies_sent[path] == 0) unanswered++;
       total += int'(replies_sent[path]);
@@ -1922,60 +1961,67 @@ module skinkor_oam_tb;
       fail($sformatf("%0d DMMs unanswered, but %0d dropped at the event queue", unanswered, drops));
     for (int row = 0; row < 256; row++)
       if (was_written[row])
-        expect_reg(ADDR_CONFIG + 20'(bank_path(row, 2)), written[row], "PATH_CONFIG written while marks were posted");
+        expect_reg(ADDR_CONFIG + 20'(bank_path(row, BUSY_BANK)), written[row],
+                   "PATH_CONFIG written while marks were posted");
     tx_rotate_bank = -1;
 
-    // In every bank, four enabled paths absent from the calendar (rows 136 to
-    // 139) and one present (row 155); row 160 later receives a DMM
+    // In every bank, as many enabled paths absent from the calendar as the
+    // bank has entries (rows 136 up) and one present (row 155); row 160 later
+    // receives a DMM
     reg_write(ADDR_CLEAR, 32'h1);
     sent_before = tx_request_count + tx_dmr1_count + tx_dmr2_count;
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
       tx_paths[bank]     = bank_path(155, bank);
       tx_paths[4 + bank] = bank_path(160, bank);
     end
     first_write = cycle;
-    for (int bank = 0; bank < 4; bank++)
-      for (int row = 136; row < 140; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h3);
-    for (int bank = 0; bank < 4; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h3);
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int row = 136; row < 136 + BANK_ENTRIES; row++)
+        reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h3);
+    for (int bank = 0; bank < NUM_BANKS; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h3);
     enabled = cycle;
 
-    // Until the first release the absent paths hold all four entries
+    // Until the first release the absent paths hold all of their bank's entries
     while (cycle < enabled + 2 * TICK) wait_core(1);
     sent = 0;
-    for (int bank = 0; bank < 4; bank++) sent += tx_kind_log[bank_path(155, bank)].size();
+    for (int bank = 0; bank < NUM_BANKS; bank++) sent += tx_kind_log[bank_path(155, bank)].size();
     wait_core(TICK);
-    for (int bank = 0; bank < 4; bank++)
+    for (int bank = 0; bank < NUM_BANKS; bank++)
       expect_reg(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0040_0003, "PATH_CONFIG of a path refused an entry");
     while (cycle < first_write + RELEASE - 300) wait_core(64);
     expect_reg(ADDR_MISSED_TX, 32'd0, "MISSED_TX before 65,536 cycles");
-    for (int bank = 0; bank < 4; bank++) sent -= tx_kind_log[bank_path(155, bank)].size();
-    if (sent != 0) fail("a present path got an entry while four absent paths of its bank held them all");
+    for (int bank = 0; bank < NUM_BANKS; bank++) sent -= tx_kind_log[bank_path(155, bank)].size();
+    if (sent != 0) fail("a present path got an entry while the absent paths of its bank held them all");
 
-    // After the release, stale paths keep to entry 3
+    // After the release, stale paths keep to the bank's last entry
     while (cycle < enabled + RELEASE + 3 * TICK) wait_core(64);
-    expect_reg(ADDR_MISSED_TX, 32'd16, "MISSED_TX after the first release");
+    expect_reg(ADDR_MISSED_TX, 32'(NUM_BANKS * BANK_ENTRIES), "MISSED_TX after the first release");
     window_start = cycle;
-    for (int bank = 0; bank < 4; bank++) begin
-      present[bank] = tx_kind_log[bank_path(155, bank)].size();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      present[bank]        = tx_kind_log[bank_path(155, bank)].size();
+      replies_before[bank] = replies_sent[bank_path(160, bank)];
       send_one(bank_path(160, bank), bank, 4'd2, 8'd0, 100, 40'h0);
     end
     while (cycle < first_write + 2 * RELEASE - 300) wait_core(64);
     window_end = cycle;
-    expect_reg(ADDR_MISSED_TX, 32'd16, "MISSED_TX before the stale paths' entries are released");
-    for (int bank = 0; bank < 4; bank++) begin
+    expect_reg(ADDR_MISSED_TX, 32'(NUM_BANKS * BANK_ENTRIES), "MISSED_TX before the stale paths' entries are released");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
       present[bank] = tx_kind_log[bank_path(155, bank)].size() - present[bank];
       $display("review_b: bank %0d, %0d requests of a present path in %0d ticks after the release", bank,
                present[bank], (window_end - window_start) / TICK);
       if (present[bank] < (window_end - window_start) / TICK - 2)
         fail($sformatf("present path of bank %0d sent %0d requests in %0d ticks while stale paths were released",
                        bank, present[bank], (window_end - window_start) / TICK));
-      if (replies_sent[bank_path(160, bank)] != 1)
+      if (replies_sent[bank_path(160, bank)] - replies_before[bank] != 1)
         fail($sformatf("no reply for a present path of bank %0d while stale paths were released", bank));
     end
+
+    // One stale path per bank held the last entry and is released again
     while (cycle < enabled + 2 * RELEASE + 6 * TICK) wait_core(64);
-    expect_reg(ADDR_MISSED_TX, 32'd20, "MISSED_TX after the stale paths' second release");
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int row = 136; row < 140; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h0);
+    expect_reg(ADDR_MISSED_TX, 32'(NUM_BANKS * BANK_ENTRIES + NUM_BANKS),
+               "MISSED_TX after the stale paths' second release");
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int row = 136; row < 136 + BANK_ENTRIES; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h0);
       reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0);
     end
     expect_reg(ADDR_SENT, 32'(tx_request_count + tx_dmr1_count + tx_dmr2_count - sent_before),
@@ -2191,7 +2237,7 @@ module skinkor_oam_tb;
       "model":      run_model();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
-    if (test_name != "workload") $display("FIGURE banks 4");
+    if (test_name != "workload") $display("FIGURE banks %0d", NUM_BANKS);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
