@@ -77,8 +77,8 @@ module skinkor_oam_tb #(
   localparam int          HISTORY      = 16;
   localparam int          TICK         = 1024;
   localparam int          RELEASE      = 65536;
+  localparam int          ROWS         = 1024 / NUM_BANKS;
   localparam int          BANK_ENTRIES = 16 / NUM_BANKS;
-  localparam int          BUSY_BANK    = 2 % NUM_BANKS;
 
   localparam logic [3:0]  OP_READ      = 4'd1;
   localparam logic [3:0]  OP_WRITE     = 4'd2;
@@ -144,6 +144,7 @@ module skinkor_oam_tb #(
   logic [79:0]  tx_hist_path  [HISTORY];
   logic [7:0]   tx_hist_valid [HISTORY];
   bit           stream_check;
+  bit           shift_mode;
   longint       tx_plain_from, tx_plain_until;
 
   // Tx calendar: fixed paths per position, or every row of one bank in turn
@@ -620,7 +621,7 @@ module skinkor_oam_tb #(
 
     // Tx in: idles of the calendar's paths, data for absent paths
     for (int p = 0; p < 8; p++) begin
-      tx_one = tx_rotate_bank >= 0 ? bank_path(int'((cycle * 8 + p) % 256), tx_rotate_bank) : tx_paths[p];
+      tx_one = tx_rotate_bank >= 0 ? bank_path(int'((cycle * 8 + p) % ROWS), tx_rotate_bank) : tx_paths[p];
       tx_block[66*p +: 66] = tx_absent[tx_one] ? DATA_BLOCK : IDLE_BLOCK;
       tx_path[10*p +: 10]  = tx_one;
     end
@@ -638,12 +639,14 @@ module skinkor_oam_tb #(
     tx_hist_block[slot] = tx_block;
     tx_hist_path[slot]  = tx_path;
     tx_hist_valid[slot] = 8'hFF;
-    rx_in_block <= block;
-    rx_in_path  <= path;
-    rx_in_valid <= valid;
-    tx_in_block <= tx_block;
-    tx_in_path  <= tx_path;
-    tx_in_valid <= 8'hFF;
+    if (!shift_mode) begin
+      rx_in_block <= block;
+      rx_in_path  <= path;
+      rx_in_valid <= valid;
+      tx_in_block <= tx_block;
+      tx_in_path  <= tx_path;
+      tx_in_valid <= 8'hFF;
+    end
   end
 
   // ==========================================================================
@@ -1089,6 +1092,7 @@ module skinkor_oam_tb #(
     frame_t      frame;
     logic [31:0] drops, received, count, minimum, maximum, other, total;
     longint      offered;
+    logic [9:0]  path;
     reg_write(ADDR_CLEAR, 32'h1);
 
     // One position of one bank in 20 consecutive cycles fills 10 entries
@@ -1127,44 +1131,49 @@ module skinkor_oam_tb #(
     end
     $display("queue: %0d offered, %0d dropped, %0d received", offered, drops, received);
 
-    // Three full words for bank 0: an overflowing word keeps its lowest
-    // positions, seen from which DMR-1s later pair with their DMR-2
-    reg_write(ADDR_CLEAR, 32'h1);
-    total = 0;
-    for (int word = 0; word < 3; word++) begin
-      frame = idle_frame();
-      for (int p = 0; p < 8; p++) put_message(frame, p, bank_path(140 + 8 * word + p, 0), 4'd3, 8'd9, 800, 40'h0);
-      rx_frames.push_back(frame);
-    end
-    drain_frames();
-    wait_core(100);
-    reg_read(ADDR_EVENT_DROPS, drops);
-    for (int word = 0; word < 3; word++)
-      for (int p = 0; p < 8; p++) begin
-        send_one(bank_path(140 + 8 * word + p, 0), p, 4'd4, 8'd9, 0, 40'd300);
-        repeat (3) rx_frames.push_back(idle_frame());
+    // Three full words for each bank in turn: an overflowing word keeps its
+    // lowest positions, seen from which DMR-1s later pair with their DMR-2
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      reg_write(ADDR_CLEAR, 32'h1);
+      total = 0;
+      for (int word = 0; word < 3; word++) begin
+        frame = idle_frame();
+        for (int p = 0; p < 8; p++)
+          put_message(frame, p, bank_path(140 + 8 * word + p, bank), 4'd3, 8'd9, 800, 40'h0);
+        rx_frames.push_back(frame);
       end
-    drain_frames();
-    wait_core(200);
-    expect_reg(ADDR_TAG_MISMATCH, drops, "TAG_MISMATCHES for DMR-2s whose DMR-1 was dropped");
-    for (int word = 0; word < 3; word++) begin
-      count = 0;
-      for (int p = 0; p < 8; p++) begin
-        if (path_records[bank_path(140 + 8 * word + p, 0)].size() > 1)
-          fail($sformatf("%0d records for one pair on path %0d", path_records[bank_path(140 + 8 * word + p, 0)].size(),
-                         bank_path(140 + 8 * word + p, 0)));
-        if (path_records[bank_path(140 + 8 * word + p, 0)].size() == 1) begin
-          if (32'(p) != count) fail($sformatf("word %0d kept position %0d but dropped a lower one", word, p));
-          count++;
+      drain_frames();
+      wait_core(100);
+      reg_read(ADDR_EVENT_DROPS + 20'(bank), drops);
+      for (int word = 0; word < 3; word++)
+        for (int p = 0; p < 8; p++) begin
+          send_one(bank_path(140 + 8 * word + p, bank), p, 4'd4, 8'd9, 0, 40'd300);
+          repeat (3) rx_frames.push_back(idle_frame());
         end
+      drain_frames();
+      wait_core(200);
+      expect_reg(ADDR_TAG_MISMATCH, drops, "TAG_MISMATCHES for DMR-2s whose DMR-1 was dropped");
+      for (int word = 0; word < 3; word++) begin
+        count = 0;
+        for (int p = 0; p < 8; p++) begin
+          path = bank_path(140 + 8 * word + p, bank);
+          if (path_records[path].size() > 1)
+            fail($sformatf("%0d records for one pair on path %0d", path_records[path].size(), path));
+          if (path_records[path].size() == 1) begin
+            if (32'(p) != count)
+              fail($sformatf("bank %0d word %0d kept position %0d but dropped a lower one", bank, word, p));
+            count++;
+          end
+        end
+        total += count;
       end
-      total += count;
+      if (total + drops != 24)
+        fail($sformatf("bank %0d: %0d pairs completed and %0d events dropped of three full words", bank, total,
+                       drops));
+      $display("queue: bank %0d, three full words, %0d events kept, %0d dropped", bank, total, drops);
     end
-    if (total + drops != 24) fail($sformatf("%0d pairs completed and %0d events dropped of three full words", total, drops));
-    $display("queue: three full words, %0d events kept, %0d dropped", total, drops);
 
-    // Back-to-back pairs on one path. With two banks the path shares bank 0
-    // with the words above, so its drop counter is cleared first.
+    // Back-to-back pairs on one path, in a bank that dropped events above
     reg_write(ADDR_CLEAR, 32'h1);
     result_count  = 0;
     result_strict = 1;
@@ -1394,6 +1403,84 @@ module skinkor_oam_tb #(
     reg_read(ADDR_RECEIVED, received_after);
     if (received_after < received_before) fail("OAM_RECEIVED lost over the ring reset");
     expect_reg(ADDR_ID, 32'h534B4F41, "ID after the ring reset");
+    check_shift_mode();
+  endtask
+
+  // ==========================================================================
+  // Shift mode
+  // ==========================================================================
+  // With test_mode at 1 every clock root carries scan_clk and the
+  // synchronized resets stay inactive, so the block keeps working with all
+  // four reset ports low. The bench then drives the ports on scan_clk.
+  task automatic scan_ring_access(input logic [63:0] word, output logic [63:0] response);
+    @(negedge scan_clk);
+    ring_in_data  <= word;
+    ring_in_valid <= 1'b1;
+    @(negedge scan_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= 64'h0;
+    for (int count = 0; count < 200; count++) begin
+      if (ring_out_valid === 1'b1) begin
+        response = ring_out_data;
+        return;
+      end
+      @(negedge scan_clk);
+    end
+    fail("no ring response within 200 scan_clk cycles in shift mode");
+  endtask
+
+  task automatic check_shift_mode();
+    logic [63:0] response, held;
+    logic [65:0] rx_probe, tx_probe;
+    bit          rx_seen, tx_seen;
+    rx_probe = {64'hC3A5_0000_0000_0001, 2'b01};
+    tx_probe = {64'h3CA5_0000_0000_0001, 2'b01};
+
+    // A record waits on the result port
+    result_hold = 1;
+    send_pair(bank_path(180, 1), 8'd1, 2000, 100);
+    drain_frames();
+    wait_core(100);
+    if (result_valid !== 1'b1) fail("no record waiting on the result port before shift mode");
+    held = result_data;
+
+    // Enter shift with every clock root low, then pull every reset port low
+    stream_check = 0;
+    shift_mode   = 1;
+    @(negedge scan_clk);
+    @(negedge core_clk);
+    test_mode  = 1;
+    rst_core_n = 0;
+    rst_half_n = 0;
+    rst_tod_n  = 0;
+    rst_ring_n = 0;
+    repeat (4) @(negedge scan_clk);
+    if (result_valid !== 1'b1 || result_data !== held)
+      fail($sformatf("result port shows %b %h with the reset ports low in shift mode, expected its waiting record %h",
+                     result_valid, result_data, held));
+
+    // Stream latencies count scan_clk cycles
+    rx_in_block[65:0] <= rx_probe;
+    tx_in_block[65:0] <= tx_probe;
+    for (int count = 1; count <= 5; count++) begin
+      @(negedge scan_clk);
+      rx_seen = rx_out_block[65:0] === rx_probe;
+      tx_seen = tx_out_block[65:0] === tx_probe;
+      if (rx_seen != (count >= 3))
+        fail($sformatf("Rx out %s the Rx in block %0d scan_clk cycles after it in shift mode, 3 expected",
+                       rx_seen ? "carries" : "lacks", count));
+      if (tx_seen != (count >= 4))
+        fail($sformatf("Tx out %s the Tx in block %0d scan_clk cycles after it in shift mode, 4 expected",
+                       tx_seen ? "carries" : "lacks", count));
+    end
+
+    // Ring access and a result transfer on scan_clk
+    scan_ring_access({8'd0, OP_READ, ADDR_ID, 32'h0}, response);
+    if (response !== {8'd0, OP_READ_RESP, ADDR_ID, 32'h534B4F41})
+      fail($sformatf("ID read in shift mode answered %h", response));
+    result_hold = 0;
+    repeat (3) @(negedge scan_clk);
+    if (result_valid !== 1'b0) fail("record not taken on the result port in shift mode");
   endtask
 
   // ==========================================================================
@@ -1898,8 +1985,8 @@ module skinkor_oam_tb #(
   task automatic run_review_b();
     logic [31:0] data, drops, missed;
     logic [9:0]  path;
-    logic [31:0] written [256];
-    bit          was_written [256];
+    logic [31:0] written [ROWS];
+    bit          was_written [ROWS];
     longint      first_write, enabled, window_start, window_end, sent, waited;
     int          unanswered, total, low, high, target;
     longint      present [4];
@@ -1911,58 +1998,60 @@ module skinkor_oam_tb #(
     result_tolerance = 0;
     reg_write(ADDR_CLEAR, 32'h1);
 
-    // Every entry of one bank holds a reply of a path absent from the calendar
-    tx_rotate_bank = BUSY_BANK;
-    for (int row = 0; row < BANK_ENTRIES; row++) begin
-      tx_absent[bank_path(row, BUSY_BANK)] = 1;
-      send_one(bank_path(row, BUSY_BANK), row, 4'd2, 8'd0, 100, 40'h0);
-    end
-    drain_frames();
-    wait_core(100);
+    // Each bank in turn: every entry holds a reply of a path absent from the
+    // calendar while DMMs arrive for every other row at the bank rate, with
+    // ring writes to the PATH_CONFIG rows that the marks land on
+    for (int busy = 0; busy < NUM_BANKS; busy++) begin
+      tx_rotate_bank = busy;
+      for (int row = 0; row < BANK_ENTRIES; row++) begin
+        tx_absent[bank_path(row, busy)] = 1;
+        send_one(bank_path(row, busy), row, 4'd2, 8'd0, 100, 40'h0);
+      end
+      drain_frames();
+      wait_core(100);
+      for (int row = BANK_ENTRIES; row < ROWS; row++) begin
+        send_one(bank_path(row, busy), row % 8, 4'd2, 8'd0, 100, 40'h0);
+        rx_frames.push_back(idle_frame());
+      end
+      for (int row = 0; row < ROWS; row++) was_written[row] = 0;
+      while (rx_frames.size() > 8) begin
+        target = BANK_ENTRIES + (2 * (ROWS - BANK_ENTRIES) - rx_frames.size()) / 2 + 8;
+        if (target >= ROWS) break;
+        written[target]     = {10'd0, 16'(target * 37), 4'(target % 16), 1'b1, 1'b0};
+        was_written[target] = 1;
+        reg_write(ADDR_CONFIG + 20'(bank_path(target, busy)), written[target]);
+      end
+      drain_frames();
+      wait_core(200);
+      reg_read(ADDR_EVENT_DROPS + 20'(busy), drops);
 
-    // DMMs for the bank's other rows up to 255 at the bank rate, with ring
-    // writes to the PATH_CONFIG rows that the marks land on
-    for (int row = BANK_ENTRIES; row < 256; row++) begin
-      send_one(bank_path(row, BUSY_BANK), row % 8, 4'd2, 8'd0, 100, 40'h0);
-      rx_frames.push_back(idle_frame());
+      // Entries free again: every DMM that entered the queue is answered once
+      for (int row = 0; row < BANK_ENTRIES; row++) tx_absent[bank_path(row, busy)] = 0;
+      waited = 0;
+      do begin
+        wait_core(TICK);
+        waited += TICK;
+        total = 0;
+        for (int row = 0; row < ROWS; row++) total += int'(replies_sent[bank_path(row, busy)]);
+      end while (total < ROWS - int'(drops) && waited < 16 * TICK);
+      wait_core(200);
+      unanswered = 0;
+      total      = 0;
+      for (int row = 0; row < ROWS; row++) begin
+        path = bank_path(row, busy);
+        if (replies_sent[path] > 1) fail($sformatf("%0d replies for one DMM on path %0d", replies_sent[path], path));
+        if (replies_sent[path] == 0) unanswered++;
+        total += int'(replies_sent[path]);
+      end
+      $display("review_b: bank %0d, %0d DMMs with every entry busy, %0d dropped at the queue, %0d answered", busy,
+               ROWS, drops, total);
+      if (unanswered != int'(drops))
+        fail($sformatf("%0d DMMs unanswered in bank %0d, but %0d dropped at the event queue", unanswered, busy, drops));
+      for (int row = 0; row < ROWS; row++)
+        if (was_written[row])
+          expect_reg(ADDR_CONFIG + 20'(bank_path(row, busy)), written[row],
+                     "PATH_CONFIG written while marks were posted");
     end
-    for (int row = 0; row < 256; row++) was_written[row] = 0;
-    while (rx_frames.size() > 8) begin
-      target = BANK_ENTRIES + (2 * (256 - BANK_ENTRIES) - rx_frames.size()) / 2 + 8;
-      if (target > 255) break;
-      written[target]     = {10'd0, 16'(target * 37), 4'(target % 16), 1'b1, 1'b0};
-      was_written[target] = 1;
-      reg_write(ADDR_CONFIG + 20'(bank_path(target, BUSY_BANK)), written[target]);
-    end
-    drain_frames();
-    wait_core(200);
-    reg_read(ADDR_EVENT_DROPS + 20'(BUSY_BANK), drops);
-
-    // Entries free again: every DMM that entered the queue is answered once
-    for (int row = 0; row < BANK_ENTRIES; row++) tx_absent[bank_path(row, BUSY_BANK)] = 0;
-    waited = 0;
-    do begin
-      wait_core(TICK);
-      waited += TICK;
-      total = 0;
-      for (int row = 0; row < 256; row++) total += int'(replies_sent[bank_path(row, BUSY_BANK)]);
-    end while (total < 256 - int'(drops) && waited < 16 * TICK);
-    wait_core(200);
-    unanswered = 0;
-    total      = 0;
-    for (int row = 0; row < 256; row++) begin
-      path = bank_path(row, BUSY_BANK);
-      if (replies_sent[path] > 1) fail($sformatf("%0d replies for one DMM on path %0d", replies_sent[path], path));
-      if (replies_sent[path] == 0) unanswered++;
-      total += int'(replies_sent[path]);
-    end
-    $display("review_b: 256 DMMs with every entry busy, %0d dropped at the queue, %0d answered", drops, total);
-    if (unanswered != int'(drops))
-      fail($sformatf("%0d DMMs unanswered, but %0d dropped at the event queue", unanswered, drops));
-    for (int row = 0; row < 256; row++)
-      if (was_written[row])
-        expect_reg(ADDR_CONFIG + 20'(bank_path(row, BUSY_BANK)), written[row],
-                   "PATH_CONFIG written while marks were posted");
     tx_rotate_bank = -1;
 
     // In every bank, as many enabled paths absent from the calendar as the
@@ -2195,6 +2284,7 @@ module skinkor_oam_tb #(
     offered_dmm       = 0;
     track             = 0;
     stream_check      = 1;
+    shift_mode        = 0;
     tx_plain_from     = 0;
     tx_plain_until    = 0;
     tx_rotate_bank    = -1;
