@@ -1287,11 +1287,16 @@ module skinkor_oam_tb #(
     end
     wait_core(40);
 
-    // Core reset in mid traffic
-    @(negedge core_clk) rst_core_n = 0;
+    // Core reset in mid traffic, asserted where half_clk next rises at the
+    // second core edge. Core enters reset at the third edge, so the waiting
+    // record must be gone from the half_clk edge at the fourth.
+    do @(negedge core_clk); while (half_clk !== 1'b1);
+    rst_core_n     = 0;
     tx_plain_from  = 0;
     tx_plain_until = cycle + 1000000;
-    wait_core(20);
+    wait_core(4);
+    if (result_valid !== 1'b0) fail("result_valid at the first half_clk edge after core entered reset");
+    wait_core(16);
     ring_access(OP_READ, ADDR_ID, 32'h0, response);
     if (response[55:52] != OP_ERROR)
       fail($sformatf("read while core is in reset answered with op %0d, expected 10", response[55:52]));
@@ -1998,6 +2003,26 @@ module skinkor_oam_tb #(
     result_tolerance = 0;
     reg_write(ADDR_CLEAR, 32'h1);
 
+    // Requests from every entry of bank 0: its paths of rows 177 up take all
+    // entries while absent, are disabled with their requests held, and then
+    // each sends one DMM when its row comes round in the rotating calendar
+    tx_rotate_bank = 0;
+    for (int row = 177; row < 177 + BANK_ENTRIES; row++) begin
+      tx_absent[bank_path(row, 0)] = 1;
+      reg_write(ADDR_CONFIG + 20'(bank_path(row, 0)), 32'h1);
+    end
+    wait_core(TICK + 100);
+    for (int row = 177; row < 177 + BANK_ENTRIES; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, 0)), 32'h0);
+    for (int row = 177; row < 177 + BANK_ENTRIES; row++) tx_absent[bank_path(row, 0)] = 0;
+    wait_core(4 * ROWS / 8);
+    for (int row = 177; row < 177 + BANK_ENTRIES; row++) begin
+      path = bank_path(row, 0);
+      if (tx_kind_log[path].size() != 1 || tx_kind_log[path][0] != 2)
+        fail($sformatf("path %0d sent %0d blocks (first kind %0d) from its held entry, expected one DMM", path,
+                       tx_kind_log[path].size(), tx_kind_log[path].size() > 0 ? tx_kind_log[path][0] : 0));
+    end
+    tx_rotate_bank = -1;
+
     // Each bank in turn: every entry holds a reply of a path absent from the
     // calendar while DMMs arrive for every other row at the bank rate, with
     // ring writes to the PATH_CONFIG rows that the marks land on
@@ -2109,6 +2134,17 @@ module skinkor_oam_tb #(
     while (cycle < enabled + 2 * RELEASE + 6 * TICK) wait_core(64);
     expect_reg(ADDR_MISSED_TX, 32'(NUM_BANKS * BANK_ENTRIES + NUM_BANKS),
                "MISSED_TX after the stale paths' second release");
+
+    // The present paths keep their requests after the second release
+    for (int bank = 0; bank < NUM_BANKS; bank++) present[bank] = tx_kind_log[bank_path(155, bank)].size();
+    wait_core(4 * TICK);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      present[bank] = tx_kind_log[bank_path(155, bank)].size() - present[bank];
+      if (present[bank] < 2)
+        fail($sformatf("present path of bank %0d sent %0d requests in 4 ticks after the second release", bank,
+                       present[bank]));
+    end
+
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int row = 136; row < 136 + BANK_ENTRIES; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h0);
       reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0);
