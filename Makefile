@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/skinkor_oam.toml
 PYTHON         ?= python3
 
-.PHONY: test lock model-test floorplan-test flow-ci function place early signoff clean
+.PHONY: test lock model-test floorplan-test flow-ci function bench4 place early signoff clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -27,6 +27,31 @@ flow-ci:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+
+# ------------------------------------------------------------------------------
+# Testbench with four banks
+# ------------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+ASAP7_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+BANKS4        := build/bench_banks4
+BENCH_RUNS    := workload ring queue results reset_core reset_half reset_tod reset_ring tod review_a review_b model
+
+# The platform's fakeram models OR each write into the old word, so the
+# bench reads run-time copies with plain writes.
+bench4:
+	mkdir -p $(BANKS4)
+	for model in fakeram_256x128 fakeram7_256x32; do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $(ASAP7_VERILOG)/$$model.v > $(BANKS4)/$$model.v; \
+	done
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  -GNUM_BANKS=4 -DBENCH_SETS_BANKS --top-module skinkor_oam_tb --Mdir $(BANKS4) -o bench \
+	  $(BANKS4)/fakeram_256x128.v $(BANKS4)/fakeram7_256x32.v \
+	  $(ASAP7_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/*.sv tb/skinkor_oam_tb.sv
+	for run in $(BENCH_RUNS); do \
+	  $(BANKS4)/bench +test=$$run > $(BANKS4)/$$run.log; \
+	  grep -q '^BENCH PASS' $(BANKS4)/$$run.log || { echo "$$run fails with four banks"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Flow

@@ -72,9 +72,13 @@ if {$mode eq "func"} {
 }
 
 # Sign-off holds scan_en low in the functional mode. The flow leaves it free
-# so that shift paths also get hold repair.
+# so that shift paths also get hold repair, but drops its setup there: the
+# enable reaches every scan flop through a tree that only shift times, at
+# scan_clk.
 if {$signoff_session && $mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------------

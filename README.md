@@ -6,46 +6,55 @@ channel calendar on four 616-bit streams, removes received path OAM delay
 blocks from the Rx stream, inserts request and reply blocks into idle
 positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
-about 50,000 instances and 12 SRAMs.
+12 SRAMs and two context banks (NUM_BANKS = 2).
 
-No layout picture exists yet: the flow has not reached placement.
+![Placement of run p2](doc/images/placement.png)
+
+The picture shows run p2 after placement and setup repair: the SRAM band
+along the north edge, the port strip along the south edge, and the cells
+coloured by unit.
 
 ## Status
 
-The block is not signed off. The table below gives the targets of the
-specification against the results measured so far. Bench figures come from
-`signoff run signoff/skinkor_oam.toml --only lock,design,bench` on commit
-8b4040e.
+The block is not signed off. It has been placed, and a first clock tree and
+route are being brought up. The table below gives the targets of the
+specification against the results measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Updates per bank per cycle | at least 0.5 | 0.5 (2.0 with 4 banks) | bench workload, 8b4040e |
-| Rx port-to-port latency | at most 6 cycles | 3 cycles | bench workload, 8b4040e |
-| Tx port-to-port latency | at most 6 cycles | 4 cycles | bench workload, 8b4040e |
-| Bench runs | at most 12, under 40 s | 12 runs, all pass | bench, 8b4040e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 21 of 30 (control passes) | mutants, 8b4040e |
-| RTL line and branch coverage | at least 90% | passes | coverage, 8b4040e |
-| Macro area | at least 12,640 um2 | 12,640.3 um2 (from the macros' LEF sizes) | none |
-| Instances | about 50,000 (ceiling 150,000) | 302,249 cells at run s1; about 136,000 after the queue and inserter rework | run s1, 13e9114 |
-| Placed setup WNS at SS, func | -45 ps or better | not run | none |
-| Utilization | 53% | not run | none |
+| Updates per bank per cycle | at least 0.5 | 0.5 (1.0 a cycle over two banks) | bench workload, 0a1f7f1 |
+| Rx port-to-port latency | at most 6 cycles | 3 cycles | bench workload, 0a1f7f1 |
+| Tx port-to-port latency | at most 6 cycles | 4 cycles | bench workload, 0a1f7f1 |
+| Bench runs | at most 12, under 40 s | 12 runs pass, 8.1 s of simulation | bench, 0a1f7f1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 22 of 30 (73%, two proved equivalent); control 95% | mutants, 0a1f7f1 |
+| RTL line and branch coverage | at least 90% | not measured yet | none |
+| Synthesized cells | about 50,000 (ceiling 150,000) | 120,241 (152,123 with four banks) | p2, 1ad63dd |
+| Macro area | at least 12,640 um2 | 12,640.3 um2 | p2, 1ad63dd |
+| Utilization after placement | 53% | 54.8% of a 299.8 x 187.4 um die | p2, 1ad63dd |
+| Placed setup WNS at SS, func | -45 ps or better | -23.1 ps (9 endpoints) | p2, 1ad63dd |
+| Placed hold WNS at FF, ideal clocks | repaired after the clock tree | -16.3 ps (47 endpoints) | p2, 1ad63dd |
 
-What exists: the block specification, interface and integration documents,
-the review table, the reference model with its cases and tests, the full RTL,
-a testbench of twelve runs that pass on the RTL, the constraints of both
-modes, the flow scripts through placement, and the floorplan check script
-with its failing case.
+The synthesized count is 2.4 times the planned 50,000 instances. Two banks
+come nearest to it; the specification's section 11 gives the count by unit
+at both bank counts.
 
-What is open: the mutant score, the design's size (see the specification's
-section 11), placement and everything after it. Every open sign-off item
-stands in `signoff/pending`.
+What is closed: the specification, interface and integration documents, the
+review table, the reference model with its cases and tests, the full RTL,
+the twelve-run testbench, the constraints of both modes, and the flow
+through placement with setup met at SS, checked in CI with the floorplan
+script and `signoff run --early`.
+
+What is open: the mutant score, scan stitching, clock trees, routing, the
+GDS and every layout check after placement, coverage and the RTL freeze.
+Every open sign-off item stands in `signoff/pending`.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command,
 version 1.6 or later), OpenROAD-flow-scripts with the ASAP7 platform
-(`FLOW_HOME`), Yosys with its built-in slang front end, Verilator, OpenROAD,
-and Python 3 with pytest.
+(`FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end, Icarus
+Verilog, Verilator, Python 3 with pytest, and `xvfb-run` for the layout
+picture.
 
 ## Test
 
@@ -53,19 +62,31 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the project's own tests (`tests/`) and
-`signoff run signoff/skinkor_oam.toml --only lock,design,bench,mutants`. The
-flow through global placement joins it once placement runs in CI time.
+It runs the reference model's tests, `signoff run signoff/skinkor_oam.toml
+--only lock,design,bench,mutants`, the flow through placement at reduced
+placement effort with its constraint and floorplan checks, and
+`signoff run --early` on the placed database. It takes about 25 minutes.
+
+## Flow
+
+| Command | Result |
+|---|---|
+| `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
+| `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
+| `make -C flow grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
+| `make -C flow picture` | the placement picture above |
+| `make bench4` | the testbench with four banks |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `doc/` | the specification |
-| `model/` | the Python reference model |
-| `flow/` | constraints, ORFS configuration and hook scripts |
-| `scripts/` | the floorplan check |
+| `tb/` | the self-checking testbench |
+| `doc/` | the specification, interface, integration notes and review table |
+| `model/` | the Python reference model and its case generators |
+| `flow/` | constraints, ORFS configuration and stage scripts |
+| `scripts/` | the floorplan check, the unit count and the picture script |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `tests/` | tests of the project's own scripts; cases in `tests/cases/` |
-| `runs/` | the table of flow runs |
+| `tests/` | the model's tests and the floorplan check's test; cases in `tests/cases/` |
+| `runs/` | the table of flow runs and a record of each run that decided something |
