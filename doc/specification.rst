@@ -495,7 +495,7 @@ and saturate. A status register shows the sweep and the time lock.
 
 NUM_BANKS is set to 2, the value whose synthesized count lies nearer the
 planned 50,000 instances. The counts below come from the flow's synthesis of
-the RTL of run p2 in the run table, at each bank count, and were tabulated by
+the RTL of run p4 in the run table, at each bank count, and were tabulated by
 ``scripts/unit_counts.py`` from the synthesis statistics. The row "other"
 holds the clock gates, clock multiplexers, reset and bit synchronizers, the
 top level's own cells and the 12 SRAM macros.
@@ -504,23 +504,23 @@ top level's own cells and the 12 SRAM macros.
 Unit                    Copies  Cells     Flops    Copies  Cells     Flops
                         (2)     (2)       (2)      (4)     (4)       (4)
 ======================  ======  ========  =======  ======  ========  =======
-tx_inserter             1       21,859    2,584    1       21,891    2,584
-insert_buffer           1       19,274    3,025    1       19,436    3,013
-rx_extractor            1       16,260    2,512    1       16,400    2,512
-event_queue             2       15,309    2,946    4       30,099    5,828
-context_bank            2       15,291    1,753    4       28,298    3,487
-timestamp_unit          1       10,752    1,319    1       10,817    1,319
-tx_scheduler            2       9,745     1,328    4       11,008    1,612
-result_path             1       6,781     1,429    1       8,160     1,691
-ring_node               1       4,749     618      1       5,626     696
-other                   --      221       42       --      388       48
-Total                   --      120,241   17,556   --      152,123   22,790
+tx_inserter             1       21,812    2,584    1       22,609    2,584
+insert_buffer           1       19,801    3,109    1       19,877    3,165
+event_queue             2       18,732    3,154    4       37,252    6,240
+context_bank            2       17,770    1,763    4       31,408    3,503
+rx_extractor            1       14,856    2,572    1       15,160    2,632
+timestamp_unit          1       11,742    1,521    1       11,664    1,521
+tx_scheduler            2       9,985     1,364    4       11,468    1,684
+result_path             1       6,942     1,431    1       8,484     1,693
+ring_node               1       4,757     614      1       5,578     692
+other                   --      227       45       --      281       53
+Total                   --      126,624   18,157   --      163,781   23,767
 ======================  ======  ========  =======  ======  ========  =======
 
-With two banks the count is 2.4 times the planned 50,000 and under the
+With two banks the count is 2.5 times the planned 50,000 and under the
 specification's ceiling of 150,000 synthesized cells, which four banks
 exceed. Flip-flops take about a third of the cells, because each of the
-17,556 maps to a scan flop and an output inverter in ASAP7, and the
+18,157 maps to a scan flop and an output inverter in ASAP7, and the
 eight-lane datapaths of the extractor, inserter and insert buffer are sized
 by the stream width rather than by the bank count. Two banks keep the update
 rate of section 5, since each bank executes one operation every two cycles

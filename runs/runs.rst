@@ -19,6 +19,7 @@ Run    Commit    Stage        WNS (ps)   TNS (ps)   Hold      Overflow    DRC   
 s1     13e9114   synthesis    --         --         --        --          --     --
 p1     6294f7e   placement    -1105.3    -2307656   -13.0     0.31%       --     29,642
 p2     1ad63dd   placement    -23.1      -51        -16.3     0.97%       --     27,418
+p4     0a437a7   placement    -4.3       -18        -15.8     1.03%       --     28,067
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner with ideal clocks, and
@@ -36,3 +37,6 @@ with the flow scripts of commit ce244e9. Its record is
 
 Run p2 took NUM_BANKS to 2 and added the setup repair step after placement.
 Its record is ``p2_two_banks.rst``. The WNS before that step was -373.1 ps.
+
+Run p4 placed the RTL after the timing work on the queue, bank, scheduler
+and insert buffer. Its record is ``p4_registered_paths.rst``.

@@ -8,9 +8,9 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Placement of run p2](doc/images/placement.png)
+![Placement of run p4](doc/images/placement.png)
 
-The picture shows run p2 after placement and setup repair: the SRAM band
+The picture shows run p4 after placement and setup repair: the SRAM band
 along the north edge, the port strip along the south edge, and the cells
 coloured by unit.
 
@@ -28,13 +28,13 @@ specification against the results measured so far.
 | Bench runs | at most 12, under 40 s | 12 runs pass, 8.1 s of simulation | bench, 0a1f7f1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 22 of 30 (73%, two proved equivalent); control 95% | mutants, 0a1f7f1 |
 | RTL line and branch coverage | at least 90% | not measured yet | none |
-| Synthesized cells | about 50,000 (ceiling 150,000) | 120,241 (152,123 with four banks) | p2, 1ad63dd |
-| Macro area | at least 12,640 um2 | 12,640.3 um2 | p2, 1ad63dd |
-| Utilization after placement | 53% | 54.8% of a 299.8 x 187.4 um die | p2, 1ad63dd |
-| Placed setup WNS at SS, func | -45 ps or better | -23.1 ps (9 endpoints) | p2, 1ad63dd |
-| Placed hold WNS at FF, ideal clocks | repaired after the clock tree | -16.3 ps (47 endpoints) | p2, 1ad63dd |
+| Synthesized cells | about 50,000 (ceiling 150,000) | 126,624 (163,781 with four banks) | p4, 0a437a7 |
+| Macro area | at least 12,640 um2 | 12,640.3 um2 | p4, 0a437a7 |
+| Utilization after placement | 53% | 55.6% of a 303.3 x 189.5 um die | p4, 0a437a7 |
+| Placed setup WNS at SS, func | -45 ps or better | -4.3 ps (9 endpoints) | p4, 0a437a7 |
+| Placed hold WNS at FF, ideal clocks | repaired after the clock tree | -15.8 ps (57 endpoints) | p4, 0a437a7 |
 
-The synthesized count is 2.4 times the planned 50,000 instances. Two banks
+The synthesized count is 2.5 times the planned 50,000 instances. Two banks
 come nearest to it; the specification's section 11 gives the count by unit
 at both bank counts.
 
