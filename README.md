@@ -30,7 +30,7 @@ specification against the results measured so far.
 | RTL line and branch coverage | at least 90% | not measured yet | none |
 | Synthesized cells | about 50,000 (ceiling 150,000) | 126,624 (163,781 with four banks) | p4, 0a437a7 |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p4, 0a437a7 |
-| Utilization after placement | 53% | 55.6% of a 303.3 x 189.5 um die | p4, 0a437a7 |
+| Utilization | 53% at the floorplan | 53.0% before taps, 55.6% placed, on a 303.3 x 189.5 um die | p4, 0a437a7 |
 | Placed setup WNS at SS, func | -45 ps or better | -4.3 ps (9 endpoints) | p4, 0a437a7 |
 | Placed hold WNS at FF, ideal clocks | repaired after the clock tree | -15.8 ps (57 endpoints) | p4, 0a437a7 |
 
