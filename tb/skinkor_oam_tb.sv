@@ -1495,7 +1495,9 @@ module skinkor_oam_tb #(
     logic [63:0] response;
     logic [31:0] data;
     logic [9:0]  probe, requester, pair_path;
-    longint      locked_offset, step;
+    longint      locked_offset, step, boundary, crossing;
+    frame_t      frame;
+    logic [63:0] record;
     probe     = 10'd1021;
     requester = spread_path(40, 2);
     pair_path = spread_path(41, 3);
@@ -1544,6 +1546,55 @@ module skinkor_oam_tb #(
     calibrate();
     if (abs_value(core_offset - tod_offset_ninths) > 72)
       fail($sformatf("core time %0d ninths from the time of day after a jump back", core_offset - tod_offset_ninths));
+
+    // Core time set 5 us before a second boundary
+    calibrated        = 0;
+    boundary          = ((now_ninths() + tod_offset_ninths) / 9 / 64'd1000000000 + 1) * 64'd1000000000;
+    tod_offset_ninths = 9 * (boundary - 5000) - now_ninths();
+    wait_core(1000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd3, "TOD_JUMPS after a jump to 5 us before a second boundary");
+
+    // Jump forward by 3 ms, so the sample lies in the next second while core
+    // time is still in this one. The check comes before core time crosses.
+    tod_offset_ninths += 9 * 3000000;
+    wait_core(600);
+    expect_reg(ADDR_TOD_JUMPS, 32'd4, "TOD_JUMPS after a 3 ms jump across a second boundary");
+    calibrate();
+    if (abs_value(core_offset - tod_offset_ninths) > 72)
+      fail($sformatf("core time %0d ninths from the time of day after a 3 ms jump across a second boundary",
+                     core_offset - tod_offset_ninths));
+
+    // Rx stamps across a second boundary: a 1DM at position 2 in each of 16
+    // cycles around the cycle in which core time crosses it
+    calibrated        = 0;
+    boundary          = ((now_ninths() + tod_offset_ninths) / 9 / 64'd1000000000 + 1) * 64'd1000000000;
+    tod_offset_ninths = 9 * (boundary - 4000) - now_ninths();
+    wait_core(1000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd5, "TOD_JUMPS after a jump to 4 us before a second boundary");
+    calibrate();
+    crossing = (9 * boundary - BASE_NINTHS - core_offset) / 8 - 2;
+    while (stamp_ns(crossing, 2) < boundary) crossing++;
+    if (crossing < cycle + 40) fail("second boundary of core time reached before the stamp check could start");
+    while (cycle < crossing - 10) wait_core(1);
+    for (int index = 0; index < 4; index++) path_records[spread_path(230, index)].delete();
+    applied_cycles.delete();
+    for (int index = 0; index < 16; index++) begin
+      frame = idle_frame();
+      put_message(frame, 2, spread_path(230, index % 4), 4'd1, 8'd0, 500 + index, 40'h0);
+      frame.log_apply = 1;
+      rx_frames.push_back(frame);
+    end
+    drain_frames();
+    for (int index = 0; index < 4; index++) wait_records(spread_path(230, index), 4, 400);
+    if (applied_cycles[0] >= crossing || applied_cycles[15] < crossing)
+      fail($sformatf("1DMs at cycles %0d to %0d miss the second boundary at cycle %0d", applied_cycles[0],
+                     applied_cycles[15], crossing));
+    for (int index = 0; index < 16; index++) begin
+      record = path_records[spread_path(230, index % 4)][index / 4];
+      if (record[63:60] != 4'd2 || record[48] != 1'b0 || longint'($signed(record[23:0])) != 500 + index)
+        fail($sformatf("1DM at position 2, %0d cycles from the second boundary: record %h, expected one-way delay %0d",
+                       applied_cycles[index] - crossing, record, 500 + index));
+    end
     tod_every = 4;
 
     // Core reset with samples of a wrong time during it and none after it:
