@@ -1408,6 +1408,30 @@ module skinkor_oam_tb #(
     reg_read(ADDR_RECEIVED, received_after);
     if (received_after < received_before) fail("OAM_RECEIVED lost over the ring reset");
     expect_reg(ADDR_ID, 32'h534B4F41, "ID after the ring reset");
+
+    // Ring reset while a write waits in core for the sweep, then a request
+    // that the node answers itself in the first cycle after the reset. The
+    // next core access comes after the sweep, once the write has completed.
+    pulse_core_reset(24);
+    repeat (4) @(negedge ring_clk);
+    ring_send({8'd0, OP_WRITE, ADDR_CONFIG + 20'd302, 32'h0000_6660});
+    repeat (3) @(negedge ring_clk);
+    rst_ring_n = 0;
+    repeat (5) @(negedge ring_clk);
+    rst_ring_n = 1;
+    repeat (2) @(negedge ring_clk);
+    ring_in_data  <= {8'd0, OP_READ, ADDR_OVERLAPS, 32'h0};
+    ring_in_valid <= 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= 64'h0;
+    ring_wait(response, 400);
+    if (response !== {8'd0, OP_READ_RESP, ADDR_OVERLAPS, 32'h0})
+      fail($sformatf("RING_OVERLAPS read in the first cycle after a ring reset answered %h", response));
+    wait_core(300);
+    wait_ready();
+    expect_reg(ADDR_CONFIG + 20'd302, 32'h0000_6660,
+               "PATH_CONFIG written by an access that waited for the sweep over a ring reset");
     check_shift_mode();
   endtask
 
