@@ -2072,6 +2072,8 @@ module skinkor_oam_tb #(
     longint      present [4];
     longint      replies_before [4];
     longint      sent_before;
+    longint      answered_before [ROWS];
+    bit          done;
     calibrate();
     track            = 1;
     result_strict    = 1;
@@ -2152,10 +2154,59 @@ module skinkor_oam_tb #(
           expect_reg(ADDR_CONFIG + 20'(bank_path(row, busy)), written[row],
                      "PATH_CONFIG written while marks were posted");
     end
+
+    // Each bank in turn, every entry again held by a reply of an absent
+    // path, and DMMs on every third row at a quarter of the bank rate. No
+    // event is dropped, and the two rows visited before each pending row
+    // have no reply of their own, so every DMM must be answered exactly once.
+    for (int busy = 0; busy < NUM_BANKS; busy++) begin
+      tx_rotate_bank = busy;
+      for (int offset = 0; offset < 3; offset++) begin
+        reg_write(ADDR_CLEAR, 32'h1);
+        for (int row = 0; row < BANK_ENTRIES; row++) begin
+          tx_absent[bank_path(row, busy)] = 1;
+          send_one(bank_path(row, busy), row, 4'd2, 8'd0, 100, 40'h0);
+        end
+        drain_frames();
+        wait_core(100);
+        for (int row = 0; row < ROWS; row++) answered_before[row] = replies_sent[bank_path(row, busy)];
+        for (int row = BANK_ENTRIES; row < ROWS; row++) begin
+          if (row % 3 != offset) continue;
+          send_one(bank_path(row, busy), row % 8, 4'd2, 8'd0, 100, 40'h0);
+          repeat (3) rx_frames.push_back(idle_frame());
+        end
+        drain_frames();
+        wait_core(200);
+        expect_reg(ADDR_EVENT_DROPS + 20'(busy), 32'd0, "EVENT_DROPS for DMMs at a quarter of the bank rate");
+
+        // Entries free again
+        for (int row = 0; row < BANK_ENTRIES; row++) tx_absent[bank_path(row, busy)] = 0;
+        waited = 0;
+        do begin
+          wait_core(TICK / 2);
+          waited += TICK / 2;
+          done = 1;
+          for (int row = 0; row < ROWS; row++)
+            if ((row < BANK_ENTRIES || row % 3 == offset) && replies_sent[bank_path(row, busy)] == answered_before[row])
+              done = 0;
+        end while (!done && waited < 16 * TICK);
+        wait_core(200);
+        for (int row = 0; row < ROWS; row++) begin
+          path = bank_path(row, busy);
+          if ((row < BANK_ENTRIES || row % 3 == offset) && replies_sent[path] != answered_before[row] + 1)
+            fail($sformatf("path %0d sent %0d replies for one DMM refused while every entry was held", path,
+                           replies_sent[path] - answered_before[row]));
+          if (row >= BANK_ENTRIES && row % 3 != offset && replies_sent[path] != answered_before[row])
+            fail($sformatf("path %0d sent a reply with no DMM", path));
+        end
+        $display("review_b: bank %0d, DMMs on rows %0d modulo 3 with every entry busy, all answered after %0d ticks",
+                 busy, offset, waited / TICK);
+      end
+    end
     tx_rotate_bank = -1;
 
     // In every bank, as many enabled paths absent from the calendar as the
-    // bank has entries (rows 136 up) and one present (row 155); row 160 later
+    // bank has entries (stale rows) and one present (row 155); row 160 later
     // receives a DMM
     reg_write(ADDR_CLEAR, 32'h1);
     sent_before = tx_request_count + tx_dmr1_count + tx_dmr2_count;
@@ -2416,7 +2467,7 @@ module skinkor_oam_tb #(
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
       "review_a": watchdog_cycles = 160000;
-      "review_b": watchdog_cycles = 220000;
+      "review_b": watchdog_cycles = 260000;
       "tod":      watchdog_cycles = 100000;
       "model":    watchdog_cycles = 450000;
       default:    watchdog_cycles = 60000;
