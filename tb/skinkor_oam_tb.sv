@@ -267,6 +267,12 @@ module skinkor_oam_tb #(
     return bank_path(row + 256 * (index / NUM_BANKS), index % NUM_BANKS);
   endfunction
 
+  // Rows of the stale-path case, one in each of the first mark groups and
+  // each with another low nibble
+  function automatic int stale_row(input int index);
+    return 15 * (index + 1);
+  endfunction
+
   function automatic logic [31:0] status_word(input logic [1:0] flags);
     return {24'd0, 4'(NUM_BANKS), 2'd0, flags};
   endfunction
@@ -2072,6 +2078,7 @@ module skinkor_oam_tb #(
     longint      present [4];
     longint      replies_before [4];
     longint      sent_before;
+    longint      stale_before [8];
     longint      answered_before [ROWS];
     bit          done;
     calibrate();
@@ -2216,8 +2223,8 @@ module skinkor_oam_tb #(
     end
     first_write = cycle;
     for (int bank = 0; bank < NUM_BANKS; bank++)
-      for (int row = 136; row < 136 + BANK_ENTRIES; row++)
-        reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h3);
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        reg_write(ADDR_CONFIG + 20'(bank_path(stale_row(index), bank)), 32'h3);
     for (int bank = 0; bank < NUM_BANKS; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h3);
     enabled = cycle;
 
@@ -2271,8 +2278,77 @@ module skinkor_oam_tb #(
                        present[bank]));
     end
 
+    // Each bank in turn with its stale paths back on the calendar: they take
+    // the last entry one after another, and each completion clears the
+    // path's mark
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      for (int row = 136; row < 136 + BANK_ENTRIES; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h0);
+      tx_rotate_bank = bank;
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        stale_before[index] = tx_kind_log[bank_path(stale_row(index), bank)].size();
+      waited = 0;
+      do begin
+        wait_core(TICK / 4);
+        waited += TICK / 4;
+        done = 1;
+        for (int index = 0; index < BANK_ENTRIES; index++)
+          if (tx_kind_log[bank_path(stale_row(index), bank)].size() == stale_before[index]) done = 0;
+      end while (!done && waited < 8 * TICK);
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        if (tx_kind_log[bank_path(stale_row(index), bank)].size() == stale_before[index])
+          fail($sformatf("stale path %0d sent no request in 8 ticks back on the calendar",
+                         bank_path(stale_row(index), bank)));
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        reg_write(ADDR_CONFIG + 20'(bank_path(stale_row(index), bank)), 32'h0);
+      reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0);
+      wait_core(TICK + 100);
+
+      // Every entry taken by a reply of an absent path and the lower half
+      // freed: the paths that were stale are answered in the freed entries
+      // while the last entry stays held
+      for (int index = 0; index < BANK_ENTRIES; index++) begin
+        tx_absent[bank_path(240 + index, bank)] = 1;
+        send_one(bank_path(240 + index, bank), index, 4'd2, 8'd0, 100, 40'h0);
+      end
+      drain_frames();
+      wait_core(100);
+      for (int index = 0; index < BANK_ENTRIES / 2; index++) tx_absent[bank_path(240 + index, bank)] = 0;
+      for (int index = 0; index < BANK_ENTRIES; index++) begin
+        stale_before[index] = replies_sent[bank_path(stale_row(index), bank)];
+        send_one(bank_path(stale_row(index), bank), index, 4'd2, 8'd0, 100, 40'h0);
+        rx_frames.push_back(idle_frame());
+      end
+      drain_frames();
+      waited = 0;
+      do begin
+        wait_core(TICK / 4);
+        waited += TICK / 4;
+        done = 1;
+        for (int index = 0; index < BANK_ENTRIES; index++)
+          if (replies_sent[bank_path(stale_row(index), bank)] == stale_before[index]) done = 0;
+      end while (!done && waited < 6 * TICK);
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        if (replies_sent[bank_path(stale_row(index), bank)] != stale_before[index] + 1)
+          fail($sformatf("path %0d, no longer stale, sent %0d replies in 6 ticks for one DMM with entries free",
+                         bank_path(stale_row(index), bank),
+                         replies_sent[bank_path(stale_row(index), bank)] - stale_before[index]));
+
+      // The remaining holders leave
+      for (int index = BANK_ENTRIES / 2; index < BANK_ENTRIES; index++) tx_absent[bank_path(240 + index, bank)] = 0;
+      waited = 0;
+      do begin
+        wait_core(TICK / 4);
+        waited += TICK / 4;
+        done = 1;
+        for (int index = 0; index < BANK_ENTRIES; index++)
+          if (replies_sent[bank_path(240 + index, bank)] == 0) done = 0;
+      end while (!done && waited < 2 * TICK);
+      if (!done) fail($sformatf("replies held in the entries of bank %0d not sent once their paths returned", bank));
+    end
+    tx_rotate_bank = -1;
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        reg_write(ADDR_CONFIG + 20'(bank_path(stale_row(index), bank)), 32'h0);
       reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0);
     end
     expect_reg(ADDR_SENT, 32'(tx_request_count + tx_dmr1_count + tx_dmr2_count - sent_before),
