@@ -267,6 +267,12 @@ module skinkor_oam_tb #(
     return bank_path(row + 256 * (index / NUM_BANKS), index % NUM_BANKS);
   endfunction
 
+  // Rows of the stale-path case, one in each of the first mark groups and
+  // each with another low nibble
+  function automatic int stale_row(input int index);
+    return 15 * (index + 1);
+  endfunction
+
   function automatic logic [31:0] status_word(input logic [1:0] flags);
     return {24'd0, 4'(NUM_BANKS), 2'd0, flags};
   endfunction
@@ -1408,6 +1414,30 @@ module skinkor_oam_tb #(
     reg_read(ADDR_RECEIVED, received_after);
     if (received_after < received_before) fail("OAM_RECEIVED lost over the ring reset");
     expect_reg(ADDR_ID, 32'h534B4F41, "ID after the ring reset");
+
+    // Ring reset while a write waits in core for the sweep, then a request
+    // that the node answers itself in the first cycle after the reset. The
+    // next core access comes after the sweep, once the write has completed.
+    pulse_core_reset(24);
+    repeat (4) @(negedge ring_clk);
+    ring_send({8'd0, OP_WRITE, ADDR_CONFIG + 20'd302, 32'h0000_6660});
+    repeat (3) @(negedge ring_clk);
+    rst_ring_n = 0;
+    repeat (5) @(negedge ring_clk);
+    rst_ring_n = 1;
+    repeat (2) @(negedge ring_clk);
+    ring_in_data  <= {8'd0, OP_READ, ADDR_OVERLAPS, 32'h0};
+    ring_in_valid <= 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= 64'h0;
+    ring_wait(response, 400);
+    if (response !== {8'd0, OP_READ_RESP, ADDR_OVERLAPS, 32'h0})
+      fail($sformatf("RING_OVERLAPS read in the first cycle after a ring reset answered %h", response));
+    wait_core(300);
+    wait_ready();
+    expect_reg(ADDR_CONFIG + 20'd302, 32'h0000_6660,
+               "PATH_CONFIG written by an access that waited for the sweep over a ring reset");
     check_shift_mode();
   endtask
 
@@ -1495,7 +1525,9 @@ module skinkor_oam_tb #(
     logic [63:0] response;
     logic [31:0] data;
     logic [9:0]  probe, requester, pair_path;
-    longint      locked_offset, step;
+    longint      locked_offset, step, boundary, crossing;
+    frame_t      frame;
+    logic [63:0] record;
     probe     = 10'd1021;
     requester = spread_path(40, 2);
     pair_path = spread_path(41, 3);
@@ -1544,6 +1576,55 @@ module skinkor_oam_tb #(
     calibrate();
     if (abs_value(core_offset - tod_offset_ninths) > 72)
       fail($sformatf("core time %0d ninths from the time of day after a jump back", core_offset - tod_offset_ninths));
+
+    // Core time set 5 us before a second boundary
+    calibrated        = 0;
+    boundary          = ((now_ninths() + tod_offset_ninths) / 9 / 64'd1000000000 + 1) * 64'd1000000000;
+    tod_offset_ninths = 9 * (boundary - 5000) - now_ninths();
+    wait_core(1000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd3, "TOD_JUMPS after a jump to 5 us before a second boundary");
+
+    // Jump forward by 3 ms, so the sample lies in the next second while core
+    // time is still in this one. The check comes before core time crosses.
+    tod_offset_ninths += 9 * 3000000;
+    wait_core(600);
+    expect_reg(ADDR_TOD_JUMPS, 32'd4, "TOD_JUMPS after a 3 ms jump across a second boundary");
+    calibrate();
+    if (abs_value(core_offset - tod_offset_ninths) > 72)
+      fail($sformatf("core time %0d ninths from the time of day after a 3 ms jump across a second boundary",
+                     core_offset - tod_offset_ninths));
+
+    // Rx stamps across a second boundary: a 1DM at position 2 in each of 16
+    // cycles around the cycle in which core time crosses it
+    calibrated        = 0;
+    boundary          = ((now_ninths() + tod_offset_ninths) / 9 / 64'd1000000000 + 1) * 64'd1000000000;
+    tod_offset_ninths = 9 * (boundary - 4000) - now_ninths();
+    wait_core(1000);
+    expect_reg(ADDR_TOD_JUMPS, 32'd5, "TOD_JUMPS after a jump to 4 us before a second boundary");
+    calibrate();
+    crossing = (9 * boundary - BASE_NINTHS - core_offset) / 8 - 2;
+    while (stamp_ns(crossing, 2) < boundary) crossing++;
+    if (crossing < cycle + 40) fail("second boundary of core time reached before the stamp check could start");
+    while (cycle < crossing - 10) wait_core(1);
+    for (int index = 0; index < 4; index++) path_records[spread_path(230, index)].delete();
+    applied_cycles.delete();
+    for (int index = 0; index < 16; index++) begin
+      frame = idle_frame();
+      put_message(frame, 2, spread_path(230, index % 4), 4'd1, 8'd0, 500 + index, 40'h0);
+      frame.log_apply = 1;
+      rx_frames.push_back(frame);
+    end
+    drain_frames();
+    for (int index = 0; index < 4; index++) wait_records(spread_path(230, index), 4, 400);
+    if (applied_cycles[0] >= crossing || applied_cycles[15] < crossing)
+      fail($sformatf("1DMs at cycles %0d to %0d miss the second boundary at cycle %0d", applied_cycles[0],
+                     applied_cycles[15], crossing));
+    for (int index = 0; index < 16; index++) begin
+      record = path_records[spread_path(230, index % 4)][index / 4];
+      if (record[63:60] != 4'd2 || record[48] != 1'b0 || longint'($signed(record[23:0])) != 500 + index)
+        fail($sformatf("1DM at position 2, %0d cycles from the second boundary: record %h, expected one-way delay %0d",
+                       applied_cycles[index] - crossing, record, 500 + index));
+    end
     tod_every = 4;
 
     // Core reset with samples of a wrong time during it and none after it:
@@ -1997,6 +2078,9 @@ module skinkor_oam_tb #(
     longint      present [4];
     longint      replies_before [4];
     longint      sent_before;
+    longint      stale_before [8];
+    longint      answered_before [ROWS];
+    bit          done;
     calibrate();
     track            = 1;
     result_strict    = 1;
@@ -2077,10 +2161,59 @@ module skinkor_oam_tb #(
           expect_reg(ADDR_CONFIG + 20'(bank_path(row, busy)), written[row],
                      "PATH_CONFIG written while marks were posted");
     end
+
+    // Each bank in turn, every entry again held by a reply of an absent
+    // path, and DMMs on every third row at a quarter of the bank rate. No
+    // event is dropped, and the two rows visited before each pending row
+    // have no reply of their own, so every DMM must be answered exactly once.
+    for (int busy = 0; busy < NUM_BANKS; busy++) begin
+      tx_rotate_bank = busy;
+      for (int offset = 0; offset < 3; offset++) begin
+        reg_write(ADDR_CLEAR, 32'h1);
+        for (int row = 0; row < BANK_ENTRIES; row++) begin
+          tx_absent[bank_path(row, busy)] = 1;
+          send_one(bank_path(row, busy), row, 4'd2, 8'd0, 100, 40'h0);
+        end
+        drain_frames();
+        wait_core(100);
+        for (int row = 0; row < ROWS; row++) answered_before[row] = replies_sent[bank_path(row, busy)];
+        for (int row = BANK_ENTRIES; row < ROWS; row++) begin
+          if (row % 3 != offset) continue;
+          send_one(bank_path(row, busy), row % 8, 4'd2, 8'd0, 100, 40'h0);
+          repeat (3) rx_frames.push_back(idle_frame());
+        end
+        drain_frames();
+        wait_core(200);
+        expect_reg(ADDR_EVENT_DROPS + 20'(busy), 32'd0, "EVENT_DROPS for DMMs at a quarter of the bank rate");
+
+        // Entries free again
+        for (int row = 0; row < BANK_ENTRIES; row++) tx_absent[bank_path(row, busy)] = 0;
+        waited = 0;
+        do begin
+          wait_core(TICK / 2);
+          waited += TICK / 2;
+          done = 1;
+          for (int row = 0; row < ROWS; row++)
+            if ((row < BANK_ENTRIES || row % 3 == offset) && replies_sent[bank_path(row, busy)] == answered_before[row])
+              done = 0;
+        end while (!done && waited < 16 * TICK);
+        wait_core(200);
+        for (int row = 0; row < ROWS; row++) begin
+          path = bank_path(row, busy);
+          if ((row < BANK_ENTRIES || row % 3 == offset) && replies_sent[path] != answered_before[row] + 1)
+            fail($sformatf("path %0d sent %0d replies for one DMM refused while every entry was held", path,
+                           replies_sent[path] - answered_before[row]));
+          if (row >= BANK_ENTRIES && row % 3 != offset && replies_sent[path] != answered_before[row])
+            fail($sformatf("path %0d sent a reply with no DMM", path));
+        end
+        $display("review_b: bank %0d, DMMs on rows %0d modulo 3 with every entry busy, all answered after %0d ticks",
+                 busy, offset, waited / TICK);
+      end
+    end
     tx_rotate_bank = -1;
 
     // In every bank, as many enabled paths absent from the calendar as the
-    // bank has entries (rows 136 up) and one present (row 155); row 160 later
+    // bank has entries (stale rows) and one present (row 155); row 160 later
     // receives a DMM
     reg_write(ADDR_CLEAR, 32'h1);
     sent_before = tx_request_count + tx_dmr1_count + tx_dmr2_count;
@@ -2090,8 +2223,8 @@ module skinkor_oam_tb #(
     end
     first_write = cycle;
     for (int bank = 0; bank < NUM_BANKS; bank++)
-      for (int row = 136; row < 136 + BANK_ENTRIES; row++)
-        reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h3);
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        reg_write(ADDR_CONFIG + 20'(bank_path(stale_row(index), bank)), 32'h3);
     for (int bank = 0; bank < NUM_BANKS; bank++) reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h3);
     enabled = cycle;
 
@@ -2145,8 +2278,77 @@ module skinkor_oam_tb #(
                        present[bank]));
     end
 
+    // Each bank in turn with its stale paths back on the calendar: they take
+    // the last entry one after another, and each completion clears the
+    // path's mark
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      for (int row = 136; row < 136 + BANK_ENTRIES; row++) reg_write(ADDR_CONFIG + 20'(bank_path(row, bank)), 32'h0);
+      tx_rotate_bank = bank;
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        stale_before[index] = tx_kind_log[bank_path(stale_row(index), bank)].size();
+      waited = 0;
+      do begin
+        wait_core(TICK / 4);
+        waited += TICK / 4;
+        done = 1;
+        for (int index = 0; index < BANK_ENTRIES; index++)
+          if (tx_kind_log[bank_path(stale_row(index), bank)].size() == stale_before[index]) done = 0;
+      end while (!done && waited < 8 * TICK);
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        if (tx_kind_log[bank_path(stale_row(index), bank)].size() == stale_before[index])
+          fail($sformatf("stale path %0d sent no request in 8 ticks back on the calendar",
+                         bank_path(stale_row(index), bank)));
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        reg_write(ADDR_CONFIG + 20'(bank_path(stale_row(index), bank)), 32'h0);
+      reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0);
+      wait_core(TICK + 100);
+
+      // Every entry taken by a reply of an absent path and the lower half
+      // freed: the paths that were stale are answered in the freed entries
+      // while the last entry stays held
+      for (int index = 0; index < BANK_ENTRIES; index++) begin
+        tx_absent[bank_path(240 + index, bank)] = 1;
+        send_one(bank_path(240 + index, bank), index, 4'd2, 8'd0, 100, 40'h0);
+      end
+      drain_frames();
+      wait_core(100);
+      for (int index = 0; index < BANK_ENTRIES / 2; index++) tx_absent[bank_path(240 + index, bank)] = 0;
+      for (int index = 0; index < BANK_ENTRIES; index++) begin
+        stale_before[index] = replies_sent[bank_path(stale_row(index), bank)];
+        send_one(bank_path(stale_row(index), bank), index, 4'd2, 8'd0, 100, 40'h0);
+        rx_frames.push_back(idle_frame());
+      end
+      drain_frames();
+      waited = 0;
+      do begin
+        wait_core(TICK / 4);
+        waited += TICK / 4;
+        done = 1;
+        for (int index = 0; index < BANK_ENTRIES; index++)
+          if (replies_sent[bank_path(stale_row(index), bank)] == stale_before[index]) done = 0;
+      end while (!done && waited < 6 * TICK);
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        if (replies_sent[bank_path(stale_row(index), bank)] != stale_before[index] + 1)
+          fail($sformatf("path %0d, no longer stale, sent %0d replies in 6 ticks for one DMM with entries free",
+                         bank_path(stale_row(index), bank),
+                         replies_sent[bank_path(stale_row(index), bank)] - stale_before[index]));
+
+      // The remaining holders leave
+      for (int index = BANK_ENTRIES / 2; index < BANK_ENTRIES; index++) tx_absent[bank_path(240 + index, bank)] = 0;
+      waited = 0;
+      do begin
+        wait_core(TICK / 4);
+        waited += TICK / 4;
+        done = 1;
+        for (int index = 0; index < BANK_ENTRIES; index++)
+          if (replies_sent[bank_path(240 + index, bank)] == 0) done = 0;
+      end while (!done && waited < 2 * TICK);
+      if (!done) fail($sformatf("replies held in the entries of bank %0d not sent once their paths returned", bank));
+    end
+    tx_rotate_bank = -1;
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < BANK_ENTRIES; index++)
+        reg_write(ADDR_CONFIG + 20'(bank_path(stale_row(index), bank)), 32'h0);
       reg_write(ADDR_CONFIG + 20'(bank_path(155, bank)), 32'h0);
     end
     expect_reg(ADDR_SENT, 32'(tx_request_count + tx_dmr1_count + tx_dmr2_count - sent_before),
@@ -2341,7 +2543,7 @@ module skinkor_oam_tb #(
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
       "review_a": watchdog_cycles = 160000;
-      "review_b": watchdog_cycles = 220000;
+      "review_b": watchdog_cycles = 260000;
       "tod":      watchdog_cycles = 100000;
       "model":    watchdog_cycles = 450000;
       default:    watchdog_cycles = 60000;
