@@ -26,7 +26,7 @@ specification against the results measured so far.
 | Rx port-to-port latency | at most 6 cycles | 3 cycles | bench workload, 0a1f7f1 |
 | Tx port-to-port latency | at most 6 cycles | 4 cycles | bench workload, 0a1f7f1 |
 | Bench runs | at most 12, under 40 s | 12 runs pass, 8.1 s of simulation | bench, 0a1f7f1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 22 of 30 (73%, two proved equivalent); control 95% | mutants, 0a1f7f1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 20 of 20 | mutants, f4dfa59 |
 | RTL line and branch coverage | at least 90% | not measured yet | none |
 | Synthesized cells | about 50,000 (ceiling 150,000) | 126,624 (163,781 with four banks) | p4, 0a437a7 |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p4, 0a437a7 |
@@ -44,7 +44,7 @@ the twelve-run testbench, the constraints of both modes, and the flow
 through placement with setup met at SS, checked in CI with the floorplan
 script and `signoff run --early`.
 
-What is open: the mutant score, scan stitching, clock trees, routing, the
+What is open: scan stitching, clock trees, routing, the
 GDS and every layout check after placement, coverage and the RTL freeze.
 Every open sign-off item stands in `signoff/pending`.
 
