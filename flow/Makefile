@@ -77,7 +77,7 @@ else
 	cp $@ $(RESULTS)/3_place.odb
 endif
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb post_cts.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb pre_cts.tcl post_cts.tcl
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(STAGE_TIME) $(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $@
