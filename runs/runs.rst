@@ -19,12 +19,14 @@ Run    Commit    Stage        WNS (ps)   TNS (ps)   Hold      Overflow    DRC   
 s1     13e9114   synthesis    --         --         --        --          --     --
 p1     6294f7e   placement    -1105.3    -2307656   -13.0     0.31%       --     29,642
 p2     1ad63dd   placement    -23.1      -51        -16.3     0.97%       --     27,418
+p3     1ad63dd   global rt    -537.5     --         +10.0     0 (GRT)     --     27,418
 p4     0a437a7   placement    -4.3       -18        -15.8     1.03%       --     28,067
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
-Hold is the worst hold slack at the fast corner with ideal clocks, and
-overflow is the share of global-placement tiles that overflow in the
-placer's own routing estimate. Area is the synthesized cell and macro area.
+Hold is the worst hold slack at the fast corner, with ideal clocks before
+the tree, and overflow is the share of global-placement tiles that overflow
+in the placer's own routing estimate, or the global router's overflow where
+marked (GRT). Area is the synthesized cell and macro area.
 
 Run s1 mapped 302,249 cells and stopped at the constraint read. Its record
 is ``s1_first_synthesis.rst``. The constraints were also read in OpenROAD on
@@ -37,6 +39,11 @@ with the flow scripts of commit ce244e9. Its record is
 
 Run p2 took NUM_BANKS to 2 and added the setup repair step after placement.
 Its record is ``p2_two_banks.rst``. The WNS before that step was -373.1 ps.
+
+Run p3 built the first clock tree and global route on p2's placement and
+was stopped in the repair after global routing. WNS and hold are the
+repair's own figures after the tree. Its record is
+``p3_first_clock_tree.rst``.
 
 Run p4 placed the RTL after the timing work on the queue, bank, scheduler
 and insert buffer. Its record is ``p4_registered_paths.rst``.
