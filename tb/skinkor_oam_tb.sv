@@ -1438,6 +1438,41 @@ module skinkor_oam_tb #(
     wait_ready();
     expect_reg(ADDR_CONFIG + 20'd302, 32'h0000_6660,
                "PATH_CONFIG written by an access that waited for the sweep over a ring reset");
+
+    // ID read in the first cycle after a ring reset that met a write still
+    // waiting in core for the sweep. Core must answer the read itself and
+    // never with the write it held, which completes and is not answered.
+    pulse_core_reset(24);
+    repeat (4) @(negedge ring_clk);
+    ring_send({8'd0, OP_WRITE, ADDR_CONFIG + 20'd303, 32'h0000_7770});
+    repeat (3) @(negedge ring_clk);
+    rst_ring_n = 0;
+    repeat (5) @(negedge ring_clk);
+    rst_ring_n = 1;
+    repeat (2) @(negedge ring_clk);
+    ring_in_data  <= {8'd0, OP_READ, ADDR_ID, 32'h0};
+    ring_in_valid <= 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data  <= 64'h0;
+    ring_wait(response, 400);
+    if (response !== {8'd0, OP_READ_RESP, ADDR_ID, 32'h534B4F41})
+      fail($sformatf("ID read in the first cycle after a ring reset that met a waiting write answered %h, expected %h",
+                     response, {8'd0, OP_READ_RESP, ADDR_ID, 32'h534B4F41}));
+
+    // Single response
+    @(negedge ring_clk);
+    for (int count = 0; count < 120; count++) begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("second response %h after the ID read that followed the ring reset", ring_out_data));
+      @(negedge ring_clk);
+    end
+
+    // Interrupted write and a following read
+    wait_ready();
+    expect_reg(ADDR_CONFIG + 20'd303, 32'h0000_7770,
+               "PATH_CONFIG written by an access that waited for the sweep over a ring reset and an ID read");
+    expect_reg(ADDR_ID, 32'h534B4F41, "ID read after the write that waited over a ring reset");
     check_shift_mode();
   endtask
 
