@@ -494,7 +494,11 @@ handshake                          idle until both domains are out of reset,
 Ring reset during a ring request   The node's state is cleared and
                                    ``ring_out_valid`` is 0. A core access
                                    already started completes, so a write takes
-                                   effect, and its response is discarded.
+                                   effect once, and its response is discarded.
+                                   A request accepted after the reset is
+                                   served normally once that access has
+                                   completed, so its response can come later
+                                   by up to one bank-slot wait.
 Core reset during a ring request   The request gets an error response. The
                                    sweep restores every SRAM row to its reset
                                    value.

@@ -167,8 +167,11 @@ tod         The held time-of-day sample is discarded. Core time keeps
             running but ignores the time-of-day input until a fresh sample
             arrives after the reset, which it then loads as at lock (6.2).
 ring        The ring node's state is cleared and ring_out_valid is 0. A core
-            access already started completes in core and its response is
-            discarded. Configuration and counters in core are kept.
+            access already started completes in core, so a write takes
+            effect once, and its response is discarded. A request accepted
+            after the reset starts in core when that access has completed,
+            and is then served normally. Configuration and counters in core
+            are kept.
 ==========  ===================================================================
 
 3.4 Modes

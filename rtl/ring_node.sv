@@ -234,25 +234,30 @@ module ring_node #(
   } core_state_t;
 
   core_state_t core_state;
-  logic        request_seen;
-  logic        request_rise;
+  logic        request_start;
+  logic        request_steady;
   logic        command_write;
   logic [19:0] command_address;
   logic [31:0] command_data;
 
-  assign request_rise = request_synced & ~request_seen & ~ring_rst_in_core;
+  // Idle is entered only with the request low or with a new request, so a
+  // high request in idle is always one still to be served.
+  assign request_start = request_synced & ~ring_rst_in_core;
 
+  // Request high since the access began
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      request_seen <= 1'b0;
+      request_steady <= 1'b0;
+    end else if (core_state == CORE_IDLE) begin
+      request_steady <= 1'b1;
     end else begin
-      request_seen <= request_synced;
+      request_steady <= request_steady & request_synced;
     end
   end
 
   // Held request fields are stable while the request is high
   always_ff @(posedge core_clk) begin
-    if ((core_state == CORE_IDLE) & request_rise) begin
+    if ((core_state == CORE_IDLE) & request_start) begin
       command_write   <= (held_op == OP_WRITE);
       command_address <= held_address;
       command_data    <= held_data;
@@ -414,7 +419,7 @@ module ring_node #(
       case (core_state)
 
         CORE_IDLE: begin
-          if (request_rise) begin
+          if (request_start) begin
             core_state <= CORE_DECODE;
           end
         end
@@ -432,12 +437,14 @@ module ring_node #(
           end
         end
 
-        // A bank access runs to its end even when the request has fallen
+        // A bank access runs to its end even when a ring reset has dropped
+        // its request. It is then left unanswered, because a request raised
+        // after that reset is a new one and is taken again from idle.
         CORE_BANK: begin
           if (bank_done) begin
             reg_req  <= '0;
             creg_req <= '0;
-            if (request_synced) begin
+            if (request_steady) begin
               core_state  <= CORE_ACKNOWLEDGE;
               acknowledge <= 1'b1;
             end else begin
