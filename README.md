@@ -22,11 +22,11 @@ specification against the results measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Updates per bank per cycle | at least 0.5 | 0.5 (1.0 a cycle over two banks) | bench workload, 0a1f7f1 |
-| Rx port-to-port latency | at most 6 cycles | 3 cycles | bench workload, 0a1f7f1 |
-| Tx port-to-port latency | at most 6 cycles | 4 cycles | bench workload, 0a1f7f1 |
-| Bench runs | at most 12, under 40 s | 12 runs pass, 8.1 s of simulation | bench, 0a1f7f1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 20 of 20 | mutants, f4dfa59 |
+| Updates per bank per cycle | at least 0.5 | 0.5 (1.0 a cycle over two banks) | bench workload, 72f68f3 |
+| Rx port-to-port latency | at most 6 cycles | 3 cycles | bench workload, 72f68f3 |
+| Tx port-to-port latency | at most 6 cycles | 4 cycles | bench workload, 72f68f3 |
+| Bench runs | at most 12, under 40 s | 12 runs pass, 8.3 s of simulation | bench, 72f68f3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 20 of 20 | mutants, 72f68f3 |
 | RTL line and branch coverage | at least 90% | not measured yet | none |
 | Synthesized cells | about 50,000 (ceiling 150,000) | 126,624 (163,781 with four banks) | p4, 0a437a7 |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p4, 0a437a7 |
@@ -47,6 +47,20 @@ script and `signoff run --early`.
 What is open: scan stitching, clock trees, routing, the
 GDS and every layout check after placement, coverage and the RTL freeze.
 Every open sign-off item stands in `signoff/pending`.
+
+## Known weaknesses of the bench
+
+- Two mutants survive. Mutant 11 (bank 1's SRAM A write enable stuck at 1)
+  shows no difference at the ports, because the only read between the
+  spurious write and the operation's own write-back takes the forwarded
+  row. Mutant 25 (EVENT_DROPS of bank 0 wrapping instead of saturating)
+  needs 2^32 dropped events.
+- The stale-mark checks cover the 8 rows that a bank can hold at once, so
+  a fault on another row's mark could pass. Mutant 28 is caught only
+  because row 15's entry expires first in its bank, which depends on the
+  grant order.
+- With four banks the workload reads about half the result records it
+  makes, and RESULT_DROPS is not checked there.
 
 ## Tools
 
