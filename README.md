@@ -51,9 +51,9 @@ Every open sign-off item stands in `signoff/pending`.
 ## Known weaknesses of the bench
 
 - Two mutants survive. Mutant 11 (bank 1's SRAM A write enable stuck at 1)
-  shows no difference at the ports, because the only read between the
-  spurious write and the operation's own write-back takes the forwarded
-  row. Mutant 25 (EVENT_DROPS of bank 0 wrapping instead of saturating)
+  is thought to make no difference at the ports, by reasoning and without a
+  proof: the only read between the spurious write and the operation's own
+  write-back takes the forwarded row. Mutant 25 (EVENT_DROPS of bank 0 wrapping instead of saturating)
   needs 2^32 dropped events.
 - The stale-mark checks cover the 8 rows that a bank can hold at once, so
   a fault on another row's mark could pass. Mutant 28 is caught only
