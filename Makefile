@@ -5,13 +5,13 @@
 SIGNOFF_CONFIG := signoff/skinkor_oam.toml
 PYTHON         ?= python3
 
-.PHONY: test lock model-test floorplan-test flow-ci function bench4 place early signoff clean
+.PHONY: test lock model-test floorplan-test clock-test flow-ci function bench4 place early signoff clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model-test function flow-ci floorplan-test
+test: model-test function flow-ci floorplan-test clock-test
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff_lock
@@ -21,6 +21,9 @@ model-test:
 
 floorplan-test:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+clock-test:
+	$(PYTHON) -m pytest -q tests/test_clock_report.py
 
 flow-ci:
 	$(MAKE) -C flow ci NUM_CORES=8

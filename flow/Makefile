@@ -25,7 +25,7 @@ RTL        := $(wildcard $(REPO)/rtl/*.sv)
 HOOKS      := config.mk scan_swap.tcl pdn.tcl constraints/skinkor_oam.sdc constraints/skinkor_oam_scan.sdc
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place cts grt route final ci check timing early picture clean
+.PHONY: synth floorplan place cts grt route final ci check timing clocks early picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -122,6 +122,25 @@ timing:
 	  SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 	  FAST_LIB_FILES="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
 	  openroad -no_init -no_splash -exit report_timing.tcl | tee $(BUILD)/timing.txt
+
+# Register clock arrivals of core_clk and half_clk, one corner a session
+CLOCK_ODB  ?= $(BUILD)/4_cts.odb
+CLOCK_SPEF ?=
+CLOCK_SDC  ?= $(abspath constraints/skinkor_oam.sdc)
+CLOCK_CORNERS ?= SS:SLOW_LIB_FILES TT:TYPICAL_LIB_FILES FF:FAST_LIB_FILES
+
+clocks:
+	mkdir -p $(BUILD)
+	for corner in $(CLOCK_CORNERS); do \
+	  libs=$${corner#*:}; \
+	  CLOCK_CORNER=$${corner%%:*} CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) SKINKOR_SDC=$(CLOCK_SDC) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    CLOCK_LIBS="$$($(ORFS) print-$$libs | sed -n "s/^$$libs: //p")" \
+	    openroad -no_init -no_splash -exit $(REPO)/scripts/clock_report.tcl > $(BUILD)/clocks.log 2>&1; \
+	  status=$$?; \
+	  grep -v '^\[WARNING STA' $(BUILD)/clocks.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 early:
 	cd $(REPO) && signoff run signoff/skinkor_oam.toml --early build/flow/3_place.odb --out build/signoff_early

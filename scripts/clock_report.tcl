@@ -39,6 +39,10 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 set all_arrivals {}
 set failed 0
 foreach clock {core_clk half_clk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    puts "clock_report: the constraints define no clock $clock"
+    exit 1
+  }
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
