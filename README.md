@@ -16,8 +16,9 @@ coloured by unit.
 
 ## Status
 
-The block is not signed off. It has been placed, and a first clock tree and
-route are being brought up. The table below gives the targets of the
+The block is not signed off. It has been placed with setup met at SS, and
+two clock-tree runs with global routing followed (runs p3 and p5). It has
+not been routed in detail. The table below gives the targets of the
 specification against the results measured so far.
 
 | Target | Specification | Measured | Run, commit |
@@ -33,6 +34,8 @@ specification against the results measured so far.
 | Utilization | 53% at the floorplan | 53.0% before taps, 55.6% placed, on a 303.3 x 189.5 um die | p4, 0a437a7 |
 | Placed setup WNS at SS, func | -45 ps or better | -4.3 ps (9 endpoints) | p4, 0a437a7 |
 | Placed hold WNS at FF, ideal clocks | repaired after the clock tree | -15.8 ps (57 endpoints) | p4, 0a437a7 |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 409.1 ps, half_clk 283.5 ps (placement parasitics) | p5, 5b17f74 |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 182.7 ps | p5, 5b17f74 |
 
 The synthesized count is 2.5 times the planned 50,000 instances. Two banks
 come nearest to it; the specification's section 11 gives the count by unit
@@ -44,8 +47,10 @@ the twelve-run testbench, the constraints of both modes, and the flow
 through placement with setup met at SS, checked in CI with the floorplan
 script and `signoff run --early`.
 
-What is open: scan stitching, clock trees, routing, the
-GDS and every layout check after placement, coverage and the RTL freeze.
+What is open: scan stitching, the clock tree targets (mean arrival, skew,
+SRAM and port-flop taps), detailed routing, the GDS and every layout check
+after placement, the project's own sign-off scripts other than the clock
+report, coverage and the RTL freeze.
 Every open sign-off item stands in `signoff/pending`.
 
 ## Known weaknesses of the bench
@@ -78,8 +83,10 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, `signoff run signoff/skinkor_oam.toml
 --only lock,design,bench,mutants`, the flow through placement at reduced
-placement effort with its constraint and floorplan checks, and
-`signoff run --early` on the placed database. It takes about 25 minutes.
+placement effort (without the setup repair step) with its constraint and
+floorplan checks, `signoff run --early` on the placed database, and the
+tests of the floorplan check and the clock report, each of which includes a
+bad input that must fail. It takes about 20 minutes.
 
 ## Flow
 
@@ -87,7 +94,8 @@ placement effort with its constraint and floorplan checks, and
 |---|---|
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
-| `make -C flow grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
+| `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
+| `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `make -C flow picture` | the placement picture above |
 | `make bench4` | the testbench with four banks |
 
