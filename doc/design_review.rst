@@ -13,8 +13,9 @@ Skinkor-OAM design review
 The plan was reviewed against the requirements before design work, and the
 changed architecture again afterwards. Each finding is a failing case worked
 through the design. The findings, their fixes and the run that covers each
-are given below. Open items need clock trees or routing, which the flow has
-not reached yet.
+are given below. Open items need clock trees or routing to be settled. The
+flow has built trial clock trees and global routes (runs p3 and p5) but has
+not routed in detail.
 
 .. list-table::
    :header-rows: 1
