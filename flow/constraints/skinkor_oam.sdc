@@ -72,8 +72,9 @@ if {$mode eq "func"} {
 }
 
 # Sign-off holds scan_en low in the functional mode. The flow leaves it free
-# so that shift paths also get hold repair, but drops its setup there: the
-# enable reaches every scan flop through a tree that only shift times, at
+# so that shift paths also get hold repair, but drops its setup there. The
+# functional mode is defined with scan_en at 0, so no transition of it is
+# captured by a functional clock, and the shift mode times its tree against
 # scan_clk.
 if {$signoff_session && $mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
