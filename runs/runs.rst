@@ -21,6 +21,7 @@ p1     6294f7e   placement    -1105.3    -2307656   -13.0     0.31%       --    
 p2     1ad63dd   placement    -23.1      -51        -16.3     0.97%       --     27,418
 p3     1ad63dd   global rt    -537.5     --         +10.0     0 (GRT)     --     27,418
 p4     0a437a7   placement    -4.3       -18        -15.8     1.03%       --     28,067
+p5     0a437a7   clock tree   +0.4       0          +10.0     78 (GRT)    --     28,067
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -47,3 +48,8 @@ repair's own figures after the tree. Its record is
 
 Run p4 placed the RTL after the timing work on the queue, bank, scheduler
 and insert buffer. Its record is ``p4_registered_paths.rst``.
+
+Run p5 built the clock tree on p4's placement with the tree settings that
+p3's trials chose, met setup after the tree and repaired hold, and then
+failed global routing with an overflow of 78. Its record is
+``p5_clock_tree_settings.rst``.
