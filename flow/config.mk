@@ -63,6 +63,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACE_HALO    = 2 2
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER   = M7
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 
 # ------------------------------------------------------------------------------
 # Placement

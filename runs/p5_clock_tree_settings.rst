@@ -83,8 +83,15 @@ work cost wiring as well as cells.
 =======
 
 The platform's layer adjustment of 25% reserves more than the grid's own
-blockages need, and the router itself points at 12%. The next run takes
-the adjustment down, keeps the clock nets' rule, and spreads the queue's
-write columns with a lower placement density over the queue region. The
-detailed route, the GDS and the full sign-off run wait for a global route
-without overflow.
+blockages need, and the router itself points at 12%. A global route of
+the same clock-tree database with 12% on every layer, outside the flow,
+finished in 262 s with no overflow:
+
+::
+
+   Total          8393188       2483299           29.59%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1696831 um
+
+The flow now sets 12% (``flow/fastroute.tcl``). Because the placer reads
+the same setting, the next run starts again from the floorplan. The
+detailed route, the GDS and the full sign-off run follow it.
