@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath conf
        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(EFFORT)
 
 RTL        := $(wildcard $(REPO)/rtl/*.sv)
-HOOKS      := config.mk scan_swap.tcl pdn.tcl constraints/skinkor_oam.sdc constraints/skinkor_oam_scan.sdc
+HOOKS      := config.mk scan_swap.tcl pdn.tcl fastroute.tcl constraints/skinkor_oam.sdc constraints/skinkor_oam_scan.sdc
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
 .PHONY: synth floorplan place cts grt route final ci check timing clocks early picture clean
