@@ -43,7 +43,8 @@ at both bank counts.
 
 What is closed: the specification, interface and integration documents, the
 review table, the reference model with its cases and tests, the full RTL,
-the twelve-run testbench, the constraints of both modes, and the flow
+the twelve-run testbench and its mutant score, the constraints of both
+modes, and the flow
 through placement with setup met at SS, checked in CI with the floorplan
 script and `signoff run --early`.
 
