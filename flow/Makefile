@@ -102,9 +102,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb pre_grt.tcl
 	$(STAGE_TIME) $(ORFS) $(LATE) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
+# The router reads no timing, so it loads the two corners of config.mk only:
+# on run p6 it peaked at 49 GB with eight threads.
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
-	$(STAGE_TIME) $(ORFS) $(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl
