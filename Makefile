@@ -116,9 +116,10 @@ early:
 
 SCAN_NETLIST ?= build/flow/6_final.v
 SCAN_LISTING ?= build/flow/scan_chains.txt
+SCAN_NAMES   ?=
 
 scan:
-	$(PYTHON) scripts/scan_flush.py --listing $(SCAN_LISTING) $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_flush.py --listing $(SCAN_LISTING) $(if $(SCAN_NAMES),--names $(SCAN_NAMES)) $(SCAN_NETLIST)
 
 # The whole rebuild: flow to GDS, sign-off, then the project's own checks.
 # Every step runs, and the target fails if any of them fails.

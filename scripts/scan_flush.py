@@ -2,7 +2,7 @@
 # ==============================================================================
 # scan_flush.py  Scan shift simulation through every chain
 # ==============================================================================
-"""Usage: scan_flush.py [--listing FILE] [--top NAME] [--chains COUNT] NETLIST
+"""Usage: scan_flush.py [--listing FILE] [--names FILE] [--top NAME] [--chains COUNT] NETLIST
 
 Exits 1 on any failing chain or on anything that cannot be built, parsed or run."""
 
@@ -291,7 +291,22 @@ def check_structure(netlist, chains, problems):
                             + (" ..." if len(cells) > 5 else ""))
 
 
-def read_listing(path):
+def read_names(path):
+    """Old and new instance name per line, from flow/register_names.tcl"""
+    if not os.path.isfile(path):
+        raise Failure(f"no name listing at {path}")
+    names = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.replace("\\", "").split()
+        if len(fields) != 2:
+            raise Failure(f"unparsed line {number} of {path}: {line.strip()}")
+        if fields[0] in names:
+            raise Failure(f"line {number} of {path} renames {fields[0]} again")
+        names[fields[0]] = fields[1]
+    return names
+
+
+def read_listing(path, names):
     """Chain, position, instance, kind and clock domain per line"""
     if not os.path.isfile(path):
         raise Failure(f"no chain listing at {path}")
@@ -306,7 +321,8 @@ def read_listing(path):
         entries = listing.setdefault(int(fields[0]), {})
         if int(fields[1]) in entries:
             raise Failure(f"line {number} of {path} repeats position {fields[1]} of chain {fields[0]}")
-        entries[int(fields[1])] = (fields[2].replace("\\", ""), fields[3])
+        instance = fields[2].replace("\\", "")
+        entries[int(fields[1])] = (names.get(instance, instance), fields[3])
     return {chain: [entries[position] for position in sorted(entries)] for chain, entries in listing.items()}
 
 
@@ -457,6 +473,7 @@ def main():
     parser.add_argument("--top", default="skinkor_oam")
     parser.add_argument("--chains", type=int, default=16, help="expected number of chains")
     parser.add_argument("--listing", help="chain listing of the stitch step to compare against")
+    parser.add_argument("--names", help="flops renamed since the stitch step, old and new name per line")
     parser.add_argument("--work", default=os.path.join(REPO, "build", "scan_flush"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -483,7 +500,8 @@ def main():
         chains = [trace_chain(netlist, index, scan_in, scan_out) for index in sorted(scan_out)]
         check_structure(netlist, chains, problems)
         if arguments.listing:
-            listing = read_listing(arguments.listing)
+            names = read_names(arguments.names) if arguments.names else {}
+            listing = read_listing(arguments.listing, names)
             for chain in chains:
                 chain["listing"] = compare_listing(chain, listing)
             for index in sorted(set(listing) - set(scan_out)):

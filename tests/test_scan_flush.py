@@ -22,9 +22,10 @@ def work(tmp_path_factory):
     return str(tmp_path_factory.mktemp("scan_flush"))
 
 
-def flush(netlist, work, listing=LISTING):
+def flush(netlist, work, listing=LISTING, names=None):
+    extra = ["--names", str(names)] if names else []
     return subprocess.run([sys.executable, FLUSH, "--top", "scan_case", "--chains", "2", "--listing",
-                           str(listing), "--work", work, str(netlist)], capture_output=True, text=True)
+                           str(listing), *extra, "--work", work, str(netlist)], capture_output=True, text=True)
 
 
 def faulty_copy(tmp_path, old, new):
@@ -80,6 +81,46 @@ def test_listing_out_of_order_fails(work, tmp_path):
     result = flush(CASE, work, listing)
     assert result.returncode == 1
     assert "position 1 is flop f1, listed as flop f2" in chain_line(result.stdout, 0)
+
+
+def stitched_names(tmp_path):
+    """Listing from before a renaming step, and that step's name listing."""
+    listing = tmp_path / "stitched.chains"
+    listing.write_text(open(LISTING).read().replace("0 1 f1 ", "0 1 lane\\[0\\]\\[5\\] ")
+                       .replace("1 0 g0 ", "1 0 g1 ").replace("1 1 g1 ", "1 1 g0 "))
+    names = tmp_path / "names.txt"
+    names.write_text("lane\\[0\\]\\[5\\] f1\ng1 g0\ng0 g1\n")
+    return listing, names
+
+
+def test_renamed_flops_pass(work, tmp_path):
+    listing, names = stitched_names(tmp_path)
+    result = flush(CASE, work, listing, names)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan flush PASS: 2 chains, 6 flops, 1 lockups" in result.stdout
+
+
+def test_renamed_flops_without_names_fail(work, tmp_path):
+    listing, names = stitched_names(tmp_path)
+    result = flush(CASE, work, listing)
+    assert result.returncode == 1
+    assert "position 1 is flop f1, listed as flop lane[0][5]" in chain_line(result.stdout, 0)
+    assert "position 0 is flop g0, listed as flop g1" in chain_line(result.stdout, 1)
+
+
+def test_unparsed_name_listing_fails(work, tmp_path):
+    listing, names = stitched_names(tmp_path)
+    names.write_text("g1 g0\ng0\n")
+    result = flush(CASE, work, listing, names)
+    assert result.returncode == 1
+    assert "scan flush FAIL: unparsed line 2 of" in result.stdout
+
+
+def test_missing_name_listing_fails(work, tmp_path):
+    listing, names = stitched_names(tmp_path)
+    result = flush(CASE, work, listing, tmp_path / "absent.txt")
+    assert result.returncode == 1
+    assert "scan flush FAIL: no name listing at" in result.stdout
 
 
 def test_scan_enable_tied_low_fails(work, tmp_path):
