@@ -29,7 +29,7 @@ RTL        := $(wildcard $(REPO)/rtl/*.sv)
 HOOKS      := config.mk scan_swap.tcl pdn.tcl fastroute.tcl constraints/skinkor_oam.sdc constraints/skinkor_oam_scan.sdc
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place cts grt route final ci check timing clocks hold early picture routed-picture clean
+.PHONY: synth floorplan place cts grt route final ci check timing clocks hold names early picture routed-picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -172,6 +172,18 @@ hold:
 	  openroad -no_init -no_splash -exit $(REPO)/scripts/hold_cells.tcl > $(BUILD)/hold.log 2>&1; \
 	status=$$?; \
 	grep -v '^\[WARNING STA' $(BUILD)/hold.log; \
+	exit $$status
+
+# RTL names for the flops of packed register arrays, on any database after
+# stitching. The listing maps the stitch step's names to the new ones.
+NAMES_ODB ?= $(BUILD)/5_1_grt.odb
+NAMES_OUT ?= $(basename $(NAMES_ODB))_names.odb
+
+names:
+	IN_ODB=$(NAMES_ODB) OUT_ODB=$(NAMES_OUT) NAME_LISTING=$(BUILD)/register_names.txt \
+	  openroad -no_init -no_splash -exit register_names.tcl > $(BUILD)/register_names.log 2>&1; \
+	status=$$?; \
+	cat $(BUILD)/register_names.log; \
 	exit $$status
 
 early:
