@@ -175,7 +175,8 @@ hold:
 	exit $$status
 
 # RTL names for the flops of packed register arrays, on any database after
-# stitching. The listing maps the stitch step's names to the new ones.
+# stitching. The listing maps the stitch step's names to the new ones, and
+# the synthesized netlist gets the same names for the equiv check.
 NAMES_ODB ?= $(BUILD)/5_1_grt.odb
 NAMES_OUT ?= $(basename $(NAMES_ODB))_names.odb
 
@@ -184,7 +185,8 @@ names:
 	  openroad -no_init -no_splash -exit register_names.tcl > $(BUILD)/register_names.log 2>&1; \
 	status=$$?; \
 	cat $(BUILD)/register_names.log; \
-	exit $$status
+	test $$status -eq 0
+	$(PYTHON) $(REPO)/scripts/netlist_names.py $(BUILD)/register_names.txt $(BUILD)/1_synth.v $(BUILD)/1_synth_names.v
 
 early:
 	cd $(REPO) && signoff run signoff/skinkor_oam.toml --early build/flow/3_place.odb --out build/signoff_early
