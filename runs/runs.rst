@@ -60,4 +60,7 @@ core_clk, hung the SRAM clock pins on the register tree and routed
 globally with clock nets on M5 and M6 and no overflow. Its WNS and TNS
 are the flow's after global routing, on one scan input that only the flow
 times. Detailed routing ran out of memory at the start of its second pass. Its record is
-``p6_first_full_pass.rst``.
+``p6_first_full_pass.rst``. The flops of its packed register arrays were
+then given their RTL names on the globally routed database, after which
+the rtl check passed, as recorded in "Run p6: register names for the rtl
+check".

@@ -50,9 +50,11 @@ targets of the specification against the results measured so far.
 
 Sign-off checks run on the globally routed database of run p6 with
 `--only`: structure, equiv, crossings (both modes) and gatesim pass. The
-rtl check failed on the stitched placement (123 registers differ and 4,253
-have no partner, in the bits of unpacked arrays that the flow's synthesis
-names differently). Every other layout and timing check has not run. The four-state run after reset
+rtl check passes too once `flow/register_names.tcl` has given the flops of
+the arrays that the flow's synthesis packs into wide rows their RTL names
+(18,434 of 18,544 registers proved, 110 on random runs), and equiv still
+passes against the synthesized netlist with the same names. Every other
+layout and timing check has not run. The four-state run after reset
 passes.
 
 What is closed: the specification, interface and integration documents,
@@ -66,8 +68,9 @@ overflow, checked in CI with the floorplan and chain script and
 What is open: a detailed route that fits in memory (fewer router threads,
 a larger M2 reserve), fill, the GDS and
 every check that needs them, the clock insertion target of 350 ps and the
-80 ps skew, the port flops' clock offsets, routed TT hold, and the rtl
-check's register naming. Every open item stands in `signoff/pending`.
+80 ps skew, the port flops' clock offsets, routed TT hold, and the
+register renaming as a step of the full flow. Every open item stands in
+`signoff/pending`.
 
 ## RTL freeze
 
