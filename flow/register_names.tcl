@@ -252,11 +252,15 @@ if {[llength $problems] > 0} {
 # flop takes a temporary name first.
 set renamed [lsort [array names new_name]]
 foreach old $renamed {
-  [$block findInst $old] rename "register_names_[incr temporary]"
+  if {![[$block findInst $old] rename "register_names_[incr temporary]"]} {
+    error "register_names: register_names_$temporary is taken"
+  }
 }
 set temporary 0
 foreach old $renamed {
-  [$block findInst "register_names_[incr temporary]"] rename $new_name($old)
+  if {![[$block findInst "register_names_[incr temporary]"] rename $new_name($old)]} {
+    error "register_names: $new_name($old) could not be given"
+  }
 }
 
 set changed 0
