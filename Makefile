@@ -116,7 +116,7 @@ early:
 
 SCAN_NETLIST ?= build/flow/6_final.v
 SCAN_LISTING ?= build/flow/scan_chains.txt
-SCAN_NAMES   ?=
+SCAN_NAMES   ?= build/flow/register_names.txt
 
 scan:
 	$(PYTHON) scripts/scan_flush.py --listing $(SCAN_LISTING) $(if $(SCAN_NAMES),--names $(SCAN_NAMES)) $(SCAN_NETLIST)

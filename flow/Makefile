@@ -109,9 +109,12 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb
 	$(STAGE_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl
+# The final stage reads the routed database with the RTL names of the packed
+# array flops, so the final netlist, SPEF and GDS carry those names.
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl register_names.tcl
 	rm -f $(RESULTS)/6_*
-	$(STAGE_TIME) $(ORFS) $(LATE) do-finish
+	$(MAKE) --no-print-directory names NAMES_ODB=$(BUILD)/5_route.odb NAMES_OUT=$(RESULTS)/5_route.odb
+	$(STAGE_TIME) $(ORFS) $(LATE) do-finish do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/6_final.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/6_final.v
 	cp $(RESULTS)/6_final.spef $(BUILD)/6_final.spef

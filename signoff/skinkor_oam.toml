@@ -11,7 +11,9 @@ patience = 4
 related_clocks = [["core_clk", "half_clk"]]
 
 [files]
-synth = "build/flow/1_synth.v"
+# The synthesized netlist with the RTL names that the final stage gives the
+# packed array flops, so that equiv pairs them.
+synth = "build/flow/1_synth_names.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
