@@ -102,11 +102,17 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb pre_grt.tcl
 	$(STAGE_TIME) $(ORFS) $(LATE) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
+# ROUTE_ITERATIONS stops the router after that many passes, with the
+# violations left in place and no antenna repair, for a first look at a
+# routed layout when the router's time is short.
+ROUTE_ITERATIONS ?=
+ROUTE_LIMIT := $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
+
 # The router reads no timing, so it loads the two corners of config.mk only:
 # on run p6 it peaked at 49 GB with eight threads.
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
-	$(STAGE_TIME) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE_TIME) $(ORFS) $(ROUTE_LIMIT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
 # The final stage reads the routed database with the RTL names of the packed

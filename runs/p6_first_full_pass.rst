@@ -243,3 +243,42 @@ their windows. Moving flops up loads the upper net and delays all of its
 other sinks, and one buffer for a leaf's scattered flops is too slow, so
 the offsets need their own leaf nets built for them. The script was not
 committed, and the B4 windows stay open.
+
+9. Detailed route, second attempt
+=================================
+
+The router was started again on the same globally routed database, with
+8 threads, nothing else heavy beside it, and 40 GB of swap on the
+machine, which is not part of the flow. Its memory peaked at 47.7 GB
+with up to 9 GB in swap, and it ran three passes in 2 hours 40 minutes.
+The violations did not converge:
+
+::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 120410.
+   [INFO DRT-0267] cpu time = 06:49:35, elapsed time = 00:53:15, memory = 41989.19 (MB), peak = 43830.83 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 72445.
+   [INFO DRT-0267] cpu time = 07:46:14, elapsed time = 01:00:27, memory = 45270.95 (MB), peak = 47719.49 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 76647.
+   [INFO DRT-0267] cpu time = 05:56:27, elapsed time = 00:46:04, memory = 44012.45 (MB), peak = 47719.49 (MB)
+
+At 45 to 60 minutes a pass and no fall from the second pass to the third,
+the router could not finish within the time left, and it was stopped in
+its fourth pass. The router writes no database between passes, so
+nothing of it was kept. The cause lies in global routing: the 12% reserve
+that cleared the overflow leaves M2 planned at 46% with pin access
+taking most of what remains, and the first pass's violations sit on M2
+(eolKeepOut 31,128, shorts 16,472 of 64,910). The next global route
+needs a larger reserve on M2 than on M3 to M7 (M7 is 3% used), judged by
+the first pass's violation count before a full route is started.
+
+10. One-pass route
+==================
+
+To have a routed layout for the first whole set of sign-off checks, the
+router was then run for its first pass only, with the violations left in
+place and no antenna repair (``make -C flow route ROUTE_ITERATIONS=1
+NUM_CORES=12``, 12 threads since nothing else ran beside it).
