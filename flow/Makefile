@@ -102,9 +102,9 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb pre_grt.tcl
 	$(STAGE_TIME) $(ORFS) $(LATE) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
-# ROUTE_ITERATIONS stops the router after that many passes, with the
-# violations left in place and no antenna repair, for a first look at a
-# routed layout when the router's time is short.
+# ROUTE_ITERATIONS is the router's last pass, counted from 0. The
+# violations are left in place and antennas are not repaired, for a first
+# look at a routed layout when the router's time is short.
 ROUTE_ITERATIONS ?=
 ROUTE_LIMIT := $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 

@@ -23,6 +23,7 @@ p3     1ad63dd   global rt    -537.5     --         +10.0     0 (GRT)     --    
 p4     0a437a7   placement    -4.3       -18        -15.8     1.03%       --     28,067
 p5     0a437a7   clock tree   +0.4       0          +10.0     78 (GRT)    --     28,067
 p6     7546b2e   global rt    -0.2       -0.2       +10.0     0 (GRT)     --     29,643
+p6     e3a27be   route (2)    -68.0      -2,952     -56.7     0 (GRT)     3,538  29,643
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -59,7 +60,11 @@ Run p6 stitched the scan chains, padded the smaller clock trees to
 core_clk, hung the SRAM clock pins on the register tree and routed
 globally with clock nets on M5 and M6 and no overflow. Its WNS and TNS
 are the flow's after global routing, on one scan input that only the flow
-times. Detailed routing ran out of memory at the start of its second pass. Its record is
+times. Detailed routing ran out of memory at the start of its second
+pass, and a second attempt with swap did not converge in three passes.
+The second p6 row is sign-off's on a route stopped after two passes
+(72,445 router violations), at SS for setup and at FF for hold (shift
+mode), with the DRC markers that stock blocks do not have. Its record is
 ``p6_first_full_pass.rst``. The flops of its packed register arrays were
 then given their RTL names on the globally routed database, after which
 the rtl check passed, as recorded in "Run p6: register names for the rtl

@@ -8,22 +8,27 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Placement of run p6 after global routing](doc/images/placement.png)
+![Layout of run p6 after routing](doc/images/routed.png)
 
-The picture shows run p6 after global routing: the SRAM band along the
-north edge, the port strip along the south edge, and the cells coloured by
-unit. It was made by `make -C flow picture` with `PLACED_ODB` pointed at
-the run's globally routed database.
+The picture shows run p6 after its two-pass route: the SRAM band along
+the north edge, the logic below it and the port strip along the south
+edge. It was made by `make -C flow routed-picture` on the final database
+of that run, and shows the cells and macro outlines. The wires do not show
+at this scale.
 
 ## Status
 
-The block is not signed off and has not been routed in detail. Run p6
-took the RTL of the freeze (commit 7546b2e) through scan stitching, the
-clock trees and a global route with no overflow. Its detailed route ran
-out of the machine's 47 GB at 8 threads, alone, as its second pass began
-(120,410 violations after the first, most of them on M2), so there is no
-GDS, no final netlist and no whole `signoff run`. The table below gives the
-targets of the specification against the results measured so far.
+The block is not signed off. Run p6 took the RTL of the freeze (commit
+7546b2e) through scan stitching, the clock trees, a global route with no
+overflow, a detailed route stopped after its first two passes (72,445
+router violations left), fill, extraction and the GDS. The full router
+did not converge in the time it had (120,410, 72,445 and then 76,647
+violations over three passes of 45 to 60 minutes each), so the layout
+still holds shorts and spacing faults. Every check of `signoff run` ran on
+that final database, GDS and netlist, as five `--only` groups side by side
+(commit e3a27be and the flow of this commit), not as one whole run, so
+there is no recorded whole run yet. The table below gives the targets of
+the specification against the results measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -35,27 +40,33 @@ targets of the specification against the results measured so far.
 | RTL line and branch coverage | at least 90% | lines 99.3% (1,105 of 1,113), branches 98.8% (417 of 422) | coverage, 1b72d42 |
 | Synthesized cells | about 50,000 (ceiling 150,000) | 126,599 instances | p6, 7546b2e |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p6, 7546b2e |
-| Utilization | 53% at the floorplan | 53.0% before taps; 57.2% after global routing, on a 303.3 x 189.5 um die | p6, 7546b2e |
-| Scan chains | 16, balanced, lockups at tree changes | 16 of 1,130 to 1,131 flops, 12 DLLx1 lockups; flush passes on the globally routed netlist | p6, f772932 |
-| Setup WNS at SS, func | met at sign-off | -0.2 ps after global routing, flow's estimate (one scan input that sign-off does not time in func) | p6, f772932 |
-| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 460.0 ps, half_clk 465.9 ps (placement parasitics, platform clock wire model) | p6, f772932 |
-| Skew over core_clk and half_clk at SS | at most 80 ps | 105.8 ps (same parasitics) | p6, f772932 |
+| Utilization | 53% at the floorplan | 53.0% before taps; 57.2% routed, on a 303.3 x 189.5 um die | p6, e3a27be |
+| Scan chains | 16, balanced, lockups at tree changes | 16 of 1,130 to 1,131 flops, 12 DLLx1 lockups; flush passes on the final netlist | p6, e3a27be |
+| Setup WNS at SS, func | met at sign-off | -68.0 ps at 196 endpoints, sign-off on the two-pass route | p6, e3a27be |
+| Hold, both modes, SS to FF | met at sign-off | func FF -9.6 ps (61 endpoints); shift -90.8 ps at SS (672), from scan inputs | p6, e3a27be |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 388.9 ps, half_clk 444.0 ps (routed, flow's extraction) | p6, e3a27be |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 129.9 ps (routed, flow's extraction) | p6, e3a27be |
 | SRAM clock lead over bank flops | 40 to 60 ps | 46.6 to 53.3 ps on 11 SRAMs, 32.8 ps on one (flow estimate) | p6, f772932 |
 | Port flop clock offsets | 0 to 30 ps | not placed | -- |
-| Hold cells | at most 10% of cell area | 2.7% (7,122 buffers) | p6, f772932 |
-| TT hold, func | met | -14.9 ps at 800 endpoints, placement parasitics | p6, f772932 |
-| SLVT share | at most 35% of cells | 24.0% of cells, 19.5% of cell area | p6, f772932 |
+| Hold cells | at most 10% of cell area | 2.7% (7,122 buffers) | p6, e3a27be |
+| TT hold, func | met | +1.7 ps, routed, flow's extraction | p6, e3a27be |
+| SLVT share | at most 35% of cells | 24.0% of cells, 19.5% of cell area | p6, e3a27be |
 | Global route overflow | none | 0, clock nets on M5 and M6 | p6, f772932 |
-| Detailed route, GDS, whole sign-off | all checks pass | not reached: the router ran out of memory | p6, f772932 |
+| Detailed route | no violations | 72,445 router violations after two passes; 3,538 DRC markers, 995 LVS shorts | p6, e3a27be |
+| Static IR drop | at most 3% | 6.43% VDD, 6.65% VSS at bank 1's SRAM C | p6, e3a27be |
+| Whole sign-off | SIGNOFF PASS | not run as one piece; every check ran in five groups, see below | p6, e3a27be |
 
-Sign-off checks run on the globally routed database of run p6 with
-`--only`: structure, equiv, crossings (both modes) and gatesim pass. The
-rtl check passes too once `flow/register_names.tcl` has given the flops of
-the arrays that the flow's synthesis packs into wide rows their RTL names
-(18,434 of 18,544 registers proved, 110 on random runs), and equiv still
-passes against the synthesized netlist with the same names. Every other
-layout and timing check has not run. The four-state run after reset
-passes.
+On the final files of run p6 these checks pass: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl (18,434 of 18,544 registers
+proved, 110 on random runs), structure, crossings in both modes,
+placement, macros, grid, antenna, power, corners, parasitics, sdc,
+constrained and exceptions. These
+fail and stand in `signoff/pending` with their figures: routing, drc and
+lvs (the unfinished route), ir, electrical, slack, clocks, and the checks
+that only a whole run can judge (goals, record). The project's own checks
+on the routed database pass for hold cells, TT hold, SLVT share, the scan
+flush through all 16 chains and the four-state run, and miss the clock
+tree's insertion and skew targets.
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the
@@ -65,19 +76,20 @@ through global routing with scan, the clock-tree adjustments and no
 overflow, checked in CI with the floorplan and chain script and
 `signoff run --early`.
 
-What is open: a detailed route that fits in memory (fewer router threads,
-a larger M2 reserve), fill, the GDS and
-every check that needs them, the clock insertion target of 350 ps and the
-80 ps skew, the port flops' clock offsets, routed TT hold, and the
-register renaming as a step of the full flow. Every open item stands in
-`signoff/pending`.
+What is open: a detailed route that converges (a larger global-route
+reserve on M2 than on M3 to M7, judged by the first pass's violations),
+then DRC, LVS and the routed slack; the IR drop at the SRAM band; the
+slew of the time-of-day reset synchronizers' buffers; the clock insertion
+target of 350 ps and the 80 ps skew; the port flops' clock offsets; and a
+whole `signoff run` in one piece with its record. Every open item stands
+in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7546b2e. The checks run on it so far
-(structure, equiv, crossings and gatesim on the globally routed database,
-the bench, coverage and mutants) asked for no
-RTL change. From this commit on, an RTL change needs a reason from a
+The RTL is frozen at commit 7546b2e. The checks run on it so far (every
+check of `signoff run` on run p6's final files, the bench, coverage and
+mutants) asked for no RTL change: the misses above lie in the layout, the
+clock trees and the power grid. From this commit on, an RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
 
 ## Known weaknesses of the bench
@@ -106,7 +118,9 @@ The project needs these installed tools: `signoff` (the sign-off command,
 version 1.6 or later), OpenROAD-flow-scripts with the ASAP7 platform
 (`FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end, Icarus
 Verilog, Verilator, Python 3 with pytest, and `xvfb-run` for the layout
-picture.
+picture. The detailed route of this flat block peaks at about 48 GB with 8
+or 12 router threads, so the machine needs that much memory, or swap on
+top of 47 GB as on run p6.
 
 ## Test
 
@@ -125,8 +139,9 @@ HOME at commit ed08c3e.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS,
 the whole `signoff run`, then `make own`, `make scan` and the clock report
-on the routed database. It takes hours and has not yet completed, since
-the detailed route has not.
+on the routed database. It takes hours and has not yet completed in one
+piece. Run p6's route was made with `make -C flow route ROUTE_ITERATIONS=1
+NUM_CORES=12`, which stops the router after its second pass.
 
 ## Flow
 
