@@ -126,7 +126,7 @@ scan:
 signoff:
 	$(MAKE) -C flow final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
 	$(MAKE) --no-print-directory -C flow clocks CLOCK_ODB=$(abspath build/flow/6_final.odb) \

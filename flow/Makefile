@@ -59,7 +59,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan/floorplan.mk $(HOOKS)
 	$(STAGE_TIME) $(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/3_place_legal.odb: $(BUILD)/2_floorplan.odb
+$(BUILD)/3_place_legal.odb: $(BUILD)/2_floorplan.odb pre_place.tcl strip_release.tcl
 	rm -f $(RESULTS)/3_*
 	$(STAGE_TIME) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 	$(STAGE_TIME) $(ORFS) do-3_3_place_gp
@@ -92,12 +92,12 @@ else
 	cp $@ $(RESULTS)/3_place.odb
 endif
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb pre_cts.tcl post_cts.tcl clock_balance.tcl sram_clocks.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb pre_cts.tcl post_cts.tcl clock_balance.tcl clock_roots.tcl sram_clocks.tcl
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(STAGE_TIME) $(ORFS) $(LATE) do-cts
 	cp $(RESULTS)/4_cts.odb $@
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb pre_grt.tcl
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb pre_grt.tcl clock_trim.tcl clock_roots.tcl
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(STAGE_TIME) $(ORFS) $(LATE) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@

@@ -78,10 +78,12 @@ export GPL_TIMING_DRIVEN     = 0
 export SKIP_REPORT_METRICS   = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
-# The port strip's density limit binds global placement only. The detailed
-# placer takes any placement blockage as a hard one and would reject the taps
-# under it, so the blockage is released once global placement is done.
-export PRE_GLOBAL_PLACE_TCL  = $(FLOORPLAN_OUT)/strip.tcl
+# The port strip's and the event queues' density limits (pre_place.tcl)
+# bind global placement only. The detailed placer takes any placement
+# blockage as a hard one and would reject the taps under it, so the limits
+# are released once global placement is done.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/pre_place.tcl
+export SKINKOR_STRIP_TCL     = $(FLOORPLAN_OUT)/strip.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/strip_release.tcl
 
 # ------------------------------------------------------------------------------
@@ -100,6 +102,13 @@ export POST_CTS_TCL  = $(FLOW_DIR)/post_cts.tcl
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+
+# Run p6's extracted layout had 1,148 pins over the 0.32 ns slew limit at
+# SS that the repair on global-route parasitics had left under it (worst
+# 0.45 ns outside the test_mode net). Repair aims 20% below the slew limit
+# and 10% below the capacitance limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
 
 # ------------------------------------------------------------------------------
 # Final report

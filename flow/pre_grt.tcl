@@ -1,6 +1,17 @@
 # ==============================================================================
-# pre_grt.tcl  Clock nets on M5 and M6
+# pre_grt.tcl  Global-route reserve, clock layers and repair after routing
 # ==============================================================================
+
+# Global routing reserves less than the placer saw (fastroute.tcl): with
+# 30% on M2 and 25% on M3, run p7's global route on a placement like run
+# p6's was still removing overflow after 15 extra iterations. Run p6
+# routed globally with 12% everywhere and then left its detailed-route
+# violations on M2 to M4, so those layers keep a larger reserve than the
+# rest.
+set_global_routing_layer_adjustment M2 0.22
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.12
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The tree was built for M5 wire resistance, and M5 and M6 carry less
 # signal demand than M2 to M4. Pins below are reached by via stacks.
@@ -10,10 +21,24 @@ set_routing_layers -clock M5-M6
 # Repair after global routing
 # ------------------------------------------------------------------------------
 
-# Setup and hold are repaired in turn, and hold repair stops at 1% new
+# test_mode is held by case analysis in both modes, and the resizer leaves a
+# constant net alone: on run p6 it reached the ten reset synchronizers and
+# four clock muxes across the die unbuffered, with 0.669 ns of slew at SS
+# against a limit of 0.32. Design repair runs with the case analysis lifted,
+# which buffered that net in a trial on run p6's tree database (84 to 90 ps
+# at the synchronizers), and puts it back.
+proc ::repair_design_helper {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# The clock trees' root padding is trimmed first (clock_trim.tcl). Setup
+# and hold are then repaired in turn, and hold repair stops at 1% new
 # buffers to bound its run time. On run p6 it took 1,206 buffers, most of
 # them on endpoints inside the 10 ps margin, which its TNS column omits.
 proc ::repair_timing_helper {args} {
+  source $::env(SKINKOR_FLOW_DIR)/clock_trim.tcl
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose
 }

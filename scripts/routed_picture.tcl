@@ -19,6 +19,8 @@ set view {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Shape Types/Special Routing/*" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::fit
 }
