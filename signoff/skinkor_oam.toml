@@ -102,3 +102,27 @@ reason = "time of day held stable in tod_clk during the handshake; core_clk samp
 module = "ring_node"
 text   = ["default: begin"]
 reason = "core_state is a three-bit code assigned only its four named states from reset on, so no input reaches the default arm"
+
+# ------------------------------------------------------------------------------
+# Power feed
+# ------------------------------------------------------------------------------
+
+# The grid is fed on M9 at points 50 um apart for each rail, as the chip's
+# bumps over the block would (specification, power grid). The points lie on
+# the M9 straps of pdn.tcl: VDD straps centred at x = 9.28 + 25k um and VSS
+# straps at x = 6.08 + 25k um, so VDD takes every other VDD strap from
+# x = 9.28 and VSS every other VSS strap from x = 31.08, both at
+# y = 20, 70, 120 and 170 um. A VSS column stands 21.8 um east of a VDD column.
+[power]
+sources.VDD = [
+  ["M9", 9.28, 20.0], ["M9", 59.28, 20.0], ["M9", 109.28, 20.0], ["M9", 159.28, 20.0], ["M9", 209.28, 20.0], ["M9", 259.28, 20.0],
+  ["M9", 9.28, 70.0], ["M9", 59.28, 70.0], ["M9", 109.28, 70.0], ["M9", 159.28, 70.0], ["M9", 209.28, 70.0], ["M9", 259.28, 70.0],
+  ["M9", 9.28, 120.0], ["M9", 59.28, 120.0], ["M9", 109.28, 120.0], ["M9", 159.28, 120.0], ["M9", 209.28, 120.0], ["M9", 259.28, 120.0],
+  ["M9", 9.28, 170.0], ["M9", 59.28, 170.0], ["M9", 109.28, 170.0], ["M9", 159.28, 170.0], ["M9", 209.28, 170.0], ["M9", 259.28, 170.0],
+]
+sources.VSS = [
+  ["M9", 31.08, 20.0], ["M9", 81.08, 20.0], ["M9", 131.08, 20.0], ["M9", 181.08, 20.0], ["M9", 231.08, 20.0], ["M9", 281.08, 20.0],
+  ["M9", 31.08, 70.0], ["M9", 81.08, 70.0], ["M9", 131.08, 70.0], ["M9", 181.08, 70.0], ["M9", 231.08, 70.0], ["M9", 281.08, 70.0],
+  ["M9", 31.08, 120.0], ["M9", 81.08, 120.0], ["M9", 131.08, 120.0], ["M9", 181.08, 120.0], ["M9", 231.08, 120.0], ["M9", 281.08, 120.0],
+  ["M9", 31.08, 170.0], ["M9", 81.08, 170.0], ["M9", 131.08, 170.0], ["M9", 181.08, 170.0], ["M9", 231.08, 170.0], ["M9", 281.08, 170.0],
+]
