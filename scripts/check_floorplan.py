@@ -172,11 +172,25 @@ def flow_setting(text, name):
     return match.group(1) if match else None
 
 
+def loads_strip(config):
+    # The hook is either the generated strip.tcl itself, or a hook of the flow
+    # folder that sources the file that SKINKOR_STRIP_TCL names.
+    hook = flow_setting(config, "PRE_GLOBAL_PLACE_TCL") or ""
+    if "strip.tcl" in hook:
+        return True
+    if "strip.tcl" not in (flow_setting(config, "SKINKOR_STRIP_TCL") or ""):
+        return False
+    path = os.path.join(REPO, "flow", os.path.basename(hook))
+    if not hook or not os.path.exists(path):
+        return False
+    return re.search(r"^\s*source\s+\$::env\(SKINKOR_STRIP_TCL\)\s*$", open(path).read(), re.M) is not None
+
+
 def check_keepouts(block, dbu, core, macro_boxes, config_path, floorplan_dir):
     # The strip blockage binds global placement only, so the flow's settings and
     # the generated hook are checked, and the placed density is measured.
     config = open(config_path).read()
-    if "strip.tcl" not in (flow_setting(config, "PRE_GLOBAL_PLACE_TCL") or ""):
+    if not loads_strip(config):
         fail("global placement does not load the port strip blockage")
     generated = os.path.join(floorplan_dir, "floorplan.mk")
     hook = os.path.join(floorplan_dir, "strip.tcl")

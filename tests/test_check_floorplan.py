@@ -92,6 +92,15 @@ def test_signal_layer_above_m7_fails(placed, tmp_path):
     assert "MAX_ROUTING_LAYER is not M7" in result.stdout
 
 
+def test_strip_not_loaded_fails(placed, tmp_path):
+    config = tmp_path / "config.mk"
+    config.write_text(open(CONFIG).read().replace("SKINKOR_STRIP_TCL     = $(FLOORPLAN_OUT)/strip.tcl",
+                                                  "SKINKOR_STRIP_TCL     ="))
+    result = run_check(placed, str(config))
+    assert result.returncode == 1
+    assert "global placement does not load the port strip blockage" in result.stdout
+
+
 def test_broken_chain_fails(placed, tmp_path):
     faulty = faulty_copy(tmp_path, """
         net = block.findBTerm("scan_in[5]").getNet()
