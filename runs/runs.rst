@@ -24,6 +24,8 @@ p4     0a437a7   placement    -4.3       -18        -15.8     1.03%       --    
 p5     0a437a7   clock tree   +0.4       0          +10.0     78 (GRT)    --     28,067
 p6     7546b2e   global rt    -0.2       -0.2       +10.0     0 (GRT)     --     29,643
 p6     e3a27be   route (2)    -68.0      -2,952     -56.7     0 (GRT)     3,538  29,643
+p7     6687155+  global rt    --         --         --        stopped     --     29,643
+p8     42ad61a  global rt    -17.3      -25.0      -35.6     0 (GRT)     --     29,643
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -69,3 +71,18 @@ mode), with the DRC markers that stock blocks do not have. Its record is
 then given their RTL names on the globally routed database, after which
 the rtl check passed, as recorded in "Run p6: register names for the rtl
 check".
+
+A whole ``signoff run --record`` was then made on run p6's final files at
+commit 6687155's flow; its figures are in ``signoff.csv`` (written by
+that command) and its verdict is in the README.
+
+Run p7 ran the flow of commit 6687155 with the larger reserve on M2 to M4
+that ``fastroute.tcl`` now gives the placer, in placement and in global
+routing, and placed again. The placer hardly reacted, and global routing was stopped while still
+removing overflow. Run p8 set a density limit over the event queues'
+area, trimmed the clock roots on global-route parasitics, buffered the
+test_mode net, repaired with slew and capacitance margins and timed the
+scan inputs into the tod_clk and ring_clk trees. Its WNS, TNS and hold
+are the flow's after global routing (setup at SS on two scan inputs,
+hold on one). The record of both is "Runs p7 and p8: routing reserve and
+queue area".

@@ -12,9 +12,10 @@ paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 
 The picture shows run p6 after its two-pass route: the SRAM band along
 the north edge, the logic below it and the port strip along the south
-edge. It was made by `make -C flow routed-picture` on the final database
-of that run, and shows the cells and macro outlines. The wires do not show
-at this scale.
+edge, with the signal and clock wires on M2 to M7 (the supply grid left
+out). The dense patch left of centre is the two event queues' area, where
+the router's violations gathered. It was made by `make -C flow
+routed-picture` on the final database of that run.
 
 ## Status
 
@@ -22,13 +23,26 @@ The block is not signed off. Run p6 took the RTL of the freeze (commit
 7546b2e) through scan stitching, the clock trees, a global route with no
 overflow, a detailed route stopped after its first two passes (72,445
 router violations left), fill, extraction and the GDS. The full router
-did not converge in the time it had (120,410, 72,445 and then 76,647
-violations over three passes of 45 to 60 minutes each), so the layout
-still holds shorts and spacing faults. Every check of `signoff run` ran on
-that final database, GDS and netlist, as five `--only` groups side by side
-(commit e3a27be and the flow of this commit), not as one whole run, so
-there is no recorded whole run yet. The table below gives the targets of
-the specification against the results measured so far.
+did not converge (120,410, 72,445 and then 76,647 violations over three
+passes of 45 to 60 minutes each), so the layout still holds shorts and
+spacing faults. A whole `signoff run --record` on that final database,
+GDS and netlist (the flow of commit 6687155, recorded in
+`runs/signoff.csv` at commit 3bac574) ended SIGNOFF FAIL: 19 checks pass;
+rtl fails on two registers in its random runs; goals and record failed
+only on pending rows that were no longer needed, since removed; and
+routing, drc, lvs, ir, slack, clocks and electrical stay open with their
+figures in `signoff/pending`.
+
+Most of run p6's router violations lay in the two event queues' area,
+where the queues' crossbars sat at 65 to 80% cell density. Runs p7 and p8
+(the flow of commit 42ad61a) went after that: a larger global-route reserve on
+M2 to M4 did not move the placer and left global routing with overflow
+(p7), and a density limit over the queue area moved bank 1's queue
+instead of thinning it (p8). Run p8's router started at 83,884
+violations, 30% fewer than run p6's first pass, and was stopped at its
+second pass, since that start would not reach zero; it left no routed
+database, so run p6's layout and sign-off stand. The table below gives
+the targets of the specification against the results measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -47,50 +61,62 @@ the specification against the results measured so far.
 | Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 388.9 ps, half_clk 444.0 ps (routed, flow's extraction) | p6, e3a27be |
 | Skew over core_clk and half_clk at SS | at most 80 ps | 129.9 ps (routed, flow's extraction) | p6, e3a27be |
 | SRAM clock lead over bank flops | 40 to 60 ps | 46.6 to 53.3 ps on 11 SRAMs, 32.8 ps on one (flow estimate) | p6, f772932 |
+| SRAM clock lead over bank flops | 40 to 60 ps | 40.3 to 51.7 ps on 5 SRAMs, 61.1 ps on one, 25.0 to 37.0 ps on six hung on the tree's latency buffers (flow estimate) | p8, 42ad61a |
 | Port flop clock offsets | 0 to 30 ps | not placed | -- |
 | Hold cells | at most 10% of cell area | 2.7% (7,122 buffers) | p6, e3a27be |
 | TT hold, func | met | +1.7 ps, routed, flow's extraction | p6, e3a27be |
 | SLVT share | at most 35% of cells | 24.0% of cells, 19.5% of cell area | p6, e3a27be |
 | Global route overflow | none | 0, clock nets on M5 and M6 | p6, f772932 |
+| Global route overflow | none | 0 with 22% reserved on M2 and 20% on M3 | p8, 42ad61a |
 | Detailed route | no violations | 72,445 router violations after two passes; 3,538 DRC markers, 995 LVS shorts | p6, e3a27be |
-| Static IR drop | at most 3% | 6.43% VDD, 6.65% VSS at bank 1's SRAM C | p6, e3a27be |
-| Whole sign-off | SIGNOFF PASS | not run as one piece; every check ran in five groups, see below | p6, e3a27be |
+| Detailed route | no violations | 83,884 router violations after the first pass, stopped | p8, 42ad61a |
+| Static IR drop | at most 3% | 11.67% VDD, 10.87% VSS with 24 M9 feed points 50 um apart a rail (6.43% and 6.65% fed over whole M9 straps) | p6 files, whole run and `--only ir` at 42ad61a |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl fails; goals and record failed on stale pending rows; routing, drc, lvs, ir, slack, clocks, electrical open | p6 files, 3bac574 |
 
-On the final files of run p6 these checks pass: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl (18,434 of 18,544 registers
-proved, 110 on random runs), structure, crossings in both modes,
-placement, macros, grid, antenna, power, corners, parasitics, sdc,
-constrained and exceptions. These
-fail and stand in `signoff/pending` with their figures: routing, drc and
-lvs (the unfinished route), ir, electrical, slack, clocks, and the checks
-that only a whole run can judge (goals, record). The project's own checks
-on the routed database pass for hold cells, TT hold, SLVT share, the scan
-flush through all 16 chains and the four-state run, and miss the clock
-tree's insertion and skew targets.
+In the whole run on the final files of run p6 these checks pass: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, structure,
+crossings in both modes, placement, macros, grid, power, corners,
+parasitics, sdc, constrained and exceptions; antenna, frozen, rebuilt,
+levels and faults have nothing to judge. goals and record failed only on
+their own pending rows, which the run found nothing under and which are
+now removed (the macro area goal and the record were met). rtl fails: the
+proof left 112 of 57,508 compare points to random runs, and two of them
+(result_path's result_data[62] and [63]) differed from the RTL in cycle
+0; an earlier `--only` run on the same files passed, and the cause is not
+yet traced. These stay open with their figures in `signoff/pending`:
+routing, drc and lvs (the unfinished route), ir, electrical, slack and
+clocks. The project's own checks on the routed database pass for hold
+cells, TT hold, SLVT share, the scan flush through all 16 chains and the
+four-state run, and miss the clock tree's insertion and skew targets.
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the
 frozen RTL, the twelve-run testbench with its mutant score and coverage,
-the constraints of both modes with the crossings listed, and the flow
-through global routing with scan, the clock-tree adjustments and no
-overflow, checked in CI with the floorplan and chain script and
-`signoff run --early`.
+the constraints of both modes with the crossings listed, the flow through
+global routing with scan, the clock-tree adjustments and no overflow,
+checked in CI with the floorplan and chain script and `signoff run
+--early`, and one whole recorded `signoff run` on a routed layout.
 
-What is open: a detailed route that converges (a larger global-route
-reserve on M2 than on M3 to M7, judged by the first pass's violations),
-then DRC, LVS and the routed slack; the IR drop at the SRAM band; the
-slew of the time-of-day reset synchronizers' buffers; the clock insertion
-target of 350 ps and the 80 ps skew; the port flops' clock offsets; and a
-whole `signoff run` in one piece with its record. Every open item stands
-in `signoff/pending`.
+What is open: a detailed route that converges, which needs the event
+queues' cells thinned where they sit (padding that reaches global
+placement, a region for each queue, or an RTL change to the crossbar if
+the layout cannot carry it), then DRC, LVS and the routed slack; the IR drop
+with the grid fed at bump points; the rtl check's two random-run
+differences; the clock insertion target of 350 ps and the 80 ps skew;
+the SRAM clock lead on the SRAMs that the tree's latency buffers serve;
+the port flops' clock offsets; and `make signoff` in one piece. Every
+open item stands in `signoff/pending`.
 
 ## RTL freeze
 
 The RTL is frozen at commit 7546b2e. The checks run on it so far (every
 check of `signoff run` on run p6's final files, the bench, coverage and
 mutants) asked for no RTL change: the misses above lie in the layout, the
-clock trees and the power grid. From this commit on, an RTL change needs a reason from a
-report, a review or a failing test, written in its commit message.
+clock trees and the power grid. The record of runs p7 and p8 names a
+change to the event queue's crossbar as the last of three remedies for
+the route, should the layout ones fail; none has been made. From this
+commit on, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
 
 ## Known weaknesses of the bench
 
@@ -139,9 +165,14 @@ HOME at commit ed08c3e.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS,
 the whole `signoff run`, then `make own`, `make scan` and the clock report
-on the routed database. It takes hours and has not yet completed in one
-piece. Run p6's route was made with `make -C flow route ROUTE_ITERATIONS=1
-NUM_CORES=12`, which stops the router after its second pass.
+on the routed database, and records the sign-off figures in
+`runs/signoff.csv`. It takes hours and has not yet completed in one piece:
+the router has not converged on this design. Run p6's route was made with
+`make -C flow route ROUTE_ITERATIONS=1 NUM_CORES=12`, which stops the
+router after its second pass, and its whole `signoff run --record` was
+started by hand on those files. With this commit's flow, the placement
+also runs a trial global placement for the queue area's density limit,
+which adds about a minute to `make test`.
 
 ## Flow
 
