@@ -103,11 +103,15 @@ def test_strip_not_loaded_fails(placed, tmp_path):
 
 def test_broken_chain_fails(placed, tmp_path):
     faulty = faulty_copy(tmp_path, """
+        # Up to 40 flops along the chain, stopping ahead of a lockup latch
         net = block.findBTerm("scan_in[5]").getNet()
+        sink = None
         for step in range(40):
-            sink = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"][0]
+            sinks = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+            if not sinks:
+                break
+            sink = sinks[0]
             net = sink.getInst().findITerm("QN").getNet()
-        sink = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"][0]
         sink.disconnect()
     """)
     result = run_check(faulty)

@@ -35,9 +35,9 @@ figures in `signoff/pending`.
 
 Most of run p6's router violations lay in the two event queues' area,
 where the queues' crossbars sat at 65 to 80% cell density. Runs p7 and p8
-(the flow of commit 42ad61a) went after that: a larger global-route reserve on
-M2 to M4 did not move the placer and left global routing with overflow
-(p7), and a density limit over the queue area moved bank 1's queue
+went after that: a larger global-route reserve on M2 to M4 did not move
+the placer and left global routing with overflow (p7), and with the flow
+of commit 42ad61a a density limit over the queue area moved bank 1's queue
 instead of thinning it (p8). Run p8's router started at 83,884
 violations, 30% fewer than run p6's first pass, and was stopped at its
 second pass, since that start would not reach zero; it left no routed
@@ -160,8 +160,11 @@ scan stitching at reduced placement effort (without the setup repair step)
 with its constraint, floorplan and chain checks, `signoff run --early` on
 the placed database, and the tests of the floorplan check, the clock
 report, the scan flush and the own checks, each of which includes a bad
-input that must fail. It took 23 minutes on a clean clone with an empty
-HOME at commit ed08c3e.
+input that must fail. On a clean clone with an empty HOME it took about
+26 minutes at the commit that brought the queue-area density limit in,
+measured in two pieces: the run up to the floorplan check's tests (22
+minutes), then, after a fix to one of those tests, the remaining test
+targets (4 minutes).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS,
 the whole `signoff run`, then `make own`, `make scan` and the clock report
