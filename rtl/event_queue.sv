@@ -62,22 +62,69 @@ module event_queue #(
   // ==========================================================================
   // Column write ports
   // ==========================================================================
+  // Event k of the word goes to column (write_pointer + k) mod 8. Two
+  // networks of 2:1 steps carry it there instead of a full crossbar of
+  // eight lanes into eight columns, whose wiring overflowed global routing
+  // in the queue's area. The first network closes the gaps: lane p moves
+  // down by p - offset[p], the number of lanes below it without an event
+  // of this bank, in steps of 1, 2 and 4 taken from that shift's bits,
+  // lowest first. Offsets rise by one from event to event and the shifts
+  // never fall, so two events never meet in a step, and position k ends
+  // up holding event k. The second network rotates the packed events by
+  // write_pointer, in steps of 1, 2 and 4.
   logic [COLUMNS-1:0] column_write;
   logic [COLUMNS-1:0] column_row;
   logic [2:0]         column_offset [COLUMNS];
   logic [WIDTH-1:0]   column_data   [COLUMNS];
+  logic               pack_valid    [LANES];
+  logic [2:0]         pack_shift    [LANES];
+  logic [WIDTH-1:0]   pack_data     [LANES];
+  logic               step_valid    [LANES];
+  logic [2:0]         step_shift    [LANES];
+  logic [WIDTH-1:0]   step_data     [LANES];
+  logic [WIDTH-1:0]   rotate_data   [COLUMNS];
+  logic               keep          [LANES];
+  logic               take          [LANES];
 
   always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      pack_valid[p] = lane_valid[p];
+      pack_shift[p] = 3'(p) - offset[p];
+      pack_data[p]  = lane_valid[p] ? lane_data[p] : '0;
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int i = 0; i < LANES; i++) begin
+        // Position i keeps its own event unless that moves on in this
+        // step, and takes the event 2**s above it if that one moves.
+        keep[i]       = pack_valid[i] & ~pack_shift[i][s];
+        take[i]       = (i + (1 << s) < LANES) & pack_valid[(i + (1 << s)) % LANES]
+                        & pack_shift[(i + (1 << s)) % LANES][s];
+        step_valid[i] = keep[i] | take[i];
+        step_shift[i] = (keep[i] ? pack_shift[i] : 3'd0) | (take[i] ? pack_shift[(i + (1 << s)) % LANES] : 3'd0);
+        step_data[i]  = (keep[i] ? pack_data[i] : '0) | (take[i] ? pack_data[(i + (1 << s)) % LANES] : '0);
+      end
+      for (int i = 0; i < LANES; i++) begin
+        pack_valid[i] = step_valid[i];
+        pack_shift[i] = step_shift[i];
+        pack_data[i]  = step_data[i];
+      end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      rotate_data[c] = pack_data[c];
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        step_data[c] = write_pointer[s] ? rotate_data[(c + COLUMNS - (1 << s)) % COLUMNS] : rotate_data[c];
+      end
+      for (int c = 0; c < COLUMNS; c++) begin
+        rotate_data[c] = step_data[c];
+      end
+    end
     for (int c = 0; c < COLUMNS; c++) begin
       column_offset[c] = 3'(c) - write_pointer[2:0];
       column_write[c]  = ({1'b0, column_offset[c]} < lane_count) & ({2'd0, column_offset[c]} < free);
       column_row[c]    = write_pointer[3] ^ (3'(c) < write_pointer[2:0]);
-      column_data[c]   = '0;
-      for (int p = 0; p < LANES; p++) begin
-        if (lane_valid[p] && offset[p] == column_offset[c]) begin
-          column_data[c] = column_data[c] | lane_data[p];
-        end
-      end
+      column_data[c]   = rotate_data[c];
     end
   end
 
@@ -145,15 +192,14 @@ module event_queue #(
   logic [WIDTH-1:0] first_event;
 
   always_comb begin
-    entry_head  = '0;
-    first_event = '0;
+    entry_head = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       entry_head = entry_head | (read_select[e] ? entry[e] : '0);
     end
-    for (int p = 0; p < LANES; p++) begin
-      first_event = first_event | ((lane_valid[p] && offset[p] == 3'd0) ? lane_data[p] : '0);
-    end
   end
+
+  // The word's first event is the first packed one.
+  assign first_event = pack_data[0];
 
   always_ff @(posedge clk) begin
     head <= (count == 5'd0) ? first_event : entry_head;
