@@ -29,7 +29,7 @@ scan-test:
 	$(PYTHON) -m pytest -q tests/test_scan_flush.py
 
 own-test:
-	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_unknown_outputs.py
+	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_unknown_outputs.py tests/test_queue_network.py
 
 flow-ci:
 	$(MAKE) -C flow ci NUM_CORES=8
