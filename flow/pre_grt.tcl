@@ -17,6 +17,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # signal demand than M2 to M4. Pins below are reached by via stacks.
 set_routing_layers -clock M5-M6
 
+# The tree builder gives its upper nets a non-default rule (double
+# spacing). With the power grid of commit 9ab76ff, whose M6 straps and
+# M5-to-M8 stacks stand every 10.574 um, the global router could not place
+# those nets on M6: in run p10 they held 592 of the 942 overflowing gcells
+# after five extra iterations, each over by about 180, and 4,742 of
+# overflow were left after ten. The same tree database routed with the
+# rules taken off (153 nets) was down to 2 after ten. The clock nets keep
+# their layers and are routed at the default width and spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "pre_grt: non-default rule taken off $ndr_nets clock nets"
+
 # ------------------------------------------------------------------------------
 # Repair after global routing
 # ------------------------------------------------------------------------------
