@@ -221,7 +221,12 @@ can be dequeued in the third cycle after its block is at Rx in.
 The events of a word take consecutive entries in position order. Entry e
 sits in column e mod 8, and each column has one write port. The extractor
 registers each event's offset among its bank's events of the word and each
-bank's event count, so a queue places its events from flops. The queue head
+bank's event count, so a queue places its events from flops. Two networks
+of 2:1 steps carry each event to its column: the first closes the gaps
+between the bank's events of the word (steps of 1, 2 and 4 lanes), the
+second rotates them by the write pointer (steps of 1, 2 and 4 columns).
+Each bit meets two neighbours a step, where a full crossbar took all eight
+lanes into every column. The queue head
 is registered from the entry under the one-hot read pointer, or from the
 word's first event when the queue is empty. This is exact because a bank
 dequeues only in its select cycles, which are never adjacent.
@@ -546,22 +551,26 @@ the event queue write port and the Tx inserter match were restructured.
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit 7546b2e. The first run to GDS (run p6) and its
-sign-off reports asked for no change to the RTL. From this commit on, an
-RTL change needs a reason from a report, a review or a failing test,
-written in its commit message.
+The RTL was first frozen at commit 7546b2e, after the first run to GDS
+(run p6) and its sign-off reports asked for no change to the RTL. Run p9's
+record then gave the reason for one more change: the event queue's column
+crossbar left global routing with overflow that no layout remedy removed.
+Commit e5abff6 replaced it by the two networks of section 4, and the RTL
+is frozen at that commit. From this commit on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message.
 
-The frozen RTL synthesizes to 126,599 instances, of which 18,157 are flops.
-The floorplan is sized from that synthesis for 53% utilization before taps,
-as the table below shows.
+The frozen RTL synthesizes to 132,512 instances, of which 18,157 are
+flops. The floorplan is sized from that synthesis for 53% utilization
+before taps, as the table below shows (run p10, ``flow/floorplan.py``).
 
 =========================================  ===================================
 Figure                                     Value
 =========================================  ===================================
-Standard-cell area, flops as scan flops    17,003.1 um2
+Standard-cell area, flops as scan flops    17,528.9 um2
 SRAM macro area (12 macros)                12,640.3 um2
-Cell and macro area                        29,643.4 um2
-Core                                       301.104 x 185.760 um, 55,933.1 um2
-Die                                        303.264 x 189.540 um, 57,480.7 um2
-Utilization of the core                    53.0%
+Cell and macro area                        30,169.2 um2
+Core                                       303.696 x 187.920 um, 57,070.6 um2
+Die                                        305.856 x 191.160 um, 58,467.4 um2
+Utilization of the core                    52.9%
 =========================================  ===================================
