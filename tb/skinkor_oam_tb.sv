@@ -1112,12 +1112,14 @@ module skinkor_oam_tb #(
     logic [31:0] drops, received, count, minimum, maximum, other, total;
     longint      offered;
     logic [9:0]  path;
-    logic [9:0]  gapped [8][8];
+    logic [9:0]  gapped [12][8];
     logic [7:0]  tag;
-    int          layouts [8][8] = '{'{1, 0, 0, 1, 1, 1, 1, 1}, '{1, 0, 0, 0, 1, 1, 1, 1},
-                                    '{1, 1, 1, 0, 1, 0, 0, 0}, '{0, 1, 0, 0, 1, 1, 1, 1},
-                                    '{1, 1, 0, 0, 1, 0, 0, 1}, '{0, 1, 0, 1, 0, 1, 1, 0},
-                                    '{0, 1, 2, 3, 0, 1, 2, 3}, '{0, 0, 1, 1, 2, 2, 3, 3}};
+    int          layouts [12][8] = '{'{1, 0, 0, 1, 1, 1, 1, 1}, '{1, 0, 0, 0, 1, 1, 1, 1},
+                                     '{1, 1, 1, 0, 1, 0, 0, 0}, '{0, 1, 0, 0, 1, 1, 1, 1},
+                                     '{1, 1, 0, 0, 1, 0, 0, 1}, '{0, 1, 0, 1, 0, 1, 1, 0},
+                                     '{0, 1, 2, 3, 0, 1, 2, 3}, '{0, 0, 1, 1, 2, 2, 3, 3},
+                                     '{1, 1, 1, 0, 0, 0, 0, 0}, '{1, 1, 1, 0, 0, 0, 0, 0},
+                                     '{1, 0, 0, 0, 1, 0, 0, 0}, '{1, 0, 0, 0, 1, 0, 0, 0}};
     reg_write(ADDR_CLEAR, 32'h1);
 
     // One position of one bank in 20 consecutive cycles fills 10 entries
@@ -1221,16 +1223,20 @@ module skinkor_oam_tb #(
     // Words shared by banks at interleaved positions, so that every bank's
     // events close gaps on their way into the queue. Word w gives position
     // p to bank (layouts[w][p] + w) mod NUM_BANKS, which spreads the
-    // two-bank layouts over all four banks when four exist. Each word is
+    // two-bank layouts over all four banks when four exist. The last four
+    // words give each of two banks, in turn, events at positions 3 to 7 and
+    // at 1, 2, 3, 5, 6 and 7: between them, every step of the network that
+    // can move an event onto the place of a later one does so. Each word is
     // dequeued before the next one arrives.
     reg_write(ADDR_CLEAR, 32'h1);
-    for (int word = 0; word < 8; word++) begin
+    for (int word = 0; word < 12; word++) begin
       frame = idle_frame();
       for (int p = 0; p < 8; p++) begin
         // The tag holds the position and its complement, so an entry that
         // merged two events of a word never carries a tag a DMR-2 accepts.
         tag             = {2'b01, 3'(p), ~3'(p)};
-        gapped[word][p] = bank_path(180 + 8 * word + p, (layouts[word][p] + word) % NUM_BANKS);
+        gapped[word][p] = bank_path(word < 8 ? 180 + 8 * word + p : 60 + 8 * (word - 8) + p,
+                                    (layouts[word][p] + word) % NUM_BANKS);
         put_message(frame, p, gapped[word][p], 4'd3, tag, 600 + 16 * (8 * word + p), 40'h0);
       end
       rx_frames.push_back(frame);
@@ -1240,7 +1246,7 @@ module skinkor_oam_tb #(
 
     // DMR-2s one at a time, each pair with its own delay
     result_strict = 1;
-    for (int word = 0; word < 8; word++)
+    for (int word = 0; word < 12; word++)
       for (int p = 0; p < 8; p++) begin
         tag = {2'b01, 3'(p), ~3'(p)};
         send_one(gapped[word][p], p, 4'd4, tag, 0, 40'd100);
@@ -1253,7 +1259,7 @@ module skinkor_oam_tb #(
     // Checks of the gapped words
     for (int bank = 0; bank < NUM_BANKS; bank++)
       expect_reg(ADDR_EVENT_DROPS + 20'(bank), 32'd0, "EVENT_DROPS after words with gapped banks");
-    for (int word = 0; word < 8; word++)
+    for (int word = 0; word < 12; word++)
       for (int p = 0; p < 8; p++) begin
         path = gapped[word][p];
         if (path_records[path].size() != 1)
@@ -1261,7 +1267,7 @@ module skinkor_oam_tb #(
                          path, word, p));
       end
     expect_reg(ADDR_TAG_MISMATCH, 32'd0, "TAG_MISMATCHES after words with gapped banks");
-    $display("queue: 8 words with gapped banks, 64 pairs completed");
+    $display("queue: 12 words with gapped banks, 96 pairs completed");
   endtask
 
   task automatic run_results();
