@@ -152,3 +152,85 @@ its last 470 iterations, so the cap, at about 1% of the instances, only
 bounded the time. The incremental route after repair left no overflow.
 The restarted stage took 84 minutes: 11 of global routing, about 23 of
 design repair and about 41 of setup and hold repair.
+
+The worst hold path on the global-routed database at FF (global-route
+parasitics, one corner loaded) runs from ``scan_in[9]`` through the three
+hold buffers that repair gave it into ``u_ring_node/counter[10][26]``'s
+scan input: -48.8 ps. The scan inputs' minimum input delay of 0 counts
+from the mean register arrival, whose reference flop in the insert
+buffer is clocked at 242.5 ps at FF, while this flop is clocked at
+317.4 ps. The miss is the core tree's skew (117.3 ps at FF on the tree
+database) seen from a port, which a tree within the skew target of 80 ps
+would narrow. The ring_clk group's worst hold
+endpoints are scan inputs too (-28.0 and -21.5 ps), and half_clk's are
+met (+7.6 ps).
+
+``doc/images/placement.png`` shows run p10's placed database (``make -C
+flow picture``): the SRAMs along the north edge, cells coloured by unit,
+and the port strip along the south edge.
+
+6. Detailed route
+=================
+
+The route was started with ``make -C flow final ROUTE_ITERATIONS=8
+NUM_CORES=13``, which ends the router after its ninth pass at the latest.
+Its first pass took 34 minutes (45.5 GB peak) and left 51,105 violations,
+against 120,410 in run p6's first pass and 83,884 in run p8's, with M2 the
+most of them:
+
+::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    502      0    224      0    150      0     46      0
+   EOL                  0      0   3201      0    677      0    449      0     17      0     28      0      5
+   Metal Spacing      425      0   1496      0   2051      0    698      0     39      0    328      0     14
+   Recheck             30      0   6157      0   3818      0    997      0    378      0    219      0     53
+   Short                0      1   6328    258   1095     33   1045     25    159     28    431      7     21
+   eolKeepOut           0      0  14991      0   2414      0   2059      0    114      0     74      0     20
+
+The second pass took 40 minutes (47.6 GB peak, with swap, while the
+function checks ran beside it on two and three cores) and left 10,322
+violations, against 72,445 in run p6's second pass:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    229      0    113      0     25      0      8      0
+   EOL                  0    761      0    147      0    235      0     11      0      5      0      0
+   Metal Spacing      299    220      0    981      0    228      0     10      0    153      0      2
+   Recheck              7    477      0    354      0     42      0      1      0      0      0      0
+   Short                0    763     27    179      3    327      0      5      1     24      0      0
+   eolKeepOut           0   2964      0    551      0   1071      0     69      0     24      0      6
+
+7. Function checks on the new queue
+===================================
+
+The first mutant draw on the new RTL (``signoff run --only
+lock,design,bench,mutants,coverage``) caught 27 of 30 and 20 of 20 in
+control logic. The new survivor was mutant 4:
+
+::
+
+   survivor 4 (all): rtl/event_queue.sv:99: '~pack_shift[i][s]' stuck at 1 in
+   'pack_valid[i] & ~pack_shift[i][s]', in the logic of g_bank[1].u_queue.keep
+
+An event that moves in a step then also stays where it was, and its copy
+is ORed into the place of the event that arrives there later. The bench
+offered no word with two events of one bank behind a gap. Its queue run
+gained eight words whose banks' events sit at interleaved positions
+(commit 85bbc85), each pair to complete once with its own delay and no
+drop or tag mismatch. With the step mutated in the RTL source (both
+queues), the queue run failed (``0 records for the pair on path 364``),
+but the draw's mutant, which sits in one step of bank 1's queue, still
+survived.
+
+A model of the network over all 256 lane patterns of one bank showed
+which steps can put a moving event on a later one's place at all: the
+step of 1 at positions 1 to 6 and the step of 2 at positions 2 to 5. The
+step of 4, and the other positions, cannot, since the copy then lands
+beyond the word's last event, where no column is written. Two patterns
+reach every step that can: events at positions 3 to 7, and at 1, 2, 3, 5,
+6 and 7. The queue run now gives each of them to each of two banks in
+turn (four more words, commit e76fe63), and the draw caught 28 of 30 and
+20 of 20 in control logic, mutant 4 by the queue run. Bench and coverage
+passed (lines 99.3%, branches 98.8%).

@@ -27,6 +27,7 @@ p6     e3a27be   route (2)    -68.0      -2,952     -56.7     0 (GRT)     3,538 
 p7     6687155+  global rt    --         --         --        stopped     --     29,643
 p8     42ad61a   global rt    -17.3      -25.0      -35.6     0 (GRT)     --     29,643
 p9     1730e54   clock tree   -93.2      -311.7     -64.0     24,567 (q)  --     29,643
+p10    772a6a2   global rt    -72.3      -203.2     -48.2     0 (GRT)     --     30,169
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -99,3 +100,12 @@ figures after the tree (setup at SS on scan inputs of
 Global routing was stopped at its 13th overflow iteration. The record,
 with the power grid study that changed ``flow/pdn.tcl`` after the run,
 is "Run p9: cell padding and second spread".
+
+Run p10 synthesized the RTL of commit e5abff6, whose event queue moves
+events to its columns through two networks of 2:1 steps instead of a
+full crossbar, and took it through the flow of run p9 to the clock trees,
+then through global routing with the tree builder's non-default rule taken
+off the clock nets (commit 772a6a2). Its WNS, TNS and hold are the repair's
+own figures after global routing (setup at SS on scan inputs of
+``u_timestamp/tod_held``, hold on a scan input in ``u_ring_node``). The
+record is "Run p10: queue write networks, clock rules".
