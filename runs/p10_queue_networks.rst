@@ -234,3 +234,11 @@ reach every step that can: events at positions 3 to 7, and at 1, 2, 3, 5,
 turn (four more words, commit e76fe63), and the draw caught 28 of 30 and
 20 of 20 in control logic, mutant 4 by the queue run. Bench and coverage
 passed (lines 99.3%, branches 98.8%).
+
+8. End of the route
+===================
+
+The router ended its nine passes with 2 violations (51,105, 10,322,
+7,951, 332, 7, 3, 3, 2 and 2 after each pass), and the final stage wrote
+the database, netlist, SPEF and GDS. No ``signoff run`` has been made on
+these files yet.

@@ -19,41 +19,37 @@ routed-picture` on the final database of that run.
 
 ## Status
 
-The block is not signed off. Run p6 took the RTL of the freeze (commit
-7546b2e) through scan stitching, the clock trees, a global route with no
-overflow, a detailed route stopped after its first two passes (72,445
-router violations left), fill, extraction and the GDS. The full router
-did not converge (120,410, 72,445 and then 76,647 violations over three
-passes of 45 to 60 minutes each), so the layout still holds shorts and
-spacing faults. A whole `signoff run --record` on that final database,
-GDS and netlist (the flow of commit 6687155, recorded in
+The block is not signed off. The RTL was changed once more after the
+first freeze, with run p9's record as the reason: the event queue's column
+crossbar became two networks of 2:1 steps (commit e5abff6, now the
+freeze). Run p10 took that RTL through synthesis (132,512 instances),
+placement, scan stitching, the clock trees and a global route with no
+overflow, and a detailed route that ended its nine passes with 2 router violations (51,105, 10,322, 7,951, 332, 7, 3, 3, 2, 2), fill, extraction and the GDS. No `signoff run` has yet been made on run p10's final files, so run p6's sign-off below stands.
+
+Before it, run p6 (RTL of commit 7546b2e) was the only routed layout: a
+detailed route stopped after its first two passes with 72,445 router
+violations, fill, extraction and the GDS. A whole `signoff run --record`
+on those files (the flow of commit 6687155, recorded in
 `runs/signoff.csv` at commit 3bac574) ended SIGNOFF FAIL: 19 checks pass;
-rtl fails on two registers in its random runs; goals and record failed
+rtl failed on two registers in its random runs; goals and record failed
 only on pending rows that were no longer needed, since removed; and
-routing, drc, lvs, ir, slack, clocks and electrical stay open with their
-figures in `signoff/pending`.
+routing, drc, lvs, ir, slack, clocks and electrical stayed open.
 
-Most of run p6's router violations lay in the two event queues' area,
-where the queues' crossbars sat at 65 to 80% cell density. Runs p7 and p8
-went after that: a larger global-route reserve on M2 to M4 did not move
-the placer and left global routing with overflow (p7), and with the flow
-of commit 42ad61a a density limit over the queue area moved bank 1's queue
-instead of thinning it (p8). Run p8's router started at 83,884
-violations, 30% fewer than run p6's first pass, and was stopped at its
-second pass, since that start would not reach zero; it left no routed
-database, so run p6's layout and sign-off stand.
-
-Run p9 (the flow of commit 1730e54, on a build area made anew) padded
-every cell by one site a side and placed again after placement repair,
-which took the densest 25 x 20 um window from 74% to 57%. Global routing
-still had 24,567 of overflow to remove before its first overflow
-iteration, nearly all of it horizontal and 76% of it in the queues'
-area, and was stopped at its 13th iteration. A quick global route of
-trial placements then showed two sites of padding cutting that overflow
-by 17%. A study of the power grid on run p9's placement estimated 13.6%
-of drop with the old grid and 2.3 to 2.4% with the one that
-`flow/pdn.tcl` has held since commit 9ab76ff; no routed run has used
-that grid yet. The table below gives the targets of the specification
+Most of run p6's router violations lay in the two event queues' area.
+Runs p7 to p9 tried the layout remedies: a larger global-route reserve on
+M2 to M4 (p7), a density limit over the queue area (p8, flow of commit
+42ad61a), and one site of cell padding with a second spread after
+placement repair (p9, flow of commit 1730e54), with trials of two sites
+and of fences. Run p9's tree database still had 24,567 of overflow before
+the router's overflow iterations, 76% of it in the queues' area. With the
+new queue, run p10's tree database had 6,331 by the same measure
+(`scripts/route_estimate.tcl`). Its global route then met a second
+obstacle: the tree builder's non-default rule on 153 clock nets did not
+fit between the M6 straps of the power grid of commit 9ab76ff, and the
+flow now takes that rule off before global routing (commit 772a6a2),
+which leaves the plan's rule on the clock trunks unmet. A study of the
+power grid on run p9's placement estimated 13.6% of drop with the old
+grid and 2.3 to 2.4% with the new one. The table below gives the targets of the specification
 against the results measured so far.
 
 | Target | Specification | Measured | Run, commit |
@@ -62,11 +58,16 @@ against the results measured so far.
 | Rx port-to-port latency | at most 6 cycles | 3 cycles | bench workload, 72f68f3 |
 | Tx port-to-port latency | at most 6 cycles | 4 cycles | bench workload, 72f68f3 |
 | Bench runs | at most 12, under 40 s | 12 runs pass, 605 us simulated in 8.0 to 10.7 s | bench, 1b72d42 |
+| Bench runs | at most 12, under 40 s | 12 runs pass in 17.6 s in all, with the detailed router on 13 threads beside them | bench, e76fe63 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 20 of 20 | mutants, 1b72d42 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 20 of 20 | mutants, e76fe63 |
 | RTL line and branch coverage | at least 90% | lines 99.3% (1,105 of 1,113), branches 98.8% (417 of 422) | coverage, 1b72d42 |
+| RTL line and branch coverage | at least 90% | lines 99.3% (1,122 of 1,130), branches 98.8% (419 of 424) | coverage, e76fe63 |
 | Synthesized cells | about 50,000 (ceiling 150,000) | 126,599 instances | p6, 7546b2e |
+| Synthesized cells | about 50,000 (ceiling 150,000) | 132,512 instances | p10, e5abff6 |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p6, 7546b2e |
 | Utilization | 53% at the floorplan | 53.0% before taps; 57.2% routed, on a 303.3 x 189.5 um die | p6, e3a27be |
+| Utilization | 53% at the floorplan | 52.9% before taps, on a 305.9 x 191.2 um die | p10, e5abff6 |
 | Scan chains | 16, balanced, lockups at tree changes | 16 of 1,130 to 1,131 flops, 12 DLLx1 lockups; flush passes on the final netlist | p6, e3a27be |
 | Setup WNS at SS, func | met at sign-off | -68.0 ps at 196 endpoints, sign-off on the two-pass route | p6, e3a27be |
 | Hold, both modes, SS to FF | met at sign-off | func FF -9.6 ps (61 endpoints); shift -90.8 ps at SS (672), from scan inputs | p6, e3a27be |
@@ -74,9 +75,12 @@ against the results measured so far.
 | Skew over core_clk and half_clk at SS | at most 80 ps | 129.9 ps (routed, flow's extraction) | p6, e3a27be |
 | Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 488.8 ps, half_clk 502.7 ps (tree database, placement parasitics) | p9, 1730e54 |
 | Skew over core_clk and half_clk at SS | at most 80 ps | 121.0 ps (tree database, placement parasitics) | p9, 1730e54 |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 498.6 ps, half_clk 478.0 ps (tree database, placement parasitics) | p10, e5abff6 |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 130.6 ps (tree database, placement parasitics) | p10, e5abff6 |
 | SRAM clock lead over bank flops | 40 to 60 ps | 46.6 to 53.3 ps on 11 SRAMs, 32.8 ps on one (flow estimate) | p6, f772932 |
 | SRAM clock lead over bank flops | 40 to 60 ps | 40.3 to 51.7 ps on 5 SRAMs, 61.1 ps on one, 25.0 to 37.0 ps on six hung on the tree's latency buffers (flow estimate) | p8, 42ad61a |
 | SRAM clock lead over bank flops | 40 to 60 ps | 40.5 to 57.2 ps on 8 SRAMs, 27.6, 36.6 and 38.0 ps on three, 63.9 ps on one (flow estimate) | p9, 1730e54 |
+| SRAM clock lead over bank flops | 40 to 60 ps | 40.6 to 55.3 ps on 8 SRAMs, 27.1, 28.5 and 39.5 ps on three, 63.1 ps on one (flow estimate) | p10, e5abff6 |
 | Port flop clock offsets | 0 to 30 ps | not placed | -- |
 | Hold cells | at most 10% of cell area | 2.7% (7,122 buffers) | p6, e3a27be |
 | TT hold, func | met | +1.7 ps, routed, flow's extraction | p6, e3a27be |
@@ -84,6 +88,7 @@ against the results measured so far.
 | Global route overflow | none | 0, clock nets on M5 and M6 | p6, f772932 |
 | Global route overflow | none | 0 with 22% reserved on M2 and 20% on M3 | p8, 42ad61a |
 | Global route overflow | none | 24,567 before overflow iterations (`scripts/route_estimate.tcl`), stopped at the 13th iteration | p9, 1730e54 |
+| Global route overflow | none | 0 (6,331 before overflow iterations), clock nets on M5 and M6 without the non-default rule | p10, 772a6a2 |
 | Detailed route | no violations | 72,445 router violations after two passes; 3,538 DRC markers, 995 LVS shorts | p6, e3a27be |
 | Detailed route | no violations | 83,884 router violations after the first pass, stopped | p8, 42ad61a |
 | Static IR drop | at most 3% | 11.67% VDD, 10.87% VSS with 24 M9 feed points 50 um apart a rail (6.43% and 6.65% fed over whole M9 straps) | p6 files, whole run and `--only ir` at 42ad61a |
@@ -114,30 +119,38 @@ global routing with scan, the clock-tree adjustments and no overflow,
 checked in CI with the floorplan and chain script and `signoff run
 --early`, and one whole recorded `signoff run` on a routed layout.
 
-What is open: a detailed route that converges, which needs the event
-queues' horizontal overflow removed (two sites of padding and tall
-fences at fixed places did not do it in run p9's trials, so an RTL change
-to the crossbar is what is left), then DRC, LVS and
-the routed slack; the IR drop on a routed layout with the new grid; the rtl check's two random-run
-differences; the clock insertion target of 350 ps and the 80 ps skew;
-the SRAM clock lead on the SRAMs that the tree's latency buffers serve;
-the port flops' clock offsets; and `make signoff` in one piece. Every
-open item stands in `signoff/pending`.
+What is open: a detailed route of run p10 carried to its end (its first
+pass left 51,105 violations, against run p6's 120,410), then the whole
+`signoff run` on it with DRC, LVS, the routed slack and the IR drop of the
+new grid; the plan's non-default rule on the clock trunks, which the flow
+now takes off; the clock insertion target of 350 ps and the 80 ps skew,
+whose miss also sets the worst hold paths from the scan inputs; the SRAM
+clock leads outside 40 to 60 ps; the port flops' clock offsets; the cause
+of the rtl check's two random-run differences on run p6's files; and
+`make signoff` in one piece. Every open item stands in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7546b2e. The checks run on it so far (every
-check of `signoff run` on run p6's final files, the bench, coverage and
-mutants) asked for no RTL change: the misses above lie in the layout, the
-clock trees and the power grid. The record of runs p7 and p8 names a
-change to the event queue's crossbar as the last of three remedies for
-the route, should the layout ones fail, and run p9's trials of padding
-and fences left it as the one still to try; none has been made. From this
-commit on, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+The RTL was first frozen at commit 7546b2e. Run p9's record then gave the
+reason for one more change: the event queue's column crossbar left global
+routing with overflow that padding, a density limit and fences did not
+remove. Commit e5abff6 replaced it by two networks of 2:1 steps, which an
+own test (`tests/test_queue_network.py`) runs beside the frozen crossbar
+queue with no output difference, and the RTL is frozen at that commit. On
+it, `signoff run --only lock,design,bench,mutants,coverage` passed, and an
+`--only rtl` run on run p10's placed netlist (its packed array flops
+renamed as the final stage names them) passed too, with 111 of 57,590
+compare points resting on random runs. From this commit on, an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message.
 
 ## Known weaknesses of the bench
 
+- On the RTL of the freeze, mutant 4 of the draw (a step of bank 1's queue
+  network keeping an event that moves on) first survived, since no word
+  of the bench put two events of one bank behind a gap. The queue run now
+  offers twelve such words, chosen so that every step where a moving
+  event could land on a later one's place is exercised, and catches it.
 - Two mutants survive. Mutant 11 (bank 1's SRAM A write enable stuck at 1)
   is thought to make no difference at the ports, by reasoning and without a
   proof: the only read between the spurious write and the operation's own
@@ -178,9 +191,10 @@ scan stitching at reduced placement effort (without the setup repair step)
 with its constraint, floorplan and chain checks, `signoff run --early` on
 the placed database, and the tests of the floorplan check, the clock
 report, the scan flush and the own checks, each of which includes a bad
-input that must fail. On a clean clone with an empty HOME, `.ci/run`
-passed in 45 minutes at commit 4515918, while two placement trials of
-four threads each ran beside it for its first ten minutes.
+input that must fail, and the test that runs the event queue beside the
+frozen crossbar queue. On a clean clone with an empty HOME, `.ci/run`
+passed in 50 minutes at commit 772a6a2, while run p10's global-route
+stage (8 threads) ran beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS,
 the whole `signoff run`, then `make own`, `make scan` and the clock report
@@ -189,9 +203,10 @@ on the routed database, and records the sign-off figures in
 the router has not converged on this design. Run p6's route was made with
 `make -C flow route ROUTE_ITERATIONS=1 NUM_CORES=12`, which stops the
 router after its second pass, and its whole `signoff run --record` was
-started by hand on those files. With this commit's flow, the placement
-also runs a second global placement after placement repair, which adds
-about a minute to `make test`.
+started by hand on those files. Run p10's route was started with `make
+-C flow final ROUTE_ITERATIONS=8 NUM_CORES=13`. The placement also runs a
+second global placement after placement repair, which adds about a
+minute to `make test`.
 
 ## Flow
 
