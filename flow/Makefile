@@ -32,7 +32,7 @@ config_value = $(shell sed -n 's/^export $(1) *= *//p' config.mk)
 DETAIL_PAD  := $(call config_value,CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place cts grt route final ci check timing clocks hold names early picture routed-picture clean
+.PHONY: synth floorplan place cts grt route eco final ci check timing clocks hold names early picture routed-picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -40,6 +40,7 @@ place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_route.odb
+eco:       $(BUILD)/6_eco.odb
 final:     $(BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -134,6 +135,28 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl register_names.tcl
 	cp $(RESULTS)/6_final.v $(BUILD)/6_final.v
 	cp $(RESULTS)/6_final.spef $(BUILD)/6_final.spef
 	cp $(RESULTS)/6_final.odb $@
+
+# Timing ECO on the final database (eco.tcl): repair with the final stage's
+# extraction, legalize the new and resized cells, route the touched nets
+# again. Not yet part of the chain to GDS: on run p10 it stopped in setup
+# repair with RSZ-0074 (runs/p10_queue_networks.rst, section 9).
+ECO_ENV = ECO_IN_ODB=$(BUILD)/6_final.odb ECO_IN_SPEF=$(BUILD)/6_final.spef ECO_OUT_ODB=$@ \
+  ECO_REPORT_DIR=$(BUILD) SKINKOR_FLOW_DIR=$(CURDIR) SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
+  SKINKOR_SCAN_SDC=$(abspath constraints/skinkor_oam_scan.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(DETAIL_PAD) \
+  HOLD_SLACK_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER)
+orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_final.odb eco.tcl
+	$(STAGE_TIME) env $(ECO_ENV) \
+	  SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+	  TYPICAL_LIB_FILES="$(call orfs_value,TYPICAL_LIB_FILES)" \
+	  FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
+	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
+	  openroad -no_init -no_splash -exit eco.tcl > $(BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco.log; exit 1; }
+	grep '^eco:' $(BUILD)/eco.log
 
 # CI runs the same stages at reduced placement effort, then the checks.
 ci:
