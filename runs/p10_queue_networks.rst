@@ -240,5 +240,110 @@ passed (lines 99.3%, branches 98.8%).
 
 The router ended its nine passes with 2 violations (51,105, 10,322,
 7,951, 332, 7, 3, 3, 2 and 2 after each pass), and the final stage wrote
-the database, netlist, SPEF and GDS. No ``signoff run`` has been made on
-these files yet.
+the database, netlist, SPEF and GDS.
+
+9. Sign-off
+===========
+
+A whole ``signoff run signoff/skinkor_oam.toml --record -j 10`` on these
+files (flow of commit 772a6a2, configuration and pending rows of commit
+6a5ffc4) took 2 hours 4 minutes and ended:
+
+::
+
+   SIGNOFF FAIL skinkor_oam (not signed off): 20 passed; failed: drc, lvs;
+   open: rtl, routing, ir, slack, clocks, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
+drc and lvs failed only on their own pending rows, under which nothing
+failed any more (``nothing fails under the pending row skinkor_oam:lvs:
+remove the row``); the rows were written for run p6's unfinished route
+(3,538 DRC markers, 995 shorts) and are removed. The open items, with the
+check's lines:
+
+- routing, 4 of 5 items: ``rules/Metal_Spacing/M4: 2``, between
+  ``sram_rdata[32]`` and the pin of SRAM C of each bank's scheduler
+  (113.255, 146.976 and 196.617, 146.976 um). Run p6's route failed 37 of
+  40 rule items.
+- ir: ``drop/VDD: 3.5327 % (at most 3), 24.7 mV at clkload34 (29.646,
+  134.73)`` and ``drop/VSS: 3.2374 %`` at an SRAM input wire of bank 0 at
+  (29.646, 139.32), both at the west end of the SRAM band, with the bumps
+  of the specification as 24 M9 points a rail. The grid of commit 9ab76ff
+  took the drop from run p6's 11.67% and 10.87% to just over the limit;
+  the estimate on run p9's placement had read 2.27% and 2.42%.
+- slack, 29 of 36 items: ``setup/func/SS: -0.091996 ns``,
+  ``u_rx_extractor/ev_bank_valid[11]`` to
+  ``g_bank[1].u_queue/g_entry[10].entry_data[21]``, ``760 of 37490
+  endpoints miss, by 16.79 ns in all``; ``hold/shift/SS: -0.048152 ns``,
+  122 of 55,627 endpoints, worst ``u_timestamp/request`` into its
+  synchronizer's first stage. The worst hold is -55.7 ps in shift at FF;
+  in func at FF it is -48.3 ps from ``scan_in[9]`` to the scan input of
+  ``u_ring_node/counter[10][26]``, where the port budget's reference flop
+  is clocked at 252.1 ps and the capture flop at 324.7 ps. TT and FF setup
+  pass in both modes.
+- clocks, 14 of 19 items: clock slew 111.6 ps at TT (at most 60) at 42 of
+  18,105 clock pins, worst ``u_insert_buffer/g_entry[7].entry_first[34]``;
+  port register skew 53.2 ps at SS (at most 44.4) at 2 of 2,485 port
+  registers, worst ``g_bank[1].u_bank/r_row_b[88]``.
+- electrical, 6 of 13 items: slew over 0.32 ns at 62 pins at SS, 3 at TT
+  and 1 at FF, worst 0.4998 ns at ``g_bank[0].u_bank/g_sram[0].u_sram_a/
+  wire4333/A``, on the long wires from bank 0's logic to its SRAM pins.
+  Run p6's files had 1,148 such pins at SS.
+- rtl, 6 of 7 items: ``2 differences from the RTL in 64 random runs of
+  20000 cycles: result_data[62] in cycle 0, result_data[63] in cycle 0``,
+  as on run p6's files; 112 of 57,508 compare points rest on random runs.
+  The cause is not yet traced.
+
+The other 20 checks passed, among them equiv, gatesim, mutants (28 of 30;
+survivors 11 and 25 as listed in the README), coverage, crossings,
+structure, placement, grid, macros, parasitics, corners, power, sdc,
+constrained and exceptions. The run recorded its figures in
+``runs/signoff.csv``: 132,500 synthesized cells, die 58,467 um2, core
+57,071 um2, cells 19,675 um2, wire 1,655,400 um, 117.5 mW.
+
+The project's own checks on the final database (``make own``, ``make
+scan``, the clock report), run beside the sign-off:
+
+=============================================  ==============================  ======
+Check                                          Result                          Status
+=============================================  ==============================  ======
+utilization (cells and macros over the core)   56.6% routed, 53% at sizing     pass
+SLVT share of cells                            25.3% (37,572 of 148,660)       pass
+hold cells of standard-cell area               1.2% (3,115 buffers)            pass
+TT hold, func, final stage's extraction        -48.0 ps at 46 endpoints        miss
+four-state run after reset                     no unknown valid output         pass
+scan flush through 16 chains                   18,093 flops, 12 lockups        pass
+core_clk mean arrival at SS                    448.0 ps (350 within 20)        miss
+skew over core_clk and half_clk at SS          113.9 ps (at most 80)           miss
+=============================================  ==============================  ======
+
+The clock report read half_clk at 425.4 ps at SS, and at TT and FF core_clk
+345.7 and 289.5 ps with 102.2 and 97.2 ps of skew.
+
+10. ECO attempt
+===============
+
+The last violations were to be fixed on the routed database by a scripted
+stage, ``flow/eco.tcl`` (``make -C flow eco``): the final database and the
+final stage's SPEF for all three corners, fill and decap taken out,
+``global_route -start_incremental``, setup then hold repair, legalization
+of new and resized cells only, the wiring of every net whose pins changed
+or moved removed, ``global_route -end_incremental``, ``detailed_route`` and
+fill again. With the flow's constraints it read setup -92.0 ps (TNS
+-16,752.6 ps, 760 endpoints) and hold -52.2 ps (152 endpoints), in line
+with the sign-off. Setup repair then ran 151 iterations without moving the
+worst slack (-65.0 ps on the scan input of ``u_timestamp/tod_held[30]`` in
+its own view) and stopped:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_tx_inserter/_23992_/Y' and net 'u_tx_inserter/_03924_' at grid
+   (215745, 82935): found route to 1 pins, expected 5
+
+On a routed database the resizer re-estimates the nets it changes from
+the incremental global router's routes, and this net's route reached one
+of its five pins. The cause is not yet traced. The next attempt runs a
+full global route before ``-start_incremental``, so that every net has a
+complete route. No database
+was written, and the signed-off files are the route's.

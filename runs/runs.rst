@@ -28,6 +28,7 @@ p7     6687155+  global rt    --         --         --        stopped     --    
 p8     42ad61a   global rt    -17.3      -25.0      -35.6     0 (GRT)     --     29,643
 p9     1730e54   clock tree   -93.2      -311.7     -64.0     24,567 (q)  --     29,643
 p10    772a6a2   global rt    -72.3      -203.2     -48.2     0 (GRT)     --     30,169
+p10    772a6a2   route (9)    -92.0      -16,790    -55.7     0 (GRT)     pass   30,169
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -109,3 +110,10 @@ off the clock nets (commit 772a6a2). Its WNS, TNS and hold are the repair's
 own figures after global routing (setup at SS on scan inputs of
 ``u_timestamp/tod_held``, hold on a scan input in ``u_ring_node``). The
 record is "Run p10: queue write networks, clock rules".
+
+The second p10 row is the whole ``signoff run`` on the final files of run
+p10's route, which ended its nine passes with 2 router violations: WNS
+and TNS at SS in func, the worst hold of both modes (shift at FF), and
+DRC as the drc check's verdict (it judges 124 of the die's 620 windows).
+The sign-off and the ECO stage that stopped with RSZ-0074 are sections 9
+and 10 of the record.

@@ -8,49 +8,53 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Layout of run p6 after routing](doc/images/routed.png)
+![Layout of run p10 after routing](doc/images/routed.png)
 
-The picture shows run p6 after its two-pass route: the SRAM band along
-the north edge, the logic below it and the port strip along the south
-edge, with the signal and clock wires on M2 to M7 (the supply grid left
-out). The dense patch left of centre is the two event queues' area, where
-the router's violations gathered. It was made by `make -C flow
-routed-picture` on the final database of that run.
+The picture shows run p10's routed layout: the SRAM band along the north
+edge, the logic below it and the port strip along the south edge, with
+the signal and clock wires on M2 to M7 (the supply grid left out). It was
+made by `make -C flow routed-picture` on the final database of that run.
 
 ## Status
 
-The block is not signed off. The RTL was changed once more after the
-first freeze, with run p9's record as the reason: the event queue's column
-crossbar became two networks of 2:1 steps (commit e5abff6, now the
-freeze). Run p10 took that RTL through synthesis (132,512 instances),
-placement, scan stitching, the clock trees and a global route with no
-overflow, and a detailed route that ended its nine passes with 2 router violations (51,105, 10,322, 7,951, 332, 7, 3, 3, 2, 2), fill, extraction and the GDS. No `signoff run` has yet been made on run p10's final files, so run p6's sign-off below stands.
+The block is not signed off. Run p10 took the frozen RTL (commit e5abff6)
+through the flow of commit 772a6a2: synthesis (132,512 instances),
+placement, scan stitching, the clock trees, a global route with no
+overflow, a detailed route that ended its nine passes with 2 router
+violations, fill, extraction and the GDS. The whole `signoff run
+signoff/skinkor_oam.toml --record` on those files ended SIGNOFF FAIL, with
+its figures in `runs/signoff.csv` (commit 5196b6b):
 
-Before it, run p6 (RTL of commit 7546b2e) was the only routed layout: a
-detailed route stopped after its first two passes with 72,445 router
-violations, fill, extraction and the GDS. A whole `signoff run --record`
-on those files (the flow of commit 6687155, recorded in
-`runs/signoff.csv` at commit 3bac574) ended SIGNOFF FAIL: 19 checks pass;
-rtl failed on two registers in its random runs; goals and record failed
-only on pending rows that were no longer needed, since removed; and
-routing, drc, lvs, ir, slack, clocks and electrical stayed open.
+- 20 checks pass: lock, design, size, placement, structure, grid, bench,
+  coverage, crossings, macros, parasitics, corners, power, equiv, gatesim,
+  mutants, exceptions, constrained, sdc and goals; frozen, antenna,
+  rebuilt, levels, faults and record have nothing to judge.
+- drc and lvs failed only on their own pending rows, written for run p6's
+  unfinished route, under which nothing failed; those rows are removed,
+  so both checks now pass on these files.
+- Open, each in `signoff/pending` with its figure: routing (2 M4 spacing
+  violations at the pins of two SRAMs), ir (3.53% on VDD and 3.24% on VSS
+  against 3%), slack (setup -92.0 ps at SS at 760 endpoints; hold down to
+  -55.7 ps, most of it from the scan inputs), clocks (clock slew 111.6 ps
+  at TT at 42 pins; port register skew 53.2 ps at 2 registers), electrical
+  (slew over 0.32 ns at 62 pins at SS) and rtl (two random-run differences
+  at result_data[62] and [63] in cycle 0, as on run p6's files, cause not
+  yet traced).
 
-Most of run p6's router violations lay in the two event queues' area.
-Runs p7 to p9 tried the layout remedies: a larger global-route reserve on
-M2 to M4 (p7), a density limit over the queue area (p8, flow of commit
-42ad61a), and one site of cell padding with a second spread after
-placement repair (p9, flow of commit 1730e54), with trials of two sites
-and of fences. Run p9's tree database still had 24,567 of overflow before
-the router's overflow iterations, 76% of it in the queues' area. With the
-new queue, run p10's tree database had 6,331 by the same measure
-(`scripts/route_estimate.tcl`). Its global route then met a second
-obstacle: the tree builder's non-default rule on 153 clock nets did not
-fit between the M6 straps of the power grid of commit 9ab76ff, and the
-flow now takes that rule off before global routing (commit 772a6a2),
-which leaves the plan's rule on the clock trunks unmet. A study of the
-power grid on run p9's placement estimated 13.6% of drop with the old
-grid and 2.3 to 2.4% with the new one. The table below gives the targets of the specification
-against the results measured so far.
+The project's own checks on the final database pass for utilization,
+SLVT share, hold cells, the scan flush through all 16 chains and the
+four-state run, and miss TT hold (-48.0 ps at 46 endpoints) and the clock
+tree's insertion (core_clk 448.0 ps at SS against 350 within 20) and skew
+(113.9 ps against 80); these misses stand in `signoff/pending` under
+`hold` and `clock_tree`. The record of run p10 (`runs/p10_queue_networks.rst`)
+gives the check's lines for each miss.
+
+Earlier, run p6 (RTL of commit 7546b2e) was routed with a detailed route
+stopped after two passes (72,445 router violations); runs p7 to p9 tried
+layout remedies for the event queues' congestion, and the queue's write
+networks of commit e5abff6 removed it. The table below gives the targets
+of the specification against the results measured so far, each with the
+run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -70,13 +74,17 @@ against the results measured so far.
 | Utilization | 53% at the floorplan | 52.9% before taps, on a 305.9 x 191.2 um die | p10, e5abff6 |
 | Scan chains | 16, balanced, lockups at tree changes | 16 of 1,130 to 1,131 flops, 12 DLLx1 lockups; flush passes on the final netlist | p6, e3a27be |
 | Setup WNS at SS, func | met at sign-off | -68.0 ps at 196 endpoints, sign-off on the two-pass route | p6, e3a27be |
+| Setup WNS at SS, func | met at sign-off | -92.0 ps at 760 endpoints (-16.79 ns), rx extractor into bank 1's queue; TT and FF met | p10, 772a6a2 |
 | Hold, both modes, SS to FF | met at sign-off | func FF -9.6 ps (61 endpoints); shift -90.8 ps at SS (672), from scan inputs | p6, e3a27be |
+| Hold, both modes, SS to FF | met at sign-off | worst -55.7 ps (shift, FF); shift SS -48.2 ps at 122 endpoints; func FF -48.3 ps, scan inputs | p10, 772a6a2 |
 | Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 388.9 ps, half_clk 444.0 ps (routed, flow's extraction) | p6, e3a27be |
 | Skew over core_clk and half_clk at SS | at most 80 ps | 129.9 ps (routed, flow's extraction) | p6, e3a27be |
 | Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 488.8 ps, half_clk 502.7 ps (tree database, placement parasitics) | p9, 1730e54 |
 | Skew over core_clk and half_clk at SS | at most 80 ps | 121.0 ps (tree database, placement parasitics) | p9, 1730e54 |
 | Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 498.6 ps, half_clk 478.0 ps (tree database, placement parasitics) | p10, e5abff6 |
 | Skew over core_clk and half_clk at SS | at most 80 ps | 130.6 ps (tree database, placement parasitics) | p10, e5abff6 |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 448.0 ps, half_clk 425.4 ps (routed, final stage's extraction) | p10, 772a6a2 |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 113.9 ps (routed, final stage's extraction) | p10, 772a6a2 |
 | SRAM clock lead over bank flops | 40 to 60 ps | 46.6 to 53.3 ps on 11 SRAMs, 32.8 ps on one (flow estimate) | p6, f772932 |
 | SRAM clock lead over bank flops | 40 to 60 ps | 40.3 to 51.7 ps on 5 SRAMs, 61.1 ps on one, 25.0 to 37.0 ps on six hung on the tree's latency buffers (flow estimate) | p8, 42ad61a |
 | SRAM clock lead over bank flops | 40 to 60 ps | 40.5 to 57.2 ps on 8 SRAMs, 27.6, 36.6 and 38.0 ps on three, 63.9 ps on one (flow estimate) | p9, 1730e54 |
@@ -84,50 +92,47 @@ against the results measured so far.
 | Port flop clock offsets | 0 to 30 ps | not placed | -- |
 | Hold cells | at most 10% of cell area | 2.7% (7,122 buffers) | p6, e3a27be |
 | TT hold, func | met | +1.7 ps, routed, flow's extraction | p6, e3a27be |
+| Hold cells | at most 10% of cell area | 1.2% (3,115 buffers) | p10, 772a6a2 |
+| TT hold, func | met | -48.0 ps at 46 endpoints, routed, final stage's extraction | p10, 772a6a2 |
 | SLVT share | at most 35% of cells | 24.0% of cells, 19.5% of cell area | p6, e3a27be |
+| SLVT share | at most 35% of cells | 25.3% of cells, 20.4% of cell area | p10, 772a6a2 |
+| Scan chains | 16, balanced, lockups at tree changes | 16 chains, 18,093 flops, 12 DLLx1 lockups; flush passes on the final netlist | p10, 772a6a2 |
+| Utilization | 53% at the floorplan | 56.6% routed (cells 19,675.1 and macros 12,640.3 um2 over 57,070.6 um2) | p10, 772a6a2 |
 | Global route overflow | none | 0, clock nets on M5 and M6 | p6, f772932 |
 | Global route overflow | none | 0 with 22% reserved on M2 and 20% on M3 | p8, 42ad61a |
 | Global route overflow | none | 24,567 before overflow iterations (`scripts/route_estimate.tcl`), stopped at the 13th iteration | p9, 1730e54 |
 | Global route overflow | none | 0 (6,331 before overflow iterations), clock nets on M5 and M6 without the non-default rule | p10, 772a6a2 |
 | Detailed route | no violations | 72,445 router violations after two passes; 3,538 DRC markers, 995 LVS shorts | p6, e3a27be |
 | Detailed route | no violations | 83,884 router violations after the first pass, stopped | p8, 42ad61a |
+| Detailed route | no violations | 2 router violations after nine passes; sign-off: 2 M4 spacing violations at two SRAM pins, drc and lvs pass | p10, 772a6a2 |
 | Static IR drop | at most 3% | 11.67% VDD, 10.87% VSS with 24 M9 feed points 50 um apart a rail (6.43% and 6.65% fed over whole M9 straps) | p6 files, whole run and `--only ir` at 42ad61a |
 | Static IR drop | at most 3% | estimate on a placed database, not sign-off: 2.27% VDD, 2.42% VSS with the new grid, 13.63% and 11.10% with the old | p9 placement, grid of 9ab76ff |
+| Static IR drop | at most 3% | 3.53% VDD, 3.24% VSS with 24 M9 feed points a rail, worst at the west end of the SRAM band | p10, 772a6a2 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl fails; goals and record failed on stale pending rows; routing, drc, lvs, ir, slack, clocks, electrical open | p6 files, 3bac574 |
-
-In the whole run on the final files of run p6 these checks pass: lock,
-design, bench, coverage, mutants, gatesim, size, equiv, structure,
-crossings in both modes, placement, macros, grid, power, corners,
-parasitics, sdc, constrained and exceptions; antenna, frozen, rebuilt,
-levels and faults have nothing to judge. goals and record failed only on
-their own pending rows, which the run found nothing under and which are
-now removed (the macro area goal and the record were met). rtl fails: the
-proof left 112 of 57,508 compare points to random runs, and two of them
-(result_path's result_data[62] and [63]) differed from the RTL in cycle
-0; an earlier `--only` run on the same files passed, and the cause is not
-yet traced. These stay open with their figures in `signoff/pending`:
-routing, drc and lvs (the unfinished route), ir, electrical, slack and
-clocks. The project's own checks on the routed database pass for hold
-cells, TT hold, SLVT share, the scan flush through all 16 chains and the
-four-state run, and miss the clock tree's insertion and skew targets.
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; drc and lvs failed only on their stale pending rows (removed); rtl, routing, ir, slack, clocks, electrical open | p10 files, 5196b6b |
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the
 frozen RTL, the twelve-run testbench with its mutant score and coverage,
-the constraints of both modes with the crossings listed, the flow through
-global routing with scan, the clock-tree adjustments and no overflow,
-checked in CI with the floorplan and chain script and `signoff run
---early`, and one whole recorded `signoff run` on a routed layout.
+the constraints of both modes with the crossings listed, the flow to GDS
+with scan, the clock-tree adjustments and a detailed route with 2 router
+violations, checked in CI with the floorplan and chain script and
+`signoff run --early`, and one whole recorded `signoff run` on that
+routed layout, with drc and lvs passing.
 
-What is open: a detailed route of run p10 carried to its end (its first
-pass left 51,105 violations, against run p6's 120,410), then the whole
-`signoff run` on it with DRC, LVS, the routed slack and the IR drop of the
-new grid; the plan's non-default rule on the clock trunks, which the flow
-now takes off; the clock insertion target of 350 ps and the 80 ps skew,
-whose miss also sets the worst hold paths from the scan inputs; the SRAM
-clock leads outside 40 to 60 ps; the port flops' clock offsets; the cause
-of the rtl check's two random-run differences on run p6's files; and
-`make signoff` in one piece. Every open item stands in `signoff/pending`.
+What is open: the setup misses at SS (760 endpoints, worst in the paths
+from the rx extractor into bank 1's queue) and the hold misses from the
+scan inputs; the ECO stage meant to fix the last violations on the routed
+database (`make -C flow eco`, `flow/eco.tcl`), which stopped in setup
+repair with RSZ-0074 before any change and is not yet in the chain to
+GDS; the clock insertion target of 350 ps and the 80 ps skew, whose miss
+also sets the worst hold paths from the scan inputs; clock slew and port
+register skew; the SRAM clock leads outside 40 to 60 ps; the port flops'
+clock offsets; the plan's non-default rule on the clock trunks, which the
+flow takes off; the IR drop just over 3% at the west end of the SRAM
+band; the slew on the wires to bank 0's SRAMs; the 2 M4 spacing
+violations at two SRAM pins; the cause of the rtl check's two random-run
+differences; and `make signoff` in one piece.
 
 ## RTL freeze
 
@@ -154,8 +159,8 @@ commit message.
 - Two mutants survive. Mutant 11 (bank 1's SRAM A write enable stuck at 1)
   is thought to make no difference at the ports, by reasoning and without a
   proof: the only read between the spurious write and the operation's own
-  write-back takes the forwarded row. Mutant 25 (EVENT_DROPS of bank 0 wrapping instead of saturating)
-  needs 2^32 dropped events.
+  write-back takes the forwarded row. Mutant 25 (the saturation test of the ring node's counters stuck at 0, so that a counter wraps instead of saturating)
+  needs 2^32 counts on one counter.
 - The stale-mark checks cover the 8 rows that a bank can hold at once, so
   a fault on another row's mark could pass. Mutant 28 is caught only
   because row 15's entry expires first in its bank, which depends on the
@@ -199,14 +204,17 @@ stage (8 threads) ran beside it.
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS,
 the whole `signoff run`, then `make own`, `make scan` and the clock report
 on the routed database, and records the sign-off figures in
-`runs/signoff.csv`. It takes hours and has not yet completed in one piece:
-the router has not converged on this design. Run p6's route was made with
-`make -C flow route ROUTE_ITERATIONS=1 NUM_CORES=12`, which stops the
-router after its second pass, and its whole `signoff run --record` was
-started by hand on those files. Run p10's route was started with `make
--C flow final ROUTE_ITERATIONS=8 NUM_CORES=13`. The placement also runs a
-second global placement after placement repair, which adds about a
-minute to `make test`.
+`runs/signoff.csv`. It takes about seven hours (synthesis 7 minutes,
+floorplan 3, placement about 16, clock trees 29, global route with repair
+84, detailed route about 2 hours on 13 threads, final stage 14, sign-off
+2 hours at `-j 10`) and has not yet run in one piece. Run p10's route was
+made with `make -C flow final ROUTE_ITERATIONS=8 NUM_CORES=13`, which ends
+the router after its ninth pass at the latest and skips the antenna repair
+after routing (the kit has no antenna rules, and sign-off's antenna check
+has nothing to judge); its whole `signoff run --record -j 10`, `make own`,
+`make scan` and the clock report were started by hand on those files. The
+placement also runs a second global placement after placement repair,
+which adds about a minute to `make test`.
 
 ## Flow
 
@@ -215,6 +223,7 @@ minute to `make test`.
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
+| `make -C flow eco` | timing ECO on the final database into `build/flow/6_eco.odb`; stops with RSZ-0074 at present and is not yet followed by the final report and GDS |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
