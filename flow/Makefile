@@ -139,7 +139,8 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl register_names.tcl
 # Timing ECO on the final database (eco.tcl): repair with the final stage's
 # extraction, legalize the new and resized cells, route the touched nets
 # again. Not yet part of the chain to GDS: on run p10 it stopped in setup
-# repair with RSZ-0074 (runs/p10_queue_networks.rst, section 9).
+# repair with RSZ-0074 (record "Run p10: queue write networks, clock rules",
+# section 10).
 ECO_ENV = ECO_IN_ODB=$(BUILD)/6_final.odb ECO_IN_SPEF=$(BUILD)/6_final.spef ECO_OUT_ODB=$@ \
   ECO_REPORT_DIR=$(BUILD) SKINKOR_FLOW_DIR=$(CURDIR) SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
   SKINKOR_SCAN_SDC=$(abspath constraints/skinkor_oam_scan.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

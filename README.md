@@ -46,8 +46,9 @@ SLVT share, hold cells, the scan flush through all 16 chains and the
 four-state run, and miss TT hold (-48.0 ps at 46 endpoints) and the clock
 tree's insertion (core_clk 448.0 ps at SS against 350 within 20) and skew
 (113.9 ps against 80); these misses stand in `signoff/pending` under
-`hold` and `clock_tree`. The record of run p10 (`runs/p10_queue_networks.rst`)
-gives the check's lines for each miss.
+`hold` and `clock_tree`. The record "Run p10: queue write networks, clock
+rules", sections 9 and 10, gives the check's lines for each miss and the
+ECO attempt.
 
 Earlier, run p6 (RTL of commit 7546b2e) was routed with a detailed route
 stopped after two passes (72,445 router violations); runs p7 to p9 tried
