@@ -14,9 +14,9 @@
 # the capture flop. The flow's hold repair after global routing had stopped
 # at its cap of 1% new buffers. On that run this script stopped in setup
 # repair with RSZ-0074 (no global route to all pins of a net whose cell had
-# been resized). The cause is not yet traced; a full global route ahead of
-# global_route -start_incremental, so that every net has a complete route
-# for the resizer to start from, is the next thing to try.
+# been resized). A trial with a full global route ahead of global_route
+# -start_incremental stopped with the same error on the same net, so the
+# net's global route is not simply stale; the cause is not yet traced.
 #
 # Inputs (environment): ECO_IN_ODB, ECO_IN_SPEF, ECO_OUT_ODB,
 # ECO_REPORT_DIR, SLOW_LIB_FILES, TYPICAL_LIB_FILES, FAST_LIB_FILES,

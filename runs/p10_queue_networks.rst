@@ -343,7 +343,9 @@ its own view) and stopped:
 
 On a routed database the resizer re-estimates the nets it changes from
 the incremental global router's routes, and this net's route reached one
-of its five pins. The cause is not yet traced. The next attempt runs a
-full global route before ``-start_incremental``, so that every net has a
-complete route. No database
-was written, and the signed-off files are the route's.
+of its five pins. A trial of the same script with a full ``global_route
+-allow_congestion`` ahead of ``-start_incremental`` (a scratch copy that
+stopped after repair, not committed) reached the same error on the same
+net at the same point, so the net's route is not merely stale from the
+routed database. The cause is not yet traced. No database was written,
+and the signed-off files are the route's.
