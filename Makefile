@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/skinkor_oam.toml
 PYTHON         ?= python3
 
-.PHONY: test lock model-test floorplan-test clock-test scan-test own-test flow-ci function bench4 unknown own place early scan signoff clean
+.PHONY: test lock model-test floorplan-test clock-test scan-test own-test flow-ci function bench4 unknown result-compare own place early scan signoff clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -28,8 +28,11 @@ clock-test:
 scan-test:
 	$(PYTHON) -m pytest -q tests/test_scan_flush.py
 
+# The result path comparison reads the synthesized netlist, which flow-ci
+# writes earlier in the test chain.
 own-test:
-	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_unknown_outputs.py tests/test_queue_network.py
+	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_unknown_outputs.py tests/test_queue_network.py \
+	  tests/test_result_path_compare.py
 
 flow-ci:
 	$(MAKE) -C flow ci NUM_CORES=8
@@ -89,6 +92,15 @@ unknown:
 	grep -q '^UNKNOWN PASS' $(UNKNOWN)/run.log
 
 # ------------------------------------------------------------------------------
+# Synthesized result path against its RTL
+# ------------------------------------------------------------------------------
+
+COMPARE_NETLIST ?= build/flow/1_synth.v
+
+result-compare:
+	$(PYTHON) scripts/result_path_compare.py $(COMPARE_NETLIST)
+
+# ------------------------------------------------------------------------------
 # Own checks on the routed result
 # ------------------------------------------------------------------------------
 
@@ -102,6 +114,7 @@ own:
 	openroad -python -no_splash -exit scripts/slvt_share.py $(OWN_ODB) || status=1; \
 	$(MAKE) --no-print-directory -C flow hold HOLD_ODB=$(abspath $(OWN_ODB)) HOLD_SPEF=$(abspath $(OWN_SPEF)) || status=1; \
 	$(MAKE) --no-print-directory unknown || status=1; \
+	$(MAKE) --no-print-directory result-compare || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -134,4 +147,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff_function build/signoff_early build/unknown
+	rm -rf build/flow build/signoff_function build/signoff_early build/unknown build/result_compare
