@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/skinkor_oam.toml
 PYTHON         ?= python3
 
-.PHONY: test lock model-test floorplan-test clock-test scan-test own-test flow-ci function bench4 unknown result-compare own place early scan signoff clean
+.PHONY: test lock model-test floorplan-test clock-test scan-test own-test flow-ci function bench4 unknown result-compare proof own place early scan signoff clean
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -92,6 +92,25 @@ unknown:
 	grep -q '^UNKNOWN PASS' $(UNKNOWN)/run.log
 
 # ------------------------------------------------------------------------------
+# Proof on bank 1's SRAM A reads
+# ------------------------------------------------------------------------------
+
+PROOF       := build/proof
+PROOF_TASKS := row_used forwarded no_forward zero_start reset_start
+
+# Outside CI, since the two proofs take about ten minutes. The first three
+# tasks must fail, and sby returns 0 only for the expected result, so an
+# error, a time-out or an undecided task fails the target.
+proof:
+	mkdir -p $(PROOF)
+	status=0; \
+	for task in $(PROOF_TASKS); do \
+	  sby -f -d $(PROOF)/$$task tests/cases/proof/context_bank_read.sby $$task > $(PROOF)/$$task.log 2>&1 || status=1; \
+	  grep -h 'Elapsed clock time\|DONE' $(PROOF)/$$task.log || echo "$$task gave no result"; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Synthesized result path against its RTL
 # ------------------------------------------------------------------------------
 
@@ -147,4 +166,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff_function build/signoff_early build/unknown build/result_compare
+	rm -rf build/flow build/signoff_function build/signoff_early build/unknown build/proof build/result_compare
