@@ -32,7 +32,8 @@ scan-test:
 # writes earlier in the test chain.
 own-test:
 	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_unknown_outputs.py tests/test_queue_network.py \
-	  tests/test_result_path_compare.py
+	  tests/test_result_path_compare.py \
+	  tests/test_scan_input_cone.py
 
 flow-ci:
 	$(MAKE) -C flow ci NUM_CORES=8
@@ -123,8 +124,8 @@ result-compare:
 # Own checks on the routed result
 # ------------------------------------------------------------------------------
 
-OWN_ODB  ?= build/flow/6_final.odb
-OWN_SPEF ?= build/flow/6_final.spef
+OWN_ODB  ?= build/flow/7_final.odb
+OWN_SPEF ?= build/flow/7_final.spef
 
 # Every check runs, and the target fails if any of them fails.
 own:
@@ -134,6 +135,7 @@ own:
 	$(MAKE) --no-print-directory -C flow hold HOLD_ODB=$(abspath $(OWN_ODB)) HOLD_SPEF=$(abspath $(OWN_SPEF)) || status=1; \
 	$(MAKE) --no-print-directory unknown || status=1; \
 	$(MAKE) --no-print-directory result-compare || status=1; \
+	$(MAKE) --no-print-directory -C flow scan-cone CONE_NETLIST=$(abspath $(basename $(OWN_ODB)).v) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -146,23 +148,23 @@ place:
 early:
 	$(MAKE) -C flow early
 
-SCAN_NETLIST ?= build/flow/6_final.v
+SCAN_NETLIST ?= build/flow/7_final.v
 SCAN_LISTING ?= build/flow/scan_chains.txt
 SCAN_NAMES   ?= build/flow/register_names.txt
 
 scan:
 	$(PYTHON) scripts/scan_flush.py --listing $(SCAN_LISTING) $(if $(SCAN_NAMES),--names $(SCAN_NAMES)) $(SCAN_NETLIST)
 
-# The whole rebuild: flow to GDS, sign-off, then the project's own checks.
-# Every step runs, and the target fails if any of them fails.
+# The whole rebuild: flow to GDS with the timing ECO, sign-off, then the
+# project's own checks. Every step runs, and the target fails if any fails.
 signoff:
-	$(MAKE) -C flow final
+	$(MAKE) -C flow eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
-	$(MAKE) --no-print-directory -C flow clocks CLOCK_ODB=$(abspath build/flow/6_final.odb) \
-	  CLOCK_SPEF=$(abspath build/flow/6_final.spef) || status=1; \
+	$(MAKE) --no-print-directory -C flow clocks CLOCK_ODB=$(abspath build/flow/7_final.odb) \
+	  CLOCK_SPEF=$(abspath build/flow/7_final.spef) || status=1; \
 	exit $$status
 
 clean:

@@ -32,7 +32,7 @@ config_value = $(shell sed -n 's/^export $(1) *= *//p' config.mk)
 DETAIL_PAD  := $(call config_value,CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place cts grt route eco final ci check timing clocks hold names early picture routed-picture clean
+.PHONY: synth floorplan place cts grt route eco final ci check timing clocks hold scan-cone names early picture routed-picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -40,7 +40,7 @@ place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_route.odb
-eco:       $(BUILD)/6_eco.odb
+eco:       $(BUILD)/7_final.odb
 final:     $(BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -136,28 +136,56 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl register_names.tcl
 	cp $(RESULTS)/6_final.spef $(BUILD)/6_final.spef
 	cp $(RESULTS)/6_final.odb $@
 
-# Timing ECO on the final database (eco.tcl): repair with the final stage's
-# extraction, legalize the new and resized cells, route the touched nets
-# again. Not yet part of the chain to GDS: on run p10 it stopped in setup
-# repair with RSZ-0074 (record "Run p10: queue write networks, clock rules",
-# section 10).
-ECO_ENV = ECO_IN_ODB=$(BUILD)/6_final.odb ECO_IN_SPEF=$(BUILD)/6_final.spef ECO_OUT_ODB=$@ \
+# Timing ECO on the final database: repair in the shift mode, then in the
+# functional mode (eco.tcl, as sign-off reads each mode, with the final
+# stage's extraction), legalize the new and resized cells and route the
+# touched nets again (eco_route.tcl). The final report and GDS are then made
+# again from the result, in the flow variant eco.
+ECO_ENV = ECO_IN_SPEF=$(BUILD)/6_final.spef ECO_SNAPSHOT=$(BUILD)/eco_snapshot.txt \
   ECO_REPORT_DIR=$(BUILD) SKINKOR_FLOW_DIR=$(CURDIR) SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
   SKINKOR_SCAN_SDC=$(abspath constraints/skinkor_oam_scan.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(DETAIL_PAD) \
   HOLD_SLACK_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER)
 orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+ECO_LIBS = SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+  TYPICAL_LIB_FILES="$(call orfs_value,TYPICAL_LIB_FILES)" \
+  FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)"
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/skinkor_oam/eco
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_final.odb eco.tcl
-	$(STAGE_TIME) env $(ECO_ENV) \
-	  SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
-	  TYPICAL_LIB_FILES="$(call orfs_value,TYPICAL_LIB_FILES)" \
-	  FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)" \
-	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
-	  openroad -no_init -no_splash -exit eco.tcl > $(BUILD)/eco.log 2>&1 \
-	  || { tail -20 $(BUILD)/eco.log; exit 1; }
-	grep '^eco:' $(BUILD)/eco.log
+$(BUILD)/7_eco_shift.odb: $(BUILD)/6_final.odb eco.tcl
+	rm -f $(BUILD)/eco_snapshot.txt
+	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) ECO_MODE=shift ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  openroad -no_init -no_splash -exit eco.tcl > $(BUILD)/eco_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_shift.log; exit 1; }
+	grep '^eco:' $(BUILD)/eco_shift.log
+
+$(BUILD)/7_eco_func.odb: $(BUILD)/7_eco_shift.odb eco.tcl
+	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) ECO_MODE=func ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  openroad -no_init -no_splash -exit eco.tcl > $(BUILD)/eco_func.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_func.log; exit 1; }
+	grep '^eco:' $(BUILD)/eco_func.log
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco_func.odb eco_route.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_IN_ODB=$< ECO_OUT_ODB=$@ FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
+	  openroad -no_init -no_splash -exit eco_route.tcl > $(BUILD)/eco_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_route.log; exit 1; }
+	grep '^eco:' $(BUILD)/eco_route.log
+
+# The routed ECO database stands in for the fill stage's output, and the
+# routed stage's constraints are copied for the report.
+$(BUILD)/7_final.odb: $(BUILD)/7_eco.odb pre_final.tcl
+	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco
+	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco \
+	  $(ORFS_WORK)/objects/asap7/skinkor_oam/eco
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_final.sdc
+	$(STAGE_TIME) $(ORFS) $(LATE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/7_final.gds
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/7_final.v
+	cp $(ECO_RESULTS)/6_final.spef $(BUILD)/7_final.spef
+	cp $(ECO_RESULTS)/6_final.odb $@
 
 # CI runs the same stages at reduced placement effort, then the checks.
 ci:
@@ -216,6 +244,19 @@ hold:
 	  openroad -no_init -no_splash -exit $(REPO)/scripts/hold_cells.tcl > $(BUILD)/hold.log 2>&1; \
 	status=$$?; \
 	grep -v '^\[WARNING STA' $(BUILD)/hold.log; \
+	exit $$status
+
+# Fanout of the scan inputs on a netlist, which the functional mode's setup
+# cut from them rests on
+CONE_NETLIST ?= $(BUILD)/7_final.v
+
+scan-cone:
+	mkdir -p $(BUILD)
+	CONE_NETLIST=$(CONE_NETLIST) CONE_TOP=skinkor_oam \
+	  CONE_LIBS="$$($(ORFS) print-TYPICAL_LIB_FILES | sed -n 's/^TYPICAL_LIB_FILES: //p')" \
+	  sta -no_init -no_splash -exit $(REPO)/scripts/scan_input_cone.tcl > $(BUILD)/scan_cone.log 2>&1; \
+	status=$$?; \
+	grep -v '^Warning' $(BUILD)/scan_cone.log; \
 	exit $$status
 
 # RTL names for the flops of packed register arrays, on any database after
