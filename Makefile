@@ -32,8 +32,7 @@ scan-test:
 # writes earlier in the test chain.
 own-test:
 	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_unknown_outputs.py tests/test_queue_network.py \
-	  tests/test_result_path_compare.py \
-	  tests/test_scan_input_cone.py
+	  tests/test_result_path_compare.py
 
 flow-ci:
 	$(MAKE) -C flow ci NUM_CORES=8
@@ -135,7 +134,6 @@ own:
 	$(MAKE) --no-print-directory -C flow hold HOLD_ODB=$(abspath $(OWN_ODB)) HOLD_SPEF=$(abspath $(OWN_SPEF)) || status=1; \
 	$(MAKE) --no-print-directory unknown || status=1; \
 	$(MAKE) --no-print-directory result-compare || status=1; \
-	$(MAKE) --no-print-directory -C flow scan-cone CONE_NETLIST=$(abspath $(basename $(OWN_ODB)).v) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

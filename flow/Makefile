@@ -32,7 +32,7 @@ config_value = $(shell sed -n 's/^export $(1) *= *//p' config.mk)
 DETAIL_PAD  := $(call config_value,CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place cts grt route eco final ci check timing clocks hold scan-cone names early picture routed-picture clean
+.PHONY: synth floorplan place cts grt route eco final ci check timing clocks hold names early picture routed-picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -244,19 +244,6 @@ hold:
 	  openroad -no_init -no_splash -exit $(REPO)/scripts/hold_cells.tcl > $(BUILD)/hold.log 2>&1; \
 	status=$$?; \
 	grep -v '^\[WARNING STA' $(BUILD)/hold.log; \
-	exit $$status
-
-# Fanout of the scan inputs on a netlist, which the functional mode's setup
-# cut from them rests on
-CONE_NETLIST ?= $(BUILD)/7_final.v
-
-scan-cone:
-	mkdir -p $(BUILD)
-	CONE_NETLIST=$(CONE_NETLIST) CONE_TOP=skinkor_oam \
-	  CONE_LIBS="$$($(ORFS) print-TYPICAL_LIB_FILES | sed -n 's/^TYPICAL_LIB_FILES: //p')" \
-	  sta -no_init -no_splash -exit $(REPO)/scripts/scan_input_cone.tcl > $(BUILD)/scan_cone.log 2>&1; \
-	status=$$?; \
-	grep -v '^Warning' $(BUILD)/scan_cone.log; \
 	exit $$status
 
 # RTL names for the flops of packed register arrays, on any database after

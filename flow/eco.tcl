@@ -87,9 +87,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M5-M6
 global_route -start_incremental
 
-# No rebuffering or cloning in setup repair. On run p10's database both
-# stopped with RSZ-0074, since the router holds no global route for nets
-# that are already wired, so only sizing, Vt swaps and buffer removal run.
+# No rebuffering or cloning in setup repair, which stopped on run p10's
+# database with RSZ-0074 (the global route of an already wired net reached
+# one of its pins), so only sizing, Vt swaps, pin swaps and buffer removal
+# run. Slew repair comes first.
 if {$::env(ECO_MODE) eq "func"} {
   if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
     puts "eco: slew repair stopped: $message"

@@ -107,6 +107,21 @@ foreach net [$block getNets] {
   }
 }
 
+# The router stopped with DRT-1231 (a pin without access point) at these
+# untouched pins on run p10's ECO, so their nets are routed again as well.
+foreach pin_name {
+  {u_timestamp/sample_sec\[27\]$_SDFFE_PP0P_/SE}
+  {u_rx_extractor/raw_payload\[3\]\[9\]$_DFF_P_/SE}
+  {u_tx_inserter/match_block\[127\]$_DFF_P_/D}
+} {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco: no pin $pin_name"
+    exit 1
+  }
+  dict set touched [[$iterm getNet] getName] 1
+}
+
 # Wires of the touched nets are removed. A pin of each is disconnected and
 # connected again, so that the incremental global route sees the net as
 # changed even where the change was made in an earlier session.

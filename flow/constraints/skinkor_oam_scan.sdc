@@ -23,16 +23,6 @@ set_input_delay  {*}$outside -min 0            $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0            $scan_outputs
 
-# No flop selects its scan input while scan_en is low, and the scan inputs
-# reach only SI pins of scan flops, through buffers and inverters
-# (scripts/scan_input_cone.tcl checks the netlist). Their setup carries no
-# functional data, so it is cut in the functional mode, where the crossing
-# bound into tod_clk and ring_clk flops would count the reference flop's
-# latency; shift times it against scan_clk, and hold stays in both modes.
-if {$mode eq "func"} {
-  set_false_path -setup -from [get_ports {scan_in[*]}]
-}
-
 # In shift, scan_clk drives all four trees, and the scan inputs count from
 # its mean register arrival, which core_clk's flops set. The functional
 # flow times tod_clk and ring_clk apart from core_clk, so it saw no hold
