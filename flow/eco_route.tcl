@@ -108,11 +108,13 @@ foreach net [$block getNets] {
 }
 
 # The router stopped with DRT-1231 (a pin without access point) at these
-# untouched pins on run p10's ECO, so their nets are routed again as well.
+# untouched pins in two attempts on run p10's ECO, so their nets are
+# routed again as well.
 foreach pin_name {
   {u_timestamp/sample_sec\[27\]$_SDFFE_PP0P_/SE}
   {u_rx_extractor/raw_payload\[3\]\[9\]$_DFF_P_/SE}
   {u_tx_inserter/match_block\[127\]$_DFF_P_/D}
+  {u_tx_inserter/build_block\[446\]$_DFF_P_/SE}
 } {
   set iterm [$block findITerm $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
