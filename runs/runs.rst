@@ -29,6 +29,7 @@ p8     42ad61a   global rt    -17.3      -25.0      -35.6     0 (GRT)     --    
 p9     1730e54   clock tree   -93.2      -311.7     -64.0     24,567 (q)  --     29,643
 p10    772a6a2   global rt    -72.3      -203.2     -48.2     0 (GRT)     --     30,169
 p10    772a6a2   route (9)    -92.0      -16,790    -55.7     0 (GRT)     pass   30,169
+p10e   b3fff38   ECO route    -65.0      -143       +10.0     --          --     --
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -117,3 +118,9 @@ and TNS at SS in func, the worst hold of both modes (shift at FF), and
 DRC as the drc check's verdict (it judges 124 of the die's 620 windows).
 The sign-off and the ECO stage that stopped with RSZ-0074 are sections 9
 and 10 of the record.
+
+The p10e row is the timing ECO on run p10's final database (flow of
+commit b3fff38): WNS, TNS and hold are the repair sessions' own figures in
+the flow's view, before routing and extraction. Its detailed route stopped
+twice with DRT-1231 in the router's third pass, so it has no DRC count or
+sign-off. The record is "Run p10 ECO: timing repair after routing".

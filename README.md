@@ -38,8 +38,14 @@ its figures in `runs/signoff.csv` (commit 5196b6b):
   -55.7 ps, most of it from the scan inputs), clocks (clock slew 111.6 ps
   at TT at 42 pins; port register skew 53.2 ps at 2 registers), electrical
   (slew over 0.32 ns at 62 pins at SS) and rtl (two random-run differences
-  at result_data[62] and [63] in cycle 0, as on run p6's files, cause not
-  yet traced).
+  at result_data[62] and [63] in cycle 0).
+- The rtl item is listed as a fault of the command (a `tool:` row). The
+  two bits are 0 in every result record and sit in flops without reset,
+  so the difference is one of power-up state, which the check's help says
+  it does not judge, and an `--only rtl` run on the same files passed.
+  `make result-compare` stands in for it: the synthesized result path
+  beside its RTL from unknown, all-ones and random power-up states, with
+  no difference in result_valid, nor in result_data while it is 1.
 
 The project's own checks on the final database pass for utilization,
 SLVT share, hold cells, the scan flush through all 16 chains and the
@@ -47,8 +53,19 @@ four-state run, and miss TT hold (-48.0 ps at 46 endpoints) and the clock
 tree's insertion (core_clk 448.0 ps at SS against 350 within 20) and skew
 (113.9 ps against 80); these misses stand in `signoff/pending` under
 `hold` and `clock_tree`. The record "Run p10: queue write networks, clock
-rules", sections 9 and 10, gives the check's lines for each miss and the
-ECO attempt.
+rules", section 9, gives the check's lines for each miss.
+
+The timing ECO on these files (`make -C flow eco`) now repairs each mode
+in its own session with sign-off's constraints. In the flow's view it took
+setup at SS from -90.4 ps at 788 endpoints to -65.0 ps at 3 endpoints
+(-143 ps in all) by 232 resized cells, and hold to +10.0 ps in both modes
+by 3,852 buffers (3,799 of them in the shift mode), with 20 buffers for
+slew. Its detailed route stopped twice
+with DRT-1231 (a pin without access point) on nets it had not touched, in
+the router's third pass, so no ECO database has been routed or signed off
+yet, and the sign-off figures above are still the route's. The record
+"Run p10 ECO: timing repair after routing" gives the figures, the three
+setup misses left on the scan inputs and why they need another bound.
 
 Earlier, run p6 (RTL of commit 7546b2e) was routed with a detailed route
 stopped after two passes (72,445 router violations); runs p7 to p9 tried
@@ -123,17 +140,18 @@ routed layout, with drc and lvs passing.
 
 What is open: the setup misses at SS (760 endpoints, worst in the paths
 from the rx extractor into bank 1's queue) and the hold misses from the
-scan inputs; the ECO stage meant to fix the last violations on the routed
-database (`make -C flow eco`, `flow/eco.tcl`), which stopped in setup
-repair with RSZ-0074 before any change and is not yet in the chain to
-GDS; the clock insertion target of 350 ps and the 80 ps skew, whose miss
+scan inputs; the route of the ECO stage (`make -C flow eco`), which
+repairs them in the flow's view but whose detailed route stopped twice
+with DRT-1231, and which is not yet in the chain to sign-off; the three
+setup misses from the scan inputs into tod_clk flops, whose
+crossing bound counts the port budget's reference latency; the clock insertion target of 350 ps and the 80 ps skew, whose miss
 also sets the worst hold paths from the scan inputs; clock slew and port
 register skew; the SRAM clock leads outside 40 to 60 ps; the port flops'
 clock offsets; the plan's non-default rule on the clock trunks, which the
 flow takes off; the IR drop just over 3% at the west end of the SRAM
 band; the slew on the wires to bank 0's SRAMs; the 2 M4 spacing
-violations at two SRAM pins; the cause of the rtl check's two random-run
-differences; and `make signoff` in one piece.
+violations at two SRAM pins; the rtl check's power-up difference, listed
+as a fault of the command; and `make signoff` in one piece.
 
 ## RTL freeze
 
@@ -157,11 +175,23 @@ commit message.
   of the bench put two events of one bank behind a gap. The queue run now
   offers twelve such words, chosen so that every step where a moving
   event could land on a later one's place is exercised, and catches it.
-- Two mutants survive. Mutant 11 (bank 1's SRAM A write enable stuck at 1)
-  is thought to make no difference at the ports, by reasoning and without a
-  proof: the only read between the spurious write and the operation's own
-  write-back takes the forwarded row. Mutant 25 (the saturation test of the ring node's counters stuck at 0, so that a counter wraps instead of saturating)
-  needs 2^32 counts on one counter.
+- Two mutants survive, and no test at the ports can catch either. Mutant
+  11 (bank 1's SRAM A write enable stuck at 1) turns each read of that
+  SRAM into a write of the row held for write-back, while the read still
+  returns the old word. The operation that made the read writes its own
+  row back three cycles later, and the only read of the same SRAM in
+  between takes the forwarded row whenever the rows are equal, so the
+  wrong word is never used. `make proof` proves this with SymbiYosys for
+  bank 1 of a two-bank build in the functional mode, from all flops at
+  zero and from any state through a reset, with the SRAM contents left
+  free, and three further tasks that must fail do fail (the watched row's
+  data is taken, a read after a read takes the forwarded row, and the
+  proof breaks with forwarding off). The proof relies on a write replacing
+  the whole word. Mutant 25 (the saturation test of bank 0's EVENT_DROPS
+  counter stuck at 0, so that the counter stops below 0xFFFFFFFF) needs
+  about 2^32 dropped events. A bank drops at most eight events a cycle,
+  so one run needs at least 2^29 core cycles, about three hours of
+  simulation, and no register or port loads a counter.
 - The stale-mark checks cover the 8 rows that a bank can hold at once, so
   a fault on another row's mark could pass. Mutant 28 is caught only
   because row 15's entry expires first in its bank, which depends on the
@@ -179,9 +209,9 @@ commit message.
 
 The project needs these installed tools: `signoff` (the sign-off command,
 version 1.6 or later), OpenROAD-flow-scripts with the ASAP7 platform
-(`FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end, Icarus
-Verilog, Verilator, Python 3 with pytest, and `xvfb-run` for the layout
-picture. The detailed route of this flat block peaks at about 48 GB with 8
+(`FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end,
+SymbiYosys with yices (for `make proof` only), Icarus Verilog, Verilator,
+Python 3 with pytest, and `xvfb-run` for the layout picture. The detailed route of this flat block peaks at about 48 GB with 8
 or 12 router threads, so the machine needs that much memory, or swap on
 top of 47 GB as on run p6.
 
@@ -197,8 +227,9 @@ scan stitching at reduced placement effort (without the setup repair step)
 with its constraint, floorplan and chain checks, `signoff run --early` on
 the placed database, and the tests of the floorplan check, the clock
 report, the scan flush and the own checks, each of which includes a bad
-input that must fail, and the test that runs the event queue beside the
-frozen crossbar queue. On a clean clone with an empty HOME, `.ci/run`
+input that must fail, the test that runs the event queue beside the
+frozen crossbar queue, and the test of the result path comparison, which
+also shows one inverted flop input failing. On a clean clone with an empty HOME, `.ci/run`
 passed in 50 minutes at commit 772a6a2, while run p10's global-route
 stage (8 threads) ran beside it.
 
@@ -224,19 +255,21 @@ which adds about a minute to `make test`.
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
-| `make -C flow eco` | timing ECO on the final database into `build/flow/6_eco.odb`; stops with RSZ-0074 at present and is not yet followed by the final report and GDS |
+| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization and routing of the touched nets), then the final report and GDS again, into `build/flow/7_final.*`; on run p10 its detailed route stopped twice with DRT-1231, so it is not yet in the chain to sign-off |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
 | `make -C flow picture` | the placement picture above (`PLACED_ODB`, `PICTURE`) |
-| `make -C flow routed-picture` | the layout picture of `build/flow/6_final.odb` |
+| `make -C flow routed-picture` | the layout picture of `build/flow/6_final.odb` (`ROUTED_ODB`) |
 | `make scan` | scan shift simulation through every chain of `build/flow/6_final.v` (another netlist with `SCAN_NETLIST=`) |
 | `make bench4` | the testbench with four banks |
-| `make own` | the project's own checks below on `build/flow/6_final.odb` (`OWN_ODB`), with the flow's extraction `build/flow/6_final.spef` for TT hold (`OWN_SPEF`); fails if any fails |
+| `make own` | the project's own checks below on `build/flow/6_final.odb` (`OWN_ODB`), with the flow's extraction `build/flow/6_final.spef` for TT hold (`OWN_SPEF`), and the result path comparison; fails if any fails |
 | `openroad -python -no_splash -exit scripts/utilization.py DATABASE` | cells and macros over the core area, taps, fill and decap apart |
 | `openroad -python -no_splash -exit scripts/slvt_share.py DATABASE` | SLVT share of standard cells by instance and by area, against 35% |
 | `make -C flow hold HOLD_ODB=... HOLD_SPEF=...` | hold buffers and delay cells against 10% of standard-cell area, and hold at TT in the functional mode |
 | `make unknown` | Icarus run of the RTL after reset that fails on an unknown valid output |
+| `make result-compare` | the synthesized result path (`COMPARE_NETLIST`, default `build/flow/1_synth.v`) beside its RTL in Icarus from unknown, all-ones and random power-up states; fails on a difference in result_valid, or in result_data while result_valid is 1 |
+| `make proof` | SymbiYosys proof that bank 1 never uses SRAM A read data of a row whose last access was a read, with three tasks that must fail (about 12 minutes, outside CI) |
 | `make own-test` | the tests of these checks, each with a bad input from `tests/cases/` |
 
 ## Layout of the repository
