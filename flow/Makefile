@@ -141,7 +141,7 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl register_names.tcl
 # stage's extraction), legalize the new and resized cells and route the
 # touched nets again (eco_route.tcl). The final report and GDS are then made
 # again from the result, in the flow variant eco. Not yet in the chain to
-# sign-off: on run p10 the detailed route stopped twice with DRT-1231.
+# sign-off: on run p10 the detailed route stopped three times with DRT-1231.
 ECO_ENV = ECO_IN_SPEF=$(BUILD)/6_final.spef ECO_SNAPSHOT=$(BUILD)/eco_snapshot.txt \
   ECO_REPORT_DIR=$(BUILD) SKINKOR_FLOW_DIR=$(CURDIR) SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
   SKINKOR_SCAN_SDC=$(abspath constraints/skinkor_oam_scan.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -105,9 +105,17 @@ the same way at another untouched pin:
 
    [ERROR DRT-1231] Pin u_tx_inserter/build_block\[446\]$_DFF_P_/SE does not have access point
 
-No database was written by either attempt. Each takes about 65 minutes to
-that point, so a pin list grown one attempt at a time does not converge
-in reasonable time. The script now names all four pins, but the next step
+A third attempt, on 6 threads with the fourth pin's net added, left
+10,040 and 1,267 violations after its first two passes and stopped in its
+third at yet another untouched pin:
+
+::
+
+   [ERROR DRT-1231] Pin u_insert_buffer/g_bank\[1\].marks\[462\]$_DFF_P_/SE does not have access point
+
+No database was written by any attempt. Each takes 65 to 90 minutes to
+that point, so a pin list grown one attempt at a time does not converge.
+The script names the first four pins, but the next step
 is to find the pins without access before the route, for example by the
 router's pin access step on the legalized database, or to keep the new
 cells off the sites next to existing pins. Sign-off, ``make own``, ``make
@@ -174,6 +182,4 @@ The check's own source was not read.
 
 No ECO database was routed, so the repaired timing was not extracted or
 signed off, and the figures of section 3 are the flow's view with
-parasitics of the unrepaired route and none on the new nets. A third
-attempt of the route (6 threads) was started beside the last CI check and
-is not part of this record.
+parasitics of the unrepaired route and none on the new nets.

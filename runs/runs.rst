@@ -122,5 +122,5 @@ and 10 of the record.
 The p10e row is the timing ECO on run p10's final database (flow of
 commit b3fff38): WNS, TNS and hold are the repair sessions' own figures in
 the flow's view, before routing and extraction. Its detailed route stopped
-twice with DRT-1231 in the router's third pass, so it has no DRC count or
+three times with DRT-1231 in the router's third pass, so it has no DRC count or
 sign-off. The record is "Run p10 ECO: timing repair after routing".

@@ -60,7 +60,7 @@ in its own session with sign-off's constraints. In the flow's view it took
 setup at SS from -90.4 ps at 788 endpoints to -65.0 ps at 3 endpoints
 (-143 ps in all) by 232 resized cells, and hold to +10.0 ps in both modes
 by 3,852 buffers (3,799 of them in the shift mode), with 20 buffers for
-slew. Its detailed route stopped twice
+slew. Its detailed route stopped three times
 with DRT-1231 (a pin without access point) on nets it had not touched, in
 the router's third pass, so no ECO database has been routed or signed off
 yet, and the sign-off figures above are still the route's. The record
@@ -141,7 +141,7 @@ routed layout, with drc and lvs passing.
 What is open: the setup misses at SS (760 endpoints, worst in the paths
 from the rx extractor into bank 1's queue) and the hold misses from the
 scan inputs; the route of the ECO stage (`make -C flow eco`), which
-repairs them in the flow's view but whose detailed route stopped twice
+repairs them in the flow's view but whose detailed route stopped three times
 with DRT-1231, and which is not yet in the chain to sign-off; the three
 setup misses from the scan inputs into tod_clk flops, whose
 crossing bound counts the port budget's reference latency; the clock insertion target of 350 ps and the 80 ps skew, whose miss
@@ -255,7 +255,7 @@ which adds about a minute to `make test`.
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
-| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization and routing of the touched nets), then the final report and GDS again, into `build/flow/7_final.*`; on run p10 its detailed route stopped twice with DRT-1231, so it is not yet in the chain to sign-off |
+| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization and routing of the touched nets), then the final report and GDS again, into `build/flow/7_final.*`; on run p10 its detailed route stopped three times with DRT-1231, so it is not yet in the chain to sign-off |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
