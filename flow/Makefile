@@ -173,9 +173,17 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco_func.odb eco_route.tcl
 	  || { tail -20 $(BUILD)/eco_route.log; exit 1; }
 	grep '^eco:' $(BUILD)/eco_route.log
 
+# Nets that the ECO's route left without wiring are routed (eco_complete.tcl);
+# the router ends after its ninth pass at the latest.
+$(BUILD)/7_eco_complete.odb: $(BUILD)/7_eco.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_ROUTE_END_ITER=8 \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/eco_complete.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_complete.log; exit 1; }
+	grep '^eco:' $(BUILD)/eco_complete.log
+
 # The routed ECO database stands in for the fill stage's output, and the
 # routed stage's constraints are copied for the report.
-$(BUILD)/7_final.odb: $(BUILD)/7_eco.odb pre_final.tcl
+$(BUILD)/7_final.odb: $(BUILD)/7_eco_complete.odb pre_final.tcl
 	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco \
 	  $(ORFS_WORK)/objects/asap7/skinkor_oam/eco

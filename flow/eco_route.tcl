@@ -98,32 +98,6 @@ foreach net [$block getNets] {
   }
 }
 
-# The wires at SRAM C's pins that broke M4 spacing on run p10 are routed
-# again too.
-foreach net [$block getNets] {
-  if {[regexp {u_scheduler/sram_rdata\\?\[32\\?\]$} [$net getName]]} {
-    dict set touched [$net getName] 1
-    puts "eco: routed again for M4 spacing: [$net getName]"
-  }
-}
-
-# The router stopped with DRT-1231 (a pin without access point) at these
-# untouched pins in two attempts on run p10's ECO, so their nets are
-# routed again as well.
-foreach pin_name {
-  {u_timestamp/sample_sec\[27\]$_SDFFE_PP0P_/SE}
-  {u_rx_extractor/raw_payload\[3\]\[9\]$_DFF_P_/SE}
-  {u_tx_inserter/match_block\[127\]$_DFF_P_/D}
-  {u_tx_inserter/build_block\[446\]$_DFF_P_/SE}
-} {
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "eco: no pin $pin_name"
-    exit 1
-  }
-  dict set touched [[$iterm getNet] getName] 1
-}
-
 # Wires of the touched nets are removed. A pin of each is disconnected and
 # connected again, so that the incremental global route sees the net as
 # changed even where the change was made in an earlier session.
@@ -144,6 +118,27 @@ foreach name [dict keys $touched] {
 puts "eco: $changed_insts instances new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/eco_congestion.rpt
+
+# Every other signal wire is removed as well, and the detailed router routes
+# the whole block again from the global route's guides. Routing only the
+# touched nets stopped three times on run p10's ECO with DRT-1231 in the
+# router's third pass, each time at a different untouched pin. The router
+# gives that message where a worker finds a pin through the end of an
+# existing wire but none of the pin's access points inside its box; why those
+# old connections lay off this session's access points was not traced. With
+# no old wire left, every pin is reached from this session's access points.
+set rewired 0
+foreach net [$block getNets] {
+  if {![signal_net $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: $rewired further signal wires removed; the whole block is routed again from its guides"
 
 # ------------------------------------------------------------------------------
 # Route, fill and save

@@ -1,0 +1,80 @@
+# ==============================================================================
+# eco_complete.tcl  Route the ECO's signal nets that were left without wiring
+# ==============================================================================
+
+# On run p10's ECO, 18 nets that the functional repair session had made were
+# left without guides by the incremental global route of eco_route.tcl, and
+# so without wiring; why that route passed them over was not traced. This
+# stage finds every such net, routes it globally and then in detail, with
+# the rest of the wiring kept, and fails if any is still without wiring.
+# With none, it writes the database unchanged.
+
+set_thread_count $::env(NUM_CORES)
+
+read_db $::env(ECO_IN_ODB)
+set block [ord::get_db_block]
+
+proc signal_net {net} {
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+# Signal nets with two or more pins and no wiring
+proc unwired_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[signal_net $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set nets [unwired_nets $block]
+puts "eco: [llength $nets] signal nets without wiring"
+foreach net $nets {
+  puts "eco: without wiring: [$net getName], [llength [$net getGuides]] guides"
+}
+
+if {[llength $nets]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock M5-M6
+  global_route -start_incremental
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/eco_complete_congestion.rpt
+
+  # On run p10's ECO the incremental global route gave these nets no
+  # guides in this session either, so the whole block is then routed
+  # globally again. The detailed router keeps every existing wire and
+  # routes only the nets without wiring.
+  set unguided [llength [lmap net $nets {expr {[llength [$net getGuides]] ? [continue] : $net}}]]
+  if {$unguided} {
+    puts "eco: $unguided nets without guides after the incremental global route; global route of the whole block"
+    global_route -allow_congestion -congestion_report_file $::env(ECO_REPORT_DIR)/eco_complete_congestion.rpt
+  }
+  set unguided 0
+  foreach net $nets {
+    if {![llength [$net getGuides]]} {
+      puts "eco: still no global route for [$net getName]"
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    puts "eco: $unguided nets without a global route"
+    exit 1
+  }
+
+  detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_complete_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+}
+
+set left [llength [unwired_nets $block]]
+puts "eco: $left signal nets without wiring after this stage"
+write_db $::env(ECO_OUT_ODB)
+if {$left > 0} {
+  exit 1
+}
