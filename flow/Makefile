@@ -175,8 +175,14 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco_func.odb eco_route.tcl
 
 # Nets that the ECO's route left without wiring are routed (eco_complete.tcl);
 # the router ends after its ninth pass at the latest.
-$(BUILD)/7_eco_complete.odb: $(BUILD)/7_eco.odb eco_complete.tcl
-	$(STAGE_TIME) env $(ECO_ENV) ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_ROUTE_END_ITER=8 \
+$(BUILD)/7_eco_guides.odb: $(BUILD)/7_eco.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=grt ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/eco_guides.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_guides.log; exit 1; }
+	grep '^eco:' $(BUILD)/eco_guides.log
+
+$(BUILD)/7_eco_complete.odb: $(BUILD)/7_eco_guides.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=drt ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_ROUTE_END_ITER=8 \
 	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/eco_complete.log 2>&1 \
 	  || { tail -20 $(BUILD)/eco_complete.log; exit 1; }
 	grep '^eco:' $(BUILD)/eco_complete.log

@@ -7,7 +7,11 @@
 # so without wiring; why that route passed them over was not traced. This
 # stage finds every such net, routes it globally and then in detail, with
 # the rest of the wiring kept, and fails if any is still without wiring.
-# With none, it writes the database unchanged.
+# With none, it writes the database unchanged. ECO_STEP grt makes the guides
+# and writes them with the database, and ECO_STEP drt routes in detail in a
+# session of its own: with the whole block's global route in memory beside
+# the detailed router, the first attempt swapped 19 GB and took over 15
+# minutes for half of a pass.
 
 set_thread_count $::env(NUM_CORES)
 
@@ -36,7 +40,7 @@ foreach net $nets {
   puts "eco: without wiring: [$net getName], [llength [$net getGuides]] guides"
 }
 
-if {[llength $nets]} {
+if {[llength $nets] && $::env(ECO_STEP) eq "grt"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock M5-M6
   global_route -start_incremental
@@ -67,11 +71,18 @@ if {[llength $nets]} {
     puts "eco: $unguided nets without a global route"
     exit 1
   }
+}
 
+if {[llength $nets] && $::env(ECO_STEP) eq "drt"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_complete_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_END_ITER)
 }
 
+if {$::env(ECO_STEP) eq "grt"} {
+  write_db $::env(ECO_OUT_ODB)
+  exit 0
+}
 set left [llength [unwired_nets $block]]
 puts "eco: $left signal nets without wiring after this stage"
 write_db $::env(ECO_OUT_ODB)

@@ -22,24 +22,35 @@ covers the second ECO stage, now the last stage of the chain to GDS
 2. Stage
 ========
 
-The stage runs three OpenROAD sessions and the flow's final report:
+The stage runs five OpenROAD sessions and the flow's final report (as of
+commit e975724 and the commit of this record's last change; the first
+three attempts of section 4 ran the route step of commit b3fff38):
 
-=================  ===========================================================
-Step               Work
-=================  ===========================================================
-``eco.tcl`` shift  libraries of SS, TT and FF, the final stage's SPEF for all
-                   three, sign-off's constraints of the shift mode; fill and
-                   decap removed, a snapshot of instances and net pins
-                   written; hold repair with the flow's 10 ps margin
-``eco.tcl`` func   the same in the functional mode: slew repair, setup repair
-                   by sizing, Vt swap and pin swap only, then hold repair
-``eco_route.tcl``  new and resized cells legalized with the rest locked;
-                   wiring removed from every net whose pins changed or moved
-                   and from the two nets with M4 spacing errors at SRAM C;
-                   incremental global route, detailed route, fill
-final report, GDS  ORFS ``do-6_report do-gds`` in the flow variant ``eco``,
-                   copied to ``build/flow/7_final.*``
-=================  ===========================================================
+======================  ======================================================
+Step                    Work
+======================  ======================================================
+``eco.tcl`` shift       libraries of SS, TT and FF, the final stage's SPEF for
+                        all three, sign-off's constraints of the shift mode;
+                        fill and decap removed, a snapshot of instances and
+                        net pins written; hold repair with the flow's 10 ps
+                        margin
+``eco.tcl`` func        the same in the functional mode: slew repair, setup
+                        repair by sizing, Vt swap and pin swap only, then
+                        hold repair
+``eco_route.tcl``       new and resized cells legalized with the rest locked;
+                        wiring removed from every net whose pins changed or
+                        moved; incremental global route; then every other
+                        signal wire removed, detailed route of the whole
+                        block, fill
+``eco_complete.tcl``    nets left without wiring get guides (incremental
+grt                     global route, or the whole block's when that gives
+                        none), written with the database
+``eco_complete.tcl``    detailed route of those nets with the other wiring
+drt                     kept, last pass the ninth; fails on any net still
+                        without wiring
+final report, GDS       ORFS ``do-6_report do-gds`` in the flow variant
+                        ``eco``, copied to ``build/flow/7_final.*``
+======================  ======================================================
 
 Each mode gets its own session because OpenSTA holds one set of
 constraints, and the flow's own sessions time only the functional mode
@@ -115,11 +126,53 @@ third at yet another untouched pin:
 
 No database was written by any attempt. Each takes 65 to 90 minutes to
 that point, so a pin list grown one attempt at a time does not converge.
-The script names the first four pins, but the next step
-is to find the pins without access before the route, for example by the
-router's pin access step on the legalized database, or to keep the new
-cells off the sites next to existing pins. Sign-off, ``make own``, ``make
-scan`` and the clock report read run p10's route again.
+
+The router gives DRT-1231 where one of its workers finds a pin through the
+end of an existing wire but none of the pin's access points inside the
+worker's box (its term setup for a net). Why those old wire ends lay off
+the access points of the ECO session was not traced. The route script of
+commit e975724 therefore removes every signal wire after the incremental
+global route (145,650 wires beside the 636 of touched nets) and routes
+the whole block again from the guides, so that every pin is reached from
+an access point of the same session. The fourth attempt, on 13 threads,
+ran through:
+
+::
+
+   violations after each pass: 52,870, 9,972, 7,842, 325, 14, 4, 4, 2,
+   then 2 in each of the remaining passes up to the 64th
+   [INFO DRT-0267] cpu time = 28:52:55, elapsed time = 02:39:55,
+   memory = 41090.41 (MB), peak = 47695.54 (MB)
+
+The 2 violations left are the M4 spacing errors at SRAM C's pins of both
+banks' schedulers, the same two as in run p10's route (113.243, 146.952
+and 196.605, 146.952 um). The router ran all its 64 passes, the last 56
+on those two; the script sets no last pass, which cost about half an hour.
+
+The script's own check then found 18 signal nets without wiring and
+failed (``eco: 18 signal nets without wiring after the route``). All 18
+are nets of buffers that the functional session added (for example
+``net16444`` from ``hold16445/Y`` to ``input127/A``, and
+``g_bank[1].u_queue/net16422`` from ``wire16423``); they had no guides,
+so the detailed router had nothing to route. Why the incremental global
+route passed them over, while it routed the shift session's 3,799
+buffers' nets, was not traced. A new stage, ``eco_complete.tcl``, finds
+such nets, routes them globally (incrementally, and when that gives them
+no guides, as it did not here, the whole block again) and then in
+detail with every existing wire kept and the router's last pass at the
+ninth, and fails if any net is still without wiring.
+
+The incremental global route gave the 18 nets no guides in that stage's
+session either, so the stage routed the whole block globally with
+``-allow_congestion``, after which all 18 had guides. Its detailed route
+left 84 violations after its first pass. In one session with the global
+router, the process swapped 19 GB, and the second pass was at 60% after
+16 minutes, so it was stopped. The stage now writes the guides in one
+session (``ECO_STEP=grt``, ``build/flow/7_eco_guides.odb``) and routes in
+detail in another (``ECO_STEP=drt``); the detailed router alone still
+held 46.6 GB and swapped, its first pass again left 84 violations, and
+it was stopped in its second pass for lack of time. No database of the
+ECO with every net wired exists yet.
 
 5. Scan inputs in the functional mode
 =====================================
@@ -153,10 +206,27 @@ p10's placement then failed constrained:
      u_core_reset_half/stage1$_DFF_P_/SI, ...; core_clk to tod_clk: no
      bound on the paths to u_core_reset_tod/stage1$_DFF_P_/SI, ...
 
-A false path removes the crossings' bound, so the change was withdrawn,
-and the three misses stay open. A bound that allows for the reference
-flop's latency on these ports only, or a reference without latency, is
-the next step.
+A false path removes the crossings' bound, so the change was withdrawn.
+
+Commit e41450a takes another way. In the functional mode scan_en is held
+low, so a scan input reaches only the scan input of its chain's first
+register and carries no functional data. The scan constraints now find
+that register's clock by walking from the port through buffers and
+inverters, and a port whose chain starts in tod_clk or ring_clk counts
+from that clock's mean arrival, with the same budget (40% of the core_clk
+period); the other ports, and all of them before the tree is built, count
+from core_clk as before. Such a port then makes no crossing, so no bound
+or false path is needed. In a session of one corner (SS, placement
+parasitics) on run p10's tree database, ``scan_in[0]`` now starts
+``input port clocked by tod_clk`` and the three tod_clk chain heads read
+2,445 to 2,510 ps of setup slack. The change also brings in a check that
+was not made before: hold from the ports into the ring_clk chain heads,
+which the crossing's hold false path had cut. On the tree database,
+before the later hold repairs, those read -55.2, -20.9 and -9.0 ps at SS;
+the flow's hold repair after the tree and after global routing already
+timed these paths against a ring_clk reference (the scan constraints'
+references for the flow only), but the ECO's functional session, which
+reads sign-off's constraints, did not.
 
 6. The rtl check's cycle-0 difference
 =====================================
@@ -180,6 +250,13 @@ The check's own source was not read.
 7. Not run
 ==========
 
-No ECO database was routed, so the repaired timing was not extracted or
-signed off, and the figures of section 3 are the flow's view with
-parasitics of the unrepaired route and none on the new nets.
+The ECO database is routed except for the 18 nets of section 4, so the
+repaired timing was not extracted or signed off, and the figures of
+section 3 are the flow's view with parasitics of the unrepaired route and
+none on the new nets. The scan-input reference of section 5 was checked
+on run p10's tree database at SS with placement parasitics and by an
+early sign-off run on its placement (exceptions, constrained and sdc
+pass), not by a whole sign-off. Next: the detailed route of
+``eco_complete.tcl`` on a machine or at a time where it need not swap
+(about 47 GB), then ``make -C flow eco`` to the final report and GDS and a
+whole sign-off on ``build/flow/7_final.*``.

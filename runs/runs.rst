@@ -30,6 +30,7 @@ p9     1730e54   clock tree   -93.2      -311.7     -64.0     24,567 (q)  --    
 p10    772a6a2   global rt    -72.3      -203.2     -48.2     0 (GRT)     --     30,169
 p10    772a6a2   route (9)    -92.0      -16,790    -55.7     0 (GRT)     pass   30,169
 p10e   b3fff38   ECO route    -65.0      -143       +10.0     --          --     --
+p10e   e975724   ECO route    --         --         --        --          2 (r)  --
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -124,3 +125,10 @@ commit b3fff38): WNS, TNS and hold are the repair sessions' own figures in
 the flow's view, before routing and extraction. Its detailed route stopped
 three times with DRT-1231 in the router's third pass, so it has no DRC count or
 sign-off. The record is "Run p10 ECO: timing repair after routing".
+
+The second p10e row is the same ECO database routed again as a whole
+block by the route script of commit e975724: DRC is the router's own count
+after its 64 passes, marked (r). It left 18 of the functional session's
+new nets without guides or wiring, whose route (``eco_complete.tcl``) was
+stopped in its second pass, so there is no extraction, timing or
+sign-off of it; section 4 of the same record gives the figures.
