@@ -216,8 +216,10 @@ inverters, and a port whose chain starts in tod_clk or ring_clk counts
 from that clock's mean arrival, with the same budget (40% of the core_clk
 period); the other ports, and all of them before the tree is built, count
 from core_clk as before. Such a port then makes no crossing, so no bound
-or false path is needed. In a session of one corner (SS, placement
-parasitics) on run p10's tree database, ``scan_in[0]`` now starts
+or false path is needed. In an OpenROAD session of one corner (SS
+libraries, placement parasitics, ``report_checks -from [get_ports
+{scan_in[*]}]``, a scratch script not kept in the repository) on run
+p10's tree database, ``scan_in[0]`` now starts
 ``input port clocked by tod_clk`` and the three tod_clk chain heads read
 2,445 to 2,510 ps of setup slack. The change also brings in a check that
 was not made before: hold from the ports into the ring_clk chain heads,

@@ -55,17 +55,34 @@ tree's insertion (core_clk 448.0 ps at SS against 350 within 20) and skew
 `hold` and `clock_tree`. The record "Run p10: queue write networks, clock
 rules", section 9, gives the check's lines for each miss.
 
-The timing ECO on these files (`make -C flow eco`) now repairs each mode
-in its own session with sign-off's constraints. In the flow's view it took
+The timing ECO on these files (`make -C flow eco`) repairs each mode in
+its own session with sign-off's constraints. In the flow's view it took
 setup at SS from -90.4 ps at 788 endpoints to -65.0 ps at 3 endpoints
 (-143 ps in all) by 232 resized cells, and hold to +10.0 ps in both modes
 by 3,852 buffers (3,799 of them in the shift mode), with 20 buffers for
-slew. Its detailed route stopped three times
-with DRT-1231 (a pin without access point) on nets it had not touched, in
-the router's third pass, so no ECO database has been routed or signed off
-yet, and the sign-off figures above are still the route's. The record
-"Run p10 ECO: timing repair after routing" gives the figures, the three
-setup misses left on the scan inputs and why they need another bound.
+slew. Routing only the touched nets stopped three times with DRT-1231 (a
+pin without access point) on nets it had not touched, so the route step
+now removes every signal wire and routes the whole block again from the
+guides: that route ran through to 2 router violations (the same two M4
+spacing errors at SRAM C's pins) in 2 hours 40 minutes on 13 threads, but
+left 18 of the functional session's new nets without guides or wiring. The
+stage that routes such nets (`eco_complete.tcl`) was stopped in its
+second pass: its detailed router needs about 47 GB and swapped. So no ECO
+database has been signed off, and the sign-off figures above are still
+the route's. The record "Run p10 ECO: timing repair after routing" gives
+the figures and the next steps.
+
+The three setup misses that the ECO left, from scan inputs into the first
+flops of tod_clk chains, counted the port budget's core_clk reference
+latency against a crossing bound. From commit e41450a, in the functional
+mode, a scan input whose chain starts in tod_clk or ring_clk counts from
+that clock's mean arrival (scan_en is held low there, so the port carries
+no functional data and makes no crossing). On run p10's tree database at
+SS those paths read 2,445 ps of slack or more, and an early sign-off run
+on the placement passes exceptions, constrained and sdc with it; the hold
+paths into ring_clk chain heads that this brings in read down to -55.2 ps
+on the tree database, before the later hold repairs. No whole sign-off
+has read the change yet.
 
 Earlier, run p6 (RTL of commit 7546b2e) was routed with a detailed route
 stopped after two passes (72,445 router violations); runs p7 to p9 tried
@@ -123,6 +140,7 @@ run and commit that made it.
 | Detailed route | no violations | 72,445 router violations after two passes; 3,538 DRC markers, 995 LVS shorts | p6, e3a27be |
 | Detailed route | no violations | 83,884 router violations after the first pass, stopped | p8, 42ad61a |
 | Detailed route | no violations | 2 router violations after nine passes; sign-off: 2 M4 spacing violations at two SRAM pins, drc and lvs pass | p10, 772a6a2 |
+| Detailed route | no violations | ECO database routed again as a whole block: 2 router violations after 64 passes (the same two M4 spacing errors); 18 new nets left without wiring, their route not finished | p10e, e975724 |
 | Static IR drop | at most 3% | 11.67% VDD, 10.87% VSS with 24 M9 feed points 50 um apart a rail (6.43% and 6.65% fed over whole M9 straps) | p6 files, whole run and `--only ir` at 42ad61a |
 | Static IR drop | at most 3% | estimate on a placed database, not sign-off: 2.27% VDD, 2.42% VSS with the new grid, 13.63% and 11.10% with the old | p9 placement, grid of 9ab76ff |
 | Static IR drop | at most 3% | 3.53% VDD, 3.24% VSS with 24 M9 feed points a rail, worst at the west end of the SRAM band | p10, 772a6a2 |
@@ -141,10 +159,12 @@ routed layout, with drc and lvs passing.
 What is open: the setup misses at SS (760 endpoints, worst in the paths
 from the rx extractor into bank 1's queue) and the hold misses from the
 scan inputs; the route of the ECO stage (`make -C flow eco`), which
-repairs them in the flow's view but whose detailed route stopped three times
-with DRT-1231, and which is not yet in the chain to sign-off; the three
-setup misses from the scan inputs into tod_clk flops, whose
-crossing bound counts the port budget's reference latency; the clock insertion target of 350 ps and the 80 ps skew, whose miss
+repairs them in the flow's view and whose whole-block route reached 2
+router violations, but whose 18 unwired new nets are not yet routed, and
+which is not yet in the chain to sign-off; a whole sign-off with the
+scan inputs' new functional-mode reference, which moves the three setup
+misses into tod_clk chain heads out of the crossings and brings in hold
+into ring_clk chain heads; the clock insertion target of 350 ps and the 80 ps skew, whose miss
 also sets the worst hold paths from the scan inputs; clock slew and port
 register skew; the SRAM clock leads outside 40 to 60 ps; the port flops'
 clock offsets; the plan's non-default rule on the clock trunks, which the
@@ -255,7 +275,7 @@ which adds about a minute to `make test`.
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
-| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization and routing of the touched nets), then the final report and GDS again, into `build/flow/7_final.*`; on run p10 its detailed route stopped three times with DRT-1231, so it is not yet in the chain to sign-off |
+| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization, a detailed route of the whole block and a route of any net left without wiring), then the final report and GDS again, into `build/flow/7_final.*`; on run p10 its whole-block route reached 2 router violations and its completion route of 18 unwired nets was stopped, so it is not yet in the chain to sign-off |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
