@@ -249,6 +249,14 @@ differences in result_valid, and in result_data while result_valid is 1,
 in three runs of 8,000 cycles, and fails with one flop input inverted.
 The check's own source was not read.
 
+With signoff 1.6d, an ``--only rtl`` run on run p10's final files passed
+again (7 of 7 items, 1,152 s), with the same 111 of 57,590 compare points
+resting on random runs, and noted ``nothing fails under the pending row
+skinkor_oam:rtl in signoff 1.6d: remove the row if its fault is
+mended``. The difference was seen only in a whole run, and no whole run
+has been made with 1.6d, so the row stays until one shows whether it
+still fails there.
+
 7. Not run
 ==========
 
