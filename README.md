@@ -250,8 +250,8 @@ report, the scan flush and the own checks, each of which includes a bad
 input that must fail, the test that runs the event queue beside the
 frozen crossbar queue, and the test of the result path comparison, which
 also shows one inverted flop input failing. On a clean clone with an empty HOME, `.ci/run`
-passed in 49 minutes at commit b3fff38, while a detailed route of the
-ECO stage (6 threads) ran beside it.
+passed in 44 minutes at commit 32b2a1b, with an `--only rtl` sign-off
+run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS,
 the whole `signoff run`, then `make own`, `make scan` and the clock report
