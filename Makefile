@@ -123,8 +123,8 @@ result-compare:
 # Own checks on the routed result
 # ------------------------------------------------------------------------------
 
-OWN_ODB  ?= build/flow/6_final.odb
-OWN_SPEF ?= build/flow/6_final.spef
+OWN_ODB  ?= build/flow/7_final.odb
+OWN_SPEF ?= build/flow/7_final.spef
 
 # Every check runs, and the target fails if any of them fails.
 own:
@@ -146,7 +146,7 @@ place:
 early:
 	$(MAKE) -C flow early
 
-SCAN_NETLIST ?= build/flow/6_final.v
+SCAN_NETLIST ?= build/flow/7_final.v
 SCAN_LISTING ?= build/flow/scan_chains.txt
 SCAN_NAMES   ?= build/flow/register_names.txt
 
@@ -156,13 +156,13 @@ scan:
 # The whole rebuild: flow to GDS, sign-off, then the project's own checks.
 # Every step runs, and the target fails if any of them fails.
 signoff:
-	$(MAKE) -C flow final
+	$(MAKE) -C flow eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	$(MAKE) --no-print-directory scan || status=1; \
-	$(MAKE) --no-print-directory -C flow clocks CLOCK_ODB=$(abspath build/flow/6_final.odb) \
-	  CLOCK_SPEF=$(abspath build/flow/6_final.spef) || status=1; \
+	$(MAKE) --no-print-directory -C flow clocks CLOCK_ODB=$(abspath build/flow/7_final.odb) \
+	  CLOCK_SPEF=$(abspath build/flow/7_final.spef) || status=1; \
 	exit $$status
 
 clean:

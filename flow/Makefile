@@ -140,8 +140,7 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb pre_final.tcl register_names.tcl
 # functional mode (eco.tcl, as sign-off reads each mode, with the final
 # stage's extraction), legalize the new and resized cells and route the
 # touched nets again (eco_route.tcl). The final report and GDS are then made
-# again from the result, in the flow variant eco. Not yet in the chain to
-# sign-off: on run p10 the detailed route stopped three times with DRT-1231.
+# again from the result, in the flow variant eco.
 ECO_ENV = ECO_IN_SPEF=$(BUILD)/6_final.spef ECO_SNAPSHOT=$(BUILD)/eco_snapshot.txt \
   ECO_REPORT_DIR=$(BUILD) SKINKOR_FLOW_DIR=$(CURDIR) SKINKOR_SDC=$(abspath constraints/skinkor_oam.sdc) \
   SKINKOR_SCAN_SDC=$(abspath constraints/skinkor_oam_scan.sdc) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -247,7 +246,7 @@ clocks:
 	done
 
 # Hold-cell share of standard-cell area and hold at TT, functional mode
-HOLD_ODB  ?= $(BUILD)/6_final.odb
+HOLD_ODB  ?= $(BUILD)/7_final.odb
 HOLD_SPEF ?=
 HOLD_SDC  ?= $(abspath constraints/skinkor_oam.sdc)
 

@@ -169,10 +169,26 @@ left 84 violations after its first pass. In one session with the global
 router, the process swapped 19 GB, and the second pass was at 60% after
 16 minutes, so it was stopped. The stage now writes the guides in one
 session (``ECO_STEP=grt``, ``build/flow/7_eco_guides.odb``) and routes in
-detail in another (``ECO_STEP=drt``); the detailed router alone still
-held 46.6 GB and swapped, its first pass again left 84 violations, and
-it was stopped in its second pass for lack of time. No database of the
-ECO with every net wired exists yet.
+detail in another (``ECO_STEP=drt``). A first such detailed route held
+46.6 GB, swapped, and was stopped in its second pass for lack of time.
+
+The second, on 10 threads with nothing else running (commit 32b2a1b's
+stage), ran through. It held up to 47.8 GB and swapped up to 17 GB in its
+first two passes, which took 31 and 36 minutes; the later passes took
+under a minute each:
+
+::
+
+   violations after each pass: 84, 14, 10, 2, 2, 2
+   [INFO DRT-0200] Skipping iteration 6
+   [INFO DRT-0267] cpu time = 09:02:02, elapsed time = 01:08:15,
+   memory = 45124.62 (MB), peak = 47751.89 (MB)
+   eco: 0 signal nets without wiring after this stage
+
+The router skipped its passes 6 to 8 itself. The 2 violations left are
+again the M4 spacing errors at SRAM C's pins. The final report and GDS
+were then made from this database (``build/flow/7_final.*``), which the
+sign-off now reads; section 8 gives its figures.
 
 5. Scan inputs in the functional mode
 =====================================

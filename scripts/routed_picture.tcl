@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
-set database [expr {[info exists ::env(ROUTED_ODB)] ? $::env(ROUTED_ODB) : "$repo/build/flow/6_final.odb"}]
+set database [expr {[info exists ::env(ROUTED_ODB)] ? $::env(ROUTED_ODB) : "$repo/build/flow/7_final.odb"}]
 set picture  [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$repo/doc/images/routed.png"}]
 read_db $database
 

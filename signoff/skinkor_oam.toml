@@ -14,8 +14,9 @@ related_clocks = [["core_clk", "half_clk"]]
 # The synthesized netlist with the RTL names that the final stage gives the
 # packed array flops, so that equiv pairs them.
 synth = "build/flow/1_synth_names.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+# The final database and GDS after the timing ECO on the routed layout
+odb   = "build/flow/7_final.odb"
+gds   = "build/flow/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
