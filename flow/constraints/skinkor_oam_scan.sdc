@@ -72,7 +72,8 @@ proc scan_input_clock {port register_clocks} {
 # In the functional mode scan_en is held low, so a scan input reaches only
 # the scan input of its chain's first register, which no register selects.
 # Where that register is clocked by tod_clk or ring_clk, the port counts
-# from that clock's mean arrival with the same budget, so that a port that
+# from that clock's mean arrival with the budget of that clock (40% of its
+# period, as for every port budget), so that a port that
 # carries no functional data makes no crossing from core_clk; the
 # crossing's bound of one core_clk cycle with -ignore_clock_latency had
 # kept the core_clk reference flop's latency in the arrival but none at the
@@ -98,8 +99,10 @@ dict for {reference names} $scan_ports_by_reference {
   if {![llength $names]} {
     continue
   }
+  set budget [dict get [dict create $scan_reference $scan_budget \
+    tod_clk [expr {0.4 * $tod_period}] ring_clk [expr {0.4 * $ring_period}]] $reference]
   set outside [at_mean_arrival $reference]
-  set_input_delay {*}$outside -max $scan_budget [get_ports $names]
+  set_input_delay {*}$outside -max $budget [get_ports $names]
   set_input_delay {*}$outside -min 0            [get_ports $names]
 }
 
