@@ -188,7 +188,7 @@ under a minute each:
 The router skipped its passes 6 to 8 itself. The 2 violations left are
 again the M4 spacing errors at SRAM C's pins. The final report and GDS
 were then made from this database (``build/flow/7_final.*``), which the
-sign-off now reads; section 8 gives its figures.
+sign-off now reads; section 7 gives its figures.
 
 5. Scan inputs in the functional mode
 =====================================
@@ -273,16 +273,93 @@ mended``. The difference was seen only in a whole run, and no whole run
 has been made with 1.6d, so the row stays until one shows whether it
 still fails there.
 
-7. Not run
+7. Sign-off of the final files (run p10e)
+=========================================
+
+The whole ``signoff run signoff/skinkor_oam.toml --record -j 10``
+(signoff 1.6d, configuration of commit 9892bea) read
+``build/flow/7_final.*`` in 2 hours 4 minutes:
+
+::
+
+   SIGNOFF FAIL skinkor_oam (not signed off): 21 passed; failed: sdc;
+   open: rtl, routing, ir, slack, clocks, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
+lvs (7 of 7) and drc (3 of 3) pass. The figures against run p10's whole
+run before the ECO:
+
+=====================================  ==================  ==================
+Item                                   Run p10             Run p10e
+=====================================  ==================  ==================
+setup func SS                          -92.0 ps, 760 ends  -58.1 ps, 112 ends
+setup TNS func SS                      -16.79 ns           -1.598 ns
+setup TT, FF; shift                    met                 met
+hold func SS / TT / FF                 to -48.3 ps (FF)    -3.3 / -1.6 / -7.6
+hold shift                             to -55.7 ps (FF)    met
+slew pins over 0.32 ns (SS/TT/FF)      62 / 3 / 1          22 / 2 / 2
+ports without buffer                   4 (scan_in[3:6])    1 (scan_in[4])
+clock slew at TT                       111.6 ps            105.5 ps
+port register skew at SS               53.2 ps             52.9 ps
+IR drop VDD / VSS                      3.53% / 3.24%       3.56% / 3.24%
+routing (M4 spacing at SRAM C)         2                   2
+rtl random differences (cycle 0)       2                   2
+=====================================  ==================  ==================
+
+The worst setup path runs from ``u_rx_extractor/ev_bank_valid[10]`` to
+``g_bank[1].u_queue/g_entry[8].entry_data[37]``: 831 ps of logic from a
+launch clock at 463.0 ps (core_clk's register tree) to a capture
+clock at 390.8 ps (core_root, the bank's latency buffers and the entry's
+clock gate), so 72 ps of the tree's skew count against it. The tree's
+own report (``make -C flow clocks``) reads core_clk's mean at 459.7 ps
+and the skew over both clocks at 114.7 ps at SS. Without the 72 ps of
+skew this path would meet by about 14 ps.
+
+The hold misses in func are the scan inputs into tod_clk and ring_clk
+chain heads of section 5 (-3.3 ps at SS from ``scan_in[4]`` to
+``u_core_reset_tod/stage1``, -7.6 ps at FF from ``scan_in[6]`` to
+``u_ring_node/ring_overlaps[24]``). The ECO's functional session ran
+before commit e41450a, with the older reference, and so did not repair
+them; they miss by 7.6 ps at most.
+
+The sdc check failed on an item of its own:
+
+::
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[4]: [0, 0.3556]
+   ns against the mean clock arrival at SS (min at most 0, max at least
+   1.28); scan_in[3], scan_in[5], scan_in[6]: [0, 0.3556] ns against the
+   mean clock arrival at SS (min at most 0, max at least 1.6)
+
+The ports that count from tod_clk or ring_clk kept core_clk's budget
+(40% of 888.9 ps), while a port budget is 40% of its reference clock's
+period: 1,280 ps for tod_clk and 1,600 ps for ring_clk. The scan
+constraints now give each reference its own budget. An ``--only
+sdc,slack,constrained,exceptions`` run on the same files with that change
+read the same slack figures; its sdc, constrained and exceptions items
+were still running (the constraint audit takes over an hour on one
+thread) when this record was written, so the sdc item stays open.
+
+The project's own checks on the same files: utilization 57.1% (cells
+19,960.0 and macros 12,640.3 um2 over 57,070.6 um2), SLVT 24.7% of cells
+(20.1% of cell area), hold cells 2.5% of standard-cell area (6,967 hold
+buffers) pass; TT hold in func -1.8 ps at 1 endpoint misses (run p10:
+-48.0 ps at 46); the scan flush passes through all 16 chains (18,093
+flops, 12 lockups) of ``build/flow/7_final.v``; the four-state run and
+the result path comparison pass; the clock report reads core_clk 459.7,
+355.7 and 298.3 ps at SS, TT and FF with skew 114.7, 102.1 and 97.3 ps.
+
+8. Not run
 ==========
 
-The ECO database is routed except for the 18 nets of section 4, so the
-repaired timing was not extracted or signed off, and the figures of
-section 3 are the flow's view with parasitics of the unrepaired route and
-none on the new nets. The scan-input reference of section 5 was checked
-on run p10's tree database at SS with placement parasitics and by an
-early sign-off run on its placement (exceptions, constrained and sdc
-pass), not by a whole sign-off. Next: the detailed route of
-``eco_complete.tcl`` on a machine or at a time where it need not swap
-(about 47 GB), then ``make -C flow eco`` to the final report and GDS and a
-whole sign-off on ``build/flow/7_final.*``.
+No second ECO was made on run p10e's files: with the whole-block route
+that each ECO route now needs (about 3 hours 50 minutes with its
+completion), it did not fit in this pass. The ECO sessions of this
+record ran with the scan constraints before commit e41450a, so a rebuild
+from the committed files (``make -C flow eco``) repairs with the newer
+references and will not give the same database. Open and next: the
+clock tree's insertion and skew (the cause of most of the setup left),
+a buffer at each scan input in the chain stitching, the scan-input hold
+paths into tod_clk and ring_clk heads, the slew pins, the IR drop at the
+west end of the SRAM band and the two M4 spacing errors at SRAM C's
+pins.

@@ -31,6 +31,7 @@ p10    772a6a2   global rt    -72.3      -203.2     -48.2     0 (GRT)     --    
 p10    772a6a2   route (9)    -92.0      -16,790    -55.7     0 (GRT)     pass   30,169
 p10e   b3fff38   ECO route    -65.0      -143       +10.0     --          --     --
 p10e   e975724   ECO route    --         --         --        --          2 (r)  --
+p10e   9892bea   ECO route    -58.1      -1,598     -7.6      --          pass   32,600
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -129,6 +130,13 @@ sign-off. The record is "Run p10 ECO: timing repair after routing".
 The second p10e row is the same ECO database routed again as a whole
 block by the route script of commit e975724: DRC is the router's own count
 after its 64 passes, marked (r). It left 18 of the functional session's
-new nets without guides or wiring, whose route (``eco_complete.tcl``) was
-stopped in its second pass, so there is no extraction, timing or
-sign-off of it; section 4 of the same record gives the figures.
+new nets without guides or wiring, which ``eco_complete.tcl`` then
+routed (third row); section 4 of the same record gives the figures.
+
+The third p10e row is the whole ``signoff run`` on the ECO's final files
+after the completion route (``build/flow/7_final.*``, sign-off
+configuration of commit 9892bea): WNS and TNS at SS in func, the worst
+hold of both modes (func at FF, a scan input), DRC as the drc check's
+verdict, and area as cells (19,960 um2, sign-off's figure) and macros
+together. The ECO's global routes left no overflow report, so that column
+has a dash. Sections 4 and 8 of the record give the figures.

@@ -8,12 +8,13 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Layout of run p10 after routing](doc/images/routed.png)
+![Layout of run p10e after routing](doc/images/routed.png)
 
-The picture shows run p10's routed layout: the SRAM band along the north
-edge, the logic below it and the port strip along the south edge, with
-the signal and clock wires on M2 to M7 (the supply grid left out). It was
-made by `make -C flow routed-picture` on the final database of that run.
+The picture shows run p10e's routed layout (run p10 after the timing
+ECO): the SRAM band along the north edge, the logic below it and the port
+strip along the south edge, with the signal and clock wires on M2 to M7
+(the supply grid left out). It was made by `make -C flow routed-picture`
+on the final database of that run (`build/flow/7_final.odb`).
 
 ## Status
 
@@ -21,68 +22,67 @@ The block is not signed off. Run p10 took the frozen RTL (commit e5abff6)
 through the flow of commit 772a6a2: synthesis (132,512 instances),
 placement, scan stitching, the clock trees, a global route with no
 overflow, a detailed route that ended its nine passes with 2 router
-violations, fill, extraction and the GDS. The whole `signoff run
-signoff/skinkor_oam.toml --record` on those files ended SIGNOFF FAIL, with
-its figures in `runs/signoff.csv` (commit 5196b6b):
+violations, fill, extraction and the GDS. The timing ECO
+(`make -C flow eco`) then repaired that database in each mode with
+sign-off's constraints, routed the whole block again and routed the nets
+that route had left without wiring; this is run p10e. The whole
+`signoff run signoff/skinkor_oam.toml --record -j 10` (signoff 1.6d,
+configuration of commit 9892bea) on run p10e's final files ended SIGNOFF
+FAIL, with its figures in `runs/signoff.csv`:
 
-- 20 checks pass: lock, design, size, placement, structure, grid, bench,
-  coverage, crossings, macros, parasitics, corners, power, equiv, gatesim,
-  mutants, exceptions, constrained, sdc and goals; frozen, antenna,
-  rebuilt, levels, faults and record have nothing to judge.
-- drc and lvs failed only on their own pending rows, written for run p6's
-  unfinished route, under which nothing failed; those rows are removed,
-  so both checks now pass on these files.
-- Open, each in `signoff/pending` with its figure: routing (2 M4 spacing
-  violations at the pins of two SRAMs), ir (3.53% on VDD and 3.24% on VSS
-  against 3%), slack (setup -92.0 ps at SS at 760 endpoints; hold down to
-  -55.7 ps, most of it from the scan inputs), clocks (clock slew 111.6 ps
-  at TT at 42 pins; port register skew 53.2 ps at 2 registers), electrical
-  (slew over 0.32 ns at 62 pins at SS) and rtl (two random-run differences
-  at result_data[62] and [63] in cycle 0).
+- 21 checks pass: lock, size, design, structure, placement, grid, bench,
+  coverage, crossings, macros, lvs, power, gatesim, equiv, parasitics,
+  corners, drc, mutants, exceptions, constrained and goals; frozen,
+  antenna, rebuilt, levels, faults and record have nothing to judge.
+- sdc failed: the scan inputs that count from tod_clk or ring_clk (their
+  chain heads' clocks) kept core_clk's budget of 355.6 ps instead of 40%
+  of their own clock's period. The scan constraints now give each
+  reference its own budget; an `--only sdc,slack,constrained,exceptions`
+  run on run p10e's files with that change was not finished when this
+  was written (slack read the same figures), so the sdc item stays open
+  in `signoff/pending`.
+- Open, each in `signoff/pending` with its figure: slack (setup -58.1 ps
+  at SS at 112 endpoints, -1.598 ns in all; hold in func -3.3, -1.6 and
+  -7.6 ps at SS, TT and FF at 1 or 2 scan-input endpoints; shift met),
+  electrical (slew over 0.32 ns at 22 pins at SS; scan_in[4] meets its
+  chain head with no buffer), clocks (clock slew 105.5 ps at TT at 42
+  pins; port register skew 52.9 ps at 2 registers), ir (3.56% on VDD and
+  3.24% on VSS against 3%), routing (the same 2 M4 spacing violations at
+  the pins of two SRAMs) and rtl (two random-run differences at
+  result_data[62] and [63] in cycle 0).
 - The rtl item is listed as a fault of the command (a `tool:` row). The
   two bits are 0 in every result record and sit in flops without reset,
   so the difference is one of power-up state, which the check's help says
-  it does not judge, and an `--only rtl` run on the same files passed.
+  it does not judge; two `--only rtl` runs on run p10's files passed,
+  the second with signoff 1.6d, while both whole runs (run p10e's with
+  1.6d) report it.
   `make result-compare` stands in for it: the synthesized result path
   beside its RTL from unknown, all-ones and random power-up states, with
   no difference in result_valid, nor in result_data while it is 1.
 
-The project's own checks on the final database pass for utilization,
-SLVT share, hold cells, the scan flush through all 16 chains and the
-four-state run, and miss TT hold (-48.0 ps at 46 endpoints) and the clock
-tree's insertion (core_clk 448.0 ps at SS against 350 within 20) and skew
-(113.9 ps against 80); these misses stand in `signoff/pending` under
-`hold` and `clock_tree`. The record "Run p10: queue write networks, clock
-rules", section 9, gives the check's lines for each miss.
+Against run p10's whole run before the ECO (commit 5196b6b), setup went
+from -92.0 ps at 760 endpoints to -58.1 ps at 112, hold from -55.7 ps
+(shift) to -7.6 ps (func, scan inputs), slew pins at SS from 62 to 22,
+and drc and lvs still pass. The worst setup path left, from the rx
+extractor into bank 1's queue, has 72 ps of clock skew against it, more
+than its miss; the other 111 setup endpoints were not read one by one.
 
-The timing ECO on these files (`make -C flow eco`) repairs each mode in
-its own session with sign-off's constraints. In the flow's view it took
-setup at SS from -90.4 ps at 788 endpoints to -65.0 ps at 3 endpoints
-(-143 ps in all) by 232 resized cells, and hold to +10.0 ps in both modes
-by 3,852 buffers (3,799 of them in the shift mode), with 20 buffers for
-slew. Routing only the touched nets stopped three times with DRT-1231 (a
-pin without access point) on nets it had not touched, so the route step
-now removes every signal wire and routes the whole block again from the
-guides: that route ran through to 2 router violations (the same two M4
-spacing errors at SRAM C's pins) in 2 hours 40 minutes on 13 threads, but
-left 18 of the functional session's new nets without guides or wiring. The
-stage that routes such nets (`eco_complete.tcl`) was stopped in its
-second pass: its detailed router needs about 47 GB and swapped. So no ECO
-database has been signed off, and the sign-off figures above are still
-the route's. The record "Run p10 ECO: timing repair after routing" gives
-the figures and the next steps.
+The project's own checks on run p10e's final database pass for
+utilization (57.1%), SLVT share (24.7% of cells), hold cells (2.5% of
+standard-cell area), the scan flush through all 16 chains and the
+four-state run, and miss TT hold (-1.8 ps at 1 endpoint) and the clock
+tree's insertion (core_clk 459.7 ps at SS against 350 within 20) and skew
+(114.7 ps against 80); these misses stand in `signoff/pending` under
+`hold` and `clock_tree`. The record "Run p10 ECO: timing repair after
+routing" gives the ECO, its routes and this sign-off (sections 3, 4 and
+7).
 
-The three setup misses that the ECO left, from scan inputs into the first
-flops of tod_clk chains, counted the port budget's core_clk reference
-latency against a crossing bound. From commit e41450a, in the functional
-mode, a scan input whose chain starts in tod_clk or ring_clk counts from
-that clock's mean arrival (scan_en is held low there, so the port carries
-no functional data and makes no crossing). On run p10's tree database at
-SS those paths read 2,445 ps of slack or more, and an early sign-off run
-on the placement passes exceptions, constrained and sdc with it; the hold
-paths into ring_clk chain heads that this brings in read down to -55.2 ps
-on the tree database, before the later hold repairs. No whole sign-off
-has read the change yet.
+From commit e41450a, in the functional mode, a scan input whose chain
+starts in tod_clk or ring_clk counts from that clock's mean arrival
+(scan_en is held low there, so the port carries no functional data and
+makes no crossing). The ECO's repair sessions ran before that commit, so
+they did not repair the hold paths into ring_clk and tod_clk chain heads
+that it brings in; these are the func hold misses above.
 
 Earlier, run p6 (RTL of commit 7546b2e) was routed with a detailed route
 stopped after two passes (72,445 router violations); runs p7 to p9 tried
@@ -141,11 +141,23 @@ run and commit that made it.
 | Detailed route | no violations | 83,884 router violations after the first pass, stopped | p8, 42ad61a |
 | Detailed route | no violations | 2 router violations after nine passes; sign-off: 2 M4 spacing violations at two SRAM pins, drc and lvs pass | p10, 772a6a2 |
 | Detailed route | no violations | ECO database routed again as a whole block: 2 router violations after 64 passes (the same two M4 spacing errors); 18 new nets left without wiring, their route not finished | p10e, e975724 |
+| Detailed route | no violations | the 18 nets routed with the rest kept: 2 router violations after 6 passes; sign-off: the same 2 M4 spacing violations, drc and lvs pass | p10e, 9892bea |
+| Setup WNS at SS, func | met at sign-off | -58.1 ps at 112 endpoints (-1.598 ns), rx extractor into bank 1's queue, 72 ps of clock skew against it; TT, FF and shift met | p10e, 9892bea |
+| Hold, both modes, SS to FF | met at sign-off | func -3.3, -1.6 and -7.6 ps at SS, TT and FF (1 or 2 endpoints, scan inputs into tod_clk and ring_clk chain heads); shift met | p10e, 9892bea |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 459.7 ps, half_clk 425.5 ps (routed, final stage's extraction) | p10e, 9892bea |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 114.7 ps (routed, final stage's extraction) | p10e, 9892bea |
+| Hold cells | at most 10% of cell area | 2.5% (6,967 buffers) | p10e, 9892bea |
+| TT hold, func | met | -1.8 ps at 1 endpoint, routed, final stage's extraction | p10e, 9892bea |
+| SLVT share | at most 35% of cells | 24.7% of cells, 20.1% of cell area | p10e, 9892bea |
+| Utilization | 53% at the floorplan | 57.1% routed (cells 19,960.0 and macros 12,640.3 um2 over 57,070.6 um2) | p10e, 9892bea |
+| Scan chains | 16, balanced, lockups at tree changes | 16 chains, 18,093 flops, 12 DLLx1 lockups; flush passes on the final netlist | p10e, 9892bea |
+| Static IR drop | at most 3% | 3.56% VDD, 3.24% VSS, worst at the west end of the SRAM band | p10e, 9892bea |
 | Static IR drop | at most 3% | 11.67% VDD, 10.87% VSS with 24 M9 feed points 50 um apart a rail (6.43% and 6.65% fed over whole M9 straps) | p6 files, whole run and `--only ir` at 42ad61a |
 | Static IR drop | at most 3% | estimate on a placed database, not sign-off: 2.27% VDD, 2.42% VSS with the new grid, 13.63% and 11.10% with the old | p9 placement, grid of 9ab76ff |
 | Static IR drop | at most 3% | 3.53% VDD, 3.24% VSS with 24 M9 feed points a rail, worst at the west end of the SRAM band | p10, 772a6a2 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl fails; goals and record failed on stale pending rows; routing, drc, lvs, ir, slack, clocks, electrical open | p6 files, 3bac574 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; drc and lvs failed only on their stale pending rows (removed); rtl, routing, ir, slack, clocks, electrical open | p10 files, 5196b6b |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; sdc failed (scan-input budgets against tod_clk and ring_clk); rtl, routing, ir, slack, clocks, electrical open | p10e files, 9892bea |
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the
@@ -156,22 +168,21 @@ violations, checked in CI with the floorplan and chain script and
 `signoff run --early`, and one whole recorded `signoff run` on that
 routed layout, with drc and lvs passing.
 
-What is open: the setup misses at SS (760 endpoints, worst in the paths
-from the rx extractor into bank 1's queue) and the hold misses from the
-scan inputs; the route of the ECO stage (`make -C flow eco`), which
-repairs them in the flow's view and whose whole-block route reached 2
-router violations, but whose 18 unwired new nets are not yet routed, and
-which is not yet in the chain to sign-off; a whole sign-off with the
-scan inputs' new functional-mode reference, which moves the three setup
-misses into tod_clk chain heads out of the crossings and brings in hold
-into ring_clk chain heads; the clock insertion target of 350 ps and the 80 ps skew, whose miss
-also sets the worst hold paths from the scan inputs; clock slew and port
+What is open: the setup misses at SS (112 endpoints, worst in the paths
+from the rx extractor into bank 1's queue, with the clock skew against
+them); the func hold misses from the scan inputs into tod_clk and
+ring_clk chain heads; a buffer at each scan input, which the chain
+stitching leaves out (scan_in[4] is still without one); the clock
+insertion target of 350 ps and the 80 ps skew; clock slew and port
 register skew; the SRAM clock leads outside 40 to 60 ps; the port flops'
 clock offsets; the plan's non-default rule on the clock trunks, which the
 flow takes off; the IR drop just over 3% at the west end of the SRAM
-band; the slew on the wires to bank 0's SRAMs; the 2 M4 spacing
-violations at two SRAM pins; the rtl check's power-up difference, listed
-as a fault of the command; and `make signoff` in one piece.
+band; the slew pins; the 2 M4 spacing violations at two SRAM pins; the
+rtl check's power-up difference, listed as a fault of the command; and
+`make signoff` in one piece. The ECO's sessions ran with the scan
+constraints before commit e41450a and before the per-clock scan budgets,
+so a rebuild from the committed files repeats them with the newer
+constraints and will not give run p10e's database.
 
 ## RTL freeze
 
@@ -253,18 +264,24 @@ also shows one inverted flop input failing. On a clean clone with an empty HOME,
 passed in 44 minutes at commit 32b2a1b, with an `--only rtl` sign-off
 run beside it.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to GDS,
-the whole `signoff run`, then `make own`, `make scan` and the clock report
-on the routed database, and records the sign-off figures in
-`runs/signoff.csv`. It takes about seven hours (synthesis 7 minutes,
-floorplan 3, placement about 16, clock trees 29, global route with repair
-84, detailed route about 2 hours on 13 threads, final stage 14, sign-off
-2 hours at `-j 10`) and has not yet run in one piece. Run p10's route was
-made with `make -C flow final ROUTE_ITERATIONS=8 NUM_CORES=13`, which ends
-the router after its ninth pass at the latest and skips the antenna repair
+`make signoff` rebuilds everything from a clean checkout: the flow to GDS
+with the timing ECO, the whole `signoff run`, then `make own`, `make scan`
+and the clock report on the ECO's final database, and records the
+sign-off figures in `runs/signoff.csv`. It takes about twelve hours
+(synthesis 7 minutes, floorplan 3, placement about 16, clock trees 29,
+global route with repair 84, detailed route about 2 hours on 13 threads,
+final stage 14; the ECO's shift and func sessions 32 and 23 minutes, its
+whole-block route 2 hours 46 minutes, its completion route 71 minutes on
+10 threads and its final stage 20; sign-off 2 hours at `-j 10`) and has
+not yet run in one piece. Run p10's route was made with
+`make -C flow final ROUTE_ITERATIONS=8 NUM_CORES=13`, which ends the
+router after its ninth pass at the latest and skips the antenna repair
 after routing (the kit has no antenna rules, and sign-off's antenna check
-has nothing to judge); its whole `signoff run --record -j 10`, `make own`,
-`make scan` and the clock report were started by hand on those files. The
+has nothing to judge). Run p10e's stages were made one target at a time
+(`make -C flow` with each stage's database, the completion route with
+`NUM_CORES=10` and nothing else running, since its router holds about
+47 GB), and its whole `signoff run --record -j 10`, `make own`,
+`make scan` and the clock report were started by hand on its files. The
 placement also runs a second global placement after placement repair,
 which adds about a minute to `make test`.
 
@@ -275,15 +292,15 @@ which adds about a minute to `make test`.
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
-| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization, a detailed route of the whole block and a route of any net left without wiring), then the final report and GDS again, into `build/flow/7_final.*`; on run p10 its whole-block route reached 2 router violations and its completion route of 18 unwired nets was stopped, so it is not yet in the chain to sign-off |
+| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization, a detailed route of the whole block and a route of any net left without wiring), then the final report and GDS again, into `build/flow/7_final.*`, which sign-off and the own checks read; on run p10 (giving run p10e) its whole-block route and its completion route of 18 unwired nets each ended with 2 router violations |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
 | `make -C flow picture` | the placement picture above (`PLACED_ODB`, `PICTURE`) |
-| `make -C flow routed-picture` | the layout picture of `build/flow/6_final.odb` (`ROUTED_ODB`) |
-| `make scan` | scan shift simulation through every chain of `build/flow/6_final.v` (another netlist with `SCAN_NETLIST=`) |
+| `make -C flow routed-picture` | the layout picture of `build/flow/7_final.odb` (`ROUTED_ODB`) |
+| `make scan` | scan shift simulation through every chain of `build/flow/7_final.v` (another netlist with `SCAN_NETLIST=`) |
 | `make bench4` | the testbench with four banks |
-| `make own` | the project's own checks below on `build/flow/6_final.odb` (`OWN_ODB`), with the flow's extraction `build/flow/6_final.spef` for TT hold (`OWN_SPEF`), and the result path comparison; fails if any fails |
+| `make own` | the project's own checks below on `build/flow/7_final.odb` (`OWN_ODB`), with the flow's extraction `build/flow/7_final.spef` for TT hold (`OWN_SPEF`), and the result path comparison; fails if any fails |
 | `openroad -python -no_splash -exit scripts/utilization.py DATABASE` | cells and macros over the core area, taps, fill and decap apart |
 | `openroad -python -no_splash -exit scripts/slvt_share.py DATABASE` | SLVT share of standard cells by instance and by area, against 35% |
 | `make -C flow hold HOLD_ODB=... HOLD_SPEF=...` | hold buffers and delay cells against 10% of standard-cell area, and hold at TT in the functional mode |
