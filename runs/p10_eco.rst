@@ -336,9 +336,16 @@ The ports that count from tod_clk or ring_clk kept core_clk's budget
 period: 1,280 ps for tod_clk and 1,600 ps for ring_clk. The scan
 constraints now give each reference its own budget. An ``--only
 sdc,slack,constrained,exceptions`` run on the same files with that change
-read the same slack figures; its sdc, constrained and exceptions items
-were still running (the constraint audit takes over an hour on one
-thread) when this record was written, so the sdc item stays open.
+(commit 18002c7, 1 hour 29 minutes, the constraint audit on one thread
+for most of it) read the same slack figures and passed the rest:
+
+::
+
+   PASS  exceptions   3 of 3 items passed, 5339 s
+   PASS  constrained  19 of 19 items passed, 5340 s
+   PASS  sdc          26 of 26 items passed, 5343 s
+
+No whole run has read the change yet.
 
 The project's own checks on the same files: utilization 57.1% (cells
 19,960.0 and macros 12,640.3 um2 over 57,070.6 um2), SLVT 24.7% of cells

@@ -37,10 +37,10 @@ FAIL, with its figures in `runs/signoff.csv`:
 - sdc failed: the scan inputs that count from tod_clk or ring_clk (their
   chain heads' clocks) kept core_clk's budget of 355.6 ps instead of 40%
   of their own clock's period. The scan constraints now give each
-  reference its own budget; an `--only sdc,slack,constrained,exceptions`
-  run on run p10e's files with that change was not finished when this
-  was written (slack read the same figures), so the sdc item stays open
-  in `signoff/pending`.
+  reference its own budget (commit 18002c7), and an `--only
+  sdc,slack,constrained,exceptions` run on run p10e's files with it
+  passes sdc (26 of 26), constrained and exceptions, with the same slack
+  figures; no whole run has read it yet.
 - Open, each in `signoff/pending` with its figure: slack (setup -58.1 ps
   at SS at 112 endpoints, -1.598 ns in all; hold in func -3.3, -1.6 and
   -7.6 ps at SS, TT and FF at 1 or 2 scan-input endpoints; shift met),
