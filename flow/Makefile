@@ -40,7 +40,7 @@ place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_route.odb
-eco:       $(BUILD)/7_final.odb $(BUILD)/eco_vt_shift.ok
+eco:       $(BUILD)/7_final.odb $(BUILD)/eco_final_shift.ok
 final:     $(BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -205,19 +205,45 @@ $(BUILD)/7_eco_vt.odb: $(BUILD)/7_eco_complete.odb $(BUILD)/eco_vt_swaps.tsv eco
 	  || { tail -20 $(BUILD)/eco_vt_apply.log; exit 1; }
 	grep '^eco_vt:' $(BUILD)/eco_vt_apply.log
 
-# The shift mode's reading of the swapped database; `make eco` needs it, and
-# it can run beside the final report.
-$(BUILD)/eco_vt_shift.ok: $(BUILD)/7_eco_vt.odb eco_vt.tcl
+# Edits that need new wiring (eco_fix.tcl): a buffer at each input port that
+# meets logic, hold buffers and larger drivers for slew, on the swapped
+# database with the swap stage's extraction; the nets whose wiring the stage
+# removes are then routed with every other wire kept (eco_complete.tcl).
+ECO_FIX_LIMITS = ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_ROOM=40 ECO_HOLD_MARGIN=5 \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_PORT_CELL=BUFx2_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_SL
+$(BUILD)/7_eco_fix.odb: $(BUILD)/7_eco_vt.odb $(BUILD)/eco_vt_swaps.tsv eco_fix.tcl
+	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) $(ECO_FIX_LIMITS) ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  ECO_SPEF=$(BUILD)/eco_vt.spef ECO_EDIT_LIST=$(BUILD)/eco_fix_edits.tsv \
+	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
+	  openroad -no_init -no_splash -exit eco_fix.tcl > $(BUILD)/eco_fix.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_fix.log; exit 1; }
+	grep '^eco_fix:' $(BUILD)/eco_fix.log
+
+$(BUILD)/7_fix_guides.odb: $(BUILD)/7_eco_fix.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=grt ECO_GRT_WHOLE=1 ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/fix_guides.log 2>&1 \
+	  || { tail -20 $(BUILD)/fix_guides.log; exit 1; }
+	grep '^eco:' $(BUILD)/fix_guides.log
+
+$(BUILD)/7_fix_routed.odb: $(BUILD)/7_fix_guides.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=drt ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_ROUTE_END_ITER=8 \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/fix_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/fix_route.log; exit 1; }
+	grep '^eco:' $(BUILD)/fix_route.log
+
+# The shift mode's reading of the final database with the final stage's
+# extraction; `make eco` needs it.
+$(BUILD)/eco_final_shift.ok: $(BUILD)/7_final.odb eco_vt.tcl
 	rm -f $@
-	env $(ECO_ENV) $(ECO_LIBS) ECO_IN_ODB=$< ECO_SPEF=$(BUILD)/eco_vt.spef $(ECO_VT_LIMITS) \
-	  ECO_MODE=shift openroad -no_init -no_splash -exit eco_vt.tcl > $(BUILD)/eco_vt_shift.log 2>&1 \
-	  || { grep '^eco_vt:' $(BUILD)/eco_vt_shift.log; tail -40 $(BUILD)/eco_vt_shift.log; exit 1; }
-	grep '^eco_vt:' $(BUILD)/eco_vt_shift.log
+	env $(ECO_ENV) $(ECO_LIBS) ECO_IN_ODB=$< ECO_SPEF=$(BUILD)/7_final.spef $(ECO_VT_LIMITS) \
+	  ECO_MODE=shift openroad -no_init -no_splash -exit eco_vt.tcl > $(BUILD)/eco_final_shift.log 2>&1 \
+	  || { grep '^eco_vt:' $(BUILD)/eco_final_shift.log; tail -40 $(BUILD)/eco_final_shift.log; exit 1; }
+	grep '^eco_vt:' $(BUILD)/eco_final_shift.log
 	touch $@
 
 # The routed ECO database stands in for the fill stage's output, and the
 # routed stage's constraints are copied for the report.
-$(BUILD)/7_final.odb: $(BUILD)/7_eco_vt.odb pre_final.tcl
+$(BUILD)/7_final.odb: $(BUILD)/7_fix_routed.odb pre_final.tcl
 	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco \
 	  $(ORFS_WORK)/objects/asap7/skinkor_oam/eco

@@ -43,20 +43,30 @@ foreach net $nets {
 if {[llength $nets] && $::env(ECO_STEP) eq "grt"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock M5-M6
-  global_route -start_incremental
-  foreach net $nets {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+  # ECO_GRT_WHOLE=1 (the wiring ECO of eco_fix.tcl) skips the incremental
+  # route: nets whose pins moved there keep the guides of their old shape,
+  # which the incremental route might leave, and the whole block's route
+  # replaces every guide.
+  set whole [expr {[info exists ::env(ECO_GRT_WHOLE)] && $::env(ECO_GRT_WHOLE)}]
+  if {!$whole} {
+    global_route -start_incremental
+    foreach net $nets {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/eco_complete_congestion.rpt
   }
-  global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/eco_complete_congestion.rpt
 
   # On run p10's ECO the incremental global route gave these nets no
   # guides in this session either, so the whole block is then routed
   # globally again. The detailed router keeps every existing wire and
   # routes only the nets without wiring.
   set unguided [llength [lmap net $nets {expr {[llength [$net getGuides]] ? [continue] : $net}}]]
-  if {$unguided} {
+  if {$whole} {
+    puts "eco: global route of the whole block for [llength $nets] nets without wiring"
+    global_route -allow_congestion -congestion_report_file $::env(ECO_REPORT_DIR)/eco_complete_congestion.rpt
+  } elseif {$unguided} {
     puts "eco: $unguided nets without guides after the incremental global route; global route of the whole block"
     global_route -allow_congestion -congestion_report_file $::env(ECO_REPORT_DIR)/eco_complete_congestion.rpt
   }

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # A hold cell is a buffer that repair_timing -hold inserted, which the
-# resizer names hold<N> under the hierarchy it lands in, or an instance of
+# resizer names hold<N> under the hierarchy it lands in, a hold buffer of
+# the wiring ECO (flow/eco_fix.tcl, named eco_hold_<N>), or an instance of
 # the kit's delay cells HB1xp67 to HB4xp67 at any threshold voltage. Taps,
 # fill and decap are no standard cells here, since they have no signal pin.
 # Environment: HOLD_ODB, HOLD_LIBS (TT), SKINKOR_SDC, PLATFORM_DIR, and
@@ -65,7 +66,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^HB[1-4]xp67_ASAP7_75t_(L|R|SL)$} $name]} {
     incr delay_cells
-  } elseif {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  } elseif {[regexp {(^|/)(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
     incr hold_buffers
   } else {
     continue

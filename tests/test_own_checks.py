@@ -75,6 +75,14 @@ def test_hold_buffer_and_delay_cell_over_budget_fail(tmp_path):
     assert "hold cells 19.0% of standard-cell area (budget 10%): hold buffers 1, delay cells 1" in result.stdout
 
 
+def test_eco_hold_buffer_counts(tmp_path):
+    # The wiring ECO names its hold buffers eco_hold_<N>; they count as hold
+    # buffers beside the resizer's hold<N>.
+    result = hold_check(database(tmp_path, "eco_hold_cell"))
+    assert result.returncode != 0
+    assert "hold cells 19.0% of standard-cell area (budget 10%): hold buffers 1, delay cells 1" in result.stdout
+
+
 def test_hold_budget_survives_a_constraint_variable(tmp_path):
     # The scan constraints set a top-level variable named budget (1,280 for
     # tod_clk); the hold check's own budget of 10% must stay.
