@@ -531,3 +531,174 @@ the 6 slew pins, and the clock tree's leaves for clock slew and port
 register skew. The clock tree's insertion and skew, the IR drop at the
 west end of the SRAM band and the two M4 spacing errors at SRAM C's pins
 need a new run of the flow from the tree or the floorplan.
+
+12. Wiring ECO (run p10w)
+=========================
+
+The misses that section 11 left for an ECO with new cells are made by a
+new stage, ``flow/eco_fix.tcl`` (commit e7c85e9), on run p10v's
+database (``build/flow/7_eco_vt.odb``). It reads the three corners with
+the functional mode's constraints and the swap stage's extraction, and
+then:
+
+- puts a buffer at each input port, clocks aside, whose net meets
+  anything other than a buffer;
+- puts a buffer ahead of each register pin whose hold slack at any corner
+  is below 5 ps, where its setup slack is at least 40 ps, in up to three
+  rounds;
+- gives the driver of each net over the slew limit at SS the next larger
+  drive of its kind and flavour that clears the net, or, where none does,
+  puts a buffer at the midpoint between the driver and the pins over the
+  limit;
+- removes the fill, legalizes with every other cell locked, places the
+  fill again, connects the supplies and removes the wiring of every net
+  that a new, resized or moved cell touches.
+
+``eco_complete.tcl`` then routes those nets, with every other wire kept:
+globally for the whole block (``ECO_GRT_WHOLE=1``, since the nets whose
+pins moved would keep their old guides in an incremental route) and in
+detail with the router's last pass at the ninth. The final report and GDS
+are then made again, and the shift mode reads the final database with the
+final stage's extraction.
+
+The stage made 9 edits (``build/flow/eco_fix_edits.tsv``):
+
+=================================  ======================================  ==========================
+Edit                               Where                                   Cell
+=================================  ======================================  ==========================
+port buffer                        ``scan_in[4]``                          BUFx2_ASAP7_75t_R
+hold buffers (3)                   ``u_core_reset_tod/stage1`` SI          BUFx2_ASAP7_75t_R
+hold buffers (2)                   ``u_ring_node/ring_out_data[61]`` SI    BUFx2_ASAP7_75t_R
+hold buffer                        ``u_ring_node/ring_overlaps[24]`` SI    BUFx2_ASAP7_75t_R
+midpoint buffer for slew           ``net6055`` (``wire6056``, already      BUFx4_ASAP7_75t_SL
+                                   BUFx16f at SLVT), taking
+                                   ``load_slew6055/A`` and ``_13891_/A2``
+larger driver for slew             ``u_timestamp/candidate_ns[1][1]``      SDFHx2 to SDFHx3 (RVT)
+=================================  ======================================  ==========================
+
+The flow's view went from setup +1.0 ps at SS and hold -6.6, +1.8 and
+-3.9 ps at SS, TT and FF with 6 slew pins at SS, to setup +1.0 ps and
+hold +15.9, +9.5 and +0.6 ps with no slew pin, the new nets being without
+parasitics. That view misled on one path: the port buffer, placed at the
+port, took the delay of ``scan_in[4]``'s long wire to the chain head out
+of the estimate (its new net had no parasitics), so the head's hold at FF
+read -33.9 ps and then -21.7 and -10.5 ps, and three hold buffers went on
+a path whose routed wire gives that delay back. The path has 1.6 ns of
+setup slack, so the extra buffers cost only area (three BUFx2). A
+midpoint buffer's slew is likewise judged only once the final stage
+extracts it. Legalization moved the 9 cells by 9.2 um in all, and 17
+nets were routed again, 9 of which had wiring to remove.
+
+Two faults of the first attempts: ``insert_buffer -buffer_cell`` wants
+one library cell, and each of the three corners' libraries holds one
+(STA-0116); and the command appends a number to the name it is given, so
+the new cell is now taken from its return value. A trial session with
+no parasitics read (every wire at zero), run beside the stage to try the
+script's steps, inserted 722 hold buffers and legalized them without a
+failure; its database was not used.
+
+The detailed route of the 17 nets, with the whole block's guides and
+every other wire kept (10 threads, nothing else running), held up to
+47.7 GB and swapped, and took 62 minutes, most of it in its first two
+passes:
+
+::
+
+   violations after each pass: 105, 8, 4, 2, 2, 2
+   [INFO DRT-0267] cpu time = 08:12:08, elapsed time = 01:02:02,
+   memory = 45058.94 (MB), peak = 47741.81 (MB)
+   eco: 0 signal nets without wiring after this stage
+
+The 2 violations left are again the M4 spacing errors at SRAM C's pins
+of both banks' schedulers (113.243, 146.952 and 196.605, 146.952 um).
+The final report and GDS were then made from this database
+(``build/flow/7_final.*``); this is run p10w.
+
+The stage's own check of the slew report was seen to fail on a bad
+input: a trial session whose slew report held a violation line in a
+form the parser does not know (``weird_pin  (VIOLATED) by some amount``)
+stopped with ``eco_fix: unparsed slew line`` and exit status 1. The
+completion route's check (any net left without wiring) failed on run
+p10e's route (section 4), and the shift reading, now of the final
+database with the final stage's extraction, read setup +82.4, +274.5 and
++377.6 ps and hold +7.5, +9.5 and +5.9 ps at SS, TT and FF, and passed.
+
+13. Sign-off of the ECO's files (run p10w)
+==========================================
+
+A first whole ``signoff run --record -j 10`` on run p10w's files was
+started with the slack and electrical rows still in the pending list.
+Both checks met every item of their own and failed on those rows:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 1926 s
+           fail pending/*: nothing fails under the pending row
+           skinkor_oam:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 1935 s
+           fail pending/*: nothing fails under the pending row
+           skinkor_oam:slack: remove the row
+
+That run was stopped after 39 minutes, the two rows were removed, and
+the whole ``signoff run signoff/skinkor_oam.toml --record -j 10``
+(signoff 1.6d) was started again on the same files. It read
+``build/flow/7_final.*`` in 2 hours 6 minutes:
+
+::
+
+   SIGNOFF OPEN skinkor_oam (not signed off): 25 passed; open: routing,
+   ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+The figures against run p10v's whole run (section 10):
+
+=====================================  ==================  ==================
+Item                                   Run p10v            Run p10w
+=====================================  ==================  ==================
+setup func SS / TT / FF                +1.0 / met / met    +1.0/+113.2/+160.1
+setup shift SS / TT / FF               met                 +68.7/+264.3/+370.5
+hold func SS / TT / FF                 -3.3 / +4.2 / -3.8  +15.9 / +9.5 / +5.9
+hold shift                             met                 +15.9 / +9.5 / +5.9
+slew pins over 0.32 ns (SS/TT/FF)      6 / 2 / 2           0 / 0 / 0
+ports without buffer                   1 (scan_in[4])      0
+clock slew at TT                       105.5 ps            105.5 ps
+port register skew at SS               52.9 ps             52.9 ps
+IR drop VDD / VSS                      3.56% / 3.24%       3.56% / 3.24%
+routing (M4 spacing at SRAM C)         2                   2
+drc, lvs, rtl, sdc                     pass                pass
+=====================================  ==================  ==================
+
+The worst hold paths are register-to-register paths that the ECO did
+not touch: at SS ``g_bank[1].u_queue/head[43]`` into
+``g_entry[15].entry_data[44]`` (+15.9 ps), at TT and FF
+``u_tx_inserter/build_block[101]`` into ``build_block[105]`` (+9.5 and
++5.9 ps). The three scan-input paths into the chain heads now hold at
+FF by +76.2 ps (``scan_in[4]`` into ``u_core_reset_tod/stage1``, with
+its port buffer and three hold buffers), +21.0 ps (``scan_in[5]`` into
+``ring_out_data[61]``, two hold buffers) and +15.3 ps (``scan_in[6]`` into
+``ring_overlaps[24]``, one); the first path's margin shows the three
+buffers that the view without wiring added there (section 12), and its
+setup slack at SS is still 1.638 ns. The
+drc check ran on 124 of the die's 620 windows, as before, and found
+44,603 markers in the 14 rules that stock blocks break too (44,581 on
+run p10v). The rtl check passed again, with 111 of 57,590 compare points
+resting on random cycles.
+
+The project's own checks on the same files: utilization 57.1% (cells
+19,960.6 um2), SLVT 24.8% of cells (37,758 of 152,540; 20.2% of cell
+area), hold cells 2.5% of standard-cell area (6,973 hold buffers, the
+ECO's 6 among them) with TT hold in func at +9.5 ps and no endpoint
+below 0 pass; the scan flush passes through all 16 chains (18,093
+flops, 12 lockups) of ``build/flow/7_final.v``; the four-state run and
+the result path comparison pass; the clock report reads core_clk 459.7,
+355.7 and 298.3 ps at SS, TT and FF with skew 114.7, 102.1 and 97.3 ps,
+as on run p10v.
+
+14. Still open
+==============
+
+The clock tree's insertion and skew, clock slew and port register skew,
+the IR drop at the west end of the SRAM band and the two M4 spacing
+errors at SRAM C's pins need a new run of the flow from the tree or the
+floorplan; no ECO of this record reaches them. Setup at SS holds by
+1.0 ps.

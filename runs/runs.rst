@@ -33,6 +33,7 @@ p10e   b3fff38   ECO route    -65.0      -143       +10.0     --          --    
 p10e   e975724   ECO route    --         --         --        --          2 (r)  --
 p10e   9892bea   ECO route    -58.1      -1,598     -7.6      --          pass   32,600
 p10v   b410bd0   Vt swaps     +1.0       0          -3.8      --          pass   32,600
+p10w   e7c85e9   wiring ECO   +1.0       0          +5.9      --          pass   32,601
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -149,3 +150,13 @@ configuration of the same commit): WNS and TNS at SS in func, the worst
 hold of both modes (func at FF, a scan input), DRC as the drc check's
 verdict, and area as before, since a flavour keeps its cell's area.
 Sections 9 and 10 of the record give the figures.
+
+The p10w row is the whole ``signoff run`` on the final files after the
+ECO with new cells of commit e7c85e9 on run p10v's database (a buffer at
+``scan_in[4]``, six hold buffers, a slew buffer and one larger scan flop,
+with 17 nets routed again and every other wire kept; sign-off
+configuration of the same commit with the slack and electrical rows off
+the pending list): WNS and TNS at SS in func, the worst hold of both
+modes (at FF), DRC as the drc check's verdict, and area as cells
+(sign-off's figure) and macros together. Sections 12 and 13 of the
+record give the figures.

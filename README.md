@@ -8,10 +8,10 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Layout of run p10v after routing](doc/images/routed.png)
+![Layout of run p10w after routing](doc/images/routed.png)
 
-The picture shows run p10v's routed layout (run p10 after the timing ECO
-and the threshold-voltage swaps, which move no wire): the SRAM band along
+The picture shows run p10w's routed layout (run p10 after the timing ECO,
+the threshold-voltage swaps and the ECO with 9 new or larger cells): the SRAM band along
 the north edge, the logic below it and the port strip along the south
 edge, with the signal and clock wires on M2 to M7 (the supply grid left
 out). It was made by `make -C flow routed-picture` on the final database
@@ -29,63 +29,64 @@ sign-off's constraints, routed the whole block again and routed the nets
 that route had left without wiring; this is run p10e. The swap stage of
 commit b410bd0 (`flow/eco_vt.tcl`) then moved 505 cells to another
 threshold-voltage flavour of the same abstract, so that no pin or wire
-moved: cells on setup paths to a faster flavour, three clock leaf buffers
-to a slower one, slew drivers to a faster one and one hold buffer to a
-slower one; this is run p10v. The whole
+moved; this is run p10v. The ECO stage with new cells of commit e7c85e9
+(`flow/eco_fix.tcl`) then put a buffer at `scan_in[4]`, six hold buffers
+on three scan-input paths into tod_clk and ring_clk chain heads, a
+buffer half-way along the net with the worst slew and a larger scan flop
+at the other slew net, legalized the 9 cells with every other cell
+locked, and routed the 17 nets they touch with every other wire kept;
+this is run p10w. The whole
 `signoff run signoff/skinkor_oam.toml --record -j 10` (signoff 1.6d,
-configuration of commit b410bd0) on run p10v's final files ended
+configuration of commit e7c85e9 with the slack and electrical rows taken
+off the pending list) on run p10w's final files ended
 SIGNOFF OPEN (not signed off: every item that is not met stands in the
 pending list, and no other check failed), with its figures in
 `runs/signoff.csv`:
 
-- 23 checks pass: lock, size, design, placement, structure, grid, bench,
-  coverage, crossings, power, macros, gatesim, parasitics, corners, lvs,
-  equiv, drc, mutants, rtl, exceptions, constrained, sdc and goals;
-  frozen, antenna, rebuilt, levels, faults and record have nothing to
-  judge. sdc now passes in a whole run with the per-clock scan-input
-  budgets of commit 18002c7.
-- Open, each in `signoff/pending` with its figure: slack (setup met in
-  both modes at every corner; hold in func -3.3 ps at SS at 1 endpoint
-  and -3.8 ps at FF at 2, all from scan inputs into tod_clk and ring_clk
-  chain heads; shift met), electrical (slew over 0.32 ns at 6 pins at SS,
-  worst 0.3541 ns; scan_in[4] meets its chain head with no buffer),
-  clocks (clock slew 105.5 ps at TT at 42 pins; port register skew
-  52.9 ps at 2 registers), routing (the same 2 M4 spacing violations at
-  the pins of two SRAMs) and ir (3.56% on VDD and 3.24% on VSS against
-  3%).
-- The rtl check passed in this whole run (7 of 7 items, 111 of 57,590
-  compare points on random runs), so its `tool:` row, which listed the
-  cycle-0 difference at result_data[62] and [63] that the whole runs on
-  run p10's and run p10e's files reported, is removed. Whether that
-  difference comes back in a later whole run was not tried;
-  `make result-compare` still passes.
+- 25 checks pass: lock, size, design, placement, structure, grid, bench,
+  coverage, crossings, power, macros, gatesim, parasitics, electrical,
+  slack, corners, lvs, equiv, drc, mutants, rtl, exceptions,
+  constrained, sdc and goals; frozen, antenna, rebuilt, levels, faults
+  and record have nothing to judge.
+- Open, each in `signoff/pending` with its figure: clocks (clock slew
+  105.5 ps at TT at 42 pins; port register skew 52.9 ps at 2 registers),
+  routing (the same 2 M4 spacing violations at the pins of two SRAMs)
+  and ir (3.56% on VDD and 3.24% on VSS against 3%).
+- slack now passes: setup in func +1.0, +113.2 and +160.1 ps at SS, TT
+  and FF, in shift +68.7, +264.3 and +370.5 ps; hold in both modes
+  +15.9, +9.5 and +5.9 ps. electrical passes too: no pin over the slew
+  limit at any corner, and a buffer at every port.
 
-Against run p10e's whole run (commit 99e027a), setup at SS went from
--58.1 ps at 112 endpoints to met, slew pins at SS from 22 to 6, hold in
-func at TT from -1.6 ps to met and at FF from -7.6 ps to -3.8 ps; drc
-and lvs still pass, and sdc and rtl, which failed or stood open there,
-now pass. The ECO record, "Run p10 ECO: timing repair after routing",
-gives the swaps in section 9 and this sign-off in section 10.
+A first whole run on the same files, started with the slack and
+electrical rows still in the pending list, met every item of both checks
+and failed each on its stale row ("nothing fails under the pending row:
+remove the row"); it was stopped after 39 minutes, the rows were
+removed, and the run above was started again.
 
-The project's own checks on run p10v's final database pass for
+Against run p10v's whole run (commit 66472d2), hold in func went from
+-3.3 ps at SS and -3.8 ps at FF to +15.9 and +5.9 ps, TT hold from +4.2
+to +9.5 ps, slew pins at SS from 6 to 0, ports without a buffer from 1
+to 0; setup stayed at +1.0 ps at SS. The ECO record, "Run p10 ECO:
+timing repair after routing", gives the ECO with new cells in section 12
+and this sign-off in section 13.
+
+The project's own checks on run p10w's final database pass for
 utilization (57.1%), SLVT share (24.8% of cells), hold cells (2.5% of
-standard-cell area) with TT hold in func met (+4.2 ps), the scan flush
-through all 16 chains and the four-state run, and miss the clock tree's
-insertion (core_clk 459.7 ps at SS against 350 within 20) and skew
-(114.7 ps against 80), which stand in `signoff/pending` under
-`clock_tree`. The hold-cell check printed its budget as 1,280% on these
-files, since the scan constraints of commit 18002c7 set a variable of
-the same name; its verdict was right (2.5% against 10%), and commit
-75b9476 gives it a name of its own, with a test.
+standard-cell area, 6,973 hold buffers) with TT hold in func met
+(+9.5 ps), the scan flush through all 16 chains and the four-state run,
+and miss the clock tree's insertion (core_clk 459.7 ps at SS against 350
+within 20) and skew (114.7 ps against 80), which stand in
+`signoff/pending` under `clock_tree`.
 
 From commit e41450a, in the functional mode, a scan input whose chain
 starts in tod_clk or ring_clk counts from that clock's mean arrival
 (scan_en is held low there, so the port carries no functional data and
 makes no crossing). The ECO's repair sessions ran before that commit, so
 they did not repair the hold paths into ring_clk and tod_clk chain heads
-that it brings in; these are the func hold misses above, which no
-threshold-voltage swap reaches (scan_in[4] has no cell before its head,
-and both heads' clock leaves are already SLVT buffers).
+that it brings in; these were run p10v's func hold misses, which no
+threshold-voltage swap reached (scan_in[4] had no cell before its head,
+and both heads' clock leaves are already SLVT buffers), and which run
+p10w's buffers close.
 
 Earlier, run p6 (RTL of commit 7546b2e) was routed with a detailed route
 stopped after two passes (72,445 router violations); runs p7 to p9 tried
@@ -172,32 +173,47 @@ run and commit that made it.
 | Skew over core_clk and half_clk at SS | at most 80 ps | 114.7 ps (routed, final stage's extraction) | p10v, b410bd0 |
 | Static IR drop | at most 3% | 3.56% VDD, 3.24% VSS, worst at the west end of the SRAM band | p10v, b410bd0 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, sdc and rtl among them; routing, ir, slack (hold only), clocks and electrical open, each in the pending list | p10v files, b410bd0 |
+| Setup WNS, func and shift | met at sign-off | func +1.0, +113.2 and +160.1 ps at SS, TT and FF; shift +68.7, +264.3 and +370.5 ps | p10w, e7c85e9 |
+| Hold, both modes, SS to FF | met at sign-off | +15.9, +9.5 and +5.9 ps at SS, TT and FF in both modes | p10w, e7c85e9 |
+| Slew and port buffers | Liberty's limits; a buffer at each port | no pin over 0.32 ns at any corner; no port without a buffer | p10w, e7c85e9 |
+| TT hold, func | met | +9.5 ps, 0 endpoints, routed, final stage's extraction | p10w, e7c85e9 |
+| Hold cells | at most 10% of cell area | 2.5% (6,973 buffers) | p10w, e7c85e9 |
+| SLVT share | at most 35% of cells | 24.8% of cells (37,758 of 152,540), 20.2% of cell area | p10w, e7c85e9 |
+| Utilization | 53% at the floorplan | 57.1% routed (cells 19,960.6 and macros 12,640.3 um2 over 57,070.6 um2) | p10w, e7c85e9 |
+| Scan chains | 16, balanced, lockups at tree changes | 16 chains, 18,093 flops, 12 DLLx1 lockups; flush passes on the final netlist | p10w, e7c85e9 |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 459.7 ps, half_clk 425.5 ps (routed, final stage's extraction) | p10w, e7c85e9 |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 114.7 ps (routed, final stage's extraction) | p10w, e7c85e9 |
+| Detailed route | no violations | the ECO's 17 nets routed with the rest kept: 2 router violations after 6 passes (the same two M4 spacing errors) | p10w, e7c85e9 |
+| Static IR drop | at most 3% | 3.56% VDD, 3.24% VSS, worst at the west end of the SRAM band | p10w, e7c85e9 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and electrical among them; routing, ir and clocks open, each in the pending list | p10w files, e7c85e9 |
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the
 frozen RTL, the twelve-run testbench with its mutant score and coverage,
 the constraints of both modes with the crossings listed, the flow to GDS
 with scan, the clock-tree adjustments, a detailed route with 2 router
-violations, the timing ECO and the threshold-voltage swaps, checked in
-CI with the floorplan and chain script and `signoff run --early`, setup
-in both modes at every corner at sign-off, and whole recorded
-`signoff run`s on the routed layouts, with drc, lvs, sdc and rtl passing
-on run p10v's.
+violations, the timing ECO, the threshold-voltage swaps and the ECO with
+new cells, checked in CI with the floorplan and chain script and
+`signoff run --early`, setup and hold in both modes at every corner at
+sign-off, the electrical limits and port buffers, and whole recorded
+`signoff run`s on the routed layouts, with drc, lvs, sdc, rtl, slack and
+electrical passing on run p10w's.
 
-What is open: the func hold misses from the scan inputs into tod_clk and
-ring_clk chain heads (-3.3 and -3.8 ps); a buffer at each scan input,
-which the chain stitching leaves out (scan_in[4] is still without one);
-the clock insertion target of 350 ps and the 80 ps skew; clock slew and
-port register skew; the SRAM clock leads outside 40 to 60 ps; the port
-flops' clock offsets; the plan's non-default rule on the clock trunks,
-which the flow takes off; the IR drop just over 3% at the west end of
-the SRAM band; the 6 slew pins; the 2 M4 spacing violations at two SRAM
+What is open: the clock insertion target of 350 ps and the 80 ps skew;
+clock slew and port register skew; the SRAM clock leads outside 40 to
+60 ps; the port flops' clock offsets; the plan's non-default rule on the
+clock trunks, which the flow takes off; the IR drop just over 3% at the
+west end of the SRAM band; the 2 M4 spacing violations at two SRAM
 pins; and `make signoff` in one piece. The ECO's sessions ran with the
 scan constraints before commit e41450a and before the per-clock scan
 budgets, so a rebuild from the committed files repeats them with the
 newer constraints and will not give run p10e's database, nor, from it,
-run p10v's swaps. Setup at SS holds by 1.0 ps, so a rebuild that moves
-any path may miss it again.
+run p10v's swaps or run p10w's edits. Setup at SS holds by 1.0 ps, so a
+rebuild that moves any path may miss it again. The ECO with new cells
+judged its buffers without their wiring; on the scan_in[4] path that
+view lost the port wire's delay, so three of its hold buffers stand on
+a path that the routed wire would have held (it has 1.6 ns of setup
+slack).
 
 ## RTL freeze
 
@@ -287,8 +303,10 @@ sign-off figures in `runs/signoff.csv`. It takes about twelve hours
 global route with repair 84, detailed route about 2 hours on 13 threads,
 final stage 14; the ECO's shift and func sessions 32 and 23 minutes, its
 whole-block route 2 hours 46 minutes, its completion route 71 minutes on
-10 threads, the swap session 24 minutes, the swaps' shift reading 17
-beside the final stage's 20; sign-off 2 hours at `-j 10`) and has
+10 threads, the swap session 24 minutes and its apply step 1, the ECO
+with new cells 14 minutes, its global route 1 and its detailed route 65
+on 10 threads, the final stage 13 and the shift reading of the final
+database about 17; sign-off 2 hours 16 minutes at `-j 10`) and has
 not yet run in one piece. Run p10's route was made with
 `make -C flow final ROUTE_ITERATIONS=8 NUM_CORES=13`, which ends the
 router after its ninth pass at the latest and skips the antenna repair
@@ -302,7 +320,10 @@ p10v's swap list came from the swap session before its apply step was
 split off (the same choices; that session then also wrote its own
 database); the apply step, the shift reading and the final stage were
 made from it with `make -C flow eco`, with the completion route and the
-list marked as made (`-o`). The
+list marked as made (`-o`). Run p10w's stages (commit e7c85e9) were
+made from run p10v's swapped database with `make -C flow` and `-o` on
+each stage's input, the detailed route with `NUM_CORES=10` and nothing
+else running. The
 placement also runs a second global placement after placement repair,
 which adds about a minute to `make test`.
 
@@ -313,7 +334,7 @@ which adds about a minute to `make test`.
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
-| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization, a detailed route of the whole block and a route of any net left without wiring), then threshold-voltage swaps for setup, clock leaves, slew and hold that move no wire (`flow/eco_vt.tcl`, with a reading in the shift mode that fails on any miss), then the final report and GDS again, into `build/flow/7_final.*`, which sign-off and the own checks read; on run p10 (giving run p10e) its whole-block route and its completion route of 18 unwired nets each ended with 2 router violations, and the swaps on run p10e gave run p10v |
+| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization, a detailed route of the whole block and a route of any net left without wiring), then threshold-voltage swaps for setup, clock leaves, slew and hold that move no wire (`flow/eco_vt.tcl`), then an ECO with new cells (`flow/eco_fix.tcl`: a buffer at each input port that meets logic, hold buffers, larger drivers or a midpoint buffer for slew) whose touched nets are routed with every other wire kept, then the final report and GDS again, into `build/flow/7_final.*`, which sign-off and the own checks read, and a reading of that database in the shift mode that fails on any miss; on run p10 (giving run p10e) its whole-block route and its completion route of 18 unwired nets each ended with 2 router violations, the swaps on run p10e gave run p10v, and the ECO with new cells on run p10v gave run p10w (9 edits, 17 nets routed again, 2 router violations) |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
