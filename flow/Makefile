@@ -231,6 +231,58 @@ $(BUILD)/7_fix_routed.odb: $(BUILD)/7_fix_guides.odb eco_complete.tcl
 	  || { tail -20 $(BUILD)/fix_route.log; exit 1; }
 	grep '^eco:' $(BUILD)/fix_route.log
 
+# Clock edits on the routed database (eco_clock.tcl): a buffer named in
+# ECO_CLOCK_MOVE goes to the midpoint between its driver and its sinks, and
+# clock nets with a clock pin over ECO_CLOCK_SLEW ps get a buffer half-way to
+# those pins; the nets whose wiring the stage removes are then routed with
+# every other wire kept (eco_complete.tcl).
+ECO_CLOCK_LIMITS = ECO_CLOCK_SLEW=58 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL \
+  ECO_CLOCK_MOVE=clkbuf_7_127__f_core_root_regs
+$(BUILD)/eco_clock.spef: $(BUILD)/7_fix_routed.odb extract.tcl
+	$(STAGE_TIME) env NUM_CORES=$(NUM_CORES) ECO_IN_ODB=$< ECO_SPEF=$@.tmp RCX_RULES="$(call orfs_value,RCX_RULES)" \
+	  openroad -no_init -no_splash -exit extract.tcl > $(BUILD)/eco_clock_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_clock_extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(BUILD)/7_eco_clock.odb: $(BUILD)/7_fix_routed.odb $(BUILD)/eco_clock.spef eco_clock.tcl
+	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) $(ECO_CLOCK_LIMITS) ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  ECO_SPEF=$(BUILD)/eco_clock.spef \
+	  ECO_EDIT_LIST=$(BUILD)/eco_clock_edits.tsv FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
+	  openroad -no_init -no_splash -exit eco_clock.tcl > $(BUILD)/eco_clock.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_clock.log; exit 1; }
+	grep '^eco_clock:' $(BUILD)/eco_clock.log
+
+$(BUILD)/7_clock_guides.odb: $(BUILD)/7_eco_clock.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=grt ECO_GRT_WHOLE=1 ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/clock_guides.log 2>&1 \
+	  || { tail -20 $(BUILD)/clock_guides.log; exit 1; }
+	grep '^eco:' $(BUILD)/clock_guides.log
+
+$(BUILD)/7_clock_routed.odb: $(BUILD)/7_clock_guides.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=drt ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_ROUTE_END_ITER=8 \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/clock_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/clock_route.log; exit 1; }
+	grep '^eco:' $(BUILD)/clock_route.log
+
+# Threshold-voltage swaps again on the clock ECO's routed database, since
+# that route moved wires beside the new clock nets (the same script and
+# limits as the first swap stage).
+$(BUILD)/eco_clock_vt_swaps.tsv: $(BUILD)/7_clock_routed.odb eco_vt.tcl
+	rm -f $@
+	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) ECO_IN_ODB=$< \
+	  RCX_RULES="$(call orfs_value,RCX_RULES)" ECO_SPEF=$(BUILD)/eco_clock_vt.spef \
+	  ECO_SWAP_LIST=$@.tmp $(ECO_VT_LIMITS) \
+	  ECO_MODE=func openroad -no_init -no_splash -exit eco_vt.tcl > $(BUILD)/eco_clock_vt.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_clock_vt.log; exit 1; }
+	grep '^eco_vt:' $(BUILD)/eco_clock_vt.log
+	mv $@.tmp $@
+
+$(BUILD)/7_clock_vt.odb: $(BUILD)/7_clock_routed.odb $(BUILD)/eco_clock_vt_swaps.tsv eco_vt.tcl
+	env ECO_MODE=apply NUM_CORES=$(NUM_CORES) ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_SWAP_LIST=$(BUILD)/eco_clock_vt_swaps.tsv \
+	  openroad -no_init -no_splash -exit eco_vt.tcl > $(BUILD)/eco_clock_vt_apply.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_clock_vt_apply.log; exit 1; }
+	grep '^eco_vt:' $(BUILD)/eco_clock_vt_apply.log
+
 # The shift mode's reading of the final database with the final stage's
 # extraction; `make eco` needs it.
 $(BUILD)/eco_final_shift.ok: $(BUILD)/7_final.odb eco_vt.tcl
@@ -243,7 +295,7 @@ $(BUILD)/eco_final_shift.ok: $(BUILD)/7_final.odb eco_vt.tcl
 
 # The routed ECO database stands in for the fill stage's output, and the
 # routed stage's constraints are copied for the report.
-$(BUILD)/7_final.odb: $(BUILD)/7_fix_routed.odb pre_final.tcl
+$(BUILD)/7_final.odb: $(BUILD)/7_clock_vt.odb pre_final.tcl
 	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco \
 	  $(ORFS_WORK)/objects/asap7/skinkor_oam/eco
