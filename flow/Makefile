@@ -211,7 +211,7 @@ $(BUILD)/7_eco_vt.odb: $(BUILD)/7_eco_complete.odb $(BUILD)/eco_vt_swaps.tsv eco
 # removes are then routed with every other wire kept (eco_complete.tcl).
 ECO_FIX_LIMITS = ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_ROOM=40 ECO_HOLD_MARGIN=5 \
   ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_PORT_CELL=BUFx2_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_SL
-$(BUILD)/7_eco_fix.odb: $(BUILD)/7_eco_vt.odb $(BUILD)/eco_vt_swaps.tsv eco_fix.tcl
+$(BUILD)/7_eco_fix.odb: $(BUILD)/7_eco_vt.odb $(BUILD)/eco_vt_swaps.tsv eco_fix.tcl eco_place.tcl
 	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) $(ECO_FIX_LIMITS) ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
 	  ECO_SPEF=$(BUILD)/eco_vt.spef ECO_EDIT_LIST=$(BUILD)/eco_fix_edits.tsv \
 	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
@@ -244,7 +244,7 @@ $(BUILD)/eco_clock.spef: $(BUILD)/7_fix_routed.odb extract.tcl
 	  || { tail -20 $(BUILD)/eco_clock_extract.log; exit 1; }
 	mv $@.tmp $@
 
-$(BUILD)/7_eco_clock.odb: $(BUILD)/7_fix_routed.odb $(BUILD)/eco_clock.spef eco_clock.tcl
+$(BUILD)/7_eco_clock.odb: $(BUILD)/7_fix_routed.odb $(BUILD)/eco_clock.spef eco_clock.tcl eco_place.tcl
 	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) $(ECO_CLOCK_LIMITS) ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
 	  ECO_SPEF=$(BUILD)/eco_clock.spef \
 	  ECO_EDIT_LIST=$(BUILD)/eco_clock_edits.tsv FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
@@ -283,6 +283,28 @@ $(BUILD)/7_clock_vt.odb: $(BUILD)/7_clock_routed.odb $(BUILD)/eco_clock_vt_swaps
 	  || { tail -20 $(BUILD)/eco_clock_vt_apply.log; exit 1; }
 	grep '^eco_vt:' $(BUILD)/eco_clock_vt_apply.log
 
+# The wiring ECO again (eco_fix.tcl, same limits) on the swapped clock-ECO
+# database, for the hold that the swaps could not restore, and its route.
+$(BUILD)/7_clock_fix.odb: $(BUILD)/7_clock_vt.odb $(BUILD)/eco_clock_vt_swaps.tsv eco_fix.tcl eco_place.tcl
+	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) $(ECO_FIX_LIMITS) ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  ECO_SPEF=$(BUILD)/eco_clock_vt.spef ECO_EDIT_LIST=$(BUILD)/eco_clock_fix_edits.tsv \
+	  FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
+	  openroad -no_init -no_splash -exit eco_fix.tcl > $(BUILD)/eco_clock_fix.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_clock_fix.log; exit 1; }
+	grep '^eco_fix:' $(BUILD)/eco_clock_fix.log
+
+$(BUILD)/7_clock_fix_guides.odb: $(BUILD)/7_clock_fix.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=grt ECO_GRT_WHOLE=1 ECO_IN_ODB=$< ECO_OUT_ODB=$@ \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/clock_fix_guides.log 2>&1 \
+	  || { tail -20 $(BUILD)/clock_fix_guides.log; exit 1; }
+	grep '^eco:' $(BUILD)/clock_fix_guides.log
+
+$(BUILD)/7_clock_fix_routed.odb: $(BUILD)/7_clock_fix_guides.odb eco_complete.tcl
+	$(STAGE_TIME) env $(ECO_ENV) ECO_STEP=drt ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_ROUTE_END_ITER=8 \
+	  openroad -no_init -no_splash -exit eco_complete.tcl > $(BUILD)/clock_fix_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/clock_fix_route.log; exit 1; }
+	grep '^eco:' $(BUILD)/clock_fix_route.log
+
 # The shift mode's reading of the final database with the final stage's
 # extraction; `make eco` needs it.
 $(BUILD)/eco_final_shift.ok: $(BUILD)/7_final.odb eco_vt.tcl
@@ -295,7 +317,7 @@ $(BUILD)/eco_final_shift.ok: $(BUILD)/7_final.odb eco_vt.tcl
 
 # The routed ECO database stands in for the fill stage's output, and the
 # routed stage's constraints are copied for the report.
-$(BUILD)/7_final.odb: $(BUILD)/7_clock_vt.odb pre_final.tcl
+$(BUILD)/7_final.odb: $(BUILD)/7_clock_fix_routed.odb pre_final.tcl
 	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco \
 	  $(ORFS_WORK)/objects/asap7/skinkor_oam/eco

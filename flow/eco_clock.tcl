@@ -32,37 +32,18 @@
 # moved cell touches; eco_complete.tcl routes those nets with every other
 # wire kept. A list of the edits is written beside the database.
 
-set_thread_count $::env(NUM_CORES)
-
-define_corners slow typical fast
-foreach corner {slow typical fast} var {SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES} {
-  foreach lib $::env($var) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ECO_IN_ODB)
-set block [ord::get_db_block]
-
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-source $::env(SKINKOR_SDC)
-source $::env(SKINKOR_SCAN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] eco_place.tcl]
 
 # The extraction is made in a session of its own (extract.tcl): extracted
 # in this session, the parasitics were written into the database with it,
 # and the detailed route of that database then read 2,874,677 violations a
 # third of the way through its first pass, where run p10w's had 36.
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+eco_read_session
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set slew_limit   $::env(ECO_CLOCK_SLEW)
 set clock_buffer $::env(ECO_CLOCK_BUFFER)
-
-proc signal_net {net} {
-  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
-}
 
 proc inst_centre {inst} {
   set box [$inst getBBox]
@@ -112,10 +93,7 @@ proc watched_arrivals {pins} {
   return $out
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [eco_snapshot $block]
 
 clock_report "extracted, before the edits"
 
@@ -242,54 +220,8 @@ dict for {net_name pins} $over_by_net {
 # Legalization and wiring removal
 # ------------------------------------------------------------------------------
 
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fill_removed
-  }
-}
-puts "eco_clock: $fill_removed fill cells removed"
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -global -left 0 -right 0
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    continue
-  }
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  puts "eco_clock: changed cell $name [[$inst getMaster] getName] at [$inst getLocation]"
-  foreach iterm [$inst getITerms] {
-    if {[signal_net [$iterm getNet]]} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
+eco_legalize $block $before eco_clock
+lassign [eco_touched_nets $block $before eco_clock] changed touched
 
 estimate_parasitics -placement
 clock_report "placement estimate, after the edits and legalization"
@@ -300,29 +232,7 @@ foreach a $arrivals_before b $arrivals_after {
 set still [slow_clock_pins $slew_limit]
 puts "eco_clock: placement estimate after the edits: [llength $still] clock pins over $slew_limit ps at some corner"
 
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    puts "eco_clock: touched net $name not found"
-    exit 1
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [eco_remove_wiring $block $touched eco_clock]
 puts "eco_clock: $changed cells new or moved; [dict size $touched] nets touched, $destroyed wires removed"
-
-set list [open $::env(ECO_EDIT_LIST) w]
-foreach entry $edits {
-  puts $list [join $entry "\t"]
-}
-close $list
-set counts [dict create]
-foreach entry $edits {
-  dict incr counts [lindex $entry 0]
-}
-puts "eco_clock: edits by kind: $counts"
+eco_write_edits $edits $::env(ECO_EDIT_LIST) eco_clock
 write_db $::env(ECO_OUT_ODB)

@@ -27,25 +27,10 @@
 # resized or moved cell touches. eco_complete.tcl routes those nets with
 # every other wire kept. A list of the edits is written beside the database.
 
-set_thread_count $::env(NUM_CORES)
-
-define_corners slow typical fast
-foreach corner {slow typical fast} var {SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES} {
-  foreach lib $::env($var) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(ECO_IN_ODB)
+source [file join [file dirname [info script]] eco_place.tcl]
+eco_read_session
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-source $::env(SKINKOR_SDC)
-source $::env(SKINKOR_SCAN_SDC)
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_room  $::env(ECO_HOLD_SETUP_ROOM)
@@ -54,15 +39,8 @@ set hold_cell   $::env(ECO_HOLD_CELL)
 set port_cell   $::env(ECO_PORT_CELL)
 set slew_cell   $::env(ECO_SLEW_BUFFER)
 
-proc signal_net {net} {
-  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
-}
-
 # Every instance's master, location and orientation before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [eco_snapshot $block]
 
 proc slew_violators {} {
   set lines ""
@@ -318,74 +296,9 @@ fix_report "after the edits (new nets without parasitics)"
 # Legalization and wiring removal
 # ------------------------------------------------------------------------------
 
-# Fill and decap cells of the fill stage are removed (FILL_CELLS), so that
-# the new and larger cells find room, and placed again after legalization.
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fill_removed
-  }
-}
-puts "eco_fix: $fill_removed fill cells removed"
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -global -left 0 -right 0
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    continue
-  }
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  puts "eco_fix: changed cell $name [[$inst getMaster] getName] at [$inst getLocation]"
-  foreach iterm [$inst getITerms] {
-    if {[signal_net [$iterm getNet]]} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+eco_legalize $block $before eco_fix
+lassign [eco_touched_nets $block $before eco_fix] changed touched
+set destroyed [eco_remove_wiring $block $touched eco_fix]
 puts "eco_fix: $changed cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
-
-set list [open $::env(ECO_EDIT_LIST) w]
-foreach entry $edits {
-  puts $list [join $entry "\t"]
-}
-close $list
-set counts [dict create]
-foreach entry $edits {
-  dict incr counts [lindex $entry 0]
-}
-puts "eco_fix: edits by kind: $counts"
+eco_write_edits $edits $::env(ECO_EDIT_LIST) eco_fix
 write_db $::env(ECO_OUT_ODB)
