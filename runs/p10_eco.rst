@@ -694,11 +694,213 @@ the result path comparison pass; the clock report reads core_clk 459.7,
 355.7 and 298.3 ps at SS, TT and FF with skew 114.7, 102.1 and 97.3 ps,
 as on run p10v.
 
-14. Still open
+14. Clock ECO (run p10c)
+========================
+
+Run p10w's sign-off left two items of the clocks check, and both were
+traced on its final database with the final stage's extraction:
+
+- Clock slew at TT (105.5 ps at 42 pins, at most 60): the pins sit on
+  the gated branches of the insert buffer's entries
+  (``clknet_2_*_u_insert_buffer/g_entry[k].first_clk``). The flops
+  ``entry_first[33]`` to ``[39]`` of each entry were placed 70 to 95 um
+  east of the rest of their entry, so each branch net spans about 95 um
+  from its driver (a BUFx12 at SLVT whose input slew is 18 to 38 ps), and
+  its far pins read 66 to 105 ps. Four other nets had one or two pins
+  just over the limit: ``clknet_leaf_16_core_root`` (the clock gate of
+  ``g_bank[0].u_queue/g_entry[11]``, 100 um from its driver),
+  ``clknet_leaf_266_core_root_regs``, ``clknet_3_5__leaf_half_root``
+  and one payload branch.
+- Port register skew (52.9 ps at SS at ``g_bank[1].u_bank/r_row_b[88]``,
+  at most 44.4): the six leaf buffers at the east end of the SRAM band
+  (``clkbuf_leaf_403`` to ``_412``, x about 300 um, y 146 to 173 um)
+  hang on ``clkbuf_7_127__f_core_root_regs``, which stood at 275.8,
+  111.0 um, 35 to 62 um south of them. Their inputs read 477 to 480 ps at
+  SS against 461.7 ps at the load cell beside the buffer, and their
+  registers 513 to 515 ps, about 16 ps after the neighbouring leaves
+  (497 to 500 ps).
+
+A new stage, ``flow/eco_clock.tcl``, makes the edits on run p10w's
+routed database (``build/flow/7_fix_routed.odb``), with the functional
+mode's constraints and that database's extraction
+(``build/flow/eco_clock.spef``, made by ``flow/extract.tcl``) at SS, TT
+and FF:
+
+- the buffer named in ``ECO_CLOCK_MOVE`` (``clkbuf_7_127__f_core_root_regs``)
+  goes to the midpoint between its input's driver and the centre of its
+  sinks, with its load cell;
+- each clock net with a register or clock-gate clock pin over 58 ps at
+  some corner (the largest slew over the corners is the slow one's,
+  110.3 ps at the worst pin against 105.5 ps at TT) gets a BUFx12 at SLVT
+  at the midpoint between its driver and those pins, which takes them
+  over;
+- the fill is removed, the 20 new or moved cells are legalized with every
+  other cell locked, the fill is placed again, and the wiring of the 38
+  nets that they touch is removed; ``eco_complete.tcl`` routes those nets
+  with every other wire kept, as in section 12.
+
+It made 19 edits (``build/flow/eco_clock_edits.tsv``): the move, which
+legalization took to 297.9, 152.6 um, and 18 clock buffers on 18 nets,
+taking 54 pins in all (14 nets of the insert buffer's entries, and one
+each for the queue's clock gate, ``r_row_b[24]`` and ``[25]`` of bank 0,
+the core reset synchronizer of half_clk and one payload branch).
+Since an edited net has no extraction until the final stage, the stage
+also estimates every net from placement before and after the edits:
+
+=========================================  ========================  ========================
+Placement estimate (SS / TT / FF)          Before                    After
+=========================================  ========================  ========================
+worst setup (ps)                           -8.8 / +118.0 / +166.3    -8.8 / +118.0 / +166.3
+worst hold (ps)                            -5.2 / -21.5 / -33.3      -5.1 / -21.5 / -33.3
+hold endpoints below 0                     4 / 97 / 393              4 / 65 / 379
+leaf registers behind the moved buffer     551 to 560 ps             501 to 507 ps
+clock pins over 58 ps                      54                        3
+=========================================  ========================  ========================
+
+The estimate reads long wires worse than the extraction (the same
+registers read 513 to 515 ps extracted, the worst hold +15.9, +9.5 and
++5.9 ps), so only the difference counts: no worst slack moved, and hold
+endpoints below zero fell.
+
+The first session of the stage extracted the database itself and wrote
+the database after it. The database then held the extraction (414 MB
+against 315), and its detailed route read 2,874,677 violations a third
+of the way through the first pass, where run p10w's had 36; it was
+stopped after 22 minutes. The extraction now runs in a session of its
+own (``flow/extract.tcl``), which writes only the SPEF; the stage read the
+SPEF that the first session had written from the same database with the
+same commands, and made the same 19 edits. The stage's check of the
+names in ``ECO_CLOCK_MOVE`` was seen to fail on a bad input: a session
+with ``ECO_CLOCK_MOVE=clkbuf_no_such_buffer`` stopped with
+``eco_clock: buffer to move clkbuf_no_such_buffer not found`` and exit
+status 1.
+
+The detailed route of the 38 nets (10 threads, nothing else running)
+held up to 47.8 GB and took 53 minutes:
+
+::
+
+   violations after each pass: 518, 38, 31, 2, 2, 2
+   [INFO DRT-0267] cpu time = 06:35:13, elapsed time = 00:50:10,
+   memory = 43522.90 (MB), peak = 47784.52 (MB)
+   eco: 0 signal nets without wiring after this stage
+
+The 2 violations left are again the M4 spacing errors at SRAM C's pins
+of both banks' schedulers (113.243, 146.952 and 196.605, 146.952 um).
+The final report and GDS were then made from this database
+(``build/flow/7_final.*``); this is run p10c.
+
+A reading of run p10c's final database at SS alone in the functional
+mode, with the final stage's extraction, found one endpoint below zero:
+the enable of ``u_insert_buffer/g_entry[1].u_first_gate`` (a clock gate)
+at -1.4 ps, from ``u_insert_buffer/second_half[1]``, which read +16.1 ps
+on run p10w's files in the same session. No cell of that path was
+edited; its data path is 17.5 ps slower, from larger loads on three of
+its nets (``_25408_``'s output from 31.7 to 34.6 fF, with its slew from
+205 to 225 ps and the wire to the gate's OR from 28.9 to 35.9 ps). The
+detailed router rerouted wires next to its repairs of the new clock
+nets, which run through the same part of the insert buffer, so the
+route moved more than the 38 nets that the stage touched. The same
+reading's sessions for the worst hold, and those at TT and FF, ended
+with a segmentation fault in OpenSTA (a query over 100,000 path groups)
+and gave no figure.
+
+15. Swaps and hold buffers again (stages after run p10c)
+========================================================
+
+The threshold-voltage swap script (``flow/eco_vt.tcl``, the limits of
+section 9) then ran on run p10c's routed database
+(``build/flow/7_clock_routed.odb``, 15 minutes on 4 threads). Before its
+swaps it read setup -1.4 ps at SS (the clock-gate enable above), and
+hold +15.9, +5.2 and -8.6 ps at SS, TT and FF with 3 endpoints below
+zero at FF: scan paths between the insert buffer's entries, such as
+``g_entry[8].entry_first[39]`` into ``g_entry[3].entry_first[38]``'s
+scan input, whose capture flops now sit behind the new clock buffers.
+It made 36 swaps (32 for setup, 4 on two gated clock leaves for hold),
+after which it read setup +0.8 ps at SS and hold +15.9, +9.5 and
+-4.5 ps, one endpoint below zero at FF
+(``g_entry[3].entry_first[38]``'s scan input).
+
+The wiring ECO of section 12 (``flow/eco_fix.tcl``, same limits) then
+ran on the swapped database (``build/flow/7_clock_fix.odb``, 8 minutes on
+4 threads) and put 8 hold buffers (BUFx2 at RVT) ahead of register pins
+below 5 ps at FF, 7 of them scan inputs with 676 to 734 ps of setup
+slack and one data input with 236 ps; its view, without parasitics on
+the 8 new nets, read setup +0.8 ps at SS and hold +5.0 ps at FF. The
+global route of its 16 touched nets was made; their detailed route, the
+final stage and a sign-off of that database have not run.
+
+The legalization and wiring removal that ``eco_fix.tcl`` and
+``eco_clock.tcl`` shared, and their sessions' opening, now stand in
+``flow/eco_place.tcl`` (commit dddc2af). Both stages were run again with
+it on the same inputs, outside the flow's build folder, and printed the
+same lines and the same edit lists as the runs above.
+
+16. Sign-off of four checks on run p10c
+=======================================
+
+``signoff run signoff/skinkor_oam.toml --only clocks,slack,electrical,routing
+--out build/signoff_p10c -j 10`` (signoff 1.6d, configuration of commit
+0c5c1a9, pending list unchanged) read run p10c's final files:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1019 s
+   FAIL  slack        33 of 36 items passed, 1020 s
+     fail setup/func/SS: -0.001385 ns (at least 0),
+       u_insert_buffer/second_half[1]$_SDFFE_PP0P_/QN to
+       u_insert_buffer/g_entry[1].u_first_gate/u_icg/ENA;
+       1 of 37490 endpoints miss
+     fail hold/func/FF: -0.008613 ns (at least 0),
+       u_insert_buffer/g_entry[8].entry_first[39]$_SDFF_PP0_/QN to
+       u_insert_buffer/g_entry[3].entry_first[38]$_SDFF_PP0_/SI;
+       3 of 37474 endpoints miss, by 0.01314 ns in all
+     fail hold/shift/FF: the same path, 3 of 55627 endpoints
+   OPEN  clocks       14 of 19 items passed, 4539 s
+     fail port_skew/func/SS/core_clk: 0.05101 ns (at most 0.044445),
+       g_bank[1].u_bank/d_field[0]$_SDFFE_PP0P_/CLK at 0.4812,
+       mean 0.4302; 1 of 2485 port registers over
+     fail slew/func/TT: 63.681 ps (at most 60),
+       u_insert_buffer/g_entry[3].entry_first[35]$_DFF_P_/CLK;
+       5 of 18105 pins over
+     fail port_skew/func/TT/core_clk: 0.047752 ns, the same register
+     fail port_skew/func/FF/core_clk: 0.046135 ns, the same register
+     fail slew/shift/TT: 63.681 ps, the same 5 pins
+
+Against run p10w (section 13), clock slew at TT fell from 105.5 ps at
+42 pins to 63.7 ps at 5: the midpoint buffer halves a branch's wire,
+and on the longest branches (``g_entry[3]``'s, whose buffer stands 49 um
+from its far pins) half is still too long. Port register skew fell from
+52.9 ps at 2 registers to 51.0 ps at 1: ``r_row_b[88]`` and its leaf
+group now lie within the limit, and the worst is
+``g_bank[1].u_bank/d_field[0]``, on ``clknet_leaf_423_core_root_regs``
+(481.2 ps against a mean of 430.2 ps at SS), a leaf that the ECO did not
+touch. The routing check, which took 126 minutes on run p10w's files,
+had not ended when the run was stopped at the end of the working
+session; routing was not judged on run p10c.
+
+Slack failed outside the pending list, so this run is no sign-off of
+run p10c, and the whole sign-off of record stays run p10w's (section
+13). The slack misses are the two that sections 14 and 15 found in the
+flow's readings, and the stages of section 15 address them.
+
+The clock report (``make -C flow clocks`` on run p10c's final database
+with the final stage's extraction) read core_clk's mean register arrival
+at 459.8, 355.8 and 298.4 ps at SS, TT and FF (run p10w: 459.7, 355.7 and
+298.3) and skew over both clocks at 122.5, 103.4 and 96.2 ps (run p10w:
+114.7, 102.1 and 97.3): the latest register at SS is now 524.3 ps, behind
+one of the new buffers, so the ECO's buffers added 7.8 ps of skew at SS
+while they took the slew down.
+
+17. Still open
 ==============
 
-The clock tree's insertion and skew, clock slew and port register skew,
-the IR drop at the west end of the SRAM band and the two M4 spacing
-errors at SRAM C's pins need a new run of the flow from the tree or the
-floorplan; no ECO of this record reaches them. Setup at SS holds by
-1.0 ps.
+The route of the 8 hold buffers of section 15, the final stage and a
+whole sign-off of the result. Clock slew at 5 pins (a buffer nearer the
+far pins of the longest gated branches, or two in series) and the port
+register ``d_field[0]`` (its leaf's own driver, as for the moved buffer)
+are the clocks check's next items. The
+clock tree's insertion and skew, the IR drop at the west end of the SRAM
+band and the two M4 spacing errors at SRAM C's pins need a new run of
+the flow from the tree or the floorplan; no ECO of this record reaches
+them. Setup at SS holds by under 1 ps in every reading since run p10v.

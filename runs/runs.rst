@@ -34,6 +34,7 @@ p10e   e975724   ECO route    --         --         --        --          2 (r) 
 p10e   9892bea   ECO route    -58.1      -1,598     -7.6      --          pass   32,600
 p10v   b410bd0   Vt swaps     +1.0       0          -3.8      --          pass   32,600
 p10w   e7c85e9   wiring ECO   +1.0       0          +5.9      --          pass   32,601
+p10c   4954aa7   clock ECO    -1.4       -1.4       -8.6      --          2 (r)  --
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -160,3 +161,14 @@ the pending list): WNS and TNS at SS in func, the worst hold of both
 modes (at FF), DRC as the drc check's verdict, and area as cells
 (sign-off's figure) and macros together. Sections 12 and 13 of the
 record give the figures.
+
+The p10c row is run p10w's routed database after the clock ECO of
+commit 4954aa7 (a tree buffer moved next to its leaves at the east end
+of the SRAM band, and 18 clock buffers half-way along clock nets with a
+pin over 58 ps; 38 nets routed again with every other wire kept), read
+by the flow, not by a whole sign-off: WNS and TNS at SS in func from a
+session at SS alone with the final stage's extraction (one clock-gate
+enable), hold at FF from the swap session that followed (3 endpoints,
+before its swaps), and DRC as the detailed router's count. Sections 14
+and 15 of the record give the figures, and section 16 those of a
+sign-off run of four checks on its final files.

@@ -88,6 +88,38 @@ threshold-voltage swap reached (scan_in[4] had no cell before its head,
 and both heads' clock leaves are already SLVT buffers), and which run
 p10w's buffers close.
 
+After that sign-off, the clock ECO of commit 4954aa7
+(`flow/eco_clock.tcl`) went after the clocks check's two items on run
+p10w's routed database: it moved the tree buffer that stood 35 to 62 um
+south of the six leaf buffers at the east end of the SRAM band (whose
+registers, `r_row_b[88]` among them, came about 16 ps after their
+neighbours'), and put a clock buffer half-way along each of 18 clock nets
+with a pin over 58 ps (mostly the insert buffer's gated entry branches,
+which span 95 um); the 38 nets were routed again, starting from every
+other wire as it was (2 router violations, the same two M4 errors; the
+router still moved some wires beside its repairs). This is run p10c. A
+sign-off run of four checks only
+(`signoff run signoff/skinkor_oam.toml --only clocks,slack,electrical,routing`)
+on run p10c's final files gave:
+electrical passed; clocks stayed open, with clock slew at TT at
+63.7 ps at 5 pins (at most 60; run p10w: 105.5 ps at 42) and port
+register skew at SS at 51.0 ps at one register,
+`g_bank[1].u_bank/d_field[0]` on a leaf that the ECO did not touch
+(at most 44.4; run p10w: 52.9 ps at 2, `r_row_b[88]` now within it);
+slack failed, with setup at SS at -1.4 ps at one clock-gate enable of
+the insert buffer, whose nets the route moved beside the new clock nets,
+and hold at FF at -8.6 ps at 3 scan inputs behind the new clock buffers,
+in both modes. The routing check, which took 126 minutes on run p10w's
+files, had not ended when the run was stopped at the end of the working
+session, so routing was not judged on run p10c (the router's own count:
+the same 2 M4 errors).
+The threshold-voltage swaps (36) and the wiring ECO's hold buffers (8)
+were then made again on run p10c's database; in the flow's view they
+bring setup to +0.8 ps at SS and hold to +5.0 ps at FF, but the route of
+those 8 buffers, the final stage and a sign-off of the result have not
+run. `make -C flow eco` now ends with these stages, so a rebuild
+gives a final database that no whole sign-off has read.
+
 Earlier, run p6 (RTL of commit 7546b2e) was routed with a detailed route
 stopped after two passes (72,445 router violations); runs p7 to p9 tried
 layout remedies for the event queues' congestion, and the queue's write
@@ -186,6 +218,14 @@ run and commit that made it.
 | Detailed route | no violations | the ECO's 17 nets routed with the rest kept: 2 router violations after 6 passes (the same two M4 spacing errors) | p10w, e7c85e9 |
 | Static IR drop | at most 3% | 3.56% VDD, 3.24% VSS, worst at the west end of the SRAM band | p10w, e7c85e9 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and electrical among them; routing, ir and clocks open, each in the pending list | p10w files, e7c85e9 |
+| Setup WNS, func and shift | met at sign-off | func SS -1.4 ps at 1 endpoint (a clock-gate enable of the insert buffer), sign-off of four checks | p10c, 4954aa7 |
+| Hold, both modes, SS to FF | met at sign-off | FF -8.6 ps at 3 endpoints in both modes (scan inputs behind the new clock buffers), sign-off of four checks | p10c, 4954aa7 |
+| Slew and port buffers | Liberty's limits; a buffer at each port | electrical passes, sign-off of four checks | p10c, 4954aa7 |
+| Detailed route | no violations | the clock ECO's 38 nets routed with the rest kept: 2 router violations after 6 passes (the same two M4 spacing errors) | p10c, 4954aa7 |
+| Clock slew at TT | at most 60 ps | 63.7 ps at 5 of 18,105 clock pins (was 105.5 ps at 42), sign-off of four checks | p10c, 4954aa7 |
+| Port register skew | at most 44.4 ps | 51.0 ps at SS at 1 of 2,485 port registers, `g_bank[1].u_bank/d_field[0]` (was 52.9 ps at 2), sign-off of four checks | p10c, 4954aa7 |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 459.8 ps, half_clk 426.0 ps (routed, final stage's extraction) | p10c, 4954aa7 |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 122.5 ps (routed, final stage's extraction; 114.7 ps before the clock ECO) | p10c, 4954aa7 |
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the
@@ -213,7 +253,13 @@ rebuild that moves any path may miss it again. The ECO with new cells
 judged its buffers without their wiring; on the scan_in[4] path that
 view lost the port wire's delay, so three of its hold buffers stand on
 a path that the routed wire would have held (it has 1.6 ns of setup
-slack).
+slack). The clock ECO's chain (run p10c and the stages after it) is
+open too: on run p10c, setup at SS missed by 1.4 ps at a clock-gate
+enable of the insert buffer, whose nets the route moved beside the new
+clock nets, and hold at FF by 8.6 ps at 3 scan inputs behind the new
+clock buffers; the swaps and hold buffers made since close both in the
+flow's view only, and the route of the 8 buffers, the final stage and a
+whole sign-off are still to run.
 
 ## RTL freeze
 
@@ -305,9 +351,13 @@ final stage 14; the ECO's shift and func sessions 32 and 23 minutes, its
 whole-block route 2 hours 46 minutes, its completion route 71 minutes on
 10 threads, the swap session 24 minutes and its apply step 1, the ECO
 with new cells 14 minutes, its global route 1 and its detailed route 65
-on 10 threads, the final stage 13 and the shift reading of the final
-database about 17; sign-off 2 hours 16 minutes at `-j 10`) and has
-not yet run in one piece. Run p10's route was made with
+on 10 threads; the clock ECO's extraction and edit sessions about
+14 minutes each, its global route 1 and its detailed route 53 on 10
+threads, the second swap session 15 minutes on 4 threads, the second ECO
+with new cells 8 minutes on 4 threads and its global route 1, its
+detailed route not yet run; the final stage 11 to 13 and the shift
+reading of the final database about 17; sign-off 2 hours 16 minutes at
+`-j 10`) and has not yet run in one piece. Run p10's route was made with
 `make -C flow final ROUTE_ITERATIONS=8 NUM_CORES=13`, which ends the
 router after its ninth pass at the latest and skips the antenna repair
 after routing (the kit has no antenna rules, and sign-off's antenna check
@@ -334,7 +384,7 @@ which adds about a minute to `make test`.
 | `make -C flow place` | synthesis, floorplan, placement and setup repair, in `build/flow/` |
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
-| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization, a detailed route of the whole block and a route of any net left without wiring), then threshold-voltage swaps for setup, clock leaves, slew and hold that move no wire (`flow/eco_vt.tcl`), then an ECO with new cells (`flow/eco_fix.tcl`: a buffer at each input port that meets logic, hold buffers, larger drivers or a midpoint buffer for slew) whose touched nets are routed with every other wire kept, then the final report and GDS again, into `build/flow/7_final.*`, which sign-off and the own checks read, and a reading of that database in the shift mode that fails on any miss; on run p10 (giving run p10e) its whole-block route and its completion route of 18 unwired nets each ended with 2 router violations, the swaps on run p10e gave run p10v, and the ECO with new cells on run p10v gave run p10w (9 edits, 17 nets routed again, 2 router violations) |
+| `make -C flow eco` | timing ECO on the final database (hold repair in the shift mode, slew, setup and hold repair in the functional mode, legalization, a detailed route of the whole block and a route of any net left without wiring), then threshold-voltage swaps for setup, clock leaves, slew and hold that move no wire (`flow/eco_vt.tcl`), then an ECO with new cells (`flow/eco_fix.tcl`: a buffer at each input port that meets logic, hold buffers, larger drivers or a midpoint buffer for slew) whose touched nets are routed with every other wire kept, then a clock ECO on the routed result (`flow/eco_clock.tcl`: a named tree buffer moved to the midpoint between its driver and its sinks, and a clock buffer half-way along each clock net with a clock pin over 58 ps, from the extraction of `flow/extract.tcl`) with its route, the swaps and the ECO with new cells once more on that route, then the final report and GDS again, into `build/flow/7_final.*`, which sign-off and the own checks read, and a reading of that database in the shift mode that fails on any miss; on run p10 (giving run p10e) its whole-block route and its completion route of 18 unwired nets each ended with 2 router violations, the swaps on run p10e gave run p10v, and the ECO with new cells on run p10v gave run p10w (9 edits, 17 nets routed again, 2 router violations); the clock ECO on run p10w gave run p10c (19 edits, 38 nets routed again, 2 router violations), and the stages after it have run up to the global route of the second ECO with new cells |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk at SS, TT and FF |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
