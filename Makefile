@@ -32,7 +32,7 @@ scan-test:
 # writes earlier in the test chain.
 own-test:
 	$(PYTHON) -m pytest -q tests/test_own_checks.py tests/test_unknown_outputs.py tests/test_queue_network.py \
-	  tests/test_result_path_compare.py
+	  tests/test_eco_vt_guard.py tests/test_result_path_compare.py
 
 flow-ci:
 	$(MAKE) -C flow ci NUM_CORES=8

@@ -187,8 +187,10 @@ $(BUILD)/7_eco_complete.odb: $(BUILD)/7_eco_guides.odb eco_complete.tcl
 	grep '^eco:' $(BUILD)/eco_complete.log
 
 # Threshold-voltage swaps for setup, slew and hold (eco_vt.tcl): the
-# flavours share one abstract, so no wire moves.
-ECO_VT_LIMITS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_ROUNDS=8 ECO_CLOCK_SLEW=68
+# flavours share one abstract, so no wire moves. A clock-leaf swap is undone
+# where a clock pin on the leaf goes over ECO_CLOCK_SLEW at TT, 1 ps inside
+# sign-off's clock slew limit.
+ECO_VT_LIMITS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_ROUNDS=8 ECO_CLOCK_SLEW=59
 $(BUILD)/eco_vt_swaps.tsv: $(BUILD)/7_eco_complete.odb eco_vt.tcl
 	rm -f $@
 	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) ECO_IN_ODB=$< \

@@ -313,8 +313,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 # only where the slow corner's setup TNS improves and its worst setup does
 # not fall, no corner gains a hold miss or deepens one, every register on
 # the leaf keeps the hold margin on its data pins at every corner, and the
-# clock pins on the leaf stay under a slew of ECO_CLOCK_SLEW (at the slow
-# corner, which bounds the typical corner's).
+# clock pins on the leaf stay under a slew of ECO_CLOCK_SLEW at the typical
+# corner, where sign-off reads clock slew.
 
 proc setup_state {} {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
@@ -359,20 +359,27 @@ proc driver_of {pin} {
   return NULL
 }
 
-# Registers' worst hold slack on their data pins and the worst slew on their
-# clock pins, over the leaf that the driver feeds
+# Registers' worst hold slack on their data pins and the worst slew at the
+# typical corner on their clock pins, over the leaf that the driver feeds.
+# The pin property slew_max is the worst over all scenes, so the typical
+# scene's slew is read from the pin's timing vertices.
 proc leaf_figures {driver} {
   set hold 1e9
   set slew 0.0
+  set typical [list [sta::find_scene typical]]
   foreach out [get_pins -quiet -of_objects [get_cells [$driver getName]] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $out]
     if {$net eq ""} {
       continue
     }
     foreach sink [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set sink_slew [get_property $sink slew_max]
-      if {[string is double -strict $sink_slew]} {
-        set slew [expr {max($slew, $sink_slew)}]
+      foreach vertex [$sink vertices] {
+        foreach edge {rise fall} {
+          set sink_slew [$vertex slew_scenes_string $edge $typical max false 3]
+          if {[string is double -strict $sink_slew]} {
+            set slew [expr {max($slew, $sink_slew)}]
+          }
+        }
       }
       set inst [sta::sta_to_db_inst [$sink instance]]
       foreach pin [get_pins -quiet -of_objects [$sink instance] -filter "direction == input"] {
@@ -405,7 +412,7 @@ proc clock_swap_ok {before_setup before_hold driver} {
     return "leaf hold [format %.1f $hold]"
   }
   if {$slew > $::env(ECO_CLOCK_SLEW)} {
-    return "leaf clock slew [format %.1f $slew]"
+    return "leaf clock slew [format %.1f $slew] ps at typical"
   }
   return ""
 }
@@ -480,7 +487,7 @@ proc clock_swap_check {kind before_setup before_hold before_hold_tns driver} {
     return "leaf hold [format %.1f $hold]"
   }
   if {$slew > $::env(ECO_CLOCK_SLEW)} {
-    return "leaf clock slew [format %.1f $slew]"
+    return "leaf clock slew [format %.1f $slew] ps at typical"
   }
   return ""
 }
