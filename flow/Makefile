@@ -357,24 +357,26 @@ timing:
 	  FAST_LIB_FILES="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
 	  openroad -no_init -no_splash -exit report_timing.tcl | tee $(BUILD)/timing.txt
 
-# Register clock arrivals of core_clk and half_clk, one corner a session
+# Register clock arrivals of core_clk and half_clk against their targets,
+# one corner a session
 CLOCK_ODB  ?= $(BUILD)/4_cts.odb
 CLOCK_SPEF ?=
 CLOCK_SDC  ?= $(abspath constraints/skinkor_oam.sdc)
 CLOCK_CORNERS ?= SS:SLOW_LIB_FILES TT:TYPICAL_LIB_FILES FF:FAST_LIB_FILES
 
+# Every corner is reported, and the target fails if any corner fails.
 clocks:
 	mkdir -p $(BUILD)
+	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  libs=$${corner#*:}; \
 	  CLOCK_CORNER=$${corner%%:*} CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) SKINKOR_SDC=$(CLOCK_SDC) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    CLOCK_LIBS="$$($(ORFS) print-$$libs | sed -n "s/^$$libs: //p")" \
-	    openroad -no_init -no_splash -exit $(REPO)/scripts/clock_report.tcl > $(BUILD)/clocks.log 2>&1; \
-	  status=$$?; \
+	    openroad -no_init -no_splash -exit $(REPO)/scripts/clock_report.tcl > $(BUILD)/clocks.log 2>&1 || status=1; \
 	  grep -v '^\[WARNING STA' $(BUILD)/clocks.log; \
-	  test $$status -eq 0 || exit 1; \
-	done
+	done; \
+	exit $$status
 
 # Hold-cell share of standard-cell area and hold at TT, functional mode
 HOLD_ODB  ?= $(BUILD)/7_final.odb
