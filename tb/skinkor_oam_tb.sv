@@ -79,6 +79,8 @@ module skinkor_oam_tb #(
   localparam int          RELEASE      = 65536;
   localparam int          ROWS         = 1024 / NUM_BANKS;
   localparam int          BANK_ENTRIES = 16 / NUM_BANKS;
+  localparam int          POOL         = 32;
+  localparam int          SPARSE_CYCLE = 700;
 
   localparam logic [3:0]  OP_READ      = 4'd1;
   localparam logic [3:0]  OP_WRITE     = 4'd2;
@@ -110,6 +112,7 @@ module skinkor_oam_tb #(
   // State
   // ==========================================================================
   string   test_name;
+  int      seed;
   real     period_ns;
   longint  cycle;
   bit      failed;
@@ -121,13 +124,14 @@ module skinkor_oam_tb #(
   int      tod_every;
   bit      tod_drive;
   bit      tod_single;
+  real     tod_stretch;
 
   // Core time against the bench's time, in ninths, once measured
   bit      calibrated;
   longint  core_offset;
 
   // Traffic modes: 0 idles, 1 workload, 2 background DMR-1 events, 3 pairs
-  // on one path, one every five cycles
+  // on one path, one every five cycles, 4 random events of the pool paths
   int      traffic_mode;
   longint  traffic_start;
   longint  offered_events;
@@ -151,6 +155,13 @@ module skinkor_oam_tb #(
   logic [9:0]   tx_paths [8];
   int           tx_rotate_bank;
   bit           tx_absent [1024];
+
+  // Sparse calendar: pool paths at random, and one path with an idle at its
+  // own position in every word or only in cycles 0, 3, 6 and 9 of every 700
+  int           sparse_path;
+  int           sparse_position;
+  bit           sparse_every_word;
+  logic [63:0]  random_state;
 
   // Injected Rx frames
   typedef struct {
@@ -289,6 +300,24 @@ module skinkor_oam_tb #(
     return {24'd0, 4'(NUM_BANKS), 2'd0, flags};
   endfunction
 
+  // Xorshift, so that a run repeats exactly
+  function automatic int random_below(input int range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return int'(random_state % 64'(range));
+  endfunction
+
+  function automatic logic [9:0] pool_path(input int index);
+    return 10'(640 + index);
+  endfunction
+
+  function automatic bit sparse_idle(input longint at_cycle);
+    longint phase;
+    phase = at_cycle % SPARSE_CYCLE;
+    return phase == 0 || phase == 3 || phase == 6 || phase == 9;
+  endfunction
+
   task automatic fail(input string reason);
     if (!failed) $display("BENCH FAIL %s (core cycle %0d, %0t)", reason, cycle, $realtime);
     failed = 1;
@@ -311,9 +340,17 @@ module skinkor_oam_tb #(
     end
   end
 
+  // A high phase can be stretched once, to move the next rising edge against
+  // core_clk
   initial begin
     tod_clk = 1'b0;
-    forever #1.6 tod_clk = ~tod_clk;
+    forever begin
+      #1.6 tod_clk = 1'b1;
+      #0.8;
+      if (tod_stretch > 0.0) #(tod_stretch);
+      tod_stretch = 0.0;
+      #0.8 tod_clk = 1'b0;
+    end
   end
 
   initial begin
@@ -574,6 +611,41 @@ module skinkor_oam_tb #(
     endcase
   endtask
 
+  // Pool events: in one cycle of eight, a 1DM, DMM or DMR-1 of a random pool
+  // path at a random position. A path gets a new DMM only once the last one
+  // is answered, so that every echo names one DMM.
+  task automatic random_rx(inout logic [527:0] block, inout logic [79:0] path);
+    int          p, kind;
+    logic [9:0]  event_path;
+    logic [47:0] value;
+    if (random_below(8) != 0) return;
+    p          = random_below(8);
+    kind       = 1 + random_below(3);
+    event_path = pool_path(random_below(POOL));
+    if (kind == 2 && dmm_t1[event_path].size() > 0) kind = 1;
+    value = ns_stamp(base_ns(cycle, p) - 300 - random_below(500));
+    if (kind == 3) value[47:40] = 8'(random_below(256));
+    block[66*p +: 66] = oam_block(4'(kind), value);
+    path[10*p +: 10]  = event_path;
+    if (kind == 2 && track) begin
+      dmm_t1[event_path].push_back(value);
+      dmm_cycle[event_path].push_back(cycle);
+      dmm_pos[event_path].push_back(p);
+      dmm_t2[event_path].push_back(calibrated ? stamp_ns(cycle, p) : -1);
+    end
+  endtask
+
+  task automatic sparse_tx(inout logic [527:0] block, inout logic [79:0] path);
+    for (int p = 0; p < 8; p++) begin
+      path[10*p +: 10]  = pool_path(random_below(POOL));
+      block[66*p +: 66] = random_below(2) == 0 ? IDLE_BLOCK : DATA_BLOCK;
+    end
+    if (sparse_every_word || sparse_idle(cycle)) begin
+      path[10*sparse_position +: 10]  = 10'(sparse_path);
+      block[66*sparse_position +: 66] = IDLE_BLOCK;
+    end
+  endtask
+
   // ==========================================================================
   // Stream driver
   // ==========================================================================
@@ -623,6 +695,8 @@ module skinkor_oam_tb #(
       workload_rx(block, path);
     end else if (traffic_mode == 3) begin
       count_rx(block, path);
+    end else if (traffic_mode == 4) begin
+      random_rx(block, path);
     end else if (traffic_mode == 2) begin
       stamp = ns_stamp(base_ns(cycle, int'(cycle % 8)) - 500);
       block[66*(cycle % 8) +: 66] = oam_block(4'd3, {8'(cycle), stamp[39:0]});
@@ -644,6 +718,7 @@ module skinkor_oam_tb #(
       tx_block[66*p +: 66] = tx_absent[tx_one] ? DATA_BLOCK : IDLE_BLOCK;
       tx_path[10*p +: 10]  = tx_one;
     end
+    if (sparse_path >= 0) sparse_tx(tx_block, tx_path);
     if (traffic_mode == 1 && cycle == traffic_start + 103) begin
       tx_marker        = {64'h5A3C_0000_0000_0000 | 64'(cycle), 2'b01};
       tx_block[65:0]   = tx_marker;
@@ -1992,6 +2067,157 @@ module skinkor_oam_tb #(
   endtask
 
   // ==========================================================================
+  // Core time against the time of day
+  // ==========================================================================
+  // One sample at the first tod_clk edge that falls at the given place in the
+  // core cycle, reached by stretching a high phase of tod_clk. With lead
+  // given, the time of day is set so that the sample leads core time, as
+  // core_offset measures it, by lead to lead + 8 ninths, and the true time
+  // is extra ninths past the sample. The lead the sample carried is returned.
+  task automatic single_sample(input real place, input bit relative, input longint lead, input int extra,
+                               output longint carried);
+    real    edge_ns, shift;
+    longint sample;
+    @(posedge tod_clk);
+    #0.1;
+    edge_ns     = $realtime - 0.1 + 3.2;
+    shift       = (edge_ns - period_ns / 2.0) / period_ns;
+    shift       = place - (shift - $floor(shift));
+    tod_stretch = (shift - $floor(shift)) * period_ns;
+    edge_ns     = edge_ns + tod_stretch;
+    if (relative) begin
+      sample            = (tod_truth(edge_ns) + core_offset + lead + 8) / 9;
+      tod_offset_ninths = 9 * sample - tod_truth(edge_ns) + extra;
+    end
+    tod_single = 1;
+    @(posedge tod_clk);
+    if (tod_valid !== 1'b1) fail("no sample driven at the chosen tod_clk edge");
+    sample  = longint'(tod_time[79:32]) * 64'd1000000000 + longint'(tod_time[31:0]);
+    carried = 9 * sample - tod_truth($realtime) - core_offset;
+    #0.1 tod_single = 0;
+  endtask
+
+  // One 1DM at each position, in consecutive cycles and an order that
+  // spreads the ninth of the time over the eight. T2 is T1 plus the one-way
+  // delay, compared with the time of day at the core_clk edge that takes the
+  // block, plus p ninths, rounded to the nanosecond.
+  task automatic rx_stamp_errors(output longint low, output longint high);
+    frame_t      frame;
+    logic [63:0] record;
+    longint      hint, t1, t2, truth;
+    int          p;
+    hint = tod_offset_ninths / 9;
+    for (int index = 0; index < 4; index++) path_records[spread_path(245, index)].delete();
+    applied_cycles.delete();
+    for (int index = 0; index < 8; index++) begin
+      frame = idle_frame();
+      put_message(frame, (5 * index) % 8, spread_path(245, index % 4), 4'd1, 8'd0, 500 - hint, 40'h0);
+      frame.log_apply = 1;
+      rx_frames.push_back(frame);
+    end
+    drain_frames();
+    for (int index = 0; index < 4; index++) wait_records(spread_path(245, index), 2, 400);
+    low  = 64'sd1000000;
+    high = -64'sd1000000;
+    for (int index = 0; index < 8; index++) begin
+      p      = (5 * index) % 8;
+      record = path_records[spread_path(245, index % 4)][index / 4];
+      t1     = base_ns(applied_cycles[index], p) - (500 - hint);
+      t2     = t1 + longint'($signed(record[23:0]));
+      truth  = (BASE_NINTHS + 64'd8 * applied_cycles[index] + tod_offset_ninths + p + 4) / 9;
+      if (t2 - truth < low) low = t2 - truth;
+      if (t2 - truth > high) high = t2 - truth;
+    end
+    for (int index = 0; index < 4; index++) path_records[spread_path(245, index)].delete();
+  endtask
+
+  // Each run locks on one sample after a core reset, at its own place of the
+  // tod_clk edge in the core cycle. Rx stamps and core time must then be
+  // within 1 ns of the time of day. A sample 6.0 to 6.9 ns ahead of core
+  // time must change nothing, and one 9.6 to 10.4 ns ahead must be loaded.
+  task automatic run_tod_align();
+    logic [63:0] response;
+    logic [31:0] jumps;
+    longint      carried, locked, error, lead, stamp_low, stamp_high;
+    longint      error_low, error_high, stamps_low, stamps_high;
+    int          runs, lock_misses, stamp_misses, kept_misses, load_misses;
+    real         place;
+    string       kept, loaded, summary;
+    runs         = 10;
+    lock_misses  = 0;
+    stamp_misses = 0;
+    kept_misses  = 0;
+    load_misses  = 0;
+    error_low    = 64'sd1000000;
+    error_high   = -64'sd1000000;
+    stamps_low   = 64'sd1000000;
+    stamps_high  = -64'sd1000000;
+    tod_drive    = 0;
+    repeat (40) @(negedge tod_clk);
+    for (int run = 0; run < runs; run++) begin
+      place = (real'(run) + 0.5) / real'(runs);
+
+      // Core reset, with tod_valid at 0 through the sweep
+      calibrated = 0;
+      pulse_core_reset(24);
+      for (int attempt = 0; attempt < 300; attempt++) begin
+        ring_access(OP_READ, ADDR_STATUS, 32'h0, response);
+        if (response[55:52] == OP_READ_RESP && response[0] == 1'b0) break;
+      end
+      expect_reg(ADDR_STATUS, status_word(2'b00), "STATUS after the sweep with tod_valid at 0");
+
+      // Lock on one sample
+      tod_offset_ninths = 9 * (64'd2000 + 64'd7919 * run) + run % 9;
+      single_sample(place, 0, 0, 0, carried);
+      wait_core(100);
+      expect_reg(ADDR_STATUS, status_word(2'b10), "STATUS after one time-of-day sample");
+      expect_reg(ADDR_TOD_JUMPS, 32'd0, "TOD_JUMPS after the lock");
+      rx_stamp_errors(stamp_low, stamp_high);
+      calibrate();
+      locked = core_offset;
+      error  = core_offset - tod_offset_ninths;
+      if (abs_value(error) > 9) lock_misses++;
+      if (stamp_low < -1 || stamp_high > 1) stamp_misses++;
+      if (error < error_low) error_low = error;
+      if (error > error_high) error_high = error;
+      if (stamp_low < stamps_low) stamps_low = stamp_low;
+      if (stamp_high > stamps_high) stamps_high = stamp_high;
+
+      // Sample 6.0 to 6.9 ns ahead of core time
+      single_sample(place, 1, 54, (run * 4) % 9, lead);
+      if (lead < 53 || lead > 63) fail($sformatf("sample %0d ninths ahead of core time, 54 to 62 intended", lead));
+      wait_core(100);
+      reg_read(ADDR_TOD_JUMPS, jumps);
+      calibrate();
+      kept = $sformatf("%0d ninths ahead kept off", lead);
+      if (jumps != 0 || core_offset != locked) begin
+        kept = $sformatf("%0d ninths ahead loaded", lead);
+        kept_misses++;
+      end
+
+      // Sample 9.6 to 10.4 ns ahead of core time
+      single_sample(place, 1, 86, (run * 7) % 9, lead);
+      if (lead < 85 || lead > 95) fail($sformatf("sample %0d ninths ahead of core time, 86 to 94 intended", lead));
+      wait_core(100);
+      reg_read(ADDR_TOD_JUMPS, jumps);
+      calibrate();
+      loaded = jumps == 1 ? "loaded" : "not loaded";
+      loaded = $sformatf("%0d ninths ahead %s, core time then %0d ninths from the time of day", lead, loaded,
+                         core_offset - tod_offset_ninths);
+      if (jumps != 1 || abs_value(core_offset - tod_offset_ninths) > 9) load_misses++;
+      $display("tod_align: run %0d, edge at %0.2f of the core cycle: core time %0d ninths from the time of day, %s",
+               run, place, error, $sformatf("Rx stamps %0d to %0d ns; %s; %s", stamp_low, stamp_high, kept, loaded));
+    end
+    $display("tod_align: core time %0d to %0d ninths from the time of day after lock, Rx stamps %0d to %0d ns", error_low,
+             error_high, stamps_low, stamps_high);
+    summary = $sformatf("of %0d runs, core time beyond 1 ns of the time of day after lock in %0d", runs, lock_misses);
+    summary = {summary, $sformatf(", Rx stamps beyond 1 ns in %0d, a sample 6 ns ahead loaded in %0d", stamp_misses,
+                                  kept_misses)};
+    summary = {summary, $sformatf(", a sample 10 ns ahead not loaded to within 1 ns in %0d", load_misses)};
+    if (lock_misses + stamp_misses + kept_misses + load_misses > 0) fail(summary);
+  endtask
+
+  // ==========================================================================
   // Half reset alone
   // ==========================================================================
   task automatic run_reset_half();
@@ -2582,6 +2808,129 @@ module skinkor_oam_tb #(
   endtask
 
   // ==========================================================================
+  // Reply behind the path's waiting request
+  // ==========================================================================
+  // The waiting path asks for a 1DM at every visit of its row and has an idle
+  // only in cycles 0, 3, 6 and 9 of every 700, so each request waits in its
+  // entry for up to 700 cycles. A DMM whose reply is allocated in that wait
+  // is refused, and the reply must follow the request within two ticks.
+  task automatic run_reply_wait();
+    logic [9:0]  waiter;
+    longint      applied, first_request, ready, idle, earliest, latest, arrival, request_out, reply_out, deadline;
+    int          latency, start, visit, answered, misses, voids, trials, first_reply;
+    string       head;
+    calibrate();
+    track = 1;
+    reg_write(ADDR_CLEAR, 32'h1);
+    traffic_mode = 4;
+    answered     = 0;
+    misses       = 0;
+    voids        = 0;
+    trials       = 12;
+    for (int trial = 0; trial < trials; trial++) begin
+      waiter            = bank_path(40 + 17 * trial, trial % NUM_BANKS);
+      sparse_path       = int'(waiter);
+      sparse_position   = random_below(8);
+      sparse_every_word = 1;
+
+      // Reply latency with an idle in every word
+      start = tx_kind_log[waiter].size();
+      applied_cycles.delete();
+      send_one(waiter, random_below(8), 4'd2, 8'd0, 200, 40'h0);
+      rx_frames[rx_frames.size() - 1].log_apply = 1;
+      drain_frames();
+      for (int waited = 0; waited < 400 && tx_kind_log[waiter].size() < start + 2; waited++) wait_core(1);
+      if (tx_kind_log[waiter].size() != start + 2 || tx_kind_log[waiter][start] != 3)
+        fail($sformatf("path %0d sent %0d blocks for a DMM with an idle in every word, expected DMR-1 and DMR-2",
+                       waiter, tx_kind_log[waiter].size() - start));
+      latency = int'(tx_cycle_log[waiter][start] - applied_cycles[0]);
+
+      // Phase of the row's visits, from the first request with an idle in every word
+      start = tx_kind_log[waiter].size();
+      reg_write(ADDR_CONFIG + 20'(waiter), 32'h3);
+      for (int waited = 0; waited < 2 * TICK && tx_kind_log[waiter].size() == start; waited++) wait_core(1);
+      if (tx_kind_log[waiter].size() == start || tx_kind_log[waiter][start] != 1)
+        fail($sformatf("path %0d sent no 1DM within two ticks of its enable", waiter));
+      first_request     = tx_cycle_log[waiter][start];
+      sparse_every_word = 0;
+
+      // First visit after two ticks whose request waits 100 cycles or more
+      visit = 3;
+      do begin
+        ready = first_request - TX_LATENCY + 64'(TICK) * visit;
+        idle  = ready;
+        while (!sparse_idle(idle)) idle++;
+        visit++;
+      end while (idle - ready < 100);
+
+      // DMM at a random moment of the wait, with its reply entry due 30
+      // cycles after the request's or later and 20 cycles before the idle
+      earliest = ready + 30 - (latency - TX_LATENCY);
+      latest   = idle - 20 - (latency - TX_LATENCY);
+      arrival  = earliest + random_below(int'(latest - earliest + 1));
+      while (cycle < arrival) wait_core(1);
+      start = tx_kind_log[waiter].size();
+      applied_cycles.delete();
+      send_one(waiter, random_below(8), 4'd2, 8'd0, 200 + random_below(300), 40'h0);
+      rx_frames[rx_frames.size() - 1].log_apply = 1;
+      drain_frames();
+      applied = applied_cycles[0];
+      head    = $sformatf("reply_wait: trial %0d, path %0d, DMM %0d cycles into the wait", trial, waiter,
+                          applied + latency - TX_LATENCY - ready);
+
+      // The waiting request leaves first, at its idle. A pool reply granted
+      // in the cycle of the visit refuses the request, since the bank gets one
+      // grant a cycle and the context bank wins, and such a trial is void.
+      while (cycle < idle + TX_LATENCY + 2) wait_core(1);
+      if (tx_kind_log[waiter].size() == start || tx_kind_log[waiter][start] != 1 ||
+          tx_cycle_log[waiter][start] != idle + TX_LATENCY) begin
+        $display("%s, void: the request did not wait for the idle of cycle %0d (next block type %0d at cycle %0d)", head,
+                 idle, tx_kind_log[waiter].size() > start ? tx_kind_log[waiter][start] : 0,
+                 tx_kind_log[waiter].size() > start ? tx_cycle_log[waiter][start] - TX_LATENCY : 0);
+        voids++;
+      end else begin
+        request_out = tx_cycle_log[waiter][start];
+        deadline    = request_out + 2 * TICK;
+        first_reply = -1;
+        do begin
+          wait_core(16);
+          for (int index = start + 1; index < tx_kind_log[waiter].size() && first_reply < 0; index++)
+            if (tx_kind_log[waiter][index] == 3) first_reply = index;
+        end while (cycle <= deadline + 16 && !(first_reply >= 0 && tx_kind_log[waiter].size() > first_reply + 1));
+        reply_out = first_reply >= 0 ? tx_cycle_log[waiter][first_reply] : -1;
+        if (first_reply >= 0 && tx_kind_log[waiter].size() > first_reply + 1 &&
+            tx_kind_log[waiter][first_reply + 1] == 4 && tx_cycle_log[waiter][first_reply + 1] <= deadline) begin
+          answered++;
+          $display("%s: DMR-1 and DMR-2 %0d and %0d cycles after the request", head, reply_out - request_out,
+                   tx_cycle_log[waiter][first_reply + 1] - request_out);
+        end else begin
+          misses++;
+          $display("%s: %0d blocks in two ticks after the request, no whole reply", head,
+                   tx_kind_log[waiter].size() - start - 1);
+        end
+      end
+
+      // Path disabled with an idle in every word: the reply leaves
+      reg_write(ADDR_CONFIG + 20'(waiter), 32'h0);
+      sparse_every_word = 1;
+      for (int waited = 0; waited < 3 * TICK && (replies_sent[waiter] < 2 || dmr1_open[waiter]); waited++)
+        wait_core(1);
+      if (replies_sent[waiter] != 2 || dmr1_open[waiter])
+        fail($sformatf("path %0d sent %0d replies for 2 DMMs in three ticks after its PATH_CONFIG was written 0",
+                       waiter, replies_sent[waiter]));
+      wait_core(TICK + 100);
+      sparse_path = -1;
+    end
+    traffic_mode = 0;
+    $display("reply_wait: %0d of %0d DMMs that met the path's waiting request answered within two ticks, %0d trials void",
+             answered, answered + misses, voids);
+    if (voids > trials / 3) fail($sformatf("%0d of %0d trials void, the request did not wait for its idle", voids, trials));
+    if (misses > 0)
+      fail($sformatf("%0d of %0d DMMs that met the path's waiting request %s", misses, answered + misses,
+                     "got no whole DMR-1 and DMR-2 within two ticks after the request left"));
+  endtask
+
+  // ==========================================================================
   // Statistics against the reference model
   // ==========================================================================
   task automatic run_model();
@@ -2716,14 +3065,13 @@ module skinkor_oam_tb #(
       fail("request wrapped hop count");
   end
 
-  initial begin
-    cycle             = 0;
-    failed            = 0;
-    watchdog_cycles   = 60000;
+  // Bench settings of a fresh run, also taken between the two tests of one run
+  task automatic bench_defaults();
     tod_count         = 0;
     tod_every         = 4;
     tod_drive         = 1;
     tod_single        = 0;
+    tod_stretch       = 0.0;
     tod_offset_ninths = 0;
     tod_valid         = 0;
     tod_time          = '0;
@@ -2752,6 +3100,9 @@ module skinkor_oam_tb #(
     tx_plain_from     = 0;
     tx_plain_until    = 0;
     tx_rotate_bank    = -1;
+    sparse_path       = -1;
+    sparse_position   = 0;
+    sparse_every_word = 0;
     rx_latency        = -1;
     tx_latency        = -1;
     rx_marker_pending = 0;
@@ -2766,13 +3117,22 @@ module skinkor_oam_tb #(
       replies_sent[path] = 0;
       tx_absent[path]    = 0;
     end
+  endtask
+
+  initial begin
+    cycle             = 0;
+    failed            = 0;
+    watchdog_cycles   = 60000;
+    bench_defaults();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     case (test_name)
-      "review_a": watchdog_cycles = 160000;
-      "review_b": watchdog_cycles = 260000;
-      "tod":      watchdog_cycles = 100000;
-      "model":    watchdog_cycles = 450000;
-      default:    watchdog_cycles = 60000;
+      "review_a":   watchdog_cycles = 320000;
+      "review_b":   watchdog_cycles = 260000;
+      "tod":        watchdog_cycles = 140000;
+      "model":      watchdog_cycles = 450000;
+      default:      watchdog_cycles = 60000;
     endcase
 
     power_up();
@@ -2785,10 +3145,22 @@ module skinkor_oam_tb #(
       "reset_half": run_reset_half();
       "reset_tod":  run_reset_tod();
       "reset_ring": run_reset_ring();
-      "tod":        run_tod();
-      "review_a":   run_review_a();
       "review_b":   run_review_b();
       "model":      run_model();
+
+      // Sign-off allows twelve runs, so two of them carry a second test
+      "tod": begin
+        run_tod();
+        bench_defaults();
+        power_up();
+        run_tod_align();
+      end
+      "review_a": begin
+        run_review_a();
+        bench_defaults();
+        power_up();
+        run_reply_wait();
+      end
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     if (test_name != "workload") $display("FIGURE banks %0d", NUM_BANKS);
