@@ -22,7 +22,7 @@ RESULT_ONE_WAY = 2
 COUNT_LIMIT = 65_535
 RELEASE_CYCLES = 65_536
 JUMP_LIMIT_NS = 8
-CROSSING_NINTHS = 24
+CROSSING_NINTHS = 48
 
 
 # -----------------------------------------------------------------------------

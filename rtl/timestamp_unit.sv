@@ -109,10 +109,10 @@ module timestamp_unit (
 
   logic [31:0] adjust_ns_next;
 
-  // Add 24 ninths, which is 2 ns and 6 ninths. The second wraps only from the
-  // last two nanoseconds, and 10^9 is a multiple of 8, so the wrapped value
-  // is the low three bits plus two.
-  assign sample_wrap = sample_ns >= 32'd999_999_998;
+  // Add 48 ninths, which is 5 ns and 3 ninths. The second wraps only from the
+  // last five nanoseconds, and 10^9 is a multiple of 8, so the wrapped value
+  // is the low three bits plus five.
+  assign sample_wrap = sample_ns >= 32'd999_999_995;
 
   always_ff @(posedge clk) begin
     if (core_side_reset) begin
@@ -136,9 +136,12 @@ module timestamp_unit (
   // The seconds of core time one below, equal to and one above the sample,
   // and the nanosecond bounds of each case, are registered with the sample,
   // so the jump check against core time needs only equality and magnitude
-  // compares.
-  localparam logic signed [33:0] NEAR_NS   = 34'sd8;
-  localparam logic signed [33:0] SECOND_NS = 34'sd999_999_992;
+  // compares. Core time is compared in the cycle before the load, 8 ninths
+  // short of the loaded value, so the 8 ns window runs from 9 ns below to
+  // 7 ns above the adjusted nanoseconds.
+  localparam logic signed [33:0] NEAR_BELOW_NS = 34'sd9;
+  localparam logic signed [33:0] NEAR_ABOVE_NS = 34'sd7;
+  localparam logic signed [33:0] SECOND_NS     = 34'sd1_000_000_000;
 
   logic [47:0]        sec_below;
   logic [47:0]        sec_above;
@@ -147,7 +150,7 @@ module timestamp_unit (
   logic signed [33:0] below_low;
   logic signed [33:0] above_high;
 
-  assign adjust_ns_next = sample_wrap ? {29'd0, 3'(sample_ns[2:0] + 3'd2)} : sample_ns + 32'd2;
+  assign adjust_ns_next = sample_wrap ? {29'd0, 3'(sample_ns[2:0] + 3'd5)} : sample_ns + 32'd5;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,10 +163,10 @@ module timestamp_unit (
     end else if (sample_valid) begin
       sec_below  <= sample_sec + {47'd0, sample_wrap} - 48'd1;
       sec_above  <= sample_sec + {47'd0, sample_wrap} + 48'd1;
-      same_low   <= $signed({2'b00, adjust_ns_next}) - NEAR_NS;
-      same_high  <= $signed({2'b00, adjust_ns_next}) + NEAR_NS;
-      below_low  <= $signed({2'b00, adjust_ns_next}) + SECOND_NS;
-      above_high <= $signed({2'b00, adjust_ns_next}) - SECOND_NS;
+      same_low   <= $signed({2'b00, adjust_ns_next}) - NEAR_BELOW_NS;
+      same_high  <= $signed({2'b00, adjust_ns_next}) + NEAR_ABOVE_NS;
+      below_low  <= $signed({2'b00, adjust_ns_next}) + SECOND_NS - NEAR_BELOW_NS;
+      above_high <= $signed({2'b00, adjust_ns_next}) - SECOND_NS + NEAR_ABOVE_NS;
     end
   end
 
@@ -220,7 +223,7 @@ module timestamp_unit (
     end else if (load) begin
       time_sec   <= adjust_sec;
       time_ns    <= adjust_ns;
-      time_ninth <= 4'd6;
+      time_ninth <= 4'd3;
     end else if (time_ninth == 4'd0) begin
       time_ninth <= 4'd8;
     end else begin

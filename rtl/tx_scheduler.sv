@@ -171,6 +171,7 @@ module tx_scheduler #(
   logic [22:0]     data_word;
   logic [22:0]     row_word;
   logic            row_due;
+  logic            row_request;
   logic [15:0]     tick_decide;
   logic [15:0]     period_mask;
   logic            phase_hit;
@@ -202,11 +203,13 @@ module tx_scheduler #(
       reply_selected <= 1'b0;
       creg_match     <= 1'b0;
       row_due        <= 1'b0;
+      row_request    <= 1'b0;
     end else if (slot_data) begin
       row_word       <= data_word;
       reply_selected <= reply_group[data_row[3:0]];
       creg_match     <= creg_req & (creg_row == data_row) & (access_free | access_write_wait);
       row_due        <= data_word[0] & (data_word[22] | phase_hit);
+      row_request    <= data_word[0] & (data_word[22] | phase_hit) & ~reply_group[data_row[3:0]];
     end
   end
 
@@ -226,7 +229,11 @@ module tx_scheduler #(
   assign row_pending = row_word[22];
   assign due         = row_due;
 
-  assign sched_req      = slot_decide & tx_enable & due;
+  // A due row with its pending-reply flop set holds its request back, and
+  // the request stays pending. The fetch posted in the same decide cycle
+  // asks the insert buffer only in the bank's stage E, and a request granted
+  // now would take the entry that the reply needs.
+  assign sched_req      = slot_decide & tx_enable & row_request;
   assign sched_row      = decide_row;
   assign sched_next_row = data_row;
   assign sched_kind     = row_kind;
