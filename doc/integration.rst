@@ -189,10 +189,10 @@ port falls and ends two cycles after it rises. Core logic takes one more
 register stage, so a core reset starts and ends three core cycles after
 the port edge.
 
-After a core reset the block sweeps its SRAMs for 256 core cycles and then
-waits for a time-of-day sample before it removes events or inserts messages.
-``STATUS`` shows both. The effect of each reset alone is given in the
-specification's section 3.3.
+After a core reset the block sweeps its SRAMs for 256 core cycles. It
+writes events and inserts messages once the sweep is done and a time-of-day
+sample is loaded, which can happen during the sweep. ``STATUS`` shows both.
+The effect of each reset alone is given in the specification's section 3.3.
 
 6. Power
 ========
@@ -218,20 +218,30 @@ the block's 3%.
 7. Hand-off views
 =================
 
-The hand-off views are listed below. Each is built by the Makefile once the
-flow reaches the stage that produces it.
+The hand-off views are listed below. The routed views are built by
+``make -C flow eco``, which ``make signoff`` runs, into ``build/flow``.
 
 =============  ===================================  ===========================
-View           Content                              Produced at
+View           Content                              File
 =============  ===================================  ===========================
-SDC            functional and shift constraints     present in the repository
-netlist        routed Verilog netlist               routing
-SPEF           extracted parasitics                 routing
-LEF            abstract with pins and blockages     routing
-Liberty        timing model, one file per corner    routing, one corner per
-               (SS, TT, FF)                         timing session
-GDS            layout                               final stage
+SDC            functional and shift constraints     ``skinkor_oam.sdc`` and
+                                                    ``skinkor_oam_scan.sdc``,
+                                                    in ``flow/constraints``
+netlist        routed Verilog netlist               ``7_final.v``
+database       routed OpenROAD database             ``7_final.odb``
+SPEF           parasitics of the final extraction   ``7_final.spef``
+GDS            layout                               ``7_final.gds``
+LEF            abstract with pins and blockages     not built yet
+Liberty        timing model                         not built yet
 =============  ===================================  ===========================
 
-The flow currently ends at placement. The routed views (netlist, SPEF, LEF,
-Liberty and GDS) do not exist yet.
+The pin order is that of section 2. The SDC takes its mode from the
+environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``), else from the
+Tcl variable ``sdc_mode``, and is ``func`` when neither is set. It sources
+the port reference file of the sign-off installation,
+``/opt/signoff/sdc.tcl``, which refers each port budget to the clock pin of
+the register nearest the mean clock arrival of the loaded database, so the
+SDC is read after the database. The scan port budgets are read from
+``skinkor_oam_scan.sdc``, either listed after the main file or named by
+``SKINKOR_SCAN_SDC``. Clocks are propagated when the Tcl variable
+``clock_tree_built`` is 1.

@@ -182,8 +182,9 @@ that edge.
 ==============
 
 ``tod_time[79:0]`` is ``{seconds[47:0], nanoseconds[31:0]}`` and is sampled
-on a tod_clk rising edge at which ``tod_valid`` is 1. The port has no ready.
-A sample that arrives while the previous one is still crossing into core_clk
+on a tod_clk rising edge at which ``tod_valid`` is 1. A sample is the time of
+day at that edge in whole nanoseconds, truncated. The port has no ready. A
+sample that arrives while the previous one is still crossing into core_clk
 is ignored. The lock rules, the 8 ns jump threshold and ``TOD_JUMPS`` are
 given in the specification's section 6.2.
 
@@ -236,8 +237,11 @@ An error response (operation 10) is returned in the cases below.
 * The address is not in the register map, ``PATH_STATS`` fields 6 and 7
   included.
 * The operation of a request for this node is not 1 or 2.
-* Core is in reset when the request arrives, or enters reset before the
-  access completes.
+* Core is in reset when the request is sampled, or enters reset before the
+  access completes. The ring node judges core reset from its own two-stage
+  synchronizer of ``rst_core_n`` in ring_clk, so requests sampled before the
+  third ring_clk edge after ``rst_core_n`` rises get an error response, and
+  requests from the third edge on are served.
 
 A write to a read-only register gets a write response and changes nothing.
 
@@ -303,8 +307,10 @@ Bit    Field           Meaning
 7:4    banks           NUM_BANKS, the number of context banks (2 or 4)
 =====  ==============  ========================================================
 
-After a core reset, bits 1:0 of ``STATUS`` read 1 during the sweep and 0
-after it until the first time-of-day sample is loaded.
+After a core reset, bit 0 reads 1 until the sweep is done. Bit 1 is set
+when the first time-of-day sample after a core or tod reset is loaded, which
+can be during the sweep, so bits 1:0 can read 3 while the sweep runs. Events
+and insertion still wait for both (3.1, 3.2).
 
 7.3 PATH_CONFIG
 ---------------
@@ -324,9 +330,9 @@ Bits     Field              Meaning
 =======  =================  ===================================================
 
 The tick counter is 16 bits and advances once per scan of SRAM C (1,024
-cycles). A request that is due but refused an entry stays pending and is
-tried at every later visit of its row until granted or until the path is
-disabled.
+cycles). A request that is due but refused an entry, or held back because
+the row's reply is pending (8.1), stays pending and is tried at later visits
+of its row until granted or until the path is disabled.
 
 7.4 Counters
 ------------
@@ -387,10 +393,16 @@ Case                               Outcome
 A DMM arrives while the path's     The reply is refused, because the path holds
 own request waits in an entry      an entry. A keeps T1, T2 and the tag with
                                    reply pending, and the pending-reply flop is
-                                   set. The request block leaves first. The
-                                   reply is fetched at a later visit of the row
-                                   once the entry is free, and DMR-1 and DMR-2
-                                   then leave whole, in that order.
+                                   set. The request block leaves first. At
+                                   every later visit of the row while the flop
+                                   is set, the scheduler holds the path's own
+                                   request back, which stays pending as if
+                                   refused, and posts the reply fetch where
+                                   the fetch spacing allows. The fetch takes
+                                   the entry once it is free,
+                                   DMR-1 and DMR-2 then leave whole, in that
+                                   order, and the request is sent at a later
+                                   visit.
 A request is due while the path's  The request is refused and stays pending in
 reply holds its entry              C. It is tried at every later visit of the
                                    row and leaves after DMR-2.
@@ -398,7 +410,10 @@ Bank and scheduler allocate for    The bank's reply is granted and the
 one path in the same cycle         scheduler's request is refused and stays
                                    pending. Only one grant is given per bank
                                    per cycle, so the same holds for two paths
-                                   of one bank.
+                                   of one bank. A reply fetch asks several
+                                   cycles after the visit that posts it, so
+                                   that visit holds the row's request back
+                                   and the reply is granted first.
 Two idles of one path in one word  The lowest position takes the message's
                                    next block. The other idle passes as an
                                    idle, because a message sends at most one
@@ -469,8 +484,10 @@ node is busy                       response and counted in ``RING_OVERLAPS``.
 -------------------------
 
 The effect of a reset on a transfer in progress at each port is listed
-below. An access in the first cycle after any reset ends is served as in
-normal operation.
+below. An access in the first cycle after a reset ends, as the port's own
+synchronizer of that reset sees it, is served as in normal operation. For
+the ring port after a core reset this is the third ring_clk edge after
+``rst_core_n`` rises (6.3).
 
 =================================  ============================================
 Case                               Outcome

@@ -79,11 +79,11 @@ halves of two different replies are never paired.
 2.3 Time differences
 --------------------
 
-A difference of two stamps is taken in nanoseconds. The seconds fields differ
-by -1, 0 or +1 in normal operation, and the difference is then exact.
-Otherwise it saturates to the largest value of its width with the sign of the
-seconds difference. Differences use the low 8 bits of seconds (T1 echo and T2)
-modulo 256.
+A difference of two stamps is taken in nanoseconds. Differences use the low
+8 bits of seconds (T1 echo and T2) modulo 256, and a seconds difference of
+128 to 255 counts as negative. The seconds fields differ by -1, 0 or +1 in
+normal operation, and the difference is then exact. Otherwise it saturates
+to the largest value of its width with the sign of the seconds difference.
 
 ====================  ======  ==============================================
 Difference            Width   Saturates at
@@ -140,9 +140,11 @@ synchronized resets are held inactive.
 A clock gate (``clock_gate``, cell ICGx1) opens while its domain is in reset,
 so gated flops see the reset. Its test enable is ``scan_en``.
 
-Flops that hold data behind a valid bit carry no reset: the stream
-registers, the event-queue entries and the insert-buffer payload. Their valid
-bits and every control flop reset synchronously.
+The stream registers carry no reset, valid bits included, so the streams
+keep flowing at their latency through a core reset. Data flops that are
+read only behind a valid bit carry no reset either, among them the
+event-queue entries and the insert-buffer payload. Those valid bits and every
+control flop reset synchronously.
 
 3.3 What a reset of one domain does
 -----------------------------------
@@ -154,18 +156,21 @@ cycle in which the synchronized reset is inactive.
 Reset       Effect
 ==========  ===================================================================
 core        All core logic restarts: queues and insert buffer empty, counters
-            zero, core time unlocked, then the 256-cycle SRAM sweep (5.6).
+            zero, core time unlocked, then the 256-cycle SRAM sweep (5.1).
             Rx out carries the Rx in blocks with OAM delay blocks replaced by
             idles from the cycle after; the stream ports are never held.
-            Tx out carries Tx in unchanged until the sweep ends. The ring
-            answers every request with an error response while core is in
-            reset. The result port shows no valid record.
+            Tx out carries Tx in unchanged until the sweep ends and core
+            time is locked. The ring node sees the reset through its own
+            synchronizer in ring_clk and answers with an error response
+            every request sampled before the third ring_clk edge after
+            ``rst_core_n`` rises. The result port shows no valid record.
 half        The result FIFO and both its pointers are emptied. result_valid
             is 0 while half or core is in reset. Records finding the FIFO in
             reset are dropped and counted. Nothing else changes.
 tod         The held time-of-day sample is discarded. Core time keeps
-            running but ignores the time-of-day input until a fresh sample
-            arrives after the reset, which it then loads as at lock (6.2).
+            running but is unlocked (6.2), so OAM delay blocks are removed
+            without events and no message is inserted. It locks again when
+            the first sample taken after the reset is loaded.
 ring        The ring node's state is cleared and ring_out_valid is 0. A core
             access already started completes in core, so a write takes
             effect once, and its response is discarded. A request accepted
@@ -356,25 +361,37 @@ Core time counts seconds (48 bits), nanoseconds (32 bits, below 10^9) and
 ninths of a nanosecond (0 to 8). It advances by 8 ninths each core cycle,
 because one core cycle is exactly 8/9 ns and one position is 1/9 ns.
 
-The stamp of a block at position p is the exact time of its cycle plus p
-ninths, rounded to the nearest nanosecond (5 ninths and above round up). Rx
-stamps (T2, T4) give the time of the cycle in which the block is at Rx in.
-Tx stamps (T1, T3) give the time of the cycle in which the block is at Tx
-out. Both are corrected in the RTL for the constant latency.
+The stamp of a block at position p is the exact time of a core_clk rising
+edge plus p ninths, rounded to the nearest nanosecond (5 ninths and above
+round up). Rx stamps (T2, T4) give the time of the edge at which the block
+is sampled at Rx in. Tx stamps (T1, T3) give the time of the edge at which
+the receiver samples the block at Tx out. Both are corrected in the RTL for
+the constant latency.
 
 6.2 Lock to the time of day
 ---------------------------
 
 ``tod_time[79:0]`` is ``{seconds[47:0], nanoseconds[31:0]}`` and is sampled on
-the tod_clk rising edge with ``tod_valid`` at 1. A sample is carried into
-core_clk with a four-phase handshake on held data. Samples that arrive while
-the handshake is busy are ignored. Core time loads a sample plus 24 ninths
-(the nominal crossing latency) when it is unlocked, and it then becomes
-locked. When locked, a sample that differs from core time by more than 8 ns
-is loaded and counted in ``TOD_JUMPS``. Smaller differences change nothing.
-The difference is taken across a second boundary, so a sample and a core
-time on either side of one are compared as nanoseconds.
-Core time is unlocked after a core or tod reset. While unlocked, no event is
+the tod_clk rising edge with ``tod_valid`` at 1. A sample is the time of day
+at that edge in whole nanoseconds, truncated. It is carried into core_clk
+with a four-phase handshake on held data. Samples that arrive while the
+handshake is busy are ignored. Core time loads a sample plus 48 ninths
+(5 ns and 3 ninths) when it is unlocked, and it then becomes locked. The 48
+ninths stand for the time from the sampling tod_clk edge to the core_clk
+edge that loads the sample (four to five core cycles), the half nanosecond
+that the truncation drops on average, and one core cycle, because a stamp
+taken from core time in a cycle stands for the next rising edge. The error
+of core time after lock is then within 1 ns.
+
+When locked, a sample plus 48 ninths is compared with core time. A
+difference of at most 8 ns changes nothing, and one of more than 8 ns and
+4 ninths is loaded and counted in ``TOD_JUMPS``. The compare is made in
+whole nanoseconds, so a difference in between can go either way. The
+difference is taken across a second boundary, so a sample and a core time
+on either side of one are compared as nanoseconds.
+
+Core time is unlocked by a core reset, and by a tod reset from the third
+core_clk edge after ``rst_tod_n`` falls. While unlocked, no event is
 written and no message is inserted.
 
 7. Transmission
@@ -397,7 +414,8 @@ v+1    C data, forwarding of a register write to the same row. The row is
        due when enable and either request pending or
        ``(tick ^ phase) & (2^e - 1)`` is 0, with the tick of cycle v+2.
 v+2    decide: alloc a request entry for a due row. A pending-reply flop
-       set for the row posts a reply fetch.
+       set for the row posts a reply fetch and holds the row's request
+       back, which then stays pending as if refused.
 v+3    write C back with request pending set when refused, cleared when
        granted or disabled
 =====  =====================================================================
@@ -420,10 +438,12 @@ The insert buffer has 16 entries. Entries kE to kE+E-1 belong to bank k,
 with E = 16 / NUM_BANKS. It is the
 only allocator. Each bank has two requesters: the context bank (stage E,
 replies) and the scheduler (cycle v+2, requests). At most one grant is given
-per bank per cycle, and the context bank wins. A request is granted when no
-valid entry of the bank holds the path and an allowed entry is free: the
-lowest free entry, or only the bank's last entry (entry 7 with two banks,
-entry 3 with four) when the path is marked stale.
+per bank per cycle, and the context bank wins. A reply fetch asks in stage E,
+some cycles after the visit that posts it, so that visit holds the row's own
+request back (7.1) and the reply takes the path's entry first. A request is
+granted when no valid entry of the bank holds the path and an allowed entry
+is free: the lowest free entry, or only the bank's last entry (entry 7 with
+two banks, entry 3 with four) when the path is marked stale.
 A refused requester keeps its message pending (5.3, 7.1).
 
 An entry not completely sent within 65,536 cycles of its grant is released,
@@ -447,12 +467,13 @@ entry compares its path with the candidates, and the lowest candidate
 position of that path takes its next block. An entry sends at most one block
 a cycle and waits two cycles after a send before its next block. A request
 entry sends one block (DMM or 1DM with T1) and is freed. A reply entry sends
-DMR-1 with ``{tag, T1[39:0]}`` and is stamped T3. The entry forms T3 - T2
-three cycles after DMR-1 is sent, from the word's stamp, and DMR-2 with
-``{tag, T3 - T2}`` is built from it after the two-cycle hold-off, at a later
-idle. The entry is then freed. The inserter registers each send before the
-insert buffer sees it, so an entry is freed in the cycle after its last
-block is placed.
+DMR-1 with ``{tag, T1[39:0]}`` and is stamped T3. DMR-2 with
+``{tag, T3 - T2}`` takes the first candidate of the path from the third
+cycle after DMR-1 on, and the entry is then freed. T3 - T2 is formed from
+the word's stamp in that third cycle and is in the entry when DMR-2 is
+built, in the cycle after its candidate. The inserter registers each send
+before the insert buffer sees it, so an entry is freed in the cycle after
+its last block is placed.
 
 8. Results
 ==========
@@ -465,10 +486,14 @@ Bits     Field
 63:60    type: 1 two-way delay, 2 one-way delay
 59:50    path
 49       delay below zero
-48       delay saturated
+48       delay clamped to 24 bits
 47:24    variation (two-way), 0 for one-way
 23:0     delay in ns, signed
 =======  ===================================================================
+
+Bit 48 marks only the clamp of the delay in bits 23:0 (2.3). A two-way
+delay formed from a T4 - T1 saturated at 30 bits is not exact and is not
+flagged when it lies within 24 bits.
 
 Each bank has a two-entry result queue. The merge takes one record a cycle,
 round-robin over the banks, into a 16-entry FIFO written on core_clk and read
@@ -500,8 +525,9 @@ counted in ``RING_OVERLAPS``.
 
 A request is carried into core_clk with a four-phase handshake on held data.
 Every read and write gets a response, an error response for an unknown
-address or while core is in reset. A register read of SRAM B or C waits for
-its bank slot, at most 64 core cycles after the sweep.
+address or while core is in reset as the ring node sees it (3.3). A
+register read of SRAM B or C waits for its bank slot, at most 64 core
+cycles after the sweep.
 
 10. Registers
 =============
