@@ -35,6 +35,7 @@ p10e   9892bea   ECO route    -58.1      -1,598     -7.6      --          pass  
 p10v   b410bd0   Vt swaps     +1.0       0          -3.8      --          pass   32,600
 p10w   e7c85e9   wiring ECO   +1.0       0          +5.9      --          pass   32,601
 p10c   4954aa7   clock ECO    -1.4       -1.4       -8.6      --          2 (r)  --
+p11    40b5c4e   global rt    +0.5       0          -65.2     0 (GRT)     --     30,172
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -172,3 +173,11 @@ enable), hold at FF from the swap session that followed (3 endpoints,
 before its swaps), and DRC as the detailed router's count. Sections 14
 and 15 of the record give the figures, and section 16 those of a
 sign-off run of four checks on its final files.
+
+Run p11 synthesized the RTL of commit ad1a7b0, which mends the
+scheduler's request against a pending reply and the crossing figure of
+core time, in an empty build area, and took it through the flow of run
+p10 to global routing (commit 40b5c4e). Its WNS, TNS and hold are the
+repair's own figures after global routing (hold on a scan input in
+``u_ring_node``). The record is "Run p11: RTL with the two mends,
+layout".
