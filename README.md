@@ -275,5 +275,5 @@ rules, and sign-off's antenna check has nothing to judge).
 | `flow/` | constraints, ORFS configuration and stage scripts |
 | `scripts/` | the floorplan check, the scan flush, the own checks of utilization, SLVT share and hold cells, the unit count, the density map, the route estimate and the picture scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `tests/` | the model's tests and the tests of the floorplan check, the clock report, the scan flush and the own checks; cases in `tests/cases/` |
+| `tests/` | the model's tests and the tests of the floorplan check, the clock report, the scan flush, the own checks and the swap stage's clock-leaf slew guard; cases in `tests/cases/` |
 | `runs/` | the table of flow runs and a record of each run that decided something |
