@@ -132,13 +132,85 @@ with repair 59.1.
 6. Detailed route
 =================
 
-The detailed route (``make -C flow final ROUTE_ITERATIONS=8 NUM_CORES=13``)
-has not run to its end.
+The route was made with ``make -C flow final ROUTE_ITERATIONS=8
+NUM_CORES=13``, nothing else running. The router's nine passes took 63
+minutes (run p10: about 2 hours), held up to 47.8 GB with 4.9 GB in swap,
+and left 2 violations:
 
-7. Not run
+::
+
+   violations after each pass: 51494, 10040, 7483, 445, 92, 16, 9, 9, 2
+   [INFO DRT-0267] cpu time = 11:25:01, elapsed time = 01:03:13,
+   memory = 41662.28 (MB), peak = 47806.70 (MB)
+
+They are the same two M4 spacing errors as in every route of the block,
+between ``sram_rdata[32]`` and the pin of SRAM C of each bank's scheduler
+(113.243, 146.952 and 196.605, 146.952 um). The final stage then wrote
+``build/flow/6_final.*`` in 10 minutes. ``doc/images/routed.png`` is this
+database (``make -C flow routed-picture``).
+
+The scan flush (``make scan SCAN_NETLIST=build/flow/6_final.v``) passes
+through all 16 chains (18,100 flops, 11 lockups). The clock report on the
+routed database with the final stage's extraction misses every target:
+
+======  ===============  ===============  ==================
+Corner  core_clk mean    half_clk mean    Skew, both clocks
+======  ===============  ===============  ==================
+SS      540.0 ps         491.0 ps         156.5 ps
+TT      418.3 ps         384.5 ps         133.7 ps
+FF      350.9 ps         326.5 ps         126.3 ps
+======  ===============  ===============  ==================
+
+Run p10's routed database had read 448.0 ps and 113.9 ps at SS. At SS,
+723 of 1,232 core_clk input flops (-14.8 to 7.9 ps), 406 of 1,232 output
+flops (-7.2 to 14.7 ps) and 42 of 64 half_clk output flops (-13.5 to
+8.2 ps) lie outside their offsets.
+
+7. Sign-off reading before the ECO stages
+========================================
+
+``signoff run signoff/skinkor_oam.toml -D final=6_final --only
+slack,electrical -j 6`` (signoff 1.6d) read the route before the ECO
+stages in 12 minutes. The configuration now names the final files through
+a variable (``final``, by default ``7_final``, the ECO chain's):
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 735 s
+     fail slew/func/SS: 62 pins over; worst g_bank[0].u_bank/g_sram[1].u_sram_a/wire4375/A
+       0.4699 ns (at most 0.32)
+     fail slew/func/TT: 12 pins over; fail slew/func/FF: 8 pins over (the same in shift)
+   FAIL  slack        29 of 36 items passed, 738 s
+     fail setup/func/SS: -0.086341 ns (at least 0), u_rx_extractor/ev_bank_valid[11]$_SDFF_PP0_/QN
+       to g_bank[1].u_queue/g_entry[0].entry_data[70]$_DFF_P_/D; 707 of 37503 endpoints miss,
+       by 14.88 ns in all
+     fail hold/func/FF: -0.082569 ns (at least 0), scan_in[8] to
+       u_ring_node/counter[10][18]$_SDFFCE_PP0P_/SI; 368 of 37488 endpoints miss
+     fail hold/shift/FF: -0.079334 ns, the same path; 447 of 55647 endpoints miss
+
+Hold also misses at SS and TT in both modes (-72.0 to -79.2 ps, 32 to 113
+endpoints). These are the misses that run p10's route read before its
+ECO (setup -92.0 ps at 760 endpoints on the same rx extractor to queue
+paths, hold down to -55.7 ps from scan inputs, slew at 62 pins at SS),
+which the ECO stages then closed on that route.
+
+``make own OWN_ODB=build/flow/6_final.odb OWN_SPEF=build/flow/6_final.spef``
+on the same database failed on TT hold alone:
+
+::
+
+   utilization 56.8% (no final bar, outline sized for 53% at synthesis): cells 19,774.56 um2
+     and macros 12,640.32 um2 over core 57,070.55 um2
+   SLVT cells 24.7% by instance (budget 35%): 36,865 of 149,329; 19.9% of standard-cell area
+   hold cells 1.2% of standard-cell area (budget 10%): hold buffers 3126, delay cells 0,
+     227.89 of 19774.56 um2; TT func hold WNS -38.9 ps with 83 violating endpoints (budget 0)
+   UNKNOWN PASS rx_out_valid, tx_out_valid, result_valid and ring_out_valid known in all 1200
+     core cycles
+   RESULT PATH COMPARE PASS in 8.4 s
+
+8. Not run
 ==========
 
-The ECO stages, the final report of the ECO chain, the whole sign-off,
-``make own``, ``make scan`` and the clock report on a routed database were
-not run on run p11. Whether run p11's route needs each ECO stage of the
+The ECO stages, the final report of the ECO chain, the whole sign-off and
+``make own`` were not run on run p11. Whether run p11's route needs each ECO stage of the
 chain, and the buffer that ``ECO_CLOCK_MOVE`` names, is open.

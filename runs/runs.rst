@@ -36,6 +36,7 @@ p10v   b410bd0   Vt swaps     +1.0       0          -3.8      --          pass  
 p10w   e7c85e9   wiring ECO   +1.0       0          +5.9      --          pass   32,601
 p10c   4954aa7   clock ECO    -1.4       -1.4       -8.6      --          2 (r)  --
 p11    40b5c4e   global rt    +0.5       0          -65.2     0 (GRT)     --     30,172
+p11    40b5c4e   route (9)    -86.3      -14,880    -82.6     0 (GRT)     2 (r)  30,172
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -179,5 +180,8 @@ scheduler's request against a pending reply and the crossing figure of
 core time, in an empty build area, and took it through the flow of run
 p10 to global routing (commit 40b5c4e). Its WNS, TNS and hold are the
 repair's own figures after global routing (hold on a scan input in
-``u_ring_node``). The record is "Run p11: RTL with the two mends,
-layout".
+``u_ring_node``). The second p11 row is its route (nine passes, 2 router
+violations, marked (r)) with the final stage, before the ECO stages, read
+by ``signoff run -D final=6_final --only slack,electrical``: WNS and TNS
+at SS in func and the worst hold of both modes (func at FF, a scan input).
+The record is "Run p11: RTL with the two mends, layout".

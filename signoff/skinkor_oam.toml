@@ -10,13 +10,17 @@ patience = 4
 # core_clk edge, and the crossing is timed both ways.
 related_clocks = [["core_clk", "half_clk"]]
 
+# The final files of the ECO chain; -D final=6_final reads the route
+# before the ECO stages.
+[vars]
+final = "7_final"
+
 [files]
 # The synthesized netlist with the RTL names that the final stage gives the
 # packed array flops, so that equiv pairs them.
 synth = "build/flow/1_synth_names.v"
-# The final database and GDS after the timing ECO on the routed layout
-odb   = "build/flow/7_final.odb"
-gds   = "build/flow/7_final.gds"
+odb   = "build/flow/$final.odb"
+gds   = "build/flow/$final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

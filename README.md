@@ -8,20 +8,21 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Placement of run p11](doc/images/placement.png)
+![Routed layout of run p11](doc/images/routed.png)
 
-The picture shows run p11's placed database, the RTL of commit ad1a7b0
-through the flow of commit 40b5c4e: the SRAM band along the north edge,
-cells coloured by unit, and the port strip along the south edge. It was
-made by `make -C flow picture` on `build/flow/3_place.odb` of that run.
-`doc/images/routed.png` shows the routed layout of run p10w, the layout of
-record, made by `make -C flow routed-picture` on that run's final
-database.
+The picture shows run p11's routed layout, the RTL of commit ad1a7b0
+through the flow of commit 40b5c4e before the ECO stages: the SRAM band
+along the north edge, the logic below it and the port strip along the
+south edge, with the signal and clock wires on M2 to M7 (the supply grid
+left out). It was made by `make -C flow routed-picture` with `ROUTED_ODB`
+set to that run's `build/flow/6_final.odb`. `doc/images/placement.png`
+shows the same run's placed database, cells coloured by unit (`make -C
+flow picture`).
 
 ## Status
 
-The block is not signed off, and the RTL of the current commit has no
-routed layout.
+The block is not signed off, and the routed layout of the current RTL
+has not been through the ECO stages or a whole sign-off.
 
 The RTL was frozen at commit e5abff6. Commit ad1a7b0 mends two bugs that
 the testbench's `reply_wait` and `tod_align` tests show (they fail on the
@@ -39,10 +40,18 @@ build area: synthesis (132,575 instances), placement, scan stitching (16
 chains, 18,100 flops, 11 lockup latches), the clock trees and a global
 route with no overflow, after whose repair setup is met in the flow's view
 (+0.5 ps at SS) and hold repair stopped at its cap at -65.2 ps on scan
-inputs, as on run p10 before its ECO. The clock report on that database
-misses every target (core_clk 589.6 ps at SS, skew 123.4 ps, most port
-flops outside their offsets). Its detailed route has not run to its end. No layout check of sign-off
-has read run p11. Its record is "Run p11: RTL with the two mends, layout".
+inputs, as on run p10 before its ECO. Its detailed route ended its nine
+passes with 2 router violations, the same two M4 spacing errors at SRAM
+C's pins as every route of the block, and the scan flush passes on its
+netlist. On the routed database the clock report misses every target
+(core_clk 540.0 ps and skew 156.5 ps at SS, most port flops outside their
+offsets). A sign-off run of slack and electrical on it (`-D
+final=6_final`) failed as run p10's route had before its ECO: setup at SS
+-86.3 ps at 707 endpoints (rx extractor into bank 1's queue), hold down to
+-82.6 ps at FF from scan inputs in both modes, and slew over 0.32 ns at 62
+pins at SS. The ECO stages, a whole sign-off and the other layout checks
+have not run on it. Its record is "Run p11: RTL with the two mends,
+layout".
 
 The layout of record is run p10w, the RTL of commit e5abff6 (before the
 two mends) through the flow of commit 772a6a2, the timing ECO, the
@@ -92,9 +101,18 @@ figure, and the run and commit that made it.
 | Utilization at the floorplan | 53% | 52.9% before taps, on a 305.9 x 191.2 um die | p11, 40b5c4e |
 | Global route overflow | none | 0, clock nets on M5 and M6 without the non-default rule | p11, 40b5c4e |
 | Setup and hold after global route | met (flow's view) | setup +0.5 ps at SS; hold -65.2 ps at FF on scan inputs, repair at its cap | p11, 40b5c4e |
-| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 589.6 ps, half_clk 581.8 ps (global-route database, placement parasitics) | p11, 40b5c4e |
-| Skew over core_clk and half_clk at SS | at most 80 ps | 123.4 ps (global-route database, placement parasitics) | p11, 40b5c4e |
-| Port flop clock offsets | 0 to 30 ps from the mean | outside at 1,101 of 1,232 core_clk input flops, 104 of 1,232 output flops and 38 of 64 half_clk output flops (global-route database) | p11, 40b5c4e |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 540.0 ps, half_clk 491.0 ps (routed before the ECO stages, final stage's extraction) | p11, 40b5c4e |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 156.5 ps (routed before the ECO stages, final stage's extraction) | p11, 40b5c4e |
+| Port flop clock offsets | 0 to 30 ps from the mean | outside at 723 of 1,232 core_clk input flops, 406 of 1,232 output flops and 42 of 64 half_clk output flops (routed) | p11, 40b5c4e |
+| Hold cells | at most 10% of cell area | 1.2% (3,126 buffers), routed before the ECO stages | p11, 40b5c4e |
+| TT hold, func | met | -38.9 ps at 83 endpoints, routed before the ECO stages, final stage's extraction | p11, 40b5c4e |
+| SLVT share | at most 35% of cells | 24.7% of cells (36,865 of 149,329), 19.9% of cell area, routed before the ECO stages | p11, 40b5c4e |
+| Utilization | 53% at the floorplan | 56.8% routed (cells 19,774.6 and macros 12,640.3 um2 over 57,070.6 um2), before the ECO stages | p11, 40b5c4e |
+| Detailed route | no violations | 2 router violations after nine passes, the same two M4 spacing errors at SRAM C's pins | p11, 40b5c4e |
+| Scan chains | 16, balanced, lockups at tree changes | 16 chains of 1,131 to 1,132 flops, 18,100 in all, 11 DLLx1 lockups; flush passes on the routed netlist | p11, 40b5c4e |
+| Setup, func and shift | met at sign-off | func SS -86.3 ps at 707 endpoints (-14.88 ns, rx extractor into bank 1's queue), routed before the ECO stages, sign-off of slack and electrical | p11, 40b5c4e |
+| Hold, both modes, SS to FF | met at sign-off | func -72.0, -79.2 and -82.6 ps at SS, TT and FF (32, 85 and 368 endpoints, from scan inputs); shift down to -79.3 ps at FF (447), routed before the ECO stages | p11, 40b5c4e |
+| Slew and port buffers | Liberty's limits; a buffer at each port | 62, 12 and 8 pins over 0.32 ns at SS, TT and FF, routed before the ECO stages | p11, 40b5c4e |
 | Setup, func and shift | met at sign-off | func +1.0, +113.2 and +160.1 ps at SS, TT and FF; shift +68.7, +264.3 and +370.5 ps | p10w, e7c85e9 (RTL e5abff6) |
 | Hold, both modes, SS to FF | met at sign-off | +15.9, +9.5 and +5.9 ps at SS, TT and FF in both modes | p10w, e7c85e9 (RTL e5abff6) |
 | Slew and port buffers | Liberty's limits; a buffer at each port | no pin over 0.32 ns at any corner; no port without a buffer | p10w, e7c85e9 (RTL e5abff6) |
@@ -107,8 +125,7 @@ figure, and the run and commit that made it.
 | TT hold, func | met | +9.5 ps, routed, final stage's extraction | p10w, e7c85e9 (RTL e5abff6) |
 | SLVT share | at most 35% of cells | 24.8% of cells (37,758 of 152,540), 20.2% of cell area | p10w, e7c85e9 (RTL e5abff6) |
 | Utilization | 53% at the floorplan | 57.1% routed (cells 19,960.6 and macros 12,640.3 um2 over 57,070.6 um2) | p10w, e7c85e9 (RTL e5abff6) |
-| Scan chains | 16, balanced, lockups at tree changes | 16 chains, 18,093 flops, 12 DLLx1 lockups; flush passes on the final netlist | p10w, e7c85e9 (RTL e5abff6) |
-| Detailed route | no violations | 2 router violations; sign-off: 2 M4 spacing violations at two SRAM pins, drc and lvs pass | p10w, e7c85e9 (RTL e5abff6) |
+| Detailed route, sign-off | no violations | 2 M4 spacing violations at two SRAM pins; drc and lvs pass | p10w, e7c85e9 (RTL e5abff6) |
 | Static IR drop | at most 3% | 3.56% VDD, 3.24% VSS, worst at the west end of the SRAM band | p10w, e7c85e9 (RTL e5abff6) |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; routing, ir and clocks open, each item in the pending list | p10w files, e7c85e9 (RTL e5abff6) |
 
@@ -116,13 +133,15 @@ What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the RTL
 with its two mends, the twelve-run testbench with its mutant score and
 coverage, the constraints of both modes with the crossings listed, the
-flow to GDS with scan and the clock-tree adjustments, the ECO stages,
+flow to GDS with scan and the clock-tree adjustments, the ECO stages on
+run p10's route,
 checked in CI with the floorplan and chain script and `signoff run
 --early`, and on run p10w's layout (the RTL before the mends) setup and
 hold in both modes at every corner, the electrical limits and port
 buffers, drc, lvs, sdc and rtl at sign-off.
 
-What is open: a routed layout of the current RTL and its whole sign-off;
+What is open: the ECO stages on the current RTL's route (run p11),
+which misses setup, hold and slew before them, and its whole sign-off;
 the clock insertion target of 350 ps and the 80 ps skew; clock slew and
 port register skew; the SRAM clock leads outside 40 to 60 ps; the port
 flops' clock offsets; the plan's non-default rule on the clock trunks,
@@ -225,20 +244,19 @@ clean clone with an empty HOME, `.ci/run` passed in 27 minutes at commit
 with the ECO stages, the whole `signoff run`, then `make own`, `make scan`
 and the clock report on the final database, and records the sign-off
 figures in `runs/signoff.csv`. It has not run in one piece. Its stages
-took, on run p11 (8 threads): synthesis 4 minutes, floorplan 2,
-placement with scan stitching and setup repair 10, clock trees
-15 and global route with repair 59; and on run p10: detailed
-route about 2 hours on 13 threads, final stage 14 minutes, the ECO's
-shift and func sessions 32 and 23 minutes, its whole-block route 2 hours
-46 minutes and completion route 71 minutes on 10 threads, the swap
-session 24 minutes, the ECO with new cells 14 minutes and its detailed
-route 65 on 10 threads, the clock ECO's extraction and edit sessions
-about 14 minutes each and its detailed route 53 on 10 threads, and
-sign-off 2 hours 16 minutes at `-j 10`. The detailed routes hold about
-47 GB, so nothing else runs beside them. `make -C flow final
-ROUTE_ITERATIONS=8` ends the router after its ninth pass at the latest
-and skips the antenna repair after routing (the kit has no antenna
-rules, and sign-off's antenna check has nothing to judge).
+took, on run p11 (8 threads): synthesis 4 minutes, floorplan 2, placement
+with scan stitching and setup repair 10, clock trees 15, global route with
+repair 59, and on 13 threads detailed route 65 and the final stage 10; and
+on run p10: the ECO's shift and func sessions 32 and 23 minutes, its
+whole-block route 2 hours 46 minutes and completion route 71 minutes on 10
+threads, the swap session 24 minutes, the ECO with new cells 14 minutes
+and its detailed route 65 on 10 threads, the clock ECO's extraction and
+edit sessions about 14 minutes each and its detailed route 53 on 10
+threads, and sign-off 2 hours 16 minutes at `-j 10`. The detailed routes
+hold about 47 GB, so nothing else runs beside them. `make -C flow final
+ROUTE_ITERATIONS=8` ends the router after its ninth pass at the latest and
+skips the antenna repair after routing (the kit has no antenna rules, and
+sign-off's antenna check has nothing to judge).
 
 ## Flow
 
@@ -248,11 +266,12 @@ rules, and sign-off's antenna check has nothing to judge).
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
 | `make -C flow eco` | the ECO stages on the final database: a timing ECO in each mode with a detailed route of the whole block, threshold-voltage swaps that move no wire (`flow/eco_vt.tcl`), an ECO with new cells (`flow/eco_fix.tcl`: port buffers, hold buffers, slew drivers) whose touched nets are routed with every other wire kept, a clock ECO (`flow/eco_clock.tcl`: a named tree buffer moved, and a clock buffer half-way along each clock net with a pin over 58 ps) with its route, the swaps and the ECO with new cells once more, then the final report and GDS into `build/flow/7_final.*`, which sign-off and the own checks read, and a reading of that database in the shift mode that fails on any miss |
+| `signoff run signoff/skinkor_oam.toml -D final=6_final --only ...` | sign-off's checks on the route before the ECO stages (`build/flow/6_final.*`) instead of the ECO chain's final files |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk and the port flops' offsets at SS, TT and FF, judged at SS against the insertion, skew and offset targets; fails on a miss (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
 | `ROUTE_ODB=... openroad -no_init -no_splash -exit scripts/route_estimate.tcl` | global-route overflow by layer without overflow iterations; with `PLACE_PAD`, `PLACE_DENSITY` and `SKINKOR_STRIP_TCL`, of a trial placement of a floorplan |
-| `make -C flow picture` | the placement picture above (`PLACED_ODB`, `PICTURE`) |
-| `make -C flow routed-picture` | the layout picture of `build/flow/7_final.odb` (`ROUTED_ODB`) |
+| `make -C flow picture` | the placement picture `doc/images/placement.png` (`PLACED_ODB`, `PICTURE`) |
+| `make -C flow routed-picture` | the layout picture above, of `build/flow/7_final.odb` (`ROUTED_ODB`, `PICTURE`) |
 | `make scan` | scan shift simulation through every chain of `build/flow/7_final.v` (another netlist with `SCAN_NETLIST=`) |
 | `make bench4` | the testbench with four banks |
 | `make own` | the project's own checks below on `build/flow/7_final.odb` (`OWN_ODB`), with the flow's extraction `build/flow/7_final.spef` for TT hold (`OWN_SPEF`), and the result path comparison; fails if any fails |
