@@ -134,11 +134,10 @@ the review table, the reference model with its cases and tests, the RTL
 with its two mends, the twelve-run testbench with its mutant score and
 coverage, the constraints of both modes with the crossings listed, the
 flow to GDS with scan and the clock-tree adjustments, the ECO stages on
-run p10's route,
-checked in CI with the floorplan and chain script and `signoff run
---early`, and on run p10w's layout (the RTL before the mends) setup and
-hold in both modes at every corner, the electrical limits and port
-buffers, drc, lvs, sdc and rtl at sign-off.
+run p10's route, checked in CI with the floorplan and chain script and
+`signoff run --early`, and on run p10w's layout (the RTL before the mends)
+setup and hold in both modes at every corner, the electrical limits and
+port buffers, drc, lvs, sdc and rtl at sign-off.
 
 What is open: the ECO stages on the current RTL's route (run p11),
 which misses setup, hold and slew before them, and its whole sign-off;
