@@ -79,10 +79,12 @@ The ECO stages that `make -C flow eco` chains after the final stage
 routes) were written for run p10's route and ran on it at commits 9892bea
 (timing ECO), b410bd0 (swaps), e7c85e9 (ECO with new cells), 4954aa7
 (clock ECO) and c7f390a (the second swaps and hold buffers, up to their
-global route). Which of them run p11's route needs is judged once it is
-routed; `ECO_CLOCK_MOVE` names a buffer of run p10's clock tree. Since
-commit 33bdf56 the swap stage keeps a clock-leaf swap only while the
-leaf's clock pins stay within 59 ps at TT, inside sign-off's limit.
+global route). They have not run on run p11's route, which misses setup,
+hold and slew before them as run p10's route did; `ECO_CLOCK_MOVE` names a
+buffer chosen on run p10's clock tree, which has to be chosen again on run
+p11's. Since commit 33bdf56 the swap stage keeps a clock-leaf swap only
+while the leaf's clock pins stay within 59 ps at TT, inside sign-off's
+limit.
 
 The table below gives each target of the specification with the latest
 figure, and the run and commit that made it.
