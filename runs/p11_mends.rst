@@ -166,8 +166,8 @@ Run p10's routed database had read 448.0 ps and 113.9 ps at SS. At SS,
 flops (-7.2 to 14.7 ps) and 42 of 64 half_clk output flops (-13.5 to
 8.2 ps) lie outside their offsets.
 
-7. Sign-off reading before the ECO stages
-========================================
+7. Sign-off readings before the ECO stages
+=========================================
 
 ``signoff run signoff/skinkor_oam.toml -D final=6_final --only
 slack,electrical -j 6`` (signoff 1.6d) read the route before the ECO
@@ -194,6 +194,24 @@ ECO (setup -92.0 ps at 760 endpoints on the same rx extractor to queue
 paths, hold down to -55.7 ps from scan inputs, slew at 62 pins at SS),
 which the ECO stages then closed on that route.
 
+``signoff run signoff/skinkor_oam.toml -D final=6_final --only
+ir,drc,lvs,routing -j 8`` on the same files:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 329 s
+   OPEN  ir           0 of 2 items passed, 1184 s
+     fail drop/VDD: 3.821 % (at most 3), 26.7 mV at clkbuf_leaf_236_core_root_regs (30.834, 129.87)
+     fail drop/VSS: 3.134 % (at most 3), 21.9 mV at g_bank[0].u_bank/g_sram[0].u_sram_a/wire10806
+       (46.602, 136.08)
+   PASS  drc          3 of 3 items passed, 1394 s
+
+The drop is again at the west end of the SRAM band, 0.26 points above run
+p10w's on VDD and 0.11 below on VSS, and the pending rows of ir now give
+both readings. The routing check had not ended when the run was stopped
+at the end of the working session, so routing was not judged on run p11
+(the router's own count: the same 2 M4 errors).
+
 ``make own OWN_ODB=build/flow/6_final.odb OWN_SPEF=build/flow/6_final.spef``
 on the same database failed on TT hold alone:
 
@@ -211,6 +229,7 @@ on the same database failed on TT hold alone:
 8. Not run
 ==========
 
-The ECO stages, the final report of the ECO chain, the whole sign-off and
-``make own`` were not run on run p11. Whether run p11's route needs each ECO stage of the
+The ECO stages, the final report of the ECO chain and the whole sign-off
+were not run on run p11, nor sign-off's routing, clocks, rtl, equiv and
+the other checks not named above. Whether run p11's route needs each ECO stage of the
 chain, and the buffer that ``ECO_CLOCK_MOVE`` names, is open.

@@ -49,9 +49,10 @@ offsets). A sign-off run of slack and electrical on it (`-D
 final=6_final`) failed as run p10's route had before its ECO: setup at SS
 -86.3 ps at 707 endpoints (rx extractor into bank 1's queue), hold down to
 -82.6 ps at FF from scan inputs in both modes, and slew over 0.32 ns at 62
-pins at SS. The ECO stages, a whole sign-off and the other layout checks
-have not run on it. Its record is "Run p11: RTL with the two mends,
-layout".
+pins at SS. On the same files drc and lvs pass and the static IR drop
+reads 3.82% on VDD and 3.13% on VSS (at most 3%). The ECO stages, the
+routing and clocks checks and a whole sign-off have not run on it. Its
+record is "Run p11: RTL with the two mends, layout".
 
 The layout of record is run p10w, the RTL of commit e5abff6 (before the
 two mends) through the flow of commit 772a6a2, the timing ECO, the
@@ -112,6 +113,8 @@ figure, and the run and commit that made it.
 | Utilization | 53% at the floorplan | 56.8% routed (cells 19,774.6 and macros 12,640.3 um2 over 57,070.6 um2), before the ECO stages | p11, 40b5c4e |
 | Detailed route | no violations | 2 router violations after nine passes, the same two M4 spacing errors at SRAM C's pins | p11, 40b5c4e |
 | Scan chains | 16, balanced, lockups at tree changes | 16 chains of 1,131 to 1,132 flops, 18,100 in all, 11 DLLx1 lockups; flush passes on the routed netlist | p11, 40b5c4e |
+| Static IR drop | at most 3% | 3.82% VDD, 3.13% VSS, worst at the west end of the SRAM band, routed before the ECO stages | p11, 40b5c4e |
+| DRC and LVS | no violation beyond a stock block's | drc and lvs pass, routed before the ECO stages | p11, 40b5c4e |
 | Setup, func and shift | met at sign-off | func SS -86.3 ps at 707 endpoints (-14.88 ns, rx extractor into bank 1's queue), routed before the ECO stages, sign-off of slack and electrical | p11, 40b5c4e |
 | Hold, both modes, SS to FF | met at sign-off | func -72.0, -79.2 and -82.6 ps at SS, TT and FF (32, 85 and 368 endpoints, from scan inputs); shift down to -79.3 ps at FF (447), routed before the ECO stages | p11, 40b5c4e |
 | Slew and port buffers | Liberty's limits; a buffer at each port | 62, 12 and 8 pins over 0.32 ns at SS, TT and FF, routed before the ECO stages | p11, 40b5c4e |
@@ -238,8 +241,9 @@ the scan flush, the own checks and the swap stage's clock-leaf slew guard,
 each of which includes a bad input that must fail, the test that runs the
 event queue beside the frozen crossbar queue, and the test of the result
 path comparison, which also shows one inverted flop input failing. On a
-clean clone with an empty HOME, `.ci/run` passed in 27 minutes at commit
-40b5c4e, beside run p11's global route on 8 threads.
+clean clone with an empty HOME, `.ci/run` passed in 29 minutes at commit
+96bd19a, beside sign-off's layout checks on run p11 (27 minutes at commit
+40b5c4e, beside its global route).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 with the ECO stages, the whole `signoff run`, then `make own`, `make scan`
