@@ -90,7 +90,11 @@ Root padding, as the flow prints it:
 
 core_clk's own tree comes out at 514.6 ps in this view, against 448.0 ps
 in run p10, and the smaller trees are padded to it with two or three more
-root buffers each. The cause of the 66.6 ps was not traced. Setup repair
+root buffers each. The cause of the 66.6 ps was not traced. The clock
+settings and scripts are those of run p10, but this run was made on
+another machine, and the OpenROAD build that made run p10 was not
+recorded (this one prints 26Q2), so a change in the tree builder is not
+ruled out. Setup repair
 after the tree ended met (+0.024 ps), and hold repair stopped at its cap
 of 1,547 buffers at -69.1 ps, on ``u_ring_node/counter[10][18]``'s scan
 input. The stage took 15 minutes.
