@@ -171,7 +171,7 @@ flops (-7.2 to 14.7 ps) and 42 of 64 half_clk output flops (-13.5 to
 8.2 ps) lie outside their offsets.
 
 7. Sign-off readings before the ECO stages
-=========================================
+==========================================
 
 ``signoff run signoff/skinkor_oam.toml -D final=6_final --only
 slack,electrical -j 6`` (signoff 1.6d) read the route before the ECO
