@@ -32,7 +32,7 @@ config_value = $(shell sed -n 's/^export $(1) *= *//p' config.mk)
 DETAIL_PAD  := $(call config_value,CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 STAGE_TIME  = /usr/bin/time -f "$@ %e s" -a -o $(BUILD)/stage_times.txt
 
-.PHONY: synth floorplan place cts grt route eco final ci check timing clocks hold names early picture routed-picture clean
+.PHONY: synth floorplan place cts grt route eco swap swap-fix final ci check timing clocks hold names early picture routed-picture clean
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -190,8 +190,13 @@ $(BUILD)/7_eco_complete.odb: $(BUILD)/7_eco_guides.odb eco_complete.tcl
 # flavours share one abstract, so no wire moves. A clock-leaf swap is undone
 # where a clock pin on the leaf goes over ECO_CLOCK_SLEW at TT, 1 ps inside
 # sign-off's clock slew limit.
+# ECO_VT_IN and ECO_FINAL_IN choose the chain: by default the whole one
+# (eco.tcl, its routes, the swaps, eco_fix and the clock ECO); `make swap`
+# and `make swap-fix` start from the final database (see below).
 ECO_VT_LIMITS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_ROUNDS=8 ECO_CLOCK_SLEW=59
-$(BUILD)/eco_vt_swaps.tsv: $(BUILD)/7_eco_complete.odb eco_vt.tcl
+ECO_VT_IN    ?= $(BUILD)/7_eco_complete.odb
+ECO_FINAL_IN ?= $(BUILD)/7_clock_fix_routed.odb
+$(BUILD)/eco_vt_swaps.tsv: $(ECO_VT_IN) eco_vt.tcl
 	rm -f $@
 	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) ECO_IN_ODB=$< \
 	  RCX_RULES="$(call orfs_value,RCX_RULES)" ECO_SPEF=$(BUILD)/eco_vt.spef \
@@ -201,7 +206,7 @@ $(BUILD)/eco_vt_swaps.tsv: $(BUILD)/7_eco_complete.odb eco_vt.tcl
 	grep '^eco_vt:' $(BUILD)/eco_vt.log
 	mv $@.tmp $@
 
-$(BUILD)/7_eco_vt.odb: $(BUILD)/7_eco_complete.odb $(BUILD)/eco_vt_swaps.tsv eco_vt.tcl
+$(BUILD)/7_eco_vt.odb: $(ECO_VT_IN) $(BUILD)/eco_vt_swaps.tsv eco_vt.tcl
 	env ECO_MODE=apply NUM_CORES=$(NUM_CORES) ECO_IN_ODB=$< ECO_OUT_ODB=$@ ECO_SWAP_LIST=$(BUILD)/eco_vt_swaps.tsv \
 	  openroad -no_init -no_splash -exit eco_vt.tcl > $(BUILD)/eco_vt_apply.log 2>&1 \
 	  || { tail -20 $(BUILD)/eco_vt_apply.log; exit 1; }
@@ -319,7 +324,7 @@ $(BUILD)/eco_final_shift.ok: $(BUILD)/7_final.odb eco_vt.tcl
 
 # The routed ECO database stands in for the fill stage's output, and the
 # routed stage's constraints are copied for the report.
-$(BUILD)/7_final.odb: $(BUILD)/7_clock_fix_routed.odb pre_final.tcl
+$(BUILD)/7_final.odb: $(ECO_FINAL_IN) pre_final.tcl
 	rm -rf $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco
 	mkdir -p $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/skinkor_oam/eco $(ORFS_WORK)/reports/asap7/skinkor_oam/eco \
 	  $(ORFS_WORK)/objects/asap7/skinkor_oam/eco
@@ -331,6 +336,15 @@ $(BUILD)/7_final.odb: $(BUILD)/7_clock_fix_routed.odb pre_final.tcl
 	cp $(ECO_RESULTS)/6_final.v $(BUILD)/7_final.v
 	cp $(ECO_RESULTS)/6_final.spef $(BUILD)/7_final.spef
 	cp $(ECO_RESULTS)/6_final.odb $@
+
+# The short chains on the final database, each ending in the final report
+# and GDS of its result as 7_final: the threshold-voltage swaps alone, or
+# the swaps and then the wiring ECO (eco_fix.tcl) with its route.
+swap:
+	$(MAKE) eco ECO_VT_IN=$(BUILD)/6_final.odb ECO_FINAL_IN=$(BUILD)/7_eco_vt.odb
+
+swap-fix:
+	$(MAKE) eco ECO_VT_IN=$(BUILD)/6_final.odb ECO_FINAL_IN=$(BUILD)/7_fix_routed.odb
 
 # CI runs the same stages at reduced placement effort, then the checks.
 ci:

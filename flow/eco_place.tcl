@@ -22,6 +22,17 @@ proc eco_read_session {} {
     }
   }
   read_db $::env(ECO_IN_ODB)
+  # The extraction is read before the constraints, as sign-off reads them:
+  # the port budgets count from the register whose clock arrival is the
+  # mean at each corner, and that register is chosen when the constraints
+  # are read. Read first, the constraints had chosen it from arrivals
+  # without wires, and on run p11's route this session read hold from the
+  # scan inputs at -25.0 ps at SS where sign-off read -72.0 ps. The
+  # extraction is read again after the constraints, since their output
+  # loads are timed wrongly until it is.
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
   uplevel #0 [list source $::env(SKINKOR_SDC)]

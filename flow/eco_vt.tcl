@@ -77,11 +77,6 @@ read_db $::env(ECO_IN_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
-set ::clock_tree_built 1
-source $::env(SKINKOR_SDC)
-source $::env(SKINKOR_SCAN_SDC)
-
 # The functional session extracts; the shift session, on its result, reads
 # the same parasitics, since no wire moved. ECO_SPEF_READY=1 reads an
 # extraction already made from the same input (for trial sessions only; the
@@ -91,6 +86,16 @@ if {$::env(ECO_MODE) eq "func" && !([info exists ::env(ECO_SPEF_READY)] && $::en
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
 }
+
+# The extraction is read before the constraints, as sign-off reads them,
+# and again after them (see eco_read_session in eco_place.tcl).
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+set ::clock_tree_built 1
+source $::env(SKINKOR_SDC)
+source $::env(SKINKOR_SCAN_SDC)
 foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
