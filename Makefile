@@ -154,9 +154,13 @@ scan:
 	$(PYTHON) scripts/scan_flush.py --listing $(SCAN_LISTING) $(if $(SCAN_NAMES),--names $(SCAN_NAMES)) $(SCAN_NETLIST)
 
 # The whole rebuild: flow to GDS, sign-off, then the project's own checks.
-# Every step runs, and the target fails if any of them fails.
+# Every step runs, and the target fails if any of them fails. ECO_CHAIN
+# names the ECO stages after the final stage: swap (the threshold-voltage
+# swaps alone, the chain of run p11's final files), swap-fix (the swaps,
+# then the ECO with new cells and its route), or eco for the whole chain.
+ECO_CHAIN ?= swap
 signoff:
-	$(MAKE) -C flow eco
+	$(MAKE) -C flow $(ECO_CHAIN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \

@@ -271,6 +271,8 @@ sign-off's antenna check has nothing to judge).
 | `make -C flow timing` | placed timing by corner and by unit, in `build/flow/timing.txt` |
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
 | `make -C flow eco` | the ECO stages on the final database: a timing ECO in each mode with a detailed route of the whole block, threshold-voltage swaps that move no wire (`flow/eco_vt.tcl`), an ECO with new cells (`flow/eco_fix.tcl`: port buffers, hold buffers, slew drivers) whose touched nets are routed with every other wire kept, a clock ECO (`flow/eco_clock.tcl`: a named tree buffer moved, and a clock buffer half-way along each clock net with a pin over 58 ps) with its route, the swaps and the ECO with new cells once more, then the final report and GDS into `build/flow/7_final.*`, which sign-off and the own checks read, and a reading of that database in the shift mode that fails on any miss |
+| `make -C flow swap` | the short chain on the final database, which `make signoff` runs: the threshold-voltage swaps (`flow/eco_vt.tcl`), then the final report and GDS of the swapped database into `build/flow/7_final.*` and the shift reading, which fails on any miss |
+| `make -C flow swap-fix` | the swaps, then the ECO with new cells (`flow/eco_fix.tcl`: port buffers, hold buffers, slew drivers) and the route of its touched nets with every other wire kept, then the final report, GDS and shift reading as above |
 | `signoff run signoff/skinkor_oam.toml -D final=6_final --only ...` | sign-off's checks on the route before the ECO stages (`build/flow/6_final.*`) instead of the ECO chain's final files |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk and the port flops' offsets at SS, TT and FF, judged at SS against the insertion, skew and offset targets; fails on a miss (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
