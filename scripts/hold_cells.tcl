@@ -84,11 +84,22 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 # Hold at TT, functional mode
 # ------------------------------------------------------------------------------
 
+# With an extraction, it is read before the constraints, as sign-off
+# reads them: the port budgets count from the register whose clock arrival
+# is the mean, chosen when the constraints are read, and read after them
+# the extraction had left that choice to arrivals without wires (on run
+# p11's route this check read TT hold at -38.9 ps where sign-off read
+# -79.2 ps). It is read again after the constraints, since their output
+# loads are timed wrongly until it is.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
+set extracted [expr {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""}]
+if {$extracted} {
+  read_spef $::env(HOLD_SPEF)
+}
 read_sdc $::env(SKINKOR_SDC)
 
-if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+if {$extracted} {
   read_spef $::env(HOLD_SPEF)
   set parasitics "extracted from [file tail $::env(HOLD_SPEF)]"
 } else {
