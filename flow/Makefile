@@ -216,7 +216,7 @@ $(BUILD)/7_eco_vt.odb: $(ECO_VT_IN) $(BUILD)/eco_vt_swaps.tsv eco_vt.tcl
 # meets logic, hold buffers and larger drivers for slew, on the swapped
 # database with the swap stage's extraction; the nets whose wiring the stage
 # removes are then routed with every other wire kept (eco_complete.tcl).
-ECO_FIX_LIMITS = ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_ROOM=40 ECO_HOLD_MARGIN=5 \
+ECO_FIX_LIMITS = ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_ROOM=40 ECO_HOLD_MARGIN=5 ECO_HOLD_ROUNDS=6 ECO_SETUP_TARGET=10 \
   ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_PORT_CELL=BUFx2_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_SL
 $(BUILD)/7_eco_fix.odb: $(BUILD)/7_eco_vt.odb $(BUILD)/eco_vt_swaps.tsv eco_fix.tcl eco_place.tcl
 	$(STAGE_TIME) env $(ECO_ENV) $(ECO_LIBS) $(ECO_FIX_LIMITS) ECO_IN_ODB=$< ECO_OUT_ODB=$@ \

@@ -10,10 +10,13 @@
 #   1. a buffer at each input port (clocks aside) that meets anything other
 #      than a buffer, since the scan chain stitching connects scan inputs
 #      straight to their chain heads;
-#   2. hold: a buffer ahead of each register pin whose hold slack at any
+#   2. setup: where setup at SS is missed, larger drives of the cells on
+#      the path, up to ECO_SETUP_TARGET (up to three rounds);
+#   3. hold: a buffer ahead of each register pin whose hold slack at any
 #      corner is below ECO_HOLD_TARGET, where the pin's setup slack leaves
-#      ECO_HOLD_SETUP_ROOM; up to three rounds;
-#   3. slew: the driver of each net that breaks the Liberty slew limit at the
+#      ECO_HOLD_SETUP_ROOM; up to ECO_HOLD_ROUNDS rounds, one buffer
+#      each;
+#   4. slew: the driver of each net that breaks the Liberty slew limit at the
 #      slow corner goes to the next larger drive of its kind and flavour,
 #      the smallest that clears the net, where its own hold slack keeps the
 #      hold margin; where no size clears it, a buffer at the midpoint
@@ -33,6 +36,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 set hold_target $::env(ECO_HOLD_TARGET)
+set hold_rounds $::env(ECO_HOLD_ROUNDS)
+set setup_target $::env(ECO_SETUP_TARGET)
 set setup_room  $::env(ECO_HOLD_SETUP_ROOM)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_cell   $::env(ECO_HOLD_CELL)
@@ -93,6 +98,40 @@ proc place_near {inserted x y} {
   return [$inst getName]
 }
 
+# Larger drives of the same kind and flavour, smallest first; the platform's
+# barred sizes (x1p, xp) are left out.
+proc larger_sizes {master} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive fast vt]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {[regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> size f] && $size > $drive
+        && [$::db findMaster $name] ne "NULL"} {
+      lappend sizes [list $size $f $name]
+    }
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 $sizes] {
+    if {[lindex $entry 2] ni $names} {
+      lappend names [lindex $entry 2]
+    }
+  }
+  return $names
+}
+
+proc cell_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set edits {}
 set serial 0
 
@@ -141,10 +180,94 @@ foreach port [all_inputs] {
 }
 
 # ------------------------------------------------------------------------------
-# 2. Hold buffers
+# 2. Setup by cell size
 # ------------------------------------------------------------------------------
 
+# Setup misses at SS that the swaps left: the combinational cells on the
+# path, from its start, each go to the smallest larger drive of their kind
+# and flavour that brings the endpoint to ECO_SETUP_TARGET, or else to the
+# one that gives it the most slack, until the endpoint reaches that target.
+# A size is taken only where the worst setup of the block does not get
+# worse and the cell keeps the hold margin. On run p11's route the swaps
+# left one clock gate's enable at -13.1 ps, behind an INVx1 and a BUFx2
+# that each drive ten pins.
+proc path_cells {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$inst ni $insts} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc endpoint_setup {name} {
+  set slack [get_property [get_pins $name] slack_max]
+  expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}
+}
+
 for {set round 1} {$round <= 3} {incr round} {
+  # The path ends are read before any search frees them.
+  set work {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    lappend work [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+  }
+  if {![llength $work]} {
+    break
+  }
+  set made 0
+  foreach entry $work {
+    lassign $entry end insts
+    foreach inst $insts {
+      if {[endpoint_setup $end] >= $setup_target} {
+        break
+      }
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set best_slack [endpoint_setup $end]
+      set block_worst [worst max slow]
+      set best $master
+      foreach size [larger_sizes $master] {
+        replace_cell $name $size
+        set slack [endpoint_setup $end]
+        if {$slack > $best_slack + 0.5 && [worst max slow] >= min($block_worst, $slack) - 0.05
+            && [cell_hold $inst] >= $hold_margin} {
+          set best_slack $slack
+          set best $size
+          if {$slack >= $setup_target} {
+            break
+          }
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $master} {
+        lappend edits [list size $name $master $best [format "setup at %s, %.1f ps after" $end $best_slack]]
+        puts [format "eco_fix: setup round %d: %s %s to %s, %s at %.1f ps" $round $name $master $best $end $best_slack]
+        incr made
+      }
+    }
+  }
+  puts [format "eco_fix: setup round %d: %d endpoints below 0 at SS, %d cells resized, worst %.1f ps" \
+    $round [llength $work] $made [worst max slow]]
+  if {!$made} {
+    break
+  }
+}
+
+# ------------------------------------------------------------------------------
+# 3. Hold buffers
+# ------------------------------------------------------------------------------
+
+for {set round 1} {$round <= $hold_rounds} {incr round} {
   # Each corner's path ends are read before the next search frees them.
   set ends [dict create]
   foreach corner {slow typical fast} {
@@ -191,42 +314,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
-# 3. Slew
+# 4. Slew
 # ------------------------------------------------------------------------------
-
-# Larger drives of the same kind and flavour, smallest first; the platform's
-# barred sizes (x1p, xp) are left out.
-proc larger_sizes {master} {
-  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive fast vt]} {
-    return {}
-  }
-  set sizes {}
-  foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
-    set name [get_name $cell]
-    if {[regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> size f] && $size > $drive
-        && [$::db findMaster $name] ne "NULL"} {
-      lappend sizes [list $size $f $name]
-    }
-  }
-  set names {}
-  foreach entry [lsort -integer -index 0 $sizes] {
-    if {[lindex $entry 2] ni $names} {
-      lappend names [lindex $entry 2]
-    }
-  }
-  return $names
-}
-
-proc cell_hold {inst} {
-  set worst 1e9
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 
 proc net_violators {net_name} {
   set pins {}
