@@ -230,10 +230,181 @@ on the same database failed on TT hold alone:
      core cycles
    RESULT PATH COMPARE PASS in 8.4 s
 
-8. Not run
-==========
+8. Threshold-voltage swaps on the route (run p11s)
+==================================================
 
-The ECO stages, the final report of the ECO chain and the whole sign-off
-were not run on run p11, nor sign-off's routing, clocks, rtl, equiv and
-the other checks not named above. Whether run p11's route needs each ECO stage of the
-chain, and the buffer that ``ECO_CLOCK_MOVE`` names, is open.
+The ECO chain of run p10 (``make -C flow eco``) takes far longer than a
+working session on this block: its timing ECO sessions, the whole-block
+route of 2 hours 46 minutes and the completion, wiring and clock routes
+after it. Run p11's route missed what run p10's route had missed before
+that chain, and the swap stage alone had closed setup on run p10 from
+-58.1 ps. So the swap stage ran first on run p11's final database, with
+no new wiring: ``make -C flow swap`` (commit 222d361 adds it, with
+``swap-fix`` for the swaps followed by the ECO with new cells).
+
+The first session of the swap stage read hold from the scan inputs at
+-25.0, -38.9 and -52.7 ps at SS, TT and FF, where sign-off's slack check
+had read -72.0, -79.2 and -82.6 ps. The port budgets count from the
+register whose clock arrival is the mean at each corner, and that register
+is chosen when the constraints are read; the ECO sessions read the
+constraints before the extraction, so the register was chosen from
+arrivals without wires (on the routed database sign-off's reference for
+``scan_in[8]`` is clocked at 467.0 ps at SS, where the capture flop of
+that path is clocked at 606.0 ps). That session was stopped. Commit
+222d361 makes ``eco_vt.tcl`` and the sessions of ``eco_fix.tcl`` and
+``eco_clock.tcl`` read the extraction, then the constraints, then the
+extraction again, as sign-off reads them. The stage was then run again
+on 8 threads, with ``ECO_SPEF_READY=1`` so that it read the extraction
+that the stopped session had written from the same database, and took 58
+minutes:
+
+=====================================  ==================  ==================
+Figure (the stage's own reading)       Before the swaps    After the swaps
+=====================================  ==================  ==================
+setup SS, worst                        -86.3 ps            -13.1 ps
+setup SS, endpoints below 0            707                 1
+setup TT, FF                           +122.5, +164.4 ps   the same
+hold SS, endpoints below 0             -72.2 ps, 33        -72.2 ps, 13
+hold TT, endpoints below 0             -79.2 ps, 85        -79.2 ps, 69
+hold FF, endpoints below 0             -82.2 ps, 368       -82.2 ps, 251
+slew violations at SS                  62                  21
+=====================================  ==================  ==================
+
+The list holds 2,017 entries: 1,415 swaps for setup (rounds of 1,149,
+215, 38, 8 and 5), 36 for slew, 134 for hold, 316 clock-leaf swaps for
+hold in three rounds (201 tried and 135 kept, then 107 and 66, then 8
+and 1), 1 clock-leaf trial for setup, and 115 undone trials. The setup
+miss left is the enable of a clock gate in the insert buffer,
+``u_insert_buffer/g_entry[3].u_first_gate/u_icg/ENA``, launched from a
+register clocked at 595.8 ps and checked against the gate's clock at
+362.8 ps (SS), through an INVx1 and a BUFx2 that each drive ten pins; no
+flavour swap is left on it, and the one clock-leaf trial for it was
+undone because it deepened hold at TT. The hold misses left are the scan
+inputs' paths into their chain heads (``scan_in[8]`` into
+``u_ring_node/counter[10][18]`` and the like), which hold only hold
+buffers and so need new cells, and the slew misses left need larger
+drivers or buffers; both are the work of ``eco_fix.tcl``.
+
+The swapped database went to the final report and GDS
+(``build/flow/7_final.*``) as run p11s, which section 9 signs off.
+
+Beside that sign-off, the ECO with new cells (``eco_fix.tcl``) was made
+ready on the swapped database. A first trial of a setup step for that
+clock gate (the resizer's setup repair with sizing only) stopped with
+RSZ-0089 (no wire resistance set in the session), and the hold buffer
+insertion after it then crashed OpenROAD in the global router's
+dirty-net list; a second, with the step as its own sizing loop, stopped
+on a script error (a path end has no ``pins`` property), and a third
+took every cell on the path to its largest useful drive (BUFx2 to
+BUFx24, INVx1 to INVx8) and left FF hold at -49.7 ps after its three
+hold rounds. None of these was committed. Commit 54b0629 sizes each cell
+only until the endpoint reaches 10 ps and gives the hold step six
+rounds; its session on ``7_eco_vt.odb`` (2 threads, 25 minutes) read, with
+the new nets not yet wired:
+
+=====================================  ==================  ==================
+Figure (the stage's own reading)       Before the edits    After the edits
+=====================================  ==================  ==================
+setup SS                               -13.1 ps, 1         +10.4 ps, 0
+hold SS                                -71.3 ps, 13        +6.0 ps, 0
+hold TT                                -78.9 ps, 69        +6.7 ps, 0
+hold FF                                -82.3 ps, 251       -16.2 ps, 2
+slew violations at SS                  21                  0
+=====================================  ==================  ==================
+
+Its edits: 2 cells sized up for setup (NOR2x1 to NOR2x2 and AND2x2 to
+AND2x4 on the clock gate's enable), 1,532 hold buffers in six rounds
+(1,307, 112, 69, 36, 6 and 2), 6 drivers sized up and 1 buffer for slew;
+1,541 cells new, resized or moved, and the wiring of 1,328 nets removed.
+
+Its route of the touched nets (``make -C flow swap-fix``) was started
+beside the sign-off of section 9; its global route of the whole block
+held 43.7 GB and pushed the sign-off's sessions into swap, and it was
+stopped there. It was started again once the sign-off had ended (section
+11).
+
+9. Sign-off of run p11s
+=======================
+
+``signoff run signoff/skinkor_oam.toml --record -j 10`` (signoff 1.6d,
+with the configuration and pending list as they stood at commit 222d361)
+read run p11s's ``build/flow/7_final.*`` in 1 hour 33 minutes
+and wrote its figures to ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF FAIL skinkor_oam (not signed off): 23 passed; failed: slack, electrical;
+     open: routing, ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 23 that pass are lock, size, design, placement, structure, grid,
+bench, coverage, crossings, lvs, equiv, macros, parasitics, power,
+corners, gatesim, drc, mutants, rtl, exceptions, constrained, sdc and
+goals. The misses, each now a row of ``signoff/pending``:
+
+::
+
+   fail setup/func/SS: -0.013101 ns, u_insert_buffer/g_bank[0].bank_valid[3] to
+     u_insert_buffer/g_entry[3].u_first_gate/u_icg/ENA; 1 of 37503 endpoints
+   fail hold/func/SS: -0.071729 ns, scan_in[8] to u_ring_node/counter[10][18]/SI; 13 of 37488
+   fail hold/func/TT: -0.079279 ns, the same path; 69 of 37488
+   fail hold/func/FF: -0.082384 ns, the same path; 251 of 37488
+   fail hold/shift/SS: -0.077301 ns, scan_in[6] to u_core_reset_half/stage1/SI; 15 of 55647
+   fail hold/shift/TT: -0.075112 ns, scan_in[8] to u_ring_node/counter[10][18]/SI; 96 of 55647
+   fail hold/shift/FF: -0.079143 ns, the same path; 330 of 55647
+   fail slew/{func,shift}/SS: 21 pins over; worst u_insert_buffer/_23422_/B 0.3827 ns (at most 0.32)
+   fail slew/{func,shift}/TT: 12 pins over; fail slew/{func,shift}/FF: 8 pins over
+   fail port_skew/func/SS/core_clk: 0.06354 ns (at most 0.044445),
+     u_ring_node/counter[10][13] at 0.5675, mean 0.5039; 7 of 2487 port registers over
+     (TT 0.05979, FF 0.058371 ns, the same 7)
+   fail slew/{func,shift}/TT (clocks): 160.74 ps (at most 60),
+     u_insert_buffer/g_entry[7].entry_first[37]/CLK; 64 of 18111 pins over
+   fail rules/Metal_Spacing/M4: 2, sram_rdata[32] at SRAM C of each bank's scheduler
+     (113.255 and 196.617, 146.976 um)
+   fail drop/VDD: 3.8201 % (at most 3), 26.7 mV at clkbuf_leaf_236_core_root_regs (30.834, 129.87)
+   fail drop/VSS: 3.1324 % (at most 3), 21.9 mV at g_bank[0].u_bank/g_sram[0].u_sram_a/wire10806
+
+Setup passes at TT and FF in func (+122.5 and +164.4 ps) and at every
+corner in shift (+110.4, +290.0 and +387.6 ps); output setup and hold,
+capacitance and the port buffers pass. The slack and electrical figures
+are those of the swap stage's own reading of section 8, to 0.5 ps. The
+clock slew misses lie on the gated branches of the insert buffer's
+entries, as on run p10w (105.5 ps at 42 pins there); the swap stage keeps
+no clock-leaf swap that puts a clock pin over 59 ps at TT, so these pins
+come from the tree as built and routed. The routing check read the same
+2 M4 spacing errors as the router had left, and no open or short.
+
+10. Own checks on run p11s
+==========================
+
+On the same files: ``make own`` with the flow's extraction
+(``7_final.spef``), ``make scan`` and ``make -C flow clocks`` with
+``CLOCK_ODB`` and ``CLOCK_SPEF`` set to them.
+
+::
+
+   utilization 56.8% (no final bar, outline sized for 53% at synthesis): cells 19,774.56 um2
+     and macros 12,640.32 um2 over core 57,070.55 um2
+   SLVT cells 24.7% by instance (budget 35%): 36,891 of 149,329; 19.8% of standard-cell area
+   hold cells 1.2% of standard-cell area (budget 10%): hold buffers 3126, delay cells 0,
+     227.89 of 19774.56 um2; TT func hold WNS -79.3 ps with 69 violating endpoints (budget 0)
+   UNKNOWN PASS rx_out_valid, tx_out_valid, result_valid and ring_out_valid known in all 1200
+     core cycles
+   RESULT PATH COMPARE PASS in 18.5 s
+   scan flush PASS: 16 chains, 18100 flops, 11 lockups
+   SS  core_clk mean arrival              540.8 ps           350 within 20 ps       MISS
+   SS  half_clk mean arrival              491.0 ps           350 within 20 ps       MISS
+   SS  skew over core_clk and half_clk    156.5 ps           at most 80 ps          MISS
+   SS  core_clk input flops before mean   -17.9 to 8.5 ps    0 to 30 ps             MISS  649 of 1232 outside
+   SS  core_clk output flops after mean   -8.0 to 18.3 ps    0 to 30 ps             MISS  533 of 1232 outside
+   SS  half_clk output flops after mean   -13.5 to 8.2 ps    0 to 30 ps             MISS  42 of 64 outside
+
+The first run of ``make own`` read TT hold at -86.8 ps at 70 endpoints:
+the hold check, like the ECO sessions before commit 222d361, read the
+constraints before the extraction. Commit 1bd1f67 gives it the same order
+as sign-off, and the figure above is its run after that commit (-79.3 ps,
+sign-off -79.3 ps at TT). On run p11's route before the swaps the old
+order had read -38.9 ps (section 7). The clock-leaf swaps for hold moved
+core_clk's mean at SS from 540.0 to 540.8 ps and left the skew at 156.5
+ps. At TT core_clk reads 418.8 ps (skew 133.7), at FF 351.2 ps (126.3).
+
+@@ROUTE@@

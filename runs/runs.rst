@@ -37,6 +37,7 @@ p10w   e7c85e9   wiring ECO   +1.0       0          +5.9      --          pass  
 p10c   4954aa7   clock ECO    -1.4       -1.4       -8.6      --          2 (r)  --
 p11    40b5c4e   global rt    +0.5       0          -65.2     0 (GRT)     --     30,172
 p11    40b5c4e   route (9)    -86.3      -14,880    -82.6     0 (GRT)     2 (r)  30,172
+p11s   222d361   Vt swaps     -13.1      -13.1      -82.4     --          pass   32,415
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -185,3 +186,13 @@ violations, marked (r)) with the final stage, before the ECO stages, read
 by ``signoff run -D final=6_final --only slack,electrical``: WNS and TNS
 at SS in func and the worst hold of both modes (func at FF, a scan input).
 The record is "Run p11: RTL with the two mends, layout".
+
+Run p11s is run p11's route with the threshold-voltage swap stage alone
+(``make -C flow swap``, commit 222d361, which also makes the ECO
+sessions read the extraction before the constraints) and the final
+report of its result. Its figures are those of its whole ``signoff run
+--record``: WNS and TNS at SS in func, the worst hold of both modes
+(func at FF, a scan input), DRC as sign-off's drc check (the routing
+check read the same 2 M4 spacing errors), and the area of standard
+cells and macros in the routed database. Sections 8 to 11 of the record
+of run p11 give its figures.

@@ -8,21 +8,28 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Routed layout of run p11](doc/images/routed.png)
+![Routed layout of run p11s](doc/images/routed.png)
 
-The picture shows run p11's routed layout, the RTL of commit ad1a7b0
-through the flow of commit 40b5c4e before the ECO stages: the SRAM band
-along the north edge, the logic below it and the port strip along the
-south edge, with the signal and clock wires on M2 to M7 (the supply grid
-left out). It was made by `make -C flow routed-picture` with `ROUTED_ODB`
-set to that run's `build/flow/6_final.odb`. `doc/images/placement.png`
-shows the same run's placed database, cells coloured by unit (`make -C
-flow picture`).
+The picture shows run p11s's routed layout, the RTL of commit ad1a7b0
+through the flow of commit 40b5c4e and the threshold-voltage swaps of
+commit 222d361: the SRAM band along the north edge, the logic below it
+and the port strip along the south edge, with the signal and clock wires
+on M2 to M7 (the supply grid left out). It was made by `make -C flow
+routed-picture` from that run's `build/flow/7_final.odb`; the swaps move
+no wire, so it is also the picture of run p11's route.
+`doc/images/placement.png` shows the same run's placed database, cells
+coloured by unit (`make -C flow picture`).
 
 ## Status
 
-The block is not signed off, and the routed layout of the current RTL
-has not been through the ECO stages or a whole sign-off.
+The block is not signed off. The layout of record is run p11s: the RTL
+of commit ad1a7b0 through the flow of commit 40b5c4e to a routed
+database (run p11), then the threshold-voltage swap stage of commit
+222d361 (`make -C flow swap`) and the final report and GDS of its
+result. Its whole `signoff run signoff/skinkor_oam.toml --record -j 10`
+(signoff 1.6d) ended SIGNOFF FAIL: 23 checks passed, slack and
+electrical failed, and routing, ir and clocks stayed open; its figures
+are in `runs/signoff.csv`.
 
 The RTL was frozen at commit e5abff6. Commit ad1a7b0 mends two bugs that
 the testbench's `reply_wait` and `tod_align` tests show (they fail on the
@@ -30,62 +37,64 @@ RTL before it, at both bank counts): a due request of a row whose
 pending-reply flop is set is now held back, so that the reply fetch takes
 the path's entry first, and core time now loads a time-of-day sample plus
 48 ninths, which puts it and every stamp within 1 ns of the time of day.
-On that RTL `signoff run signoff/skinkor_oam.toml --only
-lock,design,bench,mutants,coverage` passes (12 bench runs, 28 of 30
+On that RTL the sign-off's function checks pass (12 bench runs, 28 of 30
 mutants and 20 of 20 in control logic caught, lines 99.3% and branches
 98.8% covered), and `make bench4` passes with four banks.
 
-Run p11 took that RTL through the flow of commit 40b5c4e from an empty
-build area: synthesis (132,575 instances), placement, scan stitching (16
-chains, 18,100 flops, 11 lockup latches), the clock trees and a global
-route with no overflow, after whose repair setup is met in the flow's view
-(+0.5 ps at SS) and hold repair stopped at its cap at -65.2 ps on scan
-inputs, as on run p10 before its ECO. Its detailed route ended its nine
-passes with 2 router violations, the same two M4 spacing errors at SRAM
-C's pins as every route of the block, and the scan flush passes on its
-netlist. On the routed database the clock report misses every target
-(core_clk 540.0 ps and skew 156.5 ps at SS, most port flops outside their
-offsets). A sign-off run of slack and electrical on it (`-D
-final=6_final`) failed as run p10's route had before its ECO: setup at SS
--86.3 ps at 707 endpoints (rx extractor into bank 1's queue), hold down to
--82.6 ps at FF from scan inputs in both modes, and slew over 0.32 ns at 62
-pins at SS. On the same files drc and lvs pass and the static IR drop
-reads 3.82% on VDD and 3.13% on VSS (at most 3%). The ECO stages, the
-routing and clocks checks and a whole sign-off have not run on it. Its
-record is "Run p11: RTL with the two mends, layout".
+On run p11s, 23 of sign-off's checks pass, among them design,
+structure, bench, coverage, mutants, crossings, equiv, rtl, sdc, macros,
+grid, power, corners, gatesim, lvs and drc. These items miss, each with
+a row and its figure in `signoff/pending` (slack and electrical failed
+because the list of that run had no rows for them yet):
 
-The layout of record is run p10w, the RTL of commit e5abff6 (before the
-two mends) through the flow of commit 772a6a2, the timing ECO, the
-threshold-voltage swaps and the ECO with new cells of commit e7c85e9. Its
-whole `signoff run signoff/skinkor_oam.toml --record -j 10` (signoff
-1.6d) ended SIGNOFF OPEN, with its figures in `runs/signoff.csv`: 25
-checks passed (slack, electrical, drc, lvs, rtl and sdc among them), and
-the items that missed stand in `signoff/pending`, each with its figure:
-clock slew 105.5 ps at TT at 42 clock pins in both modes (at most 60),
-port register skew 52.9 ps at SS at 2 port registers (at most 44.4), the
-2 M4 spacing violations at the pins of two SRAMs, and static IR drop
-3.56% on VDD and 3.24% on VSS (at most 3%). The project's own checks on
-its final database pass for utilization, SLVT share, hold cells, TT hold,
-the scan flush and the four-state run, and the clock report misses its
-insertion and skew targets (row `clock_tree`). The clock ECO of commit
-4954aa7 on that route (run p10c) took clock slew to 63.7 ps at 5 pins
-and port register skew to 51.0 ps at 1 register in a sign-off run of
-four checks, but missed setup by 1.4 ps and hold by 8.6 ps there, and the
-stages after it were not routed. Run p10w's files are not on this
-machine, so the pending rows keep their figures until a routed layout of
-the current RTL is signed off.
+- setup at SS in func, -13.1 ps at 1 of 37,503 endpoints, the enable of
+  a clock gate in the insert buffer whose launch register is clocked
+  233 ps after the gate;
+- hold in both modes at every corner, from the scan inputs into their
+  chain heads: func -71.7, -79.3 and -82.4 ps at SS, TT and FF (13, 69
+  and 251 endpoints), shift -77.3, -75.1 and -79.1 ps (15, 96 and 330);
+- slew over 0.32 ns at 21, 12 and 8 pins at SS, TT and FF;
+- clock slew at TT, 160.7 ps at 64 of 18,111 clock pins, on the gated
+  branches of the insert buffer's entries, and port register skew of
+  63.5 ps at SS (at most 44.4) at 7 of 2,487 port registers;
+- static IR drop 3.82% on VDD and 3.13% on VSS (at most 3%), at the west
+  end of the SRAM band;
+- the 2 M4 spacing violations at the pins of two SRAMs that every
+  detailed route of the block has left.
 
-The ECO stages that `make -C flow eco` chains after the final stage
-(`flow/eco.tcl`, `eco_vt.tcl`, `eco_fix.tcl`, `eco_clock.tcl` and their
-routes) were written for run p10's route and ran on it at commits 9892bea
-(timing ECO), b410bd0 (swaps), e7c85e9 (ECO with new cells), 4954aa7
-(clock ECO) and c7f390a (the second swaps and hold buffers, up to their
-global route). They have not run on run p11's route, which misses setup,
-hold and slew before them as run p10's route did; `ECO_CLOCK_MOVE` names a
-buffer chosen on run p10's clock tree, which has to be chosen again on run
-p11's. Since commit 33bdf56 the swap stage keeps a clock-leaf swap only
-while the leaf's clock pins stay within 59 ps at TT, inside sign-off's
-limit.
+The project's own checks on the same files: the scan flush passes
+through all 16 chains (18,100 flops, 11 lockup latches), utilization is
+56.8%, the SLVT share 24.7% of cells and hold cells 1.2% of cell area
+(all within their budgets), the four-state run and the result path
+comparison pass, and TT hold in func misses (-79.3 ps at 69 endpoints).
+The clock report misses every target: core_clk's mean register arrival
+is 540.8 ps and half_clk's 491.0 ps at SS (target 350 within 20 ps), the
+skew over both 156.5 ps (at most 80), and 649 of 1,232 core_clk input
+flops, 533 of 1,232 output flops and 42 of 64 half_clk output flops lie
+outside their offsets. The record of the run is "Run p11: RTL with the
+two mends, layout", sections 8 to 11.
+
+The swap stage closed 706 of run p11's 707 setup misses at SS and 41 of
+its 62 slew misses without moving a wire; the misses left need new cells
+or wiring. The ECO with new cells of commit 54b0629 (`flow/eco_fix.tcl`:
+larger drives on the gate's enable path, 1,532 hold buffers, slew
+drivers) has run on the swapped database, and in its own reading, with
+the new nets not yet wired, leaves setup at +10.4 ps, hold at +6.0 and
++6.7 ps at SS and TT and -16.2 ps at 2 endpoints at FF, and no slew
+miss; the route of its touched nets (`make -C flow swap-fix`), the
+final report of its result and its sign-off have not run. Its global
+route, started beside the sign-off, held 43.7 GB and was stopped so as
+not to starve the sign-off.
+
+The ECO stages of run p10's chain that the new layout has not needed so
+far stay in the tree and outside CI: `flow/eco.tcl` (the timing ECO of
+each mode, with its whole-block route; run at commit 9892bea),
+`flow/eco_clock.tcl` (the clock ECO, with `ECO_CLOCK_MOVE` naming a
+buffer of run p10's tree; run at commit 4954aa7) and the second swap and
+wiring stages after it (run at commit c7f390a, up to their global
+route), which `make -C flow eco` chains. The clock ECO is the stage that
+took run p10's clock slew at TT from 105.5 ps to 63.7 ps; on run p11s it
+has not run.
 
 The table below gives each target of the specification with the latest
 figure, and the run and commit that made it.
@@ -104,57 +113,46 @@ figure, and the run and commit that made it.
 | Utilization at the floorplan | 53% | 52.9% before taps, on a 305.9 x 191.2 um die | p11, 40b5c4e |
 | Global route overflow | none | 0, clock nets on M5 and M6 without the non-default rule | p11, 40b5c4e |
 | Setup and hold after global route | met (flow's view) | setup +0.5 ps at SS; hold -65.2 ps at FF on scan inputs, repair at its cap | p11, 40b5c4e |
-| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 540.0 ps, half_clk 491.0 ps (routed before the ECO stages, final stage's extraction) | p11, 40b5c4e |
-| Skew over core_clk and half_clk at SS | at most 80 ps | 156.5 ps (routed before the ECO stages, final stage's extraction) | p11, 40b5c4e |
-| Port flop clock offsets | 0 to 30 ps from the mean | outside at 723 of 1,232 core_clk input flops, 406 of 1,232 output flops and 42 of 64 half_clk output flops (routed) | p11, 40b5c4e |
-| Hold cells | at most 10% of cell area | 1.2% (3,126 buffers), routed before the ECO stages | p11, 40b5c4e |
-| TT hold, func | met | -38.9 ps at 83 endpoints, routed before the ECO stages, final stage's extraction | p11, 40b5c4e |
-| SLVT share | at most 35% of cells | 24.7% of cells (36,865 of 149,329), 19.9% of cell area, routed before the ECO stages | p11, 40b5c4e |
-| Utilization | 53% at the floorplan | 56.8% routed (cells 19,774.6 and macros 12,640.3 um2 over 57,070.6 um2), before the ECO stages | p11, 40b5c4e |
-| Detailed route | no violations | 2 router violations after nine passes, the same two M4 spacing errors at SRAM C's pins | p11, 40b5c4e |
-| Scan chains | 16, balanced, lockups at tree changes | 16 chains of 1,131 to 1,132 flops, 18,100 in all, 11 DLLx1 lockups; flush passes on the routed netlist | p11, 40b5c4e |
-| Static IR drop | at most 3% | 3.82% VDD, 3.13% VSS, worst at the west end of the SRAM band, routed before the ECO stages | p11, 40b5c4e |
-| DRC and LVS | no violation beyond a stock block's | drc and lvs pass, routed before the ECO stages | p11, 40b5c4e |
-| Setup, func and shift | met at sign-off | func SS -86.3 ps at 707 endpoints (-14.88 ns, rx extractor into bank 1's queue), routed before the ECO stages, sign-off of slack and electrical | p11, 40b5c4e |
-| Hold, both modes, SS to FF | met at sign-off | func -72.0, -79.2 and -82.6 ps at SS, TT and FF (32, 85 and 368 endpoints, from scan inputs); shift down to -79.3 ps at FF (447), routed before the ECO stages | p11, 40b5c4e |
-| Slew and port buffers | Liberty's limits; a buffer at each port | 62, 12 and 8 pins over 0.32 ns at SS, TT and FF, routed before the ECO stages | p11, 40b5c4e |
-| Setup, func and shift | met at sign-off | func +1.0, +113.2 and +160.1 ps at SS, TT and FF; shift +68.7, +264.3 and +370.5 ps | p10w, e7c85e9 (RTL e5abff6) |
-| Hold, both modes, SS to FF | met at sign-off | +15.9, +9.5 and +5.9 ps at SS, TT and FF in both modes | p10w, e7c85e9 (RTL e5abff6) |
-| Slew and port buffers | Liberty's limits; a buffer at each port | no pin over 0.32 ns at any corner; no port without a buffer | p10w, e7c85e9 (RTL e5abff6) |
-| Clock slew at TT | at most 60 ps | 105.5 ps at 42 of 18,105 clock pins (run p10c, sign-off of four checks: 63.7 ps at 5) | p10w, e7c85e9 (RTL e5abff6) |
-| Port register skew | at most 44.4 ps | 52.9 ps at SS at 2 of 2,485 port registers (run p10c: 51.0 ps at 1) | p10w, e7c85e9 (RTL e5abff6) |
-| Mean register clock arrival at SS, routed | 350 ps within 20 ps | core_clk 459.7 ps, half_clk 425.5 ps (routed, final stage's extraction) | p10w, e7c85e9 (RTL e5abff6) |
-| Skew over core_clk and half_clk at SS, routed | at most 80 ps | 114.7 ps (routed, final stage's extraction) | p10w, e7c85e9 (RTL e5abff6) |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 540.8 ps, half_clk 491.0 ps (routed, final stage's extraction) | p11s, 222d361 |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 156.5 ps (routed, final stage's extraction) | p11s, 222d361 |
+| Port flop clock offsets | 0 to 30 ps from the mean | outside at 649 of 1,232 core_clk input flops, 533 of 1,232 output flops and 42 of 64 half_clk output flops (routed) | p11s, 222d361 |
 | SRAM clock lead over bank flops | 40 to 60 ps | 40.6 to 55.3 ps on 8 SRAMs, 27.1, 28.5 and 39.5 ps on three, 63.1 ps on one (flow estimate) | p10, e5abff6 |
-| Hold cells | at most 10% of cell area | 2.5% (6,973 buffers) | p10w, e7c85e9 (RTL e5abff6) |
-| TT hold, func | met | +9.5 ps, routed, final stage's extraction | p10w, e7c85e9 (RTL e5abff6) |
-| SLVT share | at most 35% of cells | 24.8% of cells (37,758 of 152,540), 20.2% of cell area | p10w, e7c85e9 (RTL e5abff6) |
-| Utilization | 53% at the floorplan | 57.1% routed (cells 19,960.6 and macros 12,640.3 um2 over 57,070.6 um2) | p10w, e7c85e9 (RTL e5abff6) |
-| Detailed route, sign-off | no violations | 2 M4 spacing violations at two SRAM pins; drc and lvs pass | p10w, e7c85e9 (RTL e5abff6) |
-| Static IR drop | at most 3% | 3.56% VDD, 3.24% VSS, worst at the west end of the SRAM band | p10w, e7c85e9 (RTL e5abff6) |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; routing, ir and clocks open, each item in the pending list | p10w files, e7c85e9 (RTL e5abff6) |
+| Setup, func and shift | met at sign-off | func -13.1 ps at SS at 1 endpoint (a clock gate's enable in the insert buffer), +122.5 and +164.4 ps at TT and FF; shift +110.4, +290.0 and +387.6 ps | p11s, 222d361 |
+| Hold, both modes, SS to FF | met at sign-off | func -71.7, -79.3 and -82.4 ps at SS, TT and FF (13, 69 and 251 endpoints); shift -77.3, -75.1 and -79.1 ps (15, 96 and 330), from the scan inputs into their chain heads | p11s, 222d361 |
+| Slew and port buffers | Liberty's limits; a buffer at each port | 21, 12 and 8 pins over 0.32 ns at SS, TT and FF; no port meets logic without a buffer | p11s, 222d361 |
+| Clock slew at TT | at most 60 ps | 160.7 ps at 64 of 18,111 clock pins, on the insert buffer's gated branches | p11s, 222d361 |
+| Port register skew | at most 44.4 ps | 63.5 ps at SS at 7 of 2,487 core_clk port registers | p11s, 222d361 |
+| Hold cells | at most 10% of cell area | 1.2% (3,126 buffers) | p11s, 222d361 |
+| TT hold, func | met | -79.3 ps at 69 endpoints, final stage's extraction | p11s, 222d361 |
+| SLVT share | at most 35% of cells | 24.7% of cells (36,891 of 149,329), 19.8% of cell area | p11s, 222d361 |
+| Utilization | 53% at the floorplan | 56.8% routed (cells 19,774.6 and macros 12,640.3 um2 over 57,070.6 um2) | p11s, 222d361 |
+| Detailed route, sign-off | no violations | 2 M4 spacing violations at two SRAM pins, no open or short; drc and lvs pass | p11s, 222d361 |
+| Scan chains | 16, balanced, lockups at tree changes | 16 chains of 1,131 to 1,132 flops, 18,100 in all, 11 DLLx1 lockups; flush passes on the final netlist | p11s, 222d361 |
+| Static IR drop | at most 3% | 3.82% VDD, 3.13% VSS, worst at the west end of the SRAM band | p11s, 222d361 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack and electrical fail, routing, ir and clocks open, each item now in the pending list | p11s, 222d361 |
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the RTL
 with its two mends, the twelve-run testbench with its mutant score and
 coverage, the constraints of both modes with the crossings listed, the
-flow to GDS with scan and the clock-tree adjustments, the ECO stages on
-run p10's route, checked in CI with the floorplan and chain script and
-`signoff run --early`, and on run p10w's layout (the RTL before the mends)
-setup and hold in both modes at every corner, the electrical limits and
-port buffers, drc, lvs, sdc and rtl at sign-off.
+flow to GDS with scan and the clock-tree adjustments, and on run p11s's
+final files setup at TT and FF and in shift, output setup and hold,
+capacitance and port buffers, drc, lvs, equiv, sdc, rtl and the other
+sign-off checks that pass; on run p10w's layout (the RTL before the
+mends) the ECO stages had also closed setup and hold in both modes at
+every corner and the slew limit.
 
-What is open: the ECO stages on the current RTL's route (run p11),
-which misses setup, hold and slew before them, and its whole sign-off;
-the clock insertion target of 350 ps and the 80 ps skew; clock slew and
-port register skew; the SRAM clock leads outside 40 to 60 ps; the port
-flops' clock offsets; the plan's non-default rule on the clock trunks,
-which the flow takes off because the global router could not fit the
-double-spaced nets between the grid's M6 straps; the IR drop just over 3%
-at the west end of the SRAM band; the 2 M4 spacing violations at two SRAM
-pins; LEF and Liberty views; and `make signoff` in one piece, which has
-never run. A rebuild from the committed files does not give run p10w's
-database, since its ECO sessions ran with older scan constraints.
+What is open: setup at SS at one clock gate's enable, hold from the scan
+inputs in both modes and the slew misses on run p11s, which the ECO with
+new cells and its route (`make -C flow swap-fix`) are to close; the
+clock insertion target of 350 ps and the 80 ps skew; clock slew and
+port register skew, for which the clock ECO has not run on this layout;
+the SRAM clock leads outside 40 to 60 ps; the port flops' clock offsets;
+the plan's non-default rule on the clock trunks, which the flow takes
+off because the global router could not fit the double-spaced nets
+between the grid's M6 straps; the IR drop just over 3% at the west end
+of the SRAM band; the 2 M4 spacing violations at two SRAM pins; LEF and
+Liberty views; and `make signoff` in one piece, which has never run.
 
 ## RTL freeze
 
@@ -246,12 +244,16 @@ clean clone with an empty HOME, `.ci/run` passed in 29 minutes at commit
 40b5c4e, beside its global route).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
-with the ECO stages, the whole `signoff run`, then `make own`, `make scan`
-and the clock report on the final database, and records the sign-off
+with the ECO stages that `ECO_CHAIN` names (by default `swap`, the chain
+of run p11s), the whole `signoff run`, then `make own`, `make scan` and
+the clock report on the final database, and records the sign-off
 figures in `runs/signoff.csv`. It has not run in one piece. Its stages
 took, on run p11 (8 threads): synthesis 4 minutes, floorplan 2, placement
 with scan stitching and setup repair 10, clock trees 15, global route with
-repair 59, and on 13 threads detailed route 65 and the final stage 10; and
+repair 59, and on 13 threads detailed route 65 and the final stage 10; on
+run p11s the swap session 58 minutes (8 threads), the final stage 12 and
+sign-off 1 hour 33 minutes at `-j 10`; the ECO with new cells took 25
+minutes on 2 threads, and its global route alone held 43.7 GB; and
 on run p10: the ECO's shift and func sessions 32 and 23 minutes, its
 whole-block route 2 hours 46 minutes and completion route 71 minutes on 10
 threads, the swap session 24 minutes, the ECO with new cells 14 minutes
@@ -272,7 +274,7 @@ sign-off's antenna check has nothing to judge).
 | `make -C flow cts`, `grt`, `route`, `final` | clock tree, global route, detailed route, GDS |
 | `make -C flow eco` | the ECO stages on the final database: a timing ECO in each mode with a detailed route of the whole block, threshold-voltage swaps that move no wire (`flow/eco_vt.tcl`), an ECO with new cells (`flow/eco_fix.tcl`: port buffers, hold buffers, slew drivers) whose touched nets are routed with every other wire kept, a clock ECO (`flow/eco_clock.tcl`: a named tree buffer moved, and a clock buffer half-way along each clock net with a pin over 58 ps) with its route, the swaps and the ECO with new cells once more, then the final report and GDS into `build/flow/7_final.*`, which sign-off and the own checks read, and a reading of that database in the shift mode that fails on any miss |
 | `make -C flow swap` | the short chain on the final database, which `make signoff` runs: the threshold-voltage swaps (`flow/eco_vt.tcl`), then the final report and GDS of the swapped database into `build/flow/7_final.*` and the shift reading, which fails on any miss |
-| `make -C flow swap-fix` | the swaps, then the ECO with new cells (`flow/eco_fix.tcl`: port buffers, hold buffers, slew drivers) and the route of its touched nets with every other wire kept, then the final report, GDS and shift reading as above |
+| `make -C flow swap-fix` | the swaps, then the ECO with new cells (`flow/eco_fix.tcl`: port buffers, larger drives on setup paths below 0, hold buffers, slew drivers) and the route of its touched nets with every other wire kept, then the final report, GDS and shift reading as above |
 | `signoff run signoff/skinkor_oam.toml -D final=6_final --only ...` | sign-off's checks on the route before the ECO stages (`build/flow/6_final.*`) instead of the ECO chain's final files |
 | `make -C flow clocks` | mean clock arrival and skew of core_clk and half_clk and the port flops' offsets at SS, TT and FF, judged at SS against the insertion, skew and offset targets; fails on a miss (`CLOCK_ODB`, `CLOCK_SPEF`) |
 | `DENSITY_ODB=... openroad -no_init -no_splash -exit scripts/density_map.tcl` | cell density and the event queues' share in 25 x 20 um windows |
