@@ -407,4 +407,10 @@ order had read -38.9 ps (section 7). The clock-leaf swaps for hold moved
 core_clk's mean at SS from 540.0 to 540.8 ps and left the skew at 156.5
 ps. At TT core_clk reads 418.8 ps (skew 133.7), at FF 351.2 ps (126.3).
 
-@@ROUTE@@
+11. Not run
+===========
+
+The route of the ECO with new cells (``make -C flow swap-fix``), the
+final report of its result and its sign-off; the clock ECO
+(``eco_clock.tcl``), whose ``ECO_CLOCK_MOVE`` names a buffer chosen on
+run p10's tree; and ``make signoff`` in one piece.
