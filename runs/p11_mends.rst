@@ -318,8 +318,9 @@ AND2x4 on the clock gate's enable), 1,532 hold buffers in six rounds
 1,541 cells new, resized or moved, and the wiring of 1,328 nets removed.
 
 Its route of the touched nets (``make -C flow swap-fix``) was started
-beside the sign-off of section 9; its global route of the whole block
-held 43.7 GB and pushed the sign-off's sessions into swap, and it was
+beside the sign-off of section 9. The global route of the 2,861 nets
+took a minute; the detailed route held 43.7 GB within its first minutes
+and pushed the sign-off's sessions into 21 GB of swap, and it was
 stopped there. It was started again once the sign-off had ended (section
 11).
 
