@@ -321,8 +321,8 @@ Its route of the touched nets (``make -C flow swap-fix``) was started
 beside the sign-off of section 9. The global route of the 2,861 nets
 took a minute; the detailed route held 43.7 GB within its first minutes
 and pushed the sign-off's sessions into 21 GB of swap, and it was
-stopped there. It was started again once the sign-off had ended (section
-11).
+stopped there. It was started again once the sign-off had ended
+(section 11).
 
 9. Sign-off of run p11s
 =======================
@@ -408,10 +408,27 @@ order had read -38.9 ps (section 7). The clock-leaf swaps for hold moved
 core_clk's mean at SS from 540.0 to 540.8 ps and left the skew at 156.5
 ps. At TT core_clk reads 418.8 ps (skew 133.7), at FF 351.2 ps (126.3).
 
-11. Not run
-===========
+11. Route of the ECO with new cells, and what was not run
+=========================================================
 
-The route of the ECO with new cells (``make -C flow swap-fix``), the
-final report of its result and its sign-off; the clock ECO
-(``eco_clock.tcl``), whose ``ECO_CLOCK_MOVE`` names a buffer chosen on
-run p10's tree; and ``make signoff`` in one piece.
+The detailed route of the ECO's touched nets (``eco_complete.tcl``, the
+step of ``make -C flow swap-fix`` after its one-minute global route) ran
+again after the sign-off, on 13 threads, alone. Its passes swept the
+whole block: pass 0 took 16.7 minutes and left 2,632 violations, pass 1
+17.5 minutes and 511, at 46 to 47 GB with 19 GB in swap. In pass 2 it
+stopped:
+
+::
+
+   [ERROR DRT-1231] Pin g_bank\[1\].u_queue/g_entry\[14\].entry_data\[12\]$_DFF_P_/SI
+     does not have access point
+   Error: eco_complete.tcl, 90 DRT-1231
+
+The edit list puts no buffer on that pin, and 10 hold buffers on the
+scan inputs of other flops of the same entry; which new or moved cell
+took the pin's access was not traced. Removing the wiring of the nets on such pins
+as well and routing again has not been written. Not run on run p11's
+layout, then: the completed route of the ECO with new cells, the final
+report of its result and its sign-off; the clock ECO (``eco_clock.tcl``),
+whose ``ECO_CLOCK_MOVE`` names a buffer chosen on run p10's tree; and
+``make signoff`` in one piece.

@@ -81,10 +81,15 @@ larger drives on the gate's enable path, 1,532 hold buffers, slew
 drivers) has run on the swapped database, and in its own reading, with
 the new nets not yet wired, leaves setup at +10.4 ps, hold at +6.0 and
 +6.7 ps at SS and TT and -16.2 ps at 2 endpoints at FF, and no slew
-miss; the route of its touched nets (`make -C flow swap-fix`), the
-final report of its result and its sign-off have not run. Its detailed
-route, started beside the sign-off, held 43.7 GB and was stopped so as
-not to starve the sign-off.
+miss. Its route of the touched nets (`make -C flow swap-fix`) has not
+been completed: started beside the sign-off, the detailed route held
+43.7 GB and was stopped so as not to starve the sign-off; run again
+after it on 13 threads, it stopped in its third pass with DRT-1231 (the
+scan input pin of `g_bank[1].u_queue/g_entry[14].entry_data[12]` has no
+access point) after 35 minutes and passes of 2,632 and 511 violations.
+Removing the wiring of the nets on such pins as well, and routing
+again, has not been written, and the final report and sign-off of that
+chain have not run.
 
 The ECO stages of run p10's chain that the new layout has not needed so
 far stay in the tree and outside CI: `flow/eco.tcl` (the timing ECO of
@@ -253,8 +258,8 @@ with scan stitching and setup repair 10, clock trees 15, global route with
 repair 59, and on 13 threads detailed route 65 and the final stage 10; on
 run p11s the swap session 58 minutes (8 threads), the final stage 12 and
 sign-off 1 hour 33 minutes at `-j 10`; the ECO with new cells took 25
-minutes on 2 threads, and its detailed route held 43.7 GB in its
-first minutes; and
+minutes on 2 threads, and its detailed route held 46 to 47 GB with
+passes of about 17 minutes on 13 threads; and
 on run p10: the ECO's shift and func sessions 32 and 23 minutes, its
 whole-block route 2 hours 46 minutes and completion route 71 minutes on 10
 threads, the swap session 24 minutes, the ECO with new cells 14 minutes
