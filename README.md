@@ -45,7 +45,8 @@ On run p11s, 23 of sign-off's checks pass, among them design,
 structure, bench, coverage, mutants, crossings, equiv, rtl, sdc, macros,
 grid, power, corners, gatesim, lvs and drc. These items miss, each with
 a row and its figure in `signoff/pending` (slack and electrical failed
-because the list of that run had no rows for them yet):
+rather than stayed open because the pending list that the run read had
+no rows for them):
 
 - setup at SS in func, -13.1 ps at 1 of 37,503 endpoints, the enable of
   a clock gate in the insert buffer whose launch register is clocked
@@ -91,8 +92,8 @@ Removing the wiring of the nets on such pins as well, and routing
 again, has not been written, and the final report and sign-off of that
 chain have not run.
 
-The ECO stages of run p10's chain that the new layout has not needed so
-far stay in the tree and outside CI: `flow/eco.tcl` (the timing ECO of
+The ECO stages of run p10's chain that have not run on the new layout
+stay in the tree and outside CI: `flow/eco.tcl` (the timing ECO of
 each mode, with its whole-block route; run at commit 9892bea),
 `flow/eco_clock.tcl` (the clock ECO, with `ECO_CLOCK_MOVE` naming a
 buffer of run p10's tree; run at commit 4954aa7) and the second swap and
