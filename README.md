@@ -246,8 +246,8 @@ each of which includes a bad input that must fail, the test that runs the
 event queue beside the frozen crossbar queue, and the test of the result
 path comparison, which also shows one inverted flop input failing. On a
 clean clone with an empty HOME, `.ci/run` passed in 29 minutes at commit
-96bd19a, beside sign-off's layout checks on run p11 (27 minutes at commit
-40b5c4e, beside its global route).
+832e255, with nothing else running (and at commits 96bd19a and 40b5c4e
+before it).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 with the ECO stages that `ECO_CHAIN` names (by default `swap`, the chain
