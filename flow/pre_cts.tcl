@@ -37,3 +37,84 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 puts "pre_cts: [llength $::sram_clocks] SRAM clock pins held off the tree"
+
+# ------------------------------------------------------------------------------
+# Clock muxes at their ports
+# ------------------------------------------------------------------------------
+
+# The placer sees a clock mux only through its small nets, since the clock
+# net behind it is too large to pull it. On run p11's placement core_clk's
+# mux had its port gate 130 um from the port and its output gate another
+# 134 um away, each leg driven by a NAND2x2 at a slew of 150 to 195 ps, and
+# the clock reached the first tree buffer 225 ps after the port at SS
+# (241 ps routed), about half of the mean register arrival. Each mux's
+# gates, with any buffer that repair put inside it, go to the free point
+# of the core nearest to its clock port, where the tree builder finds its
+# root driver, and are legalized there.
+proc free_point_near {block x y keepout} {
+  set core [$block getCoreArea]
+  set step [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    }
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set best {}
+  for {set px [$core xMin]} {$px <= [$core xMax]} {incr px $step} {
+    for {set py [$core yMin]} {$py <= [$core yMax]} {incr py $step} {
+      set free 1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "pre_cts: no free point in the core"
+  }
+  lrange $best 1 2
+}
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach clock {core half tod ring} {
+  set port [$block findBTerm ${clock}_clk]
+  if {$port eq "NULL"} {
+    error "pre_cts: no port ${clock}_clk"
+  }
+  set box [$port getBBox]
+  lassign [free_point_near $block [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] [expr {4 * $units}]] x y
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_${clock}_mux/*" [$inst getName]]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {!$moved} {
+    error "pre_cts: no cells in u_${clock}_mux"
+  }
+  puts [format "pre_cts: %d cells of u_%s_mux to (%.3f, %.3f)" $moved $clock \
+    [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
