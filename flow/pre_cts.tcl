@@ -49,8 +49,11 @@ puts "pre_cts: [llength $::sram_clocks] SRAM clock pins held off the tree"
 # the clock reached the first tree buffer 225 ps after the port at SS
 # (241 ps routed), about half of the mean register arrival. Each mux's
 # gates, with any buffer that repair put inside it, go to the free point
-# of the core nearest to its clock port, where the tree builder finds its
-# root driver, and are legalized there.
+# of the core nearest to its clock port and are legalized there. The tree
+# builder then moves each mux's output gate to the root of its tree, as it
+# did before, and buffers the one long leg that is left, from the gate at
+# the port; on run p11's placement core_clk then reached the first tree
+# buffer 142 ps after the port at SS.
 proc free_point_near {block x y keepout} {
   set core [$block getCoreArea]
   set step [[ord::get_db_tech] getDbUnitsPerMicron]
