@@ -83,10 +83,54 @@ if {[llength $nets] && $::env(ECO_STEP) eq "grt"} {
   }
 }
 
+# On run p11s's wiring ECO the router stopped in its third pass with
+# DRT-1231 on the scan input of a flop that no edit had touched, beside
+# new hold buffers. On that error the wiring of every signal net on the
+# named cell is removed as well, and the route starts again, at most
+# ECO_ROUTE_RETRIES times.
+proc cell_signal_nets {block inst_name} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name"
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[signal_net $net] && $net ni $found} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 if {[llength $nets] && $::env(ECO_STEP) eq "drt"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_complete_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+  set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 3}]
+  for {set attempt 0} {1} {incr attempt} {
+    # The error's Tcl message holds only its code, so the log is read back.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_complete_drc.rpt -verbose 1 \
+                         -droute_end_iter $::env(ECO_ROUTE_END_ITER)} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {DRT-1231} $message] || $attempt >= $retries} {
+      error $message
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      error "eco: DRT-1231 without a pin name in the router's log"
+    }
+    set inst_name [string map {"\\" ""} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set removed 0
+    foreach net [cell_signal_nets $block $inst_name] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "eco: DRT-1231 at $pin_name (attempt [expr {$attempt + 1}]): wiring of $removed nets on $inst_name removed, route again"
+  }
 }
 
 if {$::env(ECO_STEP) eq "grt"} {
