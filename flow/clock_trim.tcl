@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_trim.tcl  Root padding trimmed on global-route parasitics
+# clock_trim.tcl  Root padding read on global-route parasitics
 # ==============================================================================
 
 # clock_balance.tcl sizes the root padding of half_clk, tod_clk and ring_clk
@@ -7,9 +7,8 @@
 # than core_clk's (half_clk 444.0 ps against 388.9 at SS), since the routed
 # padding chains and tree are slower and core_clk's tree faster than
 # estimated. Once global routing has given each net its layers, the means
-# are measured again and the padding that overshoots is taken out, last
-# buffer first. Padding is only removed here: a tree that falls short is
-# reported and left to the next clock-tree run.
+# are measured again and the padding that overshoots, or a tree that falls
+# short, is reported for the next clock-tree run.
 
 set block [ord::get_db_block]
 
@@ -41,40 +40,28 @@ foreach {clock root_name} {half_clk half_root tod_clk tod_root ring_clk ring_roo
     incr padding
   }
   set total $padding
+  # The padding that overshoots, last buffer first, judged by each buffer's
+  # own delay. It is reported, not removed: on run p12 each of three
+  # attempts of the stage removed one tod_clk root buffer here (odb, inside
+  # the incremental global route), and each stopped with EST-0104
+  # (inconsistent parasitics state) in the setup repair after it or in
+  # this step, 44 to 48 minutes in; run p11 had removed none.
+  set trimmed $mean
   while {$padding > 0} {
     set last [expr {$padding - 1}]
     set step [expr {[get_property [get_pins "${root_name}_pad_$last/Y"] arrival_max_rise] \
                   - [get_property [get_pins "${root_name}_pad_$last/A"] arrival_max_rise]}]
-    # The last buffers go while the tree stays at least as late as
-    # core_clk less half a buffer's delay without them.
-    if {$mean - $core_mean < 0.5 * $step} {
+    if {$trimmed - $core_mean < 0.5 * $step} {
       break
     }
-    foreach name $names {
-      set pad [$block findInst "${name}_pad_$last"]
-      if {$pad eq "NULL"} {
-        error "clock_trim: no root buffer ${name}_pad_$last"
-      }
-      set in_net  [[$pad findITerm A] getNet]
-      set out_net [[$pad findITerm Y] getNet]
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $in_net
-        }
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $out_net
-    }
+    set trimmed [expr {$trimmed - $step}]
     incr padding -1
-    estimate_parasitics -global_routing
-    set mean [trim_mean_arrival $clock]
   }
   if {$mean < $core_mean - 20.0} {
     puts [format "clock_trim: %s falls %.1f ps short of core_clk" $clock [expr {$core_mean - $mean}]]
   }
-  puts [format "clock_trim: %s %d of %d root buffers removed on %d root copies, mean %.1f -> %.1f ps, core_clk %.1f ps" \
-    $clock [expr {$total - $padding}] $total [llength $names] $before $mean $core_mean]
+  puts [format "clock_trim: %s mean %.1f ps, core_clk %.1f ps; %d of %d root buffers on %d root copies overshoot (mean without them %.1f ps), left in place" \
+    $clock $mean $core_mean [expr {$total - $padding}] $total [llength $names] $trimmed]
 }
 
 global_route -end_incremental
