@@ -38,6 +38,7 @@ p10c   4954aa7   clock ECO    -1.4       -1.4       -8.6      --          2 (r) 
 p11    40b5c4e   global rt    +0.5       0          -65.2     0 (GRT)     --     30,172
 p11    40b5c4e   route (9)    -86.3      -14,880    -82.6     0 (GRT)     2 (r)  30,172
 p11s   222d361   Vt swaps     -13.1      -13.1      -82.4     --          pass   32,415
+p12    7a8ae47   global rt    +0.1       0          -50.8     0 (GRT)     --     30,172
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -196,3 +197,11 @@ report of its result. Its figures are those of its whole ``signoff run
 check read the same 2 M4 spacing errors), and the area of standard
 cells and macros in the routed database. Sections 8 to 11 of the record
 of run p11 give its figures.
+
+Run p12 took run p11's placement again through the clock trees, with the
+gates of each clock mux placed at its port first (commit efb8da2), and
+through global routing with the flow of commit 7a8ae47, whose trim of the
+root padding reads and no longer removes. Its WNS, TNS and hold are the
+repair's own figures after global routing (hold on a scan input in
+``u_ring_node``). The record is "Run p12: clock roots at their ports,
+layout".

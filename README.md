@@ -31,6 +31,28 @@ result. Its whole `signoff run signoff/skinkor_oam.toml --record -j 10`
 electrical failed, and routing, ir and clocks stayed open; its figures
 are in `runs/signoff.csv`.
 
+The cause of run p11's later clock tree has been traced. Its clock
+muxes' gates stood 130 and 134 um apart, driven by NAND2x2 cells, so
+that core_clk reached the first tree buffer 225 ps after its port at SS,
+almost half of its mean register arrival; the integration document
+places the muxes beside the clock pins, and no stage of the flow did.
+The flow now places each mux's gates at its port before the tree
+(`flow/pre_cts.tcl`, commit efb8da2; the tree builder still moves the
+output gate to the root of its tree). Run p12 took run p11's placement
+through the tree and global routing again with it: core_clk's mean at SS
+fell from 514.6 to 424.2 ps in the tree stage's view and from 531.8 to
+434.4 ps on global-route parasitics, the clock report on the tree
+database reads 471.6 ps and a skew over both clocks of 117.2 ps (run
+p11: 594.0 and 120.4 ps), and hold after global routing stopped at
+-50.8 ps (run p11: -65.2 ps) with setup met. The routed skew also grew
+by up to 117.6 ps on tree nets that the global route took around the
+SRAMs; that has no mend yet. Run p12's detailed route, its ECO stages
+and its sign-off have not run; until they have, run p11s stays the
+layout of record and the figures below are its. The record is "Run p12:
+clock roots at their ports, layout". The global-route stage's trim of
+the root padding now only reads it: on run p12 each removal there
+stopped the stage with EST-0104.
+
 The RTL was frozen at commit e5abff6. Commit ad1a7b0 mends two bugs that
 the testbench's `reply_wait` and `tod_align` tests show (they fail on the
 RTL before it, at both bank counts): a due request of a row whose
@@ -117,8 +139,8 @@ figure, and the run and commit that made it.
 | Synthesized cells | about 50,000 (ceiling 150,000) | 132,575 instances | p11, 40b5c4e |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p11, 40b5c4e |
 | Utilization at the floorplan | 53% | 52.9% before taps, on a 305.9 x 191.2 um die | p11, 40b5c4e |
-| Global route overflow | none | 0, clock nets on M5 and M6 without the non-default rule | p11, 40b5c4e |
-| Setup and hold after global route | met (flow's view) | setup +0.5 ps at SS; hold -65.2 ps at FF on scan inputs, repair at its cap | p11, 40b5c4e |
+| Global route overflow | none | 0, clock nets on M5 and M6 without the non-default rule | p12, 7a8ae47 |
+| Setup and hold after global route | met (flow's view) | setup +0.1 ps at SS; hold -50.8 ps on scan inputs, repair at its cap | p12, 7a8ae47 |
 | Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 540.8 ps, half_clk 491.0 ps (routed, final stage's extraction) | p11s, 222d361 |
 | Skew over core_clk and half_clk at SS | at most 80 ps | 156.5 ps (routed, final stage's extraction) | p11s, 222d361 |
 | Port flop clock offsets | 0 to 30 ps from the mean | outside at 649 of 1,232 core_clk input flops, 533 of 1,232 output flops and 42 of 64 half_clk output flops (routed) | p11s, 222d361 |
@@ -148,7 +170,9 @@ sign-off checks that pass; on run p10w's layout (the RTL before the
 mends) the ECO stages had also closed setup and hold in both modes at
 every corner and the slew limit.
 
-What is open: setup at SS at one clock gate's enable, hold from the scan
+What is open: run p12's detailed route, ECO stages and sign-off, which
+are to show the clock figures of run p10w met again or bettered; setup at
+SS at one clock gate's enable, hold from the scan
 inputs in both modes and the slew misses on run p11s, which the ECO with
 new cells and its route (`make -C flow swap-fix`) are to close; the
 clock insertion target of 350 ps and the 80 ps skew; clock slew and
