@@ -269,9 +269,9 @@ the scan flush, the own checks and the swap stage's clock-leaf slew guard,
 each of which includes a bad input that must fail, the test that runs the
 event queue beside the frozen crossbar queue, and the test of the result
 path comparison, which also shows one inverted flop input failing. On a
-clean clone with an empty HOME, `.ci/run` passed in 29 minutes at commit
-832e255, with nothing else running (and at commits 96bd19a and 40b5c4e
-before it).
+clean clone with an empty HOME, `.ci/run` passed in 37 minutes at commit
+f9bf67f, beside the global-route stage of run p12 (and at commits
+832e255, 96bd19a and 40b5c4e before it).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 with the ECO stages that `ECO_CHAIN` names (by default `swap`, the chain
