@@ -153,3 +153,24 @@ repair found 3,562 endpoints below the margin and stopped at its cap of
 1,579 buffers at -50.8 ps (TNS -1,910.4 ps) on
 ``u_ring_node/counter[10][18]``'s scan input (run p11: -65.2 and
 -2,510.0 ps).
+
+6. Detailed route, and what was not run
+=======================================
+
+The route was started at the end of the global-route stage with ``make -C
+flow final ROUTE_ITERATIONS=8 NUM_CORES=13``, nothing else running. Its
+first pass took 25 minutes and left 51,427 violations (run p11: 18.5
+minutes and 51,494); the second pass ran at about 46.9 GB with 6 GB in
+swap, slower than run p11's, and had not ended when the working session
+closed, so the route was lost with it.
+
+Not run on run p12, then: the detailed route, the final stage, the clock
+report and sign-off on the routed database, the threshold-voltage swaps
+and the ECO with new cells (``make -C flow swap-fix``, whose route now
+removes the wiring of the nets on a cell named by DRT-1231 and routes
+again), the clock ECO (``eco_clock.tcl``, whose ``ECO_CLOCK_MOVE`` still
+names a buffer of run p10's tree), the project's own checks, and a whole
+``signoff run``. Whether run p12's routed skew, clock slew, port register
+skew and static drop come out no worse than run p10w's is therefore not
+known; the detour of tree nets around the SRAMs (section 2) has no mend
+in this run.

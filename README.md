@@ -46,9 +46,10 @@ database reads 471.6 ps and a skew over both clocks of 117.2 ps (run
 p11: 594.0 and 120.4 ps), and hold after global routing stopped at
 -50.8 ps (run p11: -65.2 ps) with setup met. The routed skew also grew
 by up to 117.6 ps on tree nets that the global route took around the
-SRAMs; that has no mend yet. Run p12's detailed route, its ECO stages
-and its sign-off have not run; until they have, run p11s stays the
-layout of record and the figures below are its. The record is "Run p12:
+SRAMs; that has no mend yet. Run p12's detailed route was started and
+had not ended its second pass when the working session closed, so its
+ECO stages and sign-off have not run; until they have, run p11s stays
+the layout of record and the figures below are its. The record is "Run p12:
 clock roots at their ports, layout". The global-route stage's trim of
 the root padding now only reads it: on run p12 each removal there
 stopped the stage with EST-0104.
