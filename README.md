@@ -44,9 +44,10 @@ fell from 514.6 to 424.2 ps in the tree stage's view and from 531.8 to
 434.4 ps on global-route parasitics, the clock report on the tree
 database reads 471.6 ps and a skew over both clocks of 117.2 ps (run
 p11: 594.0 and 120.4 ps), and hold after global routing stopped at
--50.8 ps (run p11: -65.2 ps) with setup met. The routed skew also grew
-by up to 117.6 ps on tree nets that the global route took around the
-SRAMs; that has no mend yet. Run p12's detailed route was started and
+-50.8 ps (run p11: -65.2 ps) with setup met. On run p11 the register
+arrivals had also grown from the tree database to the route by 3.8 to
+117.6 ps, most behind tree nets that the global route took around the
+SRAMs, which widened the skew; that has no mend yet. Run p12's detailed route was started and
 had not ended its second pass when the working session closed, so its
 ECO stages and sign-off have not run; until they have, run p11s stays
 the layout of record and the figures below are its. The record is "Run p12:
