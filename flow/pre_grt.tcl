@@ -50,15 +50,19 @@ proc ::repair_design_helper {} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# The clock trees' root padding is trimmed first (clock_trim.tcl). Setup
-# and hold are then repaired in turn, and hold repair stops at 1% new
-# buffers to bound its run time. On run p6 it took 1,206 buffers, most of
-# them on endpoints inside the 10 ps margin, which its TNS column omits.
+# The clock trees' root padding is read first (clock_trim.tcl). Setup and
+# hold are then repaired in turn, and hold repair stops at a cap of new
+# buffers to bound its run time. At 1% of the instances the cap ended run
+# p12's repair at -50.8 ps with 3,562 endpoints below the margin, and run
+# p11's route then needed 1,532 more hold buffers in the wiring ECO, whose
+# route of the new nets stopped on a pin without access. At 3% the buffers
+# go in before the detailed route wires them with the rest; hold cells
+# then stay under 3% of standard-cell area against a budget of 10%.
 proc ::repair_timing_helper {args} {
   source $::env(SKINKOR_FLOW_DIR)/clock_trim.tcl
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   # Reaching the cap is an error (RSZ-0060) that would end the stage.
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3 -verbose} message]} {
     puts "pre_grt: hold repair stopped: $message"
   }
 }
