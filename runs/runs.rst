@@ -39,6 +39,9 @@ p11    40b5c4e   global rt    +0.5       0          -65.2     0 (GRT)     --    
 p11    40b5c4e   route (9)    -86.3      -14,880    -82.6     0 (GRT)     2 (r)  30,172
 p11s   222d361   Vt swaps     -13.1      -13.1      -82.4     --          pass   32,415
 p12    7a8ae47   global rt    +0.1       0          -50.8     0 (GRT)     --     30,172
+p13    3615c98   global rt    +0.1       0          +10.0     0 (GRT)     --     30,172
+p13    3615c98   route (9)    -90.0      -19,130    -35.8     0 (GRT)     2 (r)  30,172
+p13s   3615c98   Vt swaps     -34.7      -40.3      -35.8     --          pass   32,636
 =====  ========  ===========  =========  =========  ========  ==========  =====  ===========
 
 Hold is the worst hold slack at the fast corner, with ideal clocks before
@@ -205,3 +208,18 @@ root padding reads and no longer removes. Its WNS, TNS and hold are the
 repair's own figures after global routing (hold on a scan input in
 ``u_ring_node``). The record is "Run p12: clock roots at their ports,
 layout".
+
+Run p13 laid the RTL of commit ad1a7b0 out again from an empty build
+area with the flow of commit 3615c98, whose hold repair after global
+routing is capped at 3% new buffers instead of 1%; its placement and
+trees are those of runs p11 and p12. The first p13 row gives the
+repair's own figures after global routing (hold at the flow's 10 ps
+margin at every endpoint). The second is its route (nine passes, 2
+router violations, marked (r)) with the final stage, read by ``signoff
+run -D final=6_final --only slack,electrical``: WNS and TNS at SS in
+func and the worst hold of both modes (shift at FF, a synchronizer's
+first stage). Run p13s is that route with the threshold-voltage swap
+stage (``make -C flow swap``), and its figures are those of its whole
+``signoff run --record``. The record is "Run p13: hold repaired before
+the route, layout".
+

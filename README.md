@@ -8,123 +8,133 @@ positions of the Tx stream, and keeps two-way delay statistics for 1,024
 paths. The level `skinkor_oam` is flat, targets ASAP7 at 1.125 GHz, and holds
 12 SRAMs and two context banks (NUM_BANKS = 2).
 
-![Routed layout of run p11s](doc/images/routed.png)
+![Routed layout of run p13s](doc/images/routed.png)
 
-The picture shows run p11s's routed layout, the RTL of commit ad1a7b0
-through the flow of commit 40b5c4e and the threshold-voltage swaps of
-commit 222d361: the SRAM band along the north edge, the logic below it
-and the port strip along the south edge, with the signal and clock wires
-on M2 to M7 (the supply grid left out). It was made by `make -C flow
-routed-picture` from that run's `build/flow/7_final.odb`; the swaps move
-no wire, so it is also the picture of run p11's route.
-`doc/images/placement.png` shows the same run's placed database, cells
-coloured by unit (`make -C flow picture`).
+The picture shows run p13s's routed layout, the RTL of commit ad1a7b0
+through the flow of commit 3615c98 and the threshold-voltage swaps of
+`make -C flow swap`: the SRAM band along the north edge, the logic below
+it and the port strip along the south edge, with the signal and clock
+wires on M2 to M7 (the supply grid left out). It was made by `make -C
+flow routed-picture` from that run's `build/flow/7_final.odb`.
+`doc/images/placement.png` shows the placed database of run p11, whose
+placement run p13 repeats, cells coloured by unit (`make -C flow
+picture`).
 
 ## Status
 
-The block is not signed off. The layout of record is run p11s: the RTL
-of commit ad1a7b0 through the flow of commit 40b5c4e to a routed
-database (run p11), then the threshold-voltage swap stage of commit
-222d361 (`make -C flow swap`) and the final report and GDS of its
-result. Its whole `signoff run signoff/skinkor_oam.toml --record -j 10`
-(signoff 1.6d) ended SIGNOFF FAIL: 23 checks passed, slack and
-electrical failed, and routing, ir and clocks stayed open; its figures
-are in `runs/signoff.csv`.
+The block is not signed off. No layout of the RTL of commit ad1a7b0 has
+yet been through all the ECO stages that it needs, so the layout of
+record stays run p11s: that RTL through the flow of commit 40b5c4e to a
+routed database (run p11), then the threshold-voltage swap stage of
+commit 222d361 and the final report and GDS of its result. Its whole
+sign-off ended SIGNOFF FAIL with slack and electrical failing (record
+"Run p11: RTL with the two mends, layout", sections 8 to 11).
 
-The cause of run p11's later clock tree has been traced. Its clock
-muxes' gates stood 130 and 134 um apart, driven by NAND2x2 cells, so
-that core_clk reached the first tree buffer 225 ps after its port at SS,
-almost half of its mean register arrival; the integration document
-places the muxes beside the clock pins, and no stage of the flow did.
-The flow now places each mux's gates at its port before the tree
-(`flow/pre_cts.tcl`, commit efb8da2; the tree builder still moves the
-output gate to the root of its tree). Run p12 took run p11's placement
-through the tree and global routing again with it: core_clk's mean at SS
-fell from 514.6 to 424.2 ps in the tree stage's view and from 531.8 to
-434.4 ps on global-route parasitics, the clock report on the tree
-database reads 471.6 ps and a skew over both clocks of 117.2 ps (run
-p11: 594.0 and 120.4 ps), and hold after global routing stopped at
--50.8 ps (run p11: -65.2 ps) with setup met. On run p11 the register
-arrivals had also grown from the tree database to the route by 3.8 to
-117.6 ps, most behind tree nets that the global route took around the
-SRAMs, which widened the skew; that has no mend yet. Run p12's detailed route was started and
-had not ended its second pass when the working session closed, so its
-ECO stages and sign-off have not run; until they have, run p11s stays
-the layout of record and the figures below are its. The record is "Run p12:
-clock roots at their ports, layout". The global-route stage's trim of
-the root padding now only reads it: on run p12 each removal there
-stopped the stage with EST-0104.
+The latest layout is run p13s: the same RTL laid out again from an empty
+build area with the flow of commit 3615c98 to a routed database (run
+p13), then the swap stage (`make -C flow swap`) and the final report and
+GDS of its result. Its whole `signoff run signoff/skinkor_oam.toml
+--record -j 10` (signoff 1.6d, 1 hour 3 minutes) ended SIGNOFF FAIL:
+23 checks passed, electrical failed (the run's pending list had no row
+for its two unbuffered scan inputs), and slack, clocks, ir and routing
+stayed open; its figures are in `runs/signoff.csv`, and the record is "Run p13: hold repaired before the
+route, layout". Two flow changes stand between run p11s and run p13s:
 
-The RTL was frozen at commit e5abff6. Commit ad1a7b0 mends two bugs that
-the testbench's `reply_wait` and `tod_align` tests show (they fail on the
-RTL before it, at both bank counts): a due request of a row whose
-pending-reply flop is set is now held back, so that the reply fetch takes
-the path's entry first, and core time now loads a time-of-day sample plus
-48 ninths, which puts it and every stamp within 1 ns of the time of day.
-On that RTL the sign-off's function checks pass (12 bench runs, 28 of 30
-mutants and 20 of 20 in control logic caught, lines 99.3% and branches
-98.8% covered), and `make bench4` passes with four banks.
+- the gates of each clock mux are placed at its port before the tree
+  (`flow/pre_cts.tcl`, commit efb8da2). On run p11 they stood 130 and
+  134 um apart, driven by NAND2x2 cells, and core_clk reached its first
+  tree buffer 225 ps after the port at SS, almost half of its mean
+  register arrival (record "Run p12: clock roots at their ports,
+  layout");
+- the hold repair after global routing stops at 3% new buffers instead
+  of 1% (`flow/pre_grt.tcl`, commit 3615c98). It now ends with every
+  endpoint at the flow's 10 ps margin (4,625 buffers), where at 1% it
+  stopped at -50.8 ps, and the detailed route wires the buffers with
+  the rest.
 
-On run p11s, 23 of sign-off's checks pass, among them design,
-structure, bench, coverage, mutants, crossings, equiv, rtl, sdc, macros,
-grid, power, corners, gatesim, lvs and drc. These items miss, each with
-a row and its figure in `signoff/pending` (slack and electrical failed
-rather than stayed open because the pending list that the run read had
-no rows for them):
+On run p13s the routed mean arrival at SS is 431.1 ps for core_clk and
+403.9 ps for half_clk (run p11s: 540.8 and 491.0 ps), hold in the
+functional mode misses by under 1 ps at 1 and 5 endpoints (run p11s:
+down to -82.4 ps at 251), and setup at SS misses at 2 endpoints. These
+items miss, each with a row and its figure in `signoff/pending`:
 
-- setup at SS in func, -13.1 ps at 1 of 37,503 endpoints, the enable of
-  a clock gate in the insert buffer whose launch register is clocked
-  233 ps after the gate;
-- hold in both modes at every corner, from the scan inputs into their
-  chain heads: func -71.7, -79.3 and -82.4 ps at SS, TT and FF (13, 69
-  and 251 endpoints), shift -77.3, -75.1 and -79.1 ps (15, 96 and 330);
-- slew over 0.32 ns at 21, 12 and 8 pins at SS, TT and FF;
-- clock slew at TT, 160.7 ps at 64 of 18,111 clock pins, on the gated
-  branches of the insert buffer's entries, and port register skew of
-  63.5 ps at SS (at most 44.4) at 7 of 2,487 port registers;
-- static IR drop 3.82% on VDD and 3.13% on VSS (at most 3%), at the west
-  end of the SRAM band;
+- setup at SS in func, -34.7 ps at 2 of 37,503 endpoints, the enables of
+  two clock gates in the insert buffer, launched from registers clocked
+  after the gates;
+- hold in func, -0.3 ps at SS (`scan_in[2]` into its chain head) and
+  -0.8 ps at FF (the scan inputs of 5 flops on chain paths); in shift, -6.1, -24.8 and
+  -35.8 ps at SS, TT and FF (2, 17 and 110 endpoints), the worst from
+  core_clk's `u_timestamp/acknowledge` into the first stage of its
+  synchronizer in the tod_clk domain, a crossing that only the shift
+  mode times. tod_clk's tree carries one root pad more than core_clk's
+  mean asks on global-route parasitics (465.1 against 434.4 ps), which
+  the trim of the global-route stage can no longer remove, and the
+  flow's hold repair and the ECO with new cells both read the
+  functional mode only;
+- slew over 0.32 ns at 43, 15 and 9 pins at SS, TT and FF, and two scan
+  inputs (`scan_in[2]`, `scan_in[11]`) that meet a scan flop with no
+  buffer; run p11s had a buffer at every port, so this is a figure that
+  run p11s and run p10w met;
+- clock slew at TT, 151.4 ps at 75 of 18,111 clock pins, on the gated
+  branches of the insert buffer's entries (run p10w: 105.5 ps at 42
+  pins), and port register skew of 62.3 ps at SS (at most 44.4) at 7 of
+  2,487 port registers (run p10w: 52.9 ps at 2);
+- static IR drop 3.81% on VDD and 3.36% on VSS (at most 3%), at the west
+  end of the SRAM band (run p10w: 3.56% and 3.24%; run p11s: 3.82% and
+  3.13%);
 - the 2 M4 spacing violations at the pins of two SRAMs that every
   detailed route of the block has left.
 
-The project's own checks on the same files: the scan flush passes
-through all 16 chains (18,100 flops, 11 lockup latches), utilization is
-56.8%, the SLVT share 24.7% of cells and hold cells 1.2% of cell area
-(all within their budgets), the four-state run and the result path
-comparison pass, and TT hold in func misses (-79.3 ps at 69 endpoints).
-The clock report misses every target: core_clk's mean register arrival
-is 540.8 ps and half_clk's 491.0 ps at SS (target 350 within 20 ps), the
-skew over both 156.5 ps (at most 80), and 649 of 1,232 core_clk input
-flops, 533 of 1,232 output flops and 42 of 64 half_clk output flops lie
-outside their offsets. The record of the run is "Run p11: RTL with the
-two mends, layout", sections 8 to 11.
+Against run p10w, the layout of the RTL before the mends (its figures in
+record "Run p10 ECO: timing repair after routing"), run p13s is better in
+the mean arrivals only: setup, hold, slew and the port buffers miss where
+run p10w met them, and the clock slew at TT, the port register skew, the
+skew over both clocks (136.7 against 114.7 ps) and the drop on both
+supplies are larger. Against run p11s, run p13s is better in hold in
+both modes, the mean arrivals, the skew over both clocks, the clock slew
+at TT and the port register skew, and worse in setup at SS (-34.7 ps at
+2 endpoints against -13.1 ps at 1), in slew (43, 15 and 9 pins against
+21, 12 and 8), in the two unbuffered scan inputs and in the VSS drop
+(3.36% against 3.13%).
 
-The swap stage closed 706 of run p11's 707 setup misses at SS and 41 of
-its 62 slew misses without moving a wire; the misses left need new cells
-or wiring. The ECO with new cells of commit 54b0629 (`flow/eco_fix.tcl`:
-larger drives on the gate's enable path, 1,532 hold buffers, slew
-drivers) has run on the swapped database, and in its own reading, with
-the new nets not yet wired, leaves setup at +10.4 ps, hold at +6.0 and
-+6.7 ps at SS and TT and -16.2 ps at 2 endpoints at FF, and no slew
-miss. Its route of the touched nets (`make -C flow swap-fix`) has not
-been completed: started beside the sign-off, the detailed route held
-43.7 GB and was stopped so as not to starve the sign-off; run again
-after it on 13 threads, it stopped in its third pass with DRT-1231 (the
-scan input pin of `g_bank[1].u_queue/g_entry[14].entry_data[12]` has no
-access point) after 35 minutes and passes of 2,632 and 511 violations.
-Removing the wiring of the nets on such pins as well, and routing
-again, has not been written, and the final report and sign-off of that
-chain have not run.
+The project's own checks on run p13s pass: the scan flush runs through
+all 16 chains (18,100 flops, 11 lockup latches), utilization is 57.2%,
+the SLVT share 24.4% of cells, hold cells 2.3% of cell area (6,172
+buffers) and TT hold in func +5.2 ps, and the four-state run and the
+result path comparison pass. The clock report misses every target:
+core_clk's mean register arrival is 431.1 ps and half_clk's 403.9 ps at
+SS (target 350 within 20 ps), the skew over both 136.7 ps (at most 80),
+and 793 of 1,232 core_clk input flops, 340 of 1,232 output flops and 44
+of 64 half_clk output flops lie outside their offsets.
 
-The ECO stages of run p10's chain that have not run on the new layout
-stay in the tree and outside CI: `flow/eco.tcl` (the timing ECO of
-each mode, with its whole-block route; run at commit 9892bea),
+The ECO with new cells (`flow/eco_fix.tcl`, commit 54b0629) has run on
+run p13s's swapped database. In its own reading, with the new nets not
+yet wired, it leaves setup at +0.9 ps, hold in func at +10.5, +12.0 and
++4.7 ps at SS, TT and FF and one slew miss, with 135 cells new, resized
+or moved (3 port buffers, 16 sizes, 114 hold buffers, 2 slew buffers)
+and the wiring of 156 nets removed. It does not read the shift mode, so
+the shift misses above stay. Its route (`make -C flow swap-fix`, whose
+route now removes the wiring of the nets on a cell that DRT-1231 names
+and routes again, commit f9bf67f) has not run: it needs the machine's
+memory alone, and the whole sign-off of run p13s ran in that time.
+
+Two causes are traced and not mended. The nets between tree buffers that
+cross an SRAM are routed around it, down a channel and along the band's
+south edge, since M6 is the only horizontal layer over the SRAMs and
+carries 538 to 622 signal nets across each of the two measured there;
+the tree builder times those nets as straight M5 wires (record of run
+p13, section 4). And tod_clk's root padding, balanced in the tree
+stage's view, comes out one pad long on the route, which the shift mode's
+crossings read as hold.
+
+The ECO stages of run p10's chain that have not run on the new layouts
+stay in the tree and outside CI: `flow/eco.tcl` (the timing ECO of each
+mode, with its whole-block route; run at commit 9892bea),
 `flow/eco_clock.tcl` (the clock ECO, with `ECO_CLOCK_MOVE` naming a
 buffer of run p10's tree; run at commit 4954aa7) and the second swap and
 wiring stages after it (run at commit c7f390a, up to their global
 route), which `make -C flow eco` chains. The clock ECO is the stage that
-took run p10's clock slew at TT from 105.5 ps to 63.7 ps; on run p11s it
-has not run.
+took run p10's clock slew at TT from 105.5 ps to 63.7 ps.
 
 The table below gives each target of the specification with the latest
 figure, and the run and commit that made it.
@@ -142,49 +152,48 @@ figure, and the run and commit that made it.
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p11, 40b5c4e |
 | Utilization at the floorplan | 53% | 52.9% before taps, on a 305.9 x 191.2 um die | p11, 40b5c4e |
 | Global route overflow | none | 0, clock nets on M5 and M6 without the non-default rule | p12, 7a8ae47 |
-| Setup and hold after global route | met (flow's view) | setup +0.1 ps at SS; hold -50.8 ps on scan inputs, repair at its cap | p12, 7a8ae47 |
-| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 540.8 ps, half_clk 491.0 ps (routed, final stage's extraction) | p11s, 222d361 |
-| Skew over core_clk and half_clk at SS | at most 80 ps | 156.5 ps (routed, final stage's extraction) | p11s, 222d361 |
-| Port flop clock offsets | 0 to 30 ps from the mean | outside at 649 of 1,232 core_clk input flops, 533 of 1,232 output flops and 42 of 64 half_clk output flops (routed) | p11s, 222d361 |
+| Setup and hold after global route | met (flow's view) | setup +0.1 ps at SS; hold at the 10 ps margin at every endpoint, 4,625 buffers | p13, 3615c98 |
+| Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 431.1 ps, half_clk 403.9 ps (routed, final stage's extraction) | p13s, 3615c98 |
+| Skew over core_clk and half_clk at SS | at most 80 ps | 136.7 ps (routed, final stage's extraction) | p13s, 3615c98 |
+| Port flop clock offsets | 0 to 30 ps from the mean | outside at 793 of 1,232 core_clk input flops, 340 of 1,232 output flops and 44 of 64 half_clk output flops (routed) | p13s, 3615c98 |
 | SRAM clock lead over bank flops | 40 to 60 ps | 40.6 to 55.3 ps on 8 SRAMs, 27.1, 28.5 and 39.5 ps on three, 63.1 ps on one (flow estimate) | p10, e5abff6 |
-| Setup, func and shift | met at sign-off | func -13.1 ps at SS at 1 endpoint (a clock gate's enable in the insert buffer), +122.5 and +164.4 ps at TT and FF; shift +110.4, +290.0 and +387.6 ps | p11s, 222d361 |
-| Hold, both modes, SS to FF | met at sign-off | func -71.7, -79.3 and -82.4 ps at SS, TT and FF (13, 69 and 251 endpoints); shift -77.3, -75.1 and -79.1 ps (15, 96 and 330), from the scan inputs into their chain heads | p11s, 222d361 |
-| Slew and port buffers | Liberty's limits; a buffer at each port | 21, 12 and 8 pins over 0.32 ns at SS, TT and FF; no port meets logic without a buffer | p11s, 222d361 |
-| Clock slew at TT | at most 60 ps | 160.7 ps at 64 of 18,111 clock pins, on the insert buffer's gated branches | p11s, 222d361 |
-| Port register skew | at most 44.4 ps | 63.5 ps at SS at 7 of 2,487 core_clk port registers | p11s, 222d361 |
-| Hold cells | at most 10% of cell area | 1.2% (3,126 buffers) | p11s, 222d361 |
-| TT hold, func | met | -79.3 ps at 69 endpoints, final stage's extraction | p11s, 222d361 |
-| SLVT share | at most 35% of cells | 24.7% of cells (36,891 of 149,329), 19.8% of cell area | p11s, 222d361 |
-| Utilization | 53% at the floorplan | 56.8% routed (cells 19,774.6 and macros 12,640.3 um2 over 57,070.6 um2) | p11s, 222d361 |
-| Detailed route, sign-off | no violations | 2 M4 spacing violations at two SRAM pins, no open or short; drc and lvs pass | p11s, 222d361 |
-| Scan chains | 16, balanced, lockups at tree changes | 16 chains of 1,131 to 1,132 flops, 18,100 in all, 11 DLLx1 lockups; flush passes on the final netlist | p11s, 222d361 |
-| Static IR drop | at most 3% | 3.82% VDD, 3.13% VSS, worst at the west end of the SRAM band | p11s, 222d361 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack and electrical fail, routing, ir and clocks open, each item now in the pending list | p11s, 222d361 |
+| Setup, func and shift | met at sign-off | func -34.7 ps at SS at 2 endpoints (two clock gates' enables in the insert buffer), met at TT and FF and in shift (the swap stage's readings: func +140.7 and +183.2 ps at TT and FF, shift +183.6, +348.0 and +439.1 ps) | p13s, 3615c98 |
+| Hold, both modes, SS to FF | met at sign-off | func -0.3 ps at SS (1 endpoint), met at TT, -0.8 ps at FF (5); shift -6.1, -24.8 and -35.8 ps at SS, TT and FF (2, 17 and 110), the worst into a synchronizer's first stage in the tod_clk domain | p13s, 3615c98 |
+| Slew and port buffers | Liberty's limits; a buffer at each port | 43, 15 and 9 pins over 0.32 ns at SS, TT and FF; scan_in[2] and scan_in[11] meet a scan flop without a buffer | p13s, 3615c98 |
+| Clock slew at TT | at most 60 ps | 151.4 ps at 75 of 18,111 clock pins, on the insert buffer's gated branches | p13s, 3615c98 |
+| Port register skew | at most 44.4 ps | 62.3 ps at SS at 7 of 2,487 core_clk port registers | p13s, 3615c98 |
+| Hold cells | at most 10% of cell area | 2.3% (6,172 buffers) | p13s, 3615c98 |
+| TT hold, func | met | +5.2 ps, final stage's extraction | p13s, 3615c98 |
+| SLVT share | at most 35% of cells | 24.4% of cells (37,168 of 152,400), 19.9% of cell area | p13s, 3615c98 |
+| Utilization | 53% at the floorplan | 57.2% routed (cells 19,995.6 and macros 12,640.3 um2 over 57,070.6 um2) | p13s, 3615c98 |
+| Detailed route, sign-off | no violations | 2 M4 spacing violations at two SRAM pins, no open or short; drc and lvs pass | p13s, 3615c98 |
+| Scan chains | 16, balanced, lockups at tree changes | 16 chains of 1,131 to 1,132 flops, 18,100 in all, 11 DLLx1 lockups; flush passes on the final netlist | p13s, 3615c98 |
+| Static IR drop | at most 3% | 3.81% VDD, 3.36% VSS, worst at the west end of the SRAM band | p13s, 3615c98 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; electrical fails, slack, clocks, ir and routing open; each miss now has a row in the pending list | p13s, 3615c98 |
 
 What is closed: the specification, interface and integration documents,
 the review table, the reference model with its cases and tests, the RTL
 with its two mends, the twelve-run testbench with its mutant score and
 coverage, the constraints of both modes with the crossings listed, the
-flow to GDS with scan and the clock-tree adjustments, and on run p11s's
-final files setup at TT and FF and in shift, output setup and hold,
-capacitance and port buffers, drc, lvs, equiv, sdc, rtl and the other
-sign-off checks that pass; on run p10w's layout (the RTL before the
-mends) the ECO stages had also closed setup and hold in both modes at
-every corner and the slew limit.
+flow to GDS with scan and the clock-tree adjustments, and on run p13s's
+final files setup at TT and FF and in shift, hold at TT in func, output
+setup and hold, capacitance, drc, lvs, equiv, sdc, rtl, gatesim and the other sign-off checks
+that pass; on run p10w's layout (the RTL before the mends) the ECO stages
+had also closed setup and hold in both modes at every corner and the
+slew limit.
 
-What is open: run p12's detailed route, ECO stages and sign-off, which
-are to show the clock figures of run p10w met again or bettered; setup at
-SS at one clock gate's enable, hold from the scan
-inputs in both modes and the slew misses on run p11s, which the ECO with
-new cells and its route (`make -C flow swap-fix`) are to close; the
-clock insertion target of 350 ps and the 80 ps skew; clock slew and
-port register skew, for which the clock ECO has not run on this layout;
-the SRAM clock leads outside 40 to 60 ps; the port flops' clock offsets;
-the plan's non-default rule on the clock trunks, which the flow takes
-off because the global router could not fit the double-spaced nets
-between the grid's M6 straps; the IR drop just over 3% at the west end
-of the SRAM band; the 2 M4 spacing violations at two SRAM pins; LEF and
-Liberty views; and `make signoff` in one piece, which has never run.
+What is open: the route of the ECO with new cells on run p13s (`make -C
+flow swap-fix`), its final report and sign-off; the shift mode's hold
+misses on the crossings into tod_clk, which no stage repairs; the nets
+between tree buffers routed around the SRAMs; the clock insertion
+target of 350 ps and the 80 ps skew; clock slew and port register skew,
+for which the clock ECO has not run on the new layouts; the SRAM clock
+leads outside 40 to 60 ps; the port flops' clock offsets; the plan's
+non-default rule on the clock trunks, which the flow takes off because
+the global router could not fit the double-spaced nets between the
+grid's M6 straps; the IR drop over 3% at the west end of the SRAM band;
+the 2 M4 spacing violations at two SRAM pins; LEF and Liberty views; and
+`make signoff` in one piece, which has never run.
 
 ## RTL freeze
 
@@ -277,22 +286,21 @@ f9bf67f, beside the global-route stage of run p12 (and at commits
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
 with the ECO stages that `ECO_CHAIN` names (by default `swap`, the chain
-of run p11s), the whole `signoff run`, then `make own`, `make scan` and
+of runs p11s and p13s), the whole `signoff run`, then `make own`, `make scan` and
 the clock report on the final database, and records the sign-off
 figures in `runs/signoff.csv`. It has not run in one piece. Its stages
-took, on run p11 (8 threads): synthesis 4 minutes, floorplan 2, placement
-with scan stitching and setup repair 10, clock trees 15, global route with
-repair 59, and on 13 threads detailed route 65 and the final stage 10; on
-run p11s the swap session 58 minutes (8 threads), the final stage 12 and
-sign-off 1 hour 33 minutes at `-j 10`; the ECO with new cells took 25
-minutes on 2 threads, and its detailed route held 46 to 47 GB with
-passes of about 17 minutes on 13 threads; and
+took, on run p13 (8 threads): synthesis 4 minutes, floorplan 2, placement
+with scan stitching and setup repair 11, clock trees 18, global route with
+repair 90, and on 13 threads detailed route 59 and the final stage 7; on
+run p13s the swap session 14 minutes (8 threads), its final stage 7 and
+sign-off 1 hour 3 minutes at `-j 10`, and the ECO with new cells 11 minutes on
+4 threads; on run p11 the ECO with new cells' detailed route held 46 to
+47 GB with passes of about 17 minutes on 13 threads; and
 on run p10: the ECO's shift and func sessions 32 and 23 minutes, its
 whole-block route 2 hours 46 minutes and completion route 71 minutes on 10
-threads, the swap session 24 minutes, the ECO with new cells 14 minutes
-and its detailed route 65 on 10 threads, the clock ECO's extraction and
+threads, the clock ECO's extraction and
 edit sessions about 14 minutes each and its detailed route 53 on 10
-threads, and sign-off 2 hours 16 minutes at `-j 10`. The detailed routes
+threads. The detailed routes
 hold about 47 GB, so nothing else runs beside them. `make -C flow final
 ROUTE_ITERATIONS=8` ends the router after its ninth pass at the latest and
 skips the antenna repair after routing (the kit has no antenna rules, and
