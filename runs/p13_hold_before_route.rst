@@ -3,9 +3,9 @@
    p13_hold_before_route.rst  Record of run p13, hold repaired before the route
    ===========================================================================
 
-==============================================
+===============================================
 Run p13: hold repaired before the route, layout
-==============================================
+===============================================
 
 1. Why
 ======
@@ -177,7 +177,7 @@ mode's constraints, where that crossing is not timed.
 took 13.6 minutes, the final report and GDS of its result 6.5 minutes.
 
 =====================================  ==================  ==================
-Figure (the stage's own reading, func) Before the swaps    After the swaps
+Figure (the stage's reading, func)     Before the swaps    After the swaps
 =====================================  ==================  ==================
 setup SS, worst and endpoints below 0  -90.0 ps, 850       -34.7 ps, 2
 setup TT, FF                           +142.6, +184.9 ps   +140.7, +183.2 ps
@@ -233,7 +233,7 @@ threads beside the sign-off of section 10, in 11.2 minutes (``make -C
 flow build/flow/7_eco_fix.odb ECO_VT_IN=build/flow/6_final.odb``):
 
 =====================================  ==================  ==================
-Figure (the stage's own reading, func) Before the edits    After the edits
+Figure (the stage's reading, func)     Before the edits    After the edits
 =====================================  ==================  ==================
 setup SS                               -34.7 ps, 2         +0.9 ps, 0
 hold SS, TT                            +1.0, +5.0 ps       +10.5, +12.0 ps
@@ -268,3 +268,91 @@ clocks, so that session's edits would move every functional clock root;
 the functional mode's timing of its result was not read. A shift
 session in the flow needs its port step limited to the ports that
 neither mode clocks, and a reading of both modes after it.
+
+10. Sign-off of run p13s
+========================
+
+``signoff run signoff/skinkor_oam.toml --record -j 10`` (signoff 1.6d) on
+run p13s's final files (``build/flow/7_final.*``), with the pending list
+of commit 7097181, whose rows still gave run p11s's figures, took 1 hour
+3 minutes, beside the ECO session of section 9:
+
+::
+
+   SIGNOFF FAIL skinkor_oam (not signed off): 23 passed; failed: electrical;
+     open: routing, ir, slack, clocks
+
+Beyond section 6's items, which read the same on the swapped files
+except where given here:
+
+::
+
+   FAIL  electrical   fail port_buffers: scan_in[11], scan_in[2]
+                      fail slew/func/SS: 43 pins over; worst g_bank[0].u_bank/_13547_/A1 0.4433 ns
+                      fail slew/func/TT: 15 pins over; fail slew/func/FF: 9 pins over (the same in shift)
+   OPEN  slack        fail setup/func/SS: -0.034659 ns, u_insert_buffer/g_bank[0].bank_valid[2]$_SDFFE_PP0P_/QN
+                        to u_insert_buffer/g_entry[2].u_first_gate/u_icg/ENA; 2 of 37503 endpoints miss
+                      fail hold/func/SS: -0.000276 ns, scan_in[2] to g_bank[0].u_bank/r_row_b[37]/SI; 1 endpoint
+                      fail hold/func/FF: -0.000806 ns, u_insert_buffer/g_entry[2].grant_time[9]/QN to
+                        u_insert_buffer/now[5]/SI; 5 of 37488
+                      fail hold/shift/SS: -0.006129 ns, 2 of 55647; hold/shift/TT: -0.024799 ns, 17;
+                        hold/shift/FF: -0.03579 ns, 110, u_timestamp/acknowledge to u_acknowledge_sync/stage1/D
+   OPEN  ir           fail drop/VDD: 3.8077 % (at most 3), 26.7 mV at clkbuf_leaf_236_core_root_regs (30.834, 129.87)
+                      fail drop/VSS: 3.3601 % (at most 3), 23.5 mV at g_bank[0].u_bank/wire11174 (46.332, 136.08)
+   OPEN  clocks       fail port_skew/func/SS/core_clk: 0.06233 ns (at most 0.044445),
+                        u_ring_node/counter[10][13] at 0.4652, mean 0.4029; 7 of 2487 port registers over
+                      fail port_skew/func/TT/core_clk: 0.058511 ns, 6 of 2487; FF: 0.056916 ns, 4 of 2487
+                      fail slew/func/TT: 151.38 ps (at most 60), u_insert_buffer/g_entry[7].entry_first[37]/CLK;
+                        75 of 18111 pins over (the same in shift)
+   OPEN  routing      fail rules/Metal_Spacing/M4: 2, at g_bank[0].u_scheduler/sram_rdata[32] (113.255, 146.976)
+                        and g_bank[1].u_scheduler/sram_rdata[32] (196.617, 146.976)
+
+The 23 checks that passed include design, structure, bench, coverage,
+mutants, crossings, equiv, rtl, sdc, macros, grid, power, corners,
+gatesim, lvs and drc. The figures that the run wrote are in
+``runs/signoff.csv``. The pending list was then given run p13s's
+figures, with a row for the two unbuffered scan inputs, a miss that run
+p11s and run p10w did not have.
+
+Against run p10w (record "Run p10 ECO: timing repair after routing") and
+run p11s:
+
+==========================================  ==============  ==============  ==============
+Check                                       Run p10w        Run p11s        Run p13s
+==========================================  ==============  ==============  ==============
+Setup, func, SS                             +1.0 ps         -13.1 ps, 1     -34.7 ps, 2
+Hold, func, SS / TT / FF                    +15.9 / +9.5 /  -71.7 / -79.3   -0.3 / met /
+                                            +5.9 ps         / -82.4 ps      -0.8 ps
+Hold, shift, SS / TT / FF                   +15.9 / +9.5 /  -77.3 / -75.1   -6.1 / -24.8 /
+                                            +5.9 ps         / -79.1 ps      -35.8 ps
+Slew over 0.32 ns, pins at SS / TT / FF     none            21 / 12 / 8     43 / 15 / 9
+Ports meeting logic without a buffer        none            none            2
+Clock slew at TT                            105.5 ps, 42    160.7 ps, 64    151.4 ps, 75
+Port register skew at SS                    52.9 ps, 2      63.5 ps, 7      62.3 ps, 7
+Mean arrival at SS, core_clk / half_clk     459.7 / 425.5   540.8 / 491.0   431.1 / 403.9
+Skew over both clocks at SS                 114.7 ps        156.5 ps        136.7 ps
+Static IR drop, VDD / VSS                   3.56 / 3.24%    3.82 / 3.13%    3.81 / 3.36%
+==========================================  ==============  ==============  ==============
+
+The project's own checks on the same files: ``make own`` passed
+(utilization 57.2%, SLVT share 24.4% of cells, hold cells 2.3% of
+standard-cell area with 6,172 buffers, TT hold in func +5.2 ps with the
+final stage's extraction, the four-state run and the result path
+comparison), and ``make scan`` passed through all 16 chains (18,100
+flops, 11 lockup latches). ``make -C flow routed-picture`` made
+``doc/images/routed.png`` from ``build/flow/7_final.odb``.
+
+11. What was not run, and what is open
+======================================
+
+Not run on run p13s: the route of the ECO with new cells and the final
+report and sign-off of its result, the clock ECO (``eco_clock.tcl``,
+whose ``ECO_CLOCK_MOVE`` still names a buffer of run p10's tree), and
+``make signoff`` in one piece. Open causes: the shift mode's hold on the
+crossings into tod_clk, which no stage repairs and whose tree comes out
+one root pad long on the route; the nets between tree buffers routed
+around the SRAMs (section 4); the clock slew on the insert buffer's
+gated branches and the port register skew of ``u_ring_node``'s
+counters, as on run p11s; the setup of the two clock gates' enables;
+and the slew misses and unbuffered scan inputs that the ECO with new
+cells would take.

@@ -151,7 +151,7 @@ figure, and the run and commit that made it.
 | Synthesized cells | about 50,000 (ceiling 150,000) | 132,575 instances | p11, 40b5c4e |
 | Macro area | at least 12,640 um2 | 12,640.3 um2 | p11, 40b5c4e |
 | Utilization at the floorplan | 53% | 52.9% before taps, on a 305.9 x 191.2 um die | p11, 40b5c4e |
-| Global route overflow | none | 0, clock nets on M5 and M6 without the non-default rule | p12, 7a8ae47 |
+| Global route overflow | none | 0, the nets between tree buffers on M5 and M6 without the non-default rule | p13, 3615c98 |
 | Setup and hold after global route | met (flow's view) | setup +0.1 ps at SS; hold at the 10 ps margin at every endpoint, 4,625 buffers | p13, 3615c98 |
 | Mean register clock arrival at SS | 350 ps within 20 ps | core_clk 431.1 ps, half_clk 403.9 ps (routed, final stage's extraction) | p13s, 3615c98 |
 | Skew over core_clk and half_clk at SS | at most 80 ps | 136.7 ps (routed, final stage's extraction) | p13s, 3615c98 |
