@@ -112,18 +112,23 @@ run p13s's swapped database. In its own reading, with the new nets not
 yet wired, it leaves setup at +0.9 ps, hold in func at +10.5, +12.0 and
 +4.7 ps at SS, TT and FF and one slew miss, with 135 cells new, resized
 or moved (3 port buffers, 16 sizes, 114 hold buffers, 2 slew buffers)
-and the wiring of 156 nets removed. It does not read the shift mode, so
-the shift misses above stay. Its route (`make -C flow swap-fix`, whose
-route now removes the wiring of the nets on a cell that DRT-1231 names
-and routes again, commit f9bf67f) has not run: it needs the machine's
-memory alone, and the whole sign-off of run p13s ran in that time.
+and the wiring of 156 nets removed. Its route (`make -C flow swap-fix`,
+whose route now removes the wiring of the nets on a cell that DRT-1231
+names and routes again, commit f9bf67f) has not run: it needs the
+machine's memory alone, and the whole sign-off of run p13s ran in that
+time. The stage reads the functional mode only, so the shift misses above
+stay. A trial session of it in the shift mode, outside the flow (record
+"Run p13: hold repaired before the route, layout", section 9), took
+shift hold to +5.1 ps at FF with 202 hold buffers in its reading; its
+port step also put buffers on the four functional clock ports, which the
+shift mode does not clock, so it is not part of the flow.
 
 Two causes are traced and not mended. The nets between tree buffers that
 cross an SRAM are routed around it, down a channel and along the band's
 south edge, since M6 is the only horizontal layer over the SRAMs and
 carries 538 to 622 signal nets across each of the two measured there;
-the tree builder times those nets as straight M5 wires (record of run
-p13, section 4). And tod_clk's root padding, balanced in the tree
+the tree builder times those nets as straight M5 wires (the same
+record, section 4). And tod_clk's root padding, balanced in the tree
 stage's view, comes out one pad long on the route, which the shift mode's
 crossings read as hold.
 
