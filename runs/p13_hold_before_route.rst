@@ -356,3 +356,14 @@ gated branches and the port register skew of ``u_ring_node``'s
 counters, as on run p11s; the setup of the two clock gates' enables;
 and the slew misses and unbuffered scan inputs that the ECO with new
 cells would take.
+
+The worst clock pin of the clocks check,
+``u_insert_buffer/g_entry[7].entry_first[37]``'s, was traced on the
+final database (an ``openroad`` session outside the flow): it hangs on
+``clknet_2_2__leaf_u_insert_buffer/g_entry[7].first_clk``, whose BUFx12
+at (116.8, 86.0) um drives 8 register pins spread from x = 116.1 to
+222.5 um. The registers of one entry's gated branch lie across the
+block's width, and the tree builder gives such a branch leaf nets of
+over 100 um (the guides of section 4 show the insert buffer's gated
+nets with pin boxes of 93 to 148 um). No mend has been tried.
+

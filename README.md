@@ -123,14 +123,17 @@ shift hold to +5.1 ps at FF with 202 hold buffers in its reading; its
 port step also put buffers on the four functional clock ports, which the
 shift mode does not clock, so it is not part of the flow.
 
-Two causes are traced and not mended. The nets between tree buffers that
+Three causes are traced and not mended. The nets between tree buffers that
 cross an SRAM are routed around it, down a channel and along the band's
 south edge, since M6 is the only horizontal layer over the SRAMs and
 carries 538 to 622 signal nets across each of the two measured there;
 the tree builder times those nets as straight M5 wires (the same
 record, section 4). And tod_clk's root padding, balanced in the tree
 stage's view, comes out one pad long on the route, which the shift mode's
-crossings read as hold.
+crossings read as hold. And the clock slew misses lie on the insert
+buffer's gated branches, whose registers are spread across the block's
+width, so that one BUFx12 drives leaf nets of over 100 um (the worst, 8
+register pins from x = 116 to 222 um).
 
 The ECO stages of run p10's chain that have not run on the new layouts
 stay in the tree and outside CI: `flow/eco.tcl` (the timing ECO of each
