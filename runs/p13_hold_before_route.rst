@@ -365,5 +365,6 @@ at (116.8, 86.0) um drives 8 register pins spread from x = 116.1 to
 222.5 um. The registers of one entry's gated branch lie across the
 block's width, and the tree builder gives such a branch leaf nets of
 over 100 um (the guides of section 4 show the insert buffer's gated
-nets with pin boxes of 93 to 148 um). No mend has been tried.
+nets with pin boxes of up to 148 um half-perimeter). No mend has been
+tried.
 
