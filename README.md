@@ -289,7 +289,7 @@ each of which includes a bad input that must fail, the test that runs the
 event queue beside the frozen crossbar queue, and the test of the result
 path comparison, which also shows one inverted flop input failing. On a
 clean clone with an empty HOME, `.ci/run` passed in 21 minutes at commit
-6715321, beside the ECO session of run p13s (and at commits f9bf67f,
+6715321, with no flow stage beside it (and at commits f9bf67f,
 832e255, 96bd19a and 40b5c4e before it).
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS
